@@ -1,0 +1,26 @@
+// Two-port 32 by 46 memory, one clock for both ports, with a per-bit write mask.
+
+module mem_2p_32x46 (
+  input  logic        clk,
+  input  logic        read_en,
+  input  logic [4:0]  read_addr,
+  output logic [45:0] read_data,  // old word on a same-address write, held while read_en is low
+  input  logic        write_en,
+  input  logic [4:0]  write_addr,
+  input  logic [45:0] write_data,
+  input  logic [45:0] write_mask
+);
+
+  fakeregfile_32x46 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_en),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_en),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule
