@@ -266,7 +266,7 @@ sweep or activation write and a tenant or VP    the compare stage's winner inclu
 compare stage in one cycle                      then charge
 two service operations on one group in          the second waits one service slot
 consecutive service slots
-credit and grant in one cycle                   both counted: the credit count rises and falls at the same edge
+credit and root pick in one cycle               both counted: the credit count rises and falls at the same edge
 credit while 255 are held                       dropped and counted
 feedback in the cycle its grant transfers       accepted
 feedback for a grant not yet transferred        dropped and counted

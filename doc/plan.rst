@@ -37,7 +37,7 @@ Time base and slots
 ===================
 
 Cycle ``k`` lies between rising edges ``k`` and ``k + 1`` of ``clk``. Cycle 0 is the first cycle in which the
-synchronized core reset is released. Two counters run from there and are never stopped:
+synchronized core reset is released: it begins at the second rising edge at which ``rst_n`` is sampled high. Two counters run from there and are never stopped:
 
 * ``now`` (16 bits) equals ``k mod 65536`` in cycle ``k``;
 * ``slot`` (2 bits) equals ``k mod 4`` in cycle ``k``.
@@ -502,7 +502,15 @@ In ``W`` the operation treats each member as follows:
 At the tenant and VP level a compare stage can fall in ``W``. It compares the states as they stand at the start of
 ``W``, and the state that it writes for its winner includes the operation's update: the update is applied first, then
 the charge, then a correction (corrections never fall in ``W``). In particular a tenant that the compare stage
-allocates from its own, older snapshot in ``W`` still receives the tenant-group refill.
+allocates from its own, older snapshot in ``W`` still receives the tenant-group refill. A VP that the compare stage
+allocates in ``W`` keeps its own refill and stamp, and the entry supersedes the VP step's memory write.
+
+Tenant snapshot forward. A tenant pass on VP ``v`` whose read stage falls in ``S + 2``, ``S + 3`` or ``S + 4`` of a
+tenant-group step on ``v`` read the tenant words before the step's write. In its stage ``R + 3`` it applies the step's
+refill (``min(tokens + inc, depth)`` on both buckets) to its snapshot of all four tenants, so that its compare stage
+(``S + 5``, ``S + 6`` or ``S + 7``) sees what memory holds after ``W``. No such forward is needed at the queue and VP
+level, where each node carries its own stamp and a pass refills its own snapshot. A queue pass that read a group
+before an activation's write uses the old finish time of the activated queue.
 
 Sweep
 -----
@@ -685,33 +693,34 @@ Units and internal interfaces
 
 The RTL is split between two authors: the core (root, passes, caches, refill, sweep, arbiter, service slot, top) and
 the periphery (wrappers, intake, grant interface, in-flight FIFO, feedback match, correction requests, register port
-and register file). Every module is in ``rtl/`` in a file of its own name.
+and register file). Each module ``name`` is in ``rtl/name.sv``.
 
-========================  ========================  =========  ========================================================
-Module                    File                      Author     Function
-========================  ========================  =========  ========================================================
-``ogma_txs``              ``ogma_txs.sv``           core       top level, memory instances, reset synchronizers
-``ogma_timebase``         ``ogma_timebase.sv``      core       ``now``, ``slot``, initialization walk
-``ogma_root``             ``ogma_root.sv``          core       VP keys, pick condition, 32-way compare
-``ogma_vp_pass``          ``ogma_vp_pass.sv``       core       VP pass, VP cache, key refresh values
-``ogma_tenant_pass``      ``ogma_tenant_pass.sv``   core       tenant pass, ``tpos``, tenant cache
-``ogma_queue_pass``       ``ogma_queue_pass.sv``    core       queue pass, ``active``, ``qready``, queue cache
-``ogma_node_cache``       ``ogma_node_cache.sv``    core       32-entry associative cache (tenant and queue level)
-``ogma_refill``           ``ogma_refill.sv``        core       one bucket's refill product, shift and clamp
-``ogma_sweep``            ``ogma_sweep.sv``         core       flags, round-robin and flag pointers, step choice
-``ogma_service``          ``ogma_service.sv``       core       access arbiter and service operation sequencing
-``ogma_sram_2p_128x64``   same name ``.sv``         periphery  wrapper of ``fakeregfile_128x64``
-``ogma_sram_1p_128x64``   same name ``.sv``         periphery  wrapper of ``fakeram7_128x64``
-``ogma_sram_2p_32x46``    same name ``.sv``         periphery  wrapper of ``fakeregfile_32x46``
-``ogma_sram_1p_32x46``    same name ``.sv``         periphery  wrapper of ``fakeram_32x46``
-``ogma_clock_gate``       ``ogma_clock_gate.sv``    periphery  integrated clock gate wrapper
-``ogma_sync``             ``ogma_sync.sv``          periphery  two-flop synchronizer wrapper
-``ogma_act_intake``       ``ogma_act_intake.sv``    periphery  activation FIFO and head decode
-``ogma_grant_if``         ``ogma_grant_if.sv``      periphery  credit counter, output register, in-flight FIFO
-``ogma_feedback``         ``ogma_feedback.sv``      periphery  feedback registers, match, correction preparation
-``ogma_reg_port``         ``ogma_reg_port.sv``      periphery  register-clock side of the port and the crossing
-``ogma_reg_file``         ``ogma_reg_file.sv``      periphery  core-side registers, counters, access sequencing
-========================  ========================  =========  ========================================================
+=================  =========  ==================================================================
+Module             Author     Function
+=================  =========  ==================================================================
+``ogma_txs``       core       top level, memory instances, reset synchronizers
+``timebase``       core       ``now``, ``slot``, initialization walk
+``root``           core       VP keys, pick condition, 32-way compare
+``vp_pass``        core       VP pass, VP cache, key refresh values
+``tenant_pass``    core       tenant pass, ``tpos``, tenant cache, tenant snapshot forward
+``queue_pass``     core       queue pass, ``active``, ``qready``, queue cache
+``node_cache``     core       32-entry associative cache (tenant and queue level)
+``refill``         core       one bucket's refill product, shift and clamp
+``sweep``          core       flags, round-robin and flag pointers, step choice
+``service``        core       access arbiter and service operation sequencing
+``mem_2p_128x64``  periphery  wrapper of ``fakeregfile_128x64``
+``mem_1p_128x64``  periphery  wrapper of ``fakeram7_128x64``
+``mem_2p_32x46``   periphery  wrapper of ``fakeregfile_32x46``
+``mem_1p_32x46``   periphery  wrapper of ``fakeram_32x46``
+``clock_gate``     periphery  integrated clock gate wrapper, test enable on ``scan_en``
+``reset_sync``     periphery  two-flop synchronizer of an active-low reset
+``sync_bits``      periphery  two-flop synchronizer of level signals
+``act_intake``     periphery  activation FIFO and head decode
+``grant_if``       periphery  credit counter, output register, in-flight FIFO
+``feedback``       periphery  feedback registers, match, refund FIFO, correction preparation
+``reg_port``       periphery  register-clock side of the port and the crossing
+``reg_file``       periphery  core-side registers, counters, depth-rule check, access sequencing
+=================  =========  ==================================================================
 
 Every core-domain module has inputs ``clk`` and ``rst`` (synchronous, active high, from the core reset synchronizer)
 and ``scan_en`` where it owns clock gates. These are left out of the tables below. Widths are in brackets; vectors are
@@ -826,12 +835,11 @@ high).
 Memories and wrappers
 =====================
 
-Every macro sits behind a wrapper that has the macro's ports under plain names (``read_enable``, ``read_address``,
-``read_data``, ``write_enable``, ``write_address``, ``write_data``, ``write_mask`` for the two-port; ``enable``,
-``write_enable``, ``address``, ``write_data``, ``read_data`` for the single-port) and instantiates the macro as
-``u_macro``. Read data appears in the cycle after the read address. A read and a write of one address at one edge are
-never issued, so the wrappers need not define their result. For simulation the wrapper holds a behavioural array under
-a define, and the macro models of the kit are not used.
+Every macro sits behind a wrapper with one clock ``clk`` and plain port names (``read_en``, ``read_addr``,
+``read_data``, ``write_en``, ``write_addr``, ``write_data``, ``write_mask`` for the two-port; ``enable``, ``write``,
+``addr``, ``write_data``, ``read_data`` for the single-port), which instantiates the macro as ``u_macro``. Read data
+appears in the cycle after the read address and holds while the port is idle. The design never issues a read and a
+write of one address at one edge. Simulation uses the project's behavioural models of the four macros.
 
 ====================  ==========================  =======  ===============  ======================================
 Instance              Macro                       Count    Address          Contents
@@ -850,7 +858,7 @@ of single members and for ``tgstamp``.
 Clock gates
 ===========
 
-Every gate is an ``ogma_clock_gate`` with its test enable on ``scan_en``. The enable is registered or computed from
+Every gate is a ``clock_gate`` with its test enable on ``scan_en``. The enable is registered or computed from
 flops of the cycle before, so it never depends on a pin.
 
 ==============================  ==========================================================================
