@@ -1,0 +1,15 @@
+========
+Ogma-TXS
+========
+
+Ogma-TXS is the hierarchical transmit shaping scheduler of one 400 GbE port, built in ASAP7 for 850 MHz. For every
+credit that the port returns it picks one of 1,024 transmit queues, through 128 tenants and 32 virtual ports, each
+node with its own token buckets and weighted-fair finish time.
+
+* ``plan.rst``: the specification, with the cycle rules of the reference model, the floorplan, the clocking and the
+  derived sizes and margins.
+* ``interface.rst``: the ports, the register map and the outcome of requests that meet on one address or resource.
+* ``integration.rst``: what a chip team needs to place two instances in the NIC.
+* ``design_review.rst``: the findings against the plan, their fixes and the runs that cover them.
+
+The table of layout runs and their records are in ``runs/README.rst``.
