@@ -8,7 +8,8 @@ design's own hazards. Each finding below has the case that fails, its severity, 
 it (or the reason for none) and the test or run that covers it. Where the specification's fix differs from the plan's,
 the row says so.
 
-Runs are named by their testbench plusargs (``+test=NAME``). A run marked *planned* is not in the testbench yet.
+Runs are named by their testbench plusargs (``+test=NAME``). A run marked *planned* is not in the testbench yet. Of
+the runs named here only ``+test=workload`` exists so far, and it has not yet been run on the RTL.
 
 Plan findings
 =============
