@@ -1,0 +1,124 @@
+# MODE
+# TIMING_MODE, as a Tcl or environment variable, is func or shift for sign-off, or layout for placement and
+# routing. layout leaves scan_en free, so that repair sees the shift paths as well as the functional ones.
+if {[info exists ::TIMING_MODE]} {
+  set mode $::TIMING_MODE
+} elseif {[info exists ::env(TIMING_MODE)]} {
+  set mode $::env(TIMING_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift layout}} {
+  error "TIMING_MODE must be func, shift or layout, not $mode"
+}
+
+# CORE CLOCK
+if {$mode eq "shift"} {
+  set core_period 10000.0
+} else {
+  set core_period 1176.0
+}
+create_clock -name clk -period $core_period [get_ports clk]
+
+# REGISTER CLOCK
+create_clock -name reg_clk -period 10000.0 [get_ports reg_clk]
+
+# CLOCK TREE
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 35.0 [all_clocks]
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memory macros have a typical view only, so they carry twice the derate of the cells.
+set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64 */fakeregfile_32x46 */fakeram_32x46}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late -cell_delay 1.10 $macro_cells
+
+# TEST MODE
+if {$mode eq "func"} {
+  # func holds scan_en low, which takes the scan muxes and the clock gates' test pins out of the timing.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # shift holds scan_en high, so that every flop loads from its chain and every clock gate is open.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival reg_clk]
+
+# ACTIVATION
+set activation_inputs [get_ports {act_valid act_data[*]}]
+set_input_delay {*}$core_clock -max 470.0 $activation_inputs
+set_input_delay {*}$core_clock -min 0.0 $activation_inputs
+set_output_delay {*}$core_clock -max 470.0 [get_ports act_ready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports act_ready]
+
+# CREDITS AND GRANT
+set grant_inputs [get_ports {crd_valid gnt_ready}]
+set grant_outputs [get_ports {gnt_valid gnt_queue[*]}]
+set_input_delay {*}$core_clock -max 420.0 $grant_inputs
+set_input_delay {*}$core_clock -min 0.0 $grant_inputs
+set_output_delay {*}$core_clock -max 420.0 $grant_outputs
+set_output_delay {*}$core_clock -min 0.0 $grant_outputs
+
+# LENGTH FEEDBACK
+set feedback_inputs [get_ports {len_valid len_queue[*] len_bytes[*]}]
+set_input_delay {*}$core_clock -max 530.0 $feedback_inputs
+set_input_delay {*}$core_clock -min 0.0 $feedback_inputs
+
+# REGISTER PORT
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register_clock -max 4500.0 $register_inputs
+set_input_delay {*}$register_clock -min 0.0 $register_inputs
+set_output_delay {*}$register_clock -max 4500.0 $register_outputs
+set_output_delay {*}$register_clock -min 0.0 $register_outputs
+
+# SCAN
+# The chains shift on the core clock, and the tester's budget is 30% of the period on each side, 3 ns in shift.
+set scan_budget [expr {0.3 * $core_period}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max $scan_budget $scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $scan_outputs
+if {$mode ne "func"} {
+  set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
+  set_input_delay {*}$core_clock -min 0.0 $scan_inputs
+}
+if {$mode eq "layout"} {
+  set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+}
+
+if {$mode eq "func"} {
+  # In func the last flop of each chain still drives its scan output, which nothing samples outside shift.
+  set_false_path -to $scan_outputs
+}
+
+# RESETS
+# rst_n and reg_rst_n are asynchronous and only reach the first stage of their synchronizers. The bound of one
+# period of the fastest clock keeps the wire short, and hold has no meaning for an asynchronous edge.
+set reset_inputs [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# CLOCK DOMAIN CROSSING
+# clk and reg_clk are asynchronous. Every crossing is a synchronized request or acknowledge, or data held stable
+# by the handshake, so a bound of one core period replaces the setup check and hold is not checked.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
