@@ -1,0 +1,69 @@
+# LAYOUT
+# Each stage reads the database of the one before and writes its own with a
+# DEF beside it, so make restarts from the stage whose inputs changed.
+LAYOUT_RUN ?= base
+LAYOUT_DIR := $(BUILD)/layout/$(LAYOUT_RUN)
+LAYOUT_THREADS := 8
+SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
+SDC_FILE ?= $(SDC)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+
+LAYOUT_ENV = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) SDC_FILE=$(SDC_FILE) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_MODE=layout
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl
+
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@/usr/bin/time -f "$(1): %e s wall, %M kB" -o $(LAYOUT_DIR)/$(1).time \
+	  env $(LAYOUT_ENV) $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -exit -log $(LAYOUT_DIR)/$(1).log \
+	  flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@cat $(LAYOUT_DIR)/$(1).time
+endef
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/floorplan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,1_floorplan,floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,2_pdn,pdn)
+
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb flow/scan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,3_scan,scan)
+
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/trace.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,4_place,place)
+
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,5_cts,cts)
+
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,6_route,route)
+
+$(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/6_route.odb flow/finish.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,7_final,finish)
+
+# PICTURES AND CHECKS
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb scripts/layout_picture.tcl
+	env $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/$*.def LAYOUT_IMAGE=$@ \
+	  $(OPENROAD) -threads $(LAYOUT_THREADS) -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/$*.png.log 2>&1
+
+layout-check-%: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.tcl flow/trace.tcl
+	env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/$*.def \
+	  $(OPENROAD) -threads $(LAYOUT_THREADS) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/$*.check.log 2>&1 \
+	  || { grep -E "^FAIL|^check_floorplan|Error" $(LAYOUT_DIR)/$*.check.log; exit 1; }
+	@grep -E "^ok|^check_floorplan" $(LAYOUT_DIR)/$*.check.log
+
+# The check must fail on this case, a macro turned by 90 degrees.
+layout-check-case: scripts/check_floorplan.tcl tests/cases/macro_r90.def
+	@mkdir -p $(LAYOUT_DIR)
+	@! env $(LAYOUT_ENV) LAYOUT_DEF=tests/cases/macro_r90.def \
+	  $(OPENROAD) -threads $(LAYOUT_THREADS) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/case.check.log 2>&1
+	@grep -E "^FAIL" $(LAYOUT_DIR)/case.check.log
+
+.PHONY: floorplan place layout layout-check layout-check-case
+floorplan: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/2_pdn.png
+place: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.png layout-check-4_place
+layout-check: layout-check-4_place layout-check-case
+
+RESULTS += $(LAYOUT_DIR)/4_place.odb
+EARLY_INPUT = $(LAYOUT_DIR)/4_place.def
