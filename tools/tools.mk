@@ -1,0 +1,27 @@
+# SYNTHESIS
+SYNTH_VTS = LVT RVT SLVT
+SYNTH_LEAK_PRICE = 0.3
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+SYNTHESIZE = SYNTH_TOP='$(TOP)' SYNTH_OUT='$(SYNTH_DIR)' SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC='$(SDC)' \
+  SYNTH_THREADS=$(THREADS) SYNTH_VTS='$(SYNTH_VTS)' SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+  REFILL_MULTIPLIERS=$(REFILL_MULTIPLIERS) gatesyn tools/synth.tcl
+SYNTH_SCRIPTS = tools/synth.tcl
+SYNTH_STAGES = $(SYNTH_DIR)/stages
+
+# EQUIVALENCE
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+CHECK_EQUIVALENCE = TOP='$(TOP)' RTL_FILES='$(RTL_FILES)' REFILL_MULTIPLIERS=$(REFILL_MULTIPLIERS) \
+  EQUIV_THREADS=$(THREADS) SYNTH_VTS='$(SYNTH_VTS)' tools/eqcheck.sh
+EQUIV_SCRIPTS = tools/eqcheck.sh tools/drop_outputs.py
+
+# SIMULATION
+SIM_VERSION := $(shell poppy --version 2>/dev/null | head -1)
+SIMULATE = poppy sim --threads $(THREADS)
+SIM_CELL_MODELS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify
+
+# LAYOUT
+# PNR runs the layout's Tcl stages. OPENROAD draws pictures and runs the floorplan check, which the router
+# cannot, because it draws no images.
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+PNR = /usr/local/bin/laypnr
+OPENROAD = openroad
