@@ -1,0 +1,83 @@
+TOP = ogma_txs
+DESIGN = design.json
+SDC = constraints/ogma_txs.sdc
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+REFILL_MULTIPLIERS = 8
+THREADS = 4
+BUILD = build
+
+RTL_FILES := $(shell python3 scripts/design_field.py $(DESIGN) files)
+BENCH_TOP := $(shell python3 scripts/design_field.py $(DESIGN) bench.top)
+BENCH_FILES := $(shell python3 scripts/design_field.py $(DESIGN) bench.files)
+MACRO_MODELS = $(wildcard macros/*.sv)
+
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR = $(BUILD)/eqcheck
+SIM_DIR = $(BUILD)/sim
+STAMP = scripts/content_stamp.sh
+
+# flow.mk adds the layout's results to RESULTS and names its last database in SIGNOFF_INPUTS.
+RESULTS = $(SYNTH_NETLIST)
+SIGNOFF_INPUTS = $(RESULTS)
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all synth eqcheck sim signoff early FORCE
+
+include tools/tools.mk
+-include flow/flow.mk
+
+all: $(RESULTS)
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/synth.sha: FORCE
+	@$(STAMP) $@ "$(SYNTH_VERSION) $(TOP) $(REFILL_MULTIPLIERS) $(SYNTH_VTS) $(SYNTH_LEAK_PRICE)" \
+	  $(DESIGN) $(RTL_FILES) $(SDC) $(SYNTH_SCRIPTS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# EQUIVALENCE
+# The synthesized netlist by default. EQUIV_NETLIST can name a netlist of the layout, which is checked against the
+# same RTL with the same hints.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_RUN = $(EQUIV_DIR)/$(notdir $(basename $(EQUIV_NETLIST)))
+
+eqcheck: $(EQUIV_RUN)/verdict.txt
+
+$(EQUIV_RUN).sha: $(EQUIV_NETLIST) FORCE
+	@$(STAMP) $@ "$(EQUIV_VERSION) $(TOP) $(REFILL_MULTIPLIERS) $(SYNTH_VTS)" \
+	  $(EQUIV_NETLIST) $(SYNTH_STAGES) $(RTL_FILES) $(EQUIV_SCRIPTS)
+
+$(EQUIV_RUN)/verdict.txt: $(EQUIV_RUN).sha
+	$(CHECK_EQUIVALENCE) $(EQUIV_NETLIST) $(SYNTH_STAGES) $(EQUIV_RUN)
+
+# SIMULATION
+# Runs the testbench once for each set of plusargs in design.json, every time it is asked for.
+sim:
+	@test -n "$(BENCH_TOP)" || { echo "sim: design.json names no testbench"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	@python3 scripts/design_field.py --lines $(DESIGN) bench.plusargs > $(SIM_DIR)/runs.txt
+	@test -s $(SIM_DIR)/runs.txt || echo "" > $(SIM_DIR)/runs.txt
+	@status=0; while read -r plusargs; do \
+	  echo "sim: $(BENCH_TOP) $$plusargs"; \
+	  $(SIMULATE) $(SIM_CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) --top $(BENCH_TOP) $$plusargs \
+	    < /dev/null || status=1; \
+	done < $(SIM_DIR)/runs.txt; exit $$status
+
+# SIGN-OFF
+signoff: $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG)
+
+# Constraints and taps ahead of routing. flow.mk points EARLY_INPUT at its placed DEF.
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+FORCE:

@@ -1,0 +1,27 @@
+{
+  "top": "ogma_txs",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_bits.sv",
+    "rtl/reset_sync.sv",
+    "rtl/mem_2p_128x64.sv",
+    "rtl/mem_1p_128x64.sv",
+    "rtl/mem_2p_32x46.sv",
+    "rtl/mem_1p_32x46.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/ogma_txs_model.sv",
+  "macros": ["fakeregfile_128x64", "fakeram7_128x64", "fakeregfile_32x46", "fakeram_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/ogma_txs.sdc"]},
+  "goal": {"figure": "bench_grants_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,86 @@
+include = "signoff/ogma_txs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/ogma_txs.v"
+def = "build/layout/base/7_final.def"
+gds = "build/layout/base/7_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["macros/fakeram_32x46.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ogma_txs.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ogma_txs.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# PORTS IN SHIFT
+# The neighbours keep their budgets while the core clock runs at 100 MHz, and the tester has 30% of the period.
+[[timing.port]]
+name = ["act_valid", "act_ready", "act_data"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["crd_valid", "gnt_valid", "gnt_ready", "gnt_queue"]
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["len_valid", "len_queue", "len_bytes"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each synchronized by two plain flops in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops are links of the chains and take scan data through their muxes"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in and stitched by placement, after synthesis"
