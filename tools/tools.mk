@@ -20,8 +20,5 @@ SIMULATE = poppy sim --threads $(THREADS)
 SIM_CELL_MODELS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify
 
 # LAYOUT
-# PNR runs the layout's Tcl stages. OPENROAD draws pictures and runs the floorplan check, which the router
-# cannot, because it draws no images.
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
-PNR = /usr/local/bin/laypnr
-OPENROAD = openroad
+LAYOUT_EXE = /usr/local/bin/laypnr
