@@ -88,15 +88,21 @@ set_output_delay {*}$register_clock -max 4500.0 $register_outputs
 set_output_delay {*}$register_clock -min 0.0 $register_outputs
 
 # SCAN
-# The chains shift on the core clock, and the tester's budget is 30% of the period on each side, 3 ns in shift.
+# Chains 0 to 6 shift on clk and chain 7 on reg_clk. The tester's budget is 30% of the period on each side, 3 ns
+# in shift.
 set scan_budget [expr {0.3 * $core_period}]
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set register_scan_budget 3000.0
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_clock -max $scan_budget $scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $scan_outputs
+set_output_delay {*}$register_clock -max $register_scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[7]}]
 if {$mode ne "func"} {
   set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
   set_input_delay {*}$core_clock -min 0.0 $scan_inputs
+  set_input_delay {*}$register_clock -max $register_scan_budget [get_ports {scan_in[7]}]
+  set_input_delay {*}$register_clock -min 0.0 [get_ports {scan_in[7]}]
 }
 if {$mode eq "layout"} {
   set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_en]
@@ -105,7 +111,7 @@ if {$mode eq "layout"} {
 
 if {$mode eq "func"} {
   # In func the last flop of each chain still drives its scan output, which nothing samples outside shift.
-  set_false_path -to $scan_outputs
+  set_false_path -to [get_ports {scan_out[*]}]
 }
 
 # RESETS
