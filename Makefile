@@ -23,7 +23,7 @@ SIGNOFF_INPUTS = $(RESULTS)
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck sim signoff early FORCE
+.PHONY: all synth eqcheck sim signoff early check-slvt test-scripts FORCE
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -41,6 +41,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@python3 scripts/cell_mix.py $@ > $(SYNTH_DIR)/cell_mix.txt
+	@cat $(SYNTH_DIR)/cell_mix.txt
+
+# SLVT share of a netlist, the synthesized one by default
+SLVT_NETLIST ?= $(SYNTH_NETLIST)
+
+check-slvt: $(SLVT_NETLIST)
+	python3 scripts/cell_mix.py $(SLVT_NETLIST) --max-slvt 25
 
 # EQUIVALENCE
 # The synthesized netlist by default. EQUIV_NETLIST can name a netlist of the layout, which is checked against the
@@ -79,5 +87,14 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# OWN SCRIPTS
+# Each check must fail on its bad case.
+test-scripts:
+	@mkdir -p $(SYNTH_DIR)/tests
+	@if python3 scripts/cell_mix.py tests/cases/cell_mix_over_slvt.v --max-slvt 25 \
+	  > $(SYNTH_DIR)/tests/cell_mix.log 2>&1; then echo "cell_mix: the bad case passed"; exit 1; fi
+	@grep -q "SLVT is 66.7% of the standard cells, over 25%" $(SYNTH_DIR)/tests/cell_mix.log
+	@echo "cell_mix: the bad case fails"
 
 FORCE:
