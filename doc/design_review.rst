@@ -115,7 +115,7 @@ Plan findings
        136.08 um core. The 52% target is judged on the routed design, and hold buffers are budgeted inside the 50,000
        cells.
      - Utilization and cell count of every routed run in ``runs/``. ``scripts/check_floorplan.tcl`` checks the
-       utilization of the placed design. Planned: the cell-count script.
+       utilization of the placed design, and ``scripts/cell_mix.py`` counts the cells of a netlist by kind and Vt.
    * - R11
      - Clock gates add a level, so an LVT tree reaches about 376 ps of insertion, and gated, free and macro branches
        balanced by the stock tree builder have shown 133 to 330 ps of skew.
@@ -130,7 +130,7 @@ Plan findings
      - No change. The ceiling is twice the estimate because synthesis settings alone move the count by half, and the
        placed count is held near 50,000 by the project's own figure. Sign-off's latency and skew figures leave out the
        macro clock pins, so our own script measures both against 350 ps and 80 ps.
-     - Planned: the cell-count, insertion and skew scripts.
+     - ``scripts/cell_mix.py`` for the cell count. Planned: the insertion and skew script.
    * - R13
      - A register write to a single-port rate word has no write mask.
      - low
