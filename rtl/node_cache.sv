@@ -1,0 +1,254 @@
+// Fully associative cache of the nodes that have a pick in flight, 32 entries tagged by node number.
+
+module node_cache #(
+  parameter int TAG = 10,            // node number width
+  parameter int DATA = 65,           // state word width
+  parameter int MEMBERS = 8,         // siblings in a group
+  parameter bit UPDATE_OTHER = 1'b0  // service updates name the members of the other lookup
+) (
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             scan_en,
+  input  logic                             activity,        // stage, correction or update this cycle
+
+  // STAGE LOOKUP
+  input  logic                             next_valid,      // a group enters the stage at the coming edge
+  input  logic [TAG-$clog2(MEMBERS)-1:0]   next_group,
+  input  logic [TAG-$clog2(MEMBERS)-1:0]   stage_group,     // group in the stage now
+  output logic [MEMBERS-1:0]               member_hit,
+  output logic [MEMBERS-1:0]               member_draining,
+  output logic [MEMBERS-1:0][DATA-1:0]     member_data,
+
+  // OTHER LOOKUP
+  input  logic [TAG-$clog2(MEMBERS)-1:0]   other_group,
+  output logic [MEMBERS-1:0]               other_hit,
+  output logic [MEMBERS-1:0]               other_draining,
+  output logic [MEMBERS-1:0][DATA-1:0]     other_data,
+
+  // WINNER WRITE
+  input  logic                             write_valid,
+  input  logic [MEMBERS-1:0]               write_slot,      // one-hot winner among the stage members
+  input  logic [DATA-1:0]                  write_data,
+
+  // CORRECTION
+  input  logic                             corr_valid,
+  input  logic [TAG-1:0]                   corr_tag,
+  output logic [DATA-1:0]                  corr_data,       // entry before the correction
+  input  logic [DATA-1:0]                  corr_new_data,
+  output logic                             retire,          // write-back of the corrected entry this cycle
+  output logic [DATA-1:0]                  retire_data,
+
+  // SERVICE UPDATE
+  input  logic [MEMBERS-1:0]               update_valid,
+  input  logic [MEMBERS-1:0][DATA-1:0]     update_data,
+
+  output logic                             full             // no free entry at the start of the cycle
+);
+
+  localparam int ENTRIES = 32;
+  localparam int SLOTS = $clog2(MEMBERS);
+
+  // ENTRIES
+  logic [ENTRIES-1:0]           valid;
+  logic [ENTRIES-1:0][5:0]      refs;
+  logic [ENTRIES-1:0][2:0]      drain;
+  logic [ENTRIES-1:0][TAG-1:0]  tag;
+  logic [ENTRIES-1:0][DATA-1:0] data;
+  logic [ENTRIES-1:0]           draining;
+  logic [ENTRIES-1:0]           last_cycle;      // draining entry in its last valid cycle
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      draining[e] = valid[e] && refs[e] == 6'd0;
+      last_cycle[e] = draining[e] && drain[e] == 3'd1;
+    end
+  end
+
+  // CLOCK GATE
+  logic cache_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (rst | activity | next_valid | (|draining)),
+    .scan_en   (scan_en),
+    .gated_clk (cache_clk)
+  );
+
+  // STAGE MEMBERS
+  logic [MEMBERS-1:0][ENTRIES-1:0] hit;          // registered one cycle ahead
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      member_hit[m] = |hit[m];
+      member_draining[m] = |(hit[m] & draining);
+      member_data[m] = '0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (hit[m][e])
+          member_data[m] = member_data[m] | data[e];
+    end
+  end
+
+  // OTHER MEMBERS
+  logic [MEMBERS-1:0][ENTRIES-1:0] other;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      for (int e = 0; e < ENTRIES; e++)
+        other[m][e] = valid[e] && tag[e] == {other_group, SLOTS'(m)};
+      other_hit[m] = |other[m];
+      other_draining[m] = |(other[m] & draining);
+      other_data[m] = '0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (other[m][e])
+          other_data[m] = other_data[m] | data[e];
+    end
+  end
+
+  // WINNER ENTRY
+  logic [ENTRIES-1:0] free_pick;                 // lowest free entry, registered
+  logic [ENTRIES-1:0] winner_entry;
+  logic               winner_cached;
+  logic [ENTRIES-1:0] write_select;
+  logic               allocate;
+  logic [SLOTS-1:0]   write_index;
+
+  always_comb begin
+    winner_entry = '0;
+    write_index = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      if (write_slot[m]) begin
+        winner_entry = winner_entry | hit[m];
+        write_index = write_index | SLOTS'(m);
+      end
+    end
+  end
+
+  assign winner_cached = |winner_entry;
+  assign allocate = write_valid && !winner_cached;
+  assign write_select = write_valid ? (winner_cached ? winner_entry : free_pick) : '0;
+
+  // CORRECTION ENTRY
+  logic [ENTRIES-1:0] corr_select;
+  logic               corr_last;
+
+  always_comb begin
+    corr_data = '0;
+    corr_last = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      corr_select[e] = corr_valid && valid[e] && refs[e] != 6'd0 && tag[e] == corr_tag;
+      if (corr_select[e]) begin
+        corr_data = corr_data | data[e];
+        corr_last = corr_last | (refs[e] == 6'd1);
+      end
+    end
+  end
+
+  // A winner that takes the corrected entry in the same cycle keeps it held, so nothing retires.
+  assign retire = corr_valid && corr_last && !(|(corr_select & write_select));
+  assign retire_data = corr_new_data;
+
+  // UPDATE ENTRY
+  logic [ENTRIES-1:0]           update_select;
+  logic [ENTRIES-1:0][DATA-1:0] update_entry;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      update_select[e] = 1'b0;
+      update_entry[e] = '0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (update_valid[m] && (UPDATE_OTHER ? other[m][e] : hit[m][e])) begin
+          update_select[e] = 1'b1;
+          update_entry[e] = update_entry[e] | update_data[m];
+        end
+      end
+    end
+  end
+
+  // FREE ENTRY
+  // The lowest free entry of the coming cycle is chosen now, for the cases that the late winner can still pick:
+  // an allocation takes the current pick, and a winner that re-takes the lowest expiring entry keeps it.
+  logic [ENTRIES-1:0] free_soon;
+  logic [ENTRIES-1:0] pick_first;
+  logic [ENTRIES-1:0] pick_second;
+  logic [ENTRIES-1:0] pick_after_allocate;
+  logic [ENTRIES-1:0] free_pick_next;
+
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] candidates);
+    return candidates & (~candidates + ENTRIES'(1));
+  endfunction
+
+  assign free_soon = ~valid | last_cycle;
+  assign pick_first = lowest(free_soon);
+  assign pick_second = lowest(free_soon & ~pick_first);
+  assign pick_after_allocate = lowest(free_soon & ~free_pick);
+
+  always_comb begin
+    if (allocate)
+      free_pick_next = pick_after_allocate;
+    else if (|(winner_entry & pick_first & last_cycle))
+      free_pick_next = pick_second;
+    else
+      free_pick_next = pick_first;
+  end
+
+  assign full = ~|free_pick;
+
+  // ENTRY UPDATE
+  always_ff @(posedge cache_clk) begin
+    if (rst) begin
+      valid <= '0;
+      refs <= '0;
+      drain <= '0;
+      free_pick <= ENTRIES'(1);
+      hit <= '0;
+    end
+    else begin
+      free_pick <= free_pick_next;
+
+      for (int e = 0; e < ENTRIES; e++) begin
+        // references
+        if (write_select[e] && !corr_select[e])
+          refs[e] <= refs[e] + 6'd1;
+        else if (corr_select[e] && !write_select[e])
+          refs[e] <= refs[e] - 6'd1;
+
+        // allocation and release
+        if (write_select[e])
+          valid[e] <= 1'b1;
+        else if (last_cycle[e])
+          valid[e] <= 1'b0;
+
+        // drain count
+        if (corr_select[e] && refs[e] == 6'd1 && !write_select[e])
+          drain[e] <= 3'd4;
+        else if (draining[e] && !write_select[e])
+          drain[e] <= drain[e] - 3'd1;
+      end
+
+      // lookahead of the stage members, with the allocation of this cycle forwarded
+      for (int m = 0; m < MEMBERS; m++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          hit[m][e] <= next_valid
+                       && ((valid[e] && !(last_cycle[e] && !write_select[e]) && tag[e] == {next_group, SLOTS'(m)})
+                           || (allocate && free_pick[e] && write_slot[m] && next_group == stage_group));
+        end
+      end
+    end
+  end
+
+  // tag and data need no reset, since every use is qualified by valid
+  always_ff @(posedge cache_clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (allocate && free_pick[e])
+        tag[e] <= {stage_group, write_index};
+
+      if (write_select[e])
+        data[e] <= write_data;
+      else if (corr_select[e])
+        data[e] <= corr_new_data;
+      else if (update_select[e])
+        data[e] <= update_entry[e];
+    end
+  end
+
+endmodule

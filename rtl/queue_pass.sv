@@ -1,0 +1,900 @@
+// Queue level of the grant pass, with the active and ready bits and the queue cache.
+
+module queue_pass #(
+  parameter int REFILL_MULTIPLIERS = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic [15:0]           now,
+  input  logic [15:0]           nominal,
+
+  // PASS FROM THE TENANT LEVEL
+  input  logic                  to_queue_stage,     // a pass is in the tenant compare stage
+  input  logic                  to_queue_valid,
+  input  logic [6:0]            to_queue_tenant,
+  input  logic [51:0]           to_queue_info,      // tclass, vclass, iwt, iwv, inct, incv
+
+  // SERVICE OPERATION
+  input  logic                  svc_valid,
+  input  logic [2:0]            svc_kind,
+  input  logic [9:0]            svc_group,
+  input  logic [2:0]            svc_target,
+  input  logic [45:0]           svc_wdata,
+  output logic [63:0]           reg_read_data,      // valid in the third cycle of a register read
+
+  // INTAKE
+  input  logic [9:0]            act_head_queue,
+  output logic                  act_head_active,
+  input  logic                  act_grant,
+  input  logic                  deact_valid,
+  input  logic [9:0]            deact_queue,
+
+  // CORRECTION
+  input  logic                  corr_valid,
+  input  logic [9:0]            corr_queue,
+  input  logic                  corr_qlevel,
+  input  logic [25:0]           corr_dtq,
+  input  logic [21:0]           corr_dfq,
+
+  // GRANT AND REFUND
+  output logic                  grant_valid,
+  output logic [9:0]            grant_queue,
+  output logic                  grant_tclass,
+  output logic                  grant_vclass,
+  output logic [11:0]           grant_iwq,
+  output logic [9:0]            grant_iwt,
+  output logic [9:0]            grant_iwv,
+  output logic                  refund_valid,
+  output logic [6:0]            refund_tenant,
+  output logic                  refund_tclass,
+  output logic                  refund_vclass,
+  output logic [13:0]           refund_inct,
+  output logic [15:0]           refund_incv,
+
+  // SUMMARIES
+  output logic [127:0]          qany,
+  output logic [127:0]          flag_set,
+  output logic                  busy,               // a stage or correction can set a flag this cycle
+  input  logic [4:0]            view_select,
+  output logic [31:0]           view_active,
+  output logic [31:0]           view_ready,
+
+  // MEMORIES
+  output logic [7:0]            qstate_read_en,
+  output logic [6:0]            qstate_read_addr,
+  input  logic [7:0][63:0]      qstate_read_data,
+  output logic [7:0]            qstate_write_en,
+  output logic [6:0]            qstate_write_addr,
+  output logic [7:0][63:0]      qstate_write_data,
+  output logic                  qrate_enable,
+  output logic                  qrate_write,
+  output logic [6:0]            qrate_addr,
+  output logic [4:0][63:0]      qrate_write_data,
+  input  logic [4:0][63:0]      qrate_read_data
+);
+
+  localparam logic [2:0] SVC_ACTIVATE = 3'd0;
+  localparam logic [2:0] SVC_QUEUE_STEP = 3'd1;
+  localparam logic [2:0] SVC_READ = 3'd4;
+  localparam logic [2:0] SVC_RATE_WRITE = 3'd5;
+  localparam logic [2:0] TARGET_QUEUE_RATE = 3'd0;
+  localparam logic [2:0] TARGET_QUEUE_STATE = 3'd3;
+  localparam int N = REFILL_MULTIPLIERS;
+
+  // ARITHMETIC
+  function automatic logic signed [25:0] saturate26(input logic signed [27:0] value);
+    if (value > 28'sd33554431)
+      return 26'sd33554431;
+    else if (value < -28'sd33554432)
+      return -26'sd33554432;
+    else
+      return value[25:0];
+  endfunction
+
+  function automatic logic positive26(input logic [25:0] value);
+    return !value[25] && (|value[24:0]);
+  endfunction
+
+  // a precedes b in the modular finish order
+  function automatic logic precedes22(input logic [21:0] a, input logic [21:0] b);
+    logic [21:0] difference;
+    difference = a - b;
+    return difference[21];
+  endfunction
+
+  logic signed [27:0] charge;                       // nominal in 1/128 byte
+  assign charge = $signed({5'd0, nominal, 7'd0});
+
+  // STAGE R+5: READ ISSUE
+  logic        enter_service;
+  logic        enter;
+  logic        s5_valid;
+  logic        s5_service;
+  logic [2:0]  s5_kind;
+  logic [6:0]  s5_group;
+  logic [9:0]  s5_node;
+  logic [51:0] s5_info;
+  logic [2:0]  s5_target;
+  logic [39:0] s5_wdata;
+  logic [15:0] s5_stamp;
+
+  assign enter_service = svc_valid
+                         && (svc_kind == SVC_ACTIVATE || svc_kind == SVC_QUEUE_STEP
+                             || ((svc_kind == SVC_READ || svc_kind == SVC_RATE_WRITE)
+                                 && (svc_target == TARGET_QUEUE_RATE || svc_target == TARGET_QUEUE_STATE)));
+  assign enter = to_queue_valid || enter_service;
+
+  logic s5_clk;
+
+  clock_gate u_gate_s5 (
+    .clk       (clk),
+    .enable    (to_queue_stage || enter_service),
+    .scan_en   (scan_en),
+    .gated_clk (s5_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s5_valid <= 1'b0;
+    else
+      s5_valid <= enter;
+  end
+
+  always_ff @(posedge s5_clk) begin
+    s5_service <= enter_service;
+    s5_kind <= svc_kind;
+    s5_info <= to_queue_info;
+    s5_target <= svc_target;
+    s5_wdata <= svc_wdata[39:0];
+    s5_stamp <= now;
+    if (enter_service) begin
+      s5_group <= (svc_kind == SVC_QUEUE_STEP) ? svc_group[6:0] : svc_group[9:3];
+      s5_node <= svc_group;
+    end
+    else begin
+      s5_group <= to_queue_tenant;
+      s5_node <= '0;
+    end
+  end
+
+  logic s5_refill_op;        // pass, activation or queue-group step
+  logic s5_read_state;
+  logic s5_read_rate;
+  logic s5_rate_write;
+
+  assign s5_refill_op = !s5_service || s5_kind == SVC_ACTIVATE || s5_kind == SVC_QUEUE_STEP;
+  assign s5_read_state = s5_service && s5_kind == SVC_READ && s5_target == TARGET_QUEUE_STATE;
+  assign s5_read_rate = s5_service && s5_kind == SVC_READ && s5_target == TARGET_QUEUE_RATE;
+  assign s5_rate_write = s5_service && s5_kind == SVC_RATE_WRITE && s5_target == TARGET_QUEUE_RATE;
+
+  // state memories
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      qstate_read_en[j] = s5_valid && (s5_refill_op || (s5_read_state && s5_node[2:0] == 3'(j)));
+  end
+
+  assign qstate_read_addr = s5_group;
+
+  // rate memories, with the held row written back with one field replaced
+  logic [319:0] row_hold;
+  logic [319:0] row_new;
+
+  always_comb begin
+    row_new = row_hold;
+    row_new[40*s5_node[2:0] +: 40] = s5_wdata;
+  end
+
+  assign qrate_enable = s5_valid && (s5_refill_op || s5_read_rate || s5_rate_write);
+  assign qrate_write = s5_valid && s5_rate_write;
+  assign qrate_addr = s5_group;
+  assign qrate_write_data = row_new;
+
+  // STAGE R+6: READ DATA
+  logic        s6_valid;
+  logic        s6_service;
+  logic [2:0]  s6_kind;
+  logic [6:0]  s6_group;
+  logic [9:0]  s6_node;
+  logic [51:0] s6_info;
+  logic [15:0] s6_stamp;
+  logic        s6_read_rate;
+  logic        s6_refill_op;
+  logic        s6_clk;
+
+  clock_gate u_gate_s6 (
+    .clk       (clk),
+    .enable    (s5_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s6_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s6_valid <= 1'b0;
+    else
+      s6_valid <= s5_valid;
+  end
+
+  always_ff @(posedge s6_clk) begin
+    s6_service <= s5_service;
+    s6_kind <= s5_kind;
+    s6_group <= s5_group;
+    s6_node <= s5_node;
+    s6_info <= s5_info;
+    s6_stamp <= s5_stamp;
+    s6_read_rate <= s5_read_rate;
+    s6_refill_op <= s5_refill_op;
+  end
+
+  // fields of the eight members
+  logic [7:0][25:0] read_tokens;
+  logic [7:0][21:0] read_finish;
+  logic [7:0][15:0] read_stamp;
+  logic [7:0][39:0] read_rate;
+  logic [7:0][15:0] read_elapsed;
+  logic [7:0]       refill_wanted;
+  logic [319:0]     read_row;
+
+  assign read_row = qrate_read_data;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      read_tokens[j] = qstate_read_data[j][25:0];
+      read_finish[j] = qstate_read_data[j][47:26];
+      read_stamp[j] = qstate_read_data[j][63:48];
+      read_rate[j] = read_row[40*j +: 40];
+      read_elapsed[j] = s6_stamp - read_stamp[j];
+    end
+  end
+
+  // register read-back
+  always_comb begin
+    if (s6_read_rate)
+      reg_read_data = {24'd0, read_rate[s6_node[2:0]]};
+    else
+      reg_read_data = qstate_read_data[s6_node[2:0]];
+  end
+
+  logic row_clk;
+
+  clock_gate u_gate_row (
+    .clk       (clk),
+    .enable    (s6_valid && s6_read_rate),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk)
+    row_hold <= read_row;
+
+  // MULTIPLIER ASSIGNMENT
+  // A pass refills the members that are out of tokens, a service operation every member it may write.
+  logic [7:0] other_hit;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      if (s6_service)
+        refill_wanted[j] = (N == 8) || !other_hit[j];
+      else
+        refill_wanted[j] = !positive26(read_tokens[j]);
+    end
+  end
+
+  logic [N-1:0]            assign_valid;     // multiplier in use
+  logic [N-1:0][7:0]       assign_slot;      // one-hot slot of each multiplier
+  logic [N-1:0][11:0]      assign_mantissa;
+  logic [N-1:0][15:0]      assign_elapsed;
+
+  if (N == 8) begin : g_all
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        assign_valid[i] = refill_wanted[i];
+        assign_slot[i] = 8'(1) << i;
+        assign_mantissa[i] = read_rate[i][11:0];
+        assign_elapsed[i] = read_elapsed[i];
+      end
+    end
+  end
+  else begin : g_ranked
+    // the largest elapsed times first, ties to the lower slot
+    logic [7:0][2:0] rank;
+
+    always_comb begin
+      for (int j = 0; j < 8; j++) begin
+        rank[j] = '0;
+        for (int k = 0; k < 8; k++) begin
+          if (k != j && refill_wanted[k]
+              && (read_elapsed[k] > read_elapsed[j] || (read_elapsed[k] == read_elapsed[j] && k < j)))
+            rank[j] = rank[j] + 3'd1;
+        end
+      end
+      for (int i = 0; i < N; i++) begin
+        assign_valid[i] = 1'b0;
+        assign_slot[i] = '0;
+        assign_mantissa[i] = '0;
+        assign_elapsed[i] = '0;
+        for (int j = 0; j < 8; j++) begin
+          if (refill_wanted[j] && rank[j] == 3'(i)) begin
+            assign_valid[i] = 1'b1;
+            assign_slot[i][j] = 1'b1;
+            assign_mantissa[i] = assign_mantissa[i] | read_rate[j][11:0];
+            assign_elapsed[i] = assign_elapsed[i] | read_elapsed[j];
+          end
+        end
+      end
+    end
+  end
+
+  // STAGE R+7: MULTIPLY
+  logic             s7_valid;
+  logic             s7_service;
+  logic [2:0]       s7_kind;
+  logic [6:0]       s7_group;
+  logic [9:0]       s7_node;
+  logic [51:0]      s7_info;
+  logic [15:0]      s7_stamp;
+  logic [7:0][25:0] s7_tokens;
+  logic [7:0][21:0] s7_finish;
+  logic [7:0][15:0] s7_old_stamp;
+  logic [7:0][39:0] s7_rate;
+  logic [N-1:0]          s7_assign_valid;
+  logic [N-1:0][7:0]     s7_assign_slot;
+  logic [N-1:0][11:0]    s7_assign_mantissa;
+  logic [N-1:0][15:0]    s7_assign_elapsed;
+  logic             s7_clk;
+
+  clock_gate u_gate_s7 (
+    .clk       (clk),
+    .enable    (s6_valid && s6_refill_op),
+    .scan_en   (scan_en),
+    .gated_clk (s7_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s7_valid <= 1'b0;
+    else
+      s7_valid <= s6_valid && s6_refill_op;
+  end
+
+  always_ff @(posedge s7_clk) begin
+    s7_service <= s6_service;
+    s7_kind <= s6_kind;
+    s7_group <= s6_group;
+    s7_node <= s6_node;
+    s7_info <= s6_info;
+    s7_stamp <= s6_stamp;
+    s7_tokens <= read_tokens;
+    s7_finish <= read_finish;
+    s7_old_stamp <= read_stamp;
+    s7_rate <= read_rate;
+    s7_assign_valid <= assign_valid;
+    s7_assign_slot <= assign_slot;
+    s7_assign_mantissa <= assign_mantissa;
+    s7_assign_elapsed <= assign_elapsed;
+  end
+
+  // nominal finish increments
+  logic [7:0][15:0] nominal_increment;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [27:0] product;
+      product = 28'(nominal) * 28'(s7_rate[j][39:28]);
+      nominal_increment[j] = (product[27:24] != 4'd0) ? 16'hffff : product[23:8];
+    end
+  end
+
+  // STAGE R+8: SHIFT, ADD AND CLAMP
+  logic             s8_valid;
+  logic             s8_service;
+  logic [2:0]       s8_kind;
+  logic [6:0]       s8_group;
+  logic [9:0]       s8_node;
+  logic [51:0]      s8_info;
+  logic [15:0]      s8_stamp;
+  logic [7:0][25:0] s8_tokens;
+  logic [7:0][21:0] s8_finish;
+  logic [7:0][15:0] s8_old_stamp;
+  logic [7:0][39:0] s8_rate;
+  logic [7:0][15:0] s8_increment;
+  logic [N-1:0]          s8_assign_valid;
+  logic [N-1:0][7:0]     s8_assign_slot;
+  logic             s8_clk;
+
+  clock_gate u_gate_s8 (
+    .clk       (clk),
+    .enable    (s7_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s8_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s8_valid <= 1'b0;
+    else
+      s8_valid <= s7_valid;
+  end
+
+  always_ff @(posedge s8_clk) begin
+    s8_service <= s7_service;
+    s8_kind <= s7_kind;
+    s8_group <= s7_group;
+    s8_node <= s7_node;
+    s8_info <= s7_info;
+    s8_stamp <= s7_stamp;
+    s8_tokens <= s7_tokens;
+    s8_finish <= s7_finish;
+    s8_old_stamp <= s7_old_stamp;
+    s8_rate <= s7_rate;
+    s8_increment <= nominal_increment;
+    s8_assign_valid <= s7_assign_valid;
+    s8_assign_slot <= s7_assign_slot;
+  end
+
+  // refill units, the product registered between R+7 and R+8
+  logic [N-1:0][25:0] unit_tokens;
+  logic [N-1:0][24:0] unit_depth;
+  logic [N-1:0][3:0]  unit_exponent;
+  logic [N-1:0][25:0] unit_refilled;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      unit_tokens[i] = '0;
+      unit_depth[i] = '0;
+      unit_exponent[i] = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (s8_assign_slot[i][j]) begin
+          unit_tokens[i] = unit_tokens[i] | s8_tokens[j];
+          unit_depth[i] = unit_depth[i] | {s8_rate[j][27:16], 13'd0};
+          unit_exponent[i] = unit_exponent[i] | s8_rate[j][15:12];
+        end
+      end
+    end
+  end
+
+  logic [N-1:0][27:0] s8_product;
+
+  for (genvar i = 0; i < N; i++) begin : g_refill
+    logic [27:0] product;
+
+    refill #(
+      .MANTISSA (12),
+      .SHIFT    (13),
+      .TOKENS   (26)
+    ) u_refill (
+      .mantissa     (s7_assign_mantissa[i]),
+      .elapsed      (s7_assign_elapsed[i]),
+      .product      (product),
+      .product_used (s8_product[i]),
+      .exponent  (unit_exponent[i]),
+      .tokens    (unit_tokens[i]),
+      .depth     (unit_depth[i]),
+      .increment (),
+      .refilled  (unit_refilled[i])
+    );
+
+    always_ff @(posedge s8_clk)
+      s8_product[i] <= product;
+  end
+
+  // snapshot and charged values of every member
+  logic [7:0]       refilled_member;
+  logic [7:0][25:0] snapshot_tokens;
+  logic [7:0][15:0] snapshot_stamp;
+  logic [7:0]       snapshot_positive;
+  logic [7:0][25:0] charged_tokens;
+  logic [7:0][21:0] charged_finish;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      refilled_member[j] = 1'b0;
+      snapshot_tokens[j] = s8_tokens[j];
+      for (int i = 0; i < N; i++) begin
+        if (s8_assign_valid[i] && s8_assign_slot[i][j]) begin
+          refilled_member[j] = 1'b1;
+          snapshot_tokens[j] = unit_refilled[i];
+        end
+      end
+      snapshot_stamp[j] = refilled_member[j] ? s8_stamp : s8_old_stamp[j];
+      snapshot_positive[j] = positive26(snapshot_tokens[j]);
+      charged_tokens[j] = saturate26(28'(signed'(snapshot_tokens[j])) - charge);
+      charged_finish[j] = s8_finish[j] + 22'(s8_increment[j]);
+    end
+  end
+
+  // STAGE R+9: COMPARE OR SERVICE WRITE
+  logic             s9_valid;
+  logic             s9_service;
+  logic [2:0]       s9_kind;
+  logic [6:0]       s9_group;
+  logic [9:0]       s9_node;
+  logic [51:0]      s9_info;
+  logic [7:0][25:0] s9_tokens;
+  logic [7:0][21:0] s9_finish;
+  logic [7:0][15:0] s9_stamp;
+  logic [7:0]       s9_positive;
+  logic [7:0][25:0] s9_charged_tokens;
+  logic [7:0][21:0] s9_charged_finish;
+  logic [7:0][15:0] s9_increment;
+  logic [7:0][11:0] s9_iwq;
+  logic [7:0]       s9_rate_on;
+  logic             s9_clk;
+
+  clock_gate u_gate_s9 (
+    .clk       (clk),
+    .enable    (s8_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s9_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s9_valid <= 1'b0;
+    else
+      s9_valid <= s8_valid;
+  end
+
+  always_ff @(posedge s9_clk) begin
+    s9_service <= s8_service;
+    s9_kind <= s8_kind;
+    s9_group <= s8_group;
+    s9_node <= s8_node;
+    s9_info <= s8_info;
+    s9_tokens <= snapshot_tokens;
+    s9_finish <= s8_finish;
+    s9_stamp <= snapshot_stamp;
+    s9_positive <= snapshot_positive;
+    s9_charged_tokens <= charged_tokens;
+    s9_charged_finish <= charged_finish;
+    s9_increment <= s8_increment;
+    for (int j = 0; j < 8; j++) begin
+      s9_iwq[j] <= s8_rate[j][39:28];
+      s9_rate_on[j] <= s8_rate[j][11:0] != 12'd0;
+    end
+  end
+
+  logic s9_pass;
+  logic s9_write;
+  logic s9_activate;
+
+  assign s9_pass = s9_valid && !s9_service;
+  assign s9_write = s9_valid && s9_service;
+  assign s9_activate = s9_write && s9_kind == SVC_ACTIVATE;
+
+  // ACTIVE AND READY BITS
+  logic [1023:0] active;
+  logic [1023:0] qready;
+  logic [7:0]    member_active;
+
+  assign member_active = active[8*s9_group +: 8];
+  assign act_head_active = active[act_head_queue];
+
+  always_comb begin
+    for (int t = 0; t < 128; t++)
+      qany[t] = |qready[8*t +: 8];
+  end
+
+  assign view_active = active[32*view_select +: 32];
+  assign view_ready = qready[32*view_select +: 32];
+
+  // CACHE
+  logic [7:0]       member_hit;
+  logic [7:0]       member_draining;
+  logic [7:0][64:0] member_data;
+  logic             write_valid;
+  logic [7:0]       write_slot;
+  logic [64:0]      write_data;
+  logic             corr_here;
+  logic [64:0]      corr_data;
+  logic [64:0]      corr_new_data;
+  logic             retire;
+  logic [64:0]      retire_data;
+  logic [7:0]       update_valid;
+  logic [7:0][64:0] update_data;
+
+  assign corr_here = corr_valid && corr_qlevel;
+
+  node_cache #(
+    .TAG          (10),
+    .DATA         (65),
+    .MEMBERS      (8),
+    .UPDATE_OTHER (1'b0)
+  ) u_cache (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .activity        (s9_valid || corr_here),
+    .next_valid      (s8_valid),
+    .next_group      (s8_group),
+    .stage_group     (s9_group),
+    .member_hit      (member_hit),
+    .member_draining (member_draining),
+    .member_data     (member_data),
+    .other_group     (s6_group),
+    .other_hit       (other_hit),
+    .other_draining  (),
+    .other_data      (),
+    .write_valid     (write_valid),
+    .write_slot      (write_slot),
+    .write_data      (write_data),
+    .corr_valid      (corr_here),
+    .corr_tag        (corr_queue),
+    .corr_data       (corr_data),
+    .corr_new_data   (corr_new_data),
+    .retire          (retire),
+    .retire_data     (retire_data),
+    .update_valid    (update_valid),
+    .update_data     (update_data),
+    .full            ()
+  );
+
+  // MEMBER STATE
+  logic [7:0][21:0] state_finish;
+  logic [7:0]       state_positive;
+  logic [7:0][25:0] winner_tokens;     // charged value of each member, should it win
+  logic [7:0][21:0] winner_finish;
+  logic [7:0][15:0] winner_stamp;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      if (member_hit[j]) begin
+        state_finish[j] = member_data[j][47:26];
+        state_positive[j] = positive26(member_data[j][25:0]);
+        winner_tokens[j] = saturate26(28'(signed'(member_data[j][25:0])) - charge);
+        winner_finish[j] = member_data[j][47:26] + 22'(s9_increment[j]);
+        winner_stamp[j] = member_data[j][63:48];
+      end
+      else begin
+        state_finish[j] = s9_finish[j];
+        state_positive[j] = s9_positive[j];
+        winner_tokens[j] = s9_charged_tokens[j];
+        winner_finish[j] = s9_charged_finish[j];
+        winner_stamp[j] = s9_stamp[j];
+      end
+    end
+  end
+
+  // COMPARE
+  // Every pair is compared at once. The same network finds the earliest other active queue for an activation.
+  logic [2:0] activate_slot;
+  logic [7:0] eligible;
+  logic [7:0][7:0] beats;
+  logic [7:0] winner;
+  logic       found;
+
+  assign activate_slot = s9_node[2:0];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      if (s9_pass)
+        eligible[j] = member_active[j] && state_positive[j];
+      else
+        eligible[j] = s9_activate && member_active[j] && activate_slot != 3'(j);
+    end
+  end
+
+  always_comb begin
+    beats = '0;
+    for (int j = 0; j < 8; j++) begin
+      for (int k = j + 1; k < 8; k++) begin
+        beats[j][k] = !precedes22(state_finish[k], state_finish[j]);
+        beats[k][j] = !beats[j][k];
+      end
+    end
+    for (int j = 0; j < 8; j++) begin
+      winner[j] = eligible[j];
+      for (int k = 0; k < 8; k++)
+        if (k != j)
+          winner[j] = winner[j] && (!eligible[k] || beats[j][k]);
+    end
+  end
+
+  assign found = |eligible;
+
+  // WINNER WRITE
+  logic [25:0] chosen_tokens;
+  logic [21:0] chosen_finish;
+  logic [15:0] chosen_stamp;
+  logic        chosen_rate_on;
+  logic [2:0]  winner_index;
+
+  always_comb begin
+    chosen_tokens = '0;
+    chosen_finish = '0;
+    chosen_stamp = '0;
+    chosen_rate_on = 1'b0;
+    winner_index = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (winner[j]) begin
+        chosen_tokens = chosen_tokens | winner_tokens[j];
+        chosen_finish = chosen_finish | winner_finish[j];
+        chosen_stamp = chosen_stamp | winner_stamp[j];
+        chosen_rate_on = chosen_rate_on | s9_rate_on[j];
+        winner_index = winner_index | 3'(j);
+      end
+    end
+  end
+
+  // correction of an entry, and of the winner when the correction names it
+  logic [2:0]  corr_slot;
+  logic        corr_in_group;
+  logic        corr_on_winner;
+  logic [25:0] corrected_tokens;
+  logic [21:0] corrected_finish;
+  logic [25:0] corrected_winner_tokens;
+  logic [21:0] corrected_winner_finish;
+
+  assign corr_slot = corr_queue[2:0];
+  assign corr_in_group = corr_here && s9_pass && corr_queue[9:3] == s9_group;
+  assign corr_on_winner = corr_in_group && winner[corr_slot];
+
+  assign corrected_tokens = saturate26(28'(signed'(corr_data[25:0])) + 28'(signed'(corr_dtq)));
+  assign corrected_finish = corr_data[47:26] + corr_dfq;
+  assign corr_new_data = {corr_data[64:48], corrected_finish, corrected_tokens};
+
+  assign corrected_winner_tokens = saturate26(28'(signed'(winner_tokens[corr_slot])) + 28'(signed'(corr_dtq)));
+  assign corrected_winner_finish = winner_finish[corr_slot] + corr_dfq;
+
+  assign write_valid = s9_pass && found;
+  assign write_slot = winner;
+
+  always_comb begin
+    if (corr_on_winner)
+      write_data = {chosen_rate_on, chosen_stamp, corrected_winner_finish, corrected_winner_tokens};
+    else
+      write_data = {chosen_rate_on, chosen_stamp, chosen_finish, chosen_tokens};
+  end
+
+  // GRANT AND REFUND
+  assign grant_valid = s9_pass && found;
+  assign grant_queue = {s9_group, winner_index};
+  assign grant_tclass = s9_info[51];
+  assign grant_vclass = s9_info[50];
+  assign grant_iwq = s9_iwq[winner_index];
+  assign grant_iwt = s9_info[49:40];
+  assign grant_iwv = s9_info[39:30];
+
+  assign refund_valid = s9_pass && !found;
+  assign refund_tenant = s9_group;
+  assign refund_tclass = s9_info[51];
+  assign refund_vclass = s9_info[50];
+  assign refund_inct = s9_info[29:16];
+  assign refund_incv = s9_info[15:0];
+
+  // SERVICE WRITE
+  // Uncached members are written from the snapshot. The activated queue moves up to the earliest other active
+  // finish time, in its entry when cached, and a draining entry so updated is written to memory as well.
+  logic [21:0] own_finish;
+  logic [21:0] earliest_finish;
+  logic [21:0] restamp_finish;
+  logic [7:0][63:0] service_word;
+  logic [7:0]       service_memory;
+
+  assign own_finish = state_finish[activate_slot];
+  assign earliest_finish = chosen_finish_plain(winner, state_finish);
+  assign restamp_finish = (found && precedes22(own_finish, earliest_finish)) ? earliest_finish : own_finish;
+
+  function automatic logic [21:0] chosen_finish_plain(input logic [7:0] select, input logic [7:0][21:0] finish);
+    logic [21:0] result;
+    result = '0;
+    for (int j = 0; j < 8; j++)
+      if (select[j])
+        result = result | finish[j];
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic restamp;
+      restamp = s9_activate && activate_slot == 3'(j);
+      update_valid[j] = restamp && member_hit[j];
+      update_data[j] = {member_data[j][64:48], restamp_finish, member_data[j][25:0]};
+      if (member_hit[j]) begin
+        service_memory[j] = restamp && member_draining[j];
+        service_word[j] = update_data[j][63:0];
+      end
+      else begin
+        service_memory[j] = s9_write && (s9_kind == SVC_ACTIVATE || s9_kind == SVC_QUEUE_STEP);
+        service_word[j] = {s9_stamp[j], restamp ? restamp_finish : s9_finish[j], s9_tokens[j]};
+      end
+    end
+  end
+
+  // STATE MEMORY WRITES
+  // Service writes fall in slot 0 and write-backs never do, so the two share the port.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      if (retire) begin
+        qstate_write_en[j] = corr_slot == 3'(j);
+        qstate_write_data[j] = retire_data[63:0];
+      end
+      else begin
+        qstate_write_en[j] = service_memory[j];
+        qstate_write_data[j] = service_word[j];
+      end
+    end
+  end
+
+  assign qstate_write_addr = retire ? corr_queue[9:3] : s9_group;
+
+  // READY REFRESH
+  // Later events of a cycle take precedence: compare or service write, then correction, then deactivation.
+  logic [7:0] group_ready;
+  logic       group_refresh;
+  logic       corr_ready;
+  logic [25:0] corr_final_tokens;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      if (s9_pass && winner[j])
+        group_ready[j] = member_active[j] && positive26(write_data[25:0]);
+      else
+        group_ready[j] = member_active[j] && state_positive[j];
+    end
+  end
+
+  assign group_refresh = s9_pass || (s9_write && (s9_kind == SVC_ACTIVATE || s9_kind == SVC_QUEUE_STEP));
+  assign corr_final_tokens = corr_on_winner ? write_data[25:0] : corrected_tokens;
+  assign corr_ready = active[corr_queue] && positive26(corr_final_tokens);
+
+  logic summary_clk;
+
+  clock_gate u_gate_summary (
+    .clk       (clk),
+    .enable    (rst || s9_valid || corr_here || deact_valid || act_grant),
+    .scan_en   (scan_en),
+    .gated_clk (summary_clk)
+  );
+
+  always_ff @(posedge summary_clk) begin
+    if (rst) begin
+      active <= '0;
+      qready <= '0;
+    end
+    else begin
+      for (int q = 0; q < 1024; q++) begin
+        if (group_refresh && q / 8 == int'(s9_group))
+          qready[q] <= group_ready[q % 8];
+        if (corr_here && q == int'(corr_queue))
+          qready[q] <= corr_ready;
+        if (deact_valid && q == int'(deact_queue)) begin
+          qready[q] <= 1'b0;
+          active[q] <= 1'b0;
+        end
+        else if (act_grant && q == int'(act_head_queue)) begin
+          active[q] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // REFILL FLAGS
+  // A bucket is short at zero tokens or less with a rate; only active queues count.
+  logic winner_short;
+  logic corr_short;
+  logic service_short;
+
+  assign winner_short = write_valid && chosen_rate_on && !positive26(write_data[25:0]);
+  assign corr_short = corr_here && corr_data[64] && active[corr_queue] && !positive26(corr_final_tokens);
+
+  always_comb begin
+    service_short = 1'b0;
+    for (int j = 0; j < 8; j++)
+      if (member_active[j] && s9_rate_on[j] && !state_positive[j])
+        service_short = 1'b1;
+    service_short = service_short && group_refresh && s9_write;
+  end
+
+  always_comb begin
+    flag_set = '0;
+    if (winner_short || service_short)
+      flag_set[s9_group] = 1'b1;
+    if (corr_short)
+      flag_set[corr_queue[9:3]] = 1'b1;
+  end
+
+  assign busy = s9_valid || corr_here;
+
+endmodule

@@ -1,0 +1,208 @@
+// Root of the scheduling tree: one key per VP and the pick among them.
+
+module root (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic [1:0]       slot,
+  input  logic             run,
+  input  logic             ctrl_enable,
+  input  logic             credit_avail,
+  input  logic             inflight_full,
+  input  logic [15:0]      nominal,
+  input  logic [31:0]      vready,
+
+  // PICK
+  output logic             pick,
+  output logic             root_valid,
+  output logic [4:0]       root_vp,
+
+  // KEY REFRESH
+  input  logic             key_refresh,
+  input  logic [4:0]       key_vp,
+  input  logic [12:0]      key_snapc,
+  input  logic [12:0]      key_snape,
+  input  logic [21:0]      key_finish,
+  input  logic [15:0]      key_inc,
+  input  logic             key_inc_load,
+  input  logic             key2_refresh,
+  input  logic [4:0]       key2_vp,
+  input  logic [12:0]      key2_snapc,
+  input  logic [12:0]      key2_snape,
+  input  logic [21:0]      key2_finish,
+  input  logic [15:0]      key2_inc,
+  input  logic             key2_inc_load,
+  output logic [31:0][15:0] key_inc_now,
+
+  // READ-BACK
+  input  logic [4:0]       view_select,
+  output logic [31:0]      view_key
+);
+
+  // KEYS
+  logic [31:0][12:0] snapc;
+  logic [31:0][12:0] snape;
+  logic [31:0][21:0] kfinish;
+  logic [31:0][15:0] kinc;
+  logic [31:0]       class_committed;
+  logic [31:0]       class_excess;
+
+  always_comb begin
+    for (int v = 0; v < 32; v++) begin
+      class_committed[v] = !snapc[v][12] && (|snapc[v][11:0]);
+      class_excess[v] = !class_committed[v] && !snape[v][12] && (|snape[v][11:0]);
+    end
+  end
+
+  assign key_inc_now = kinc;
+
+  // CANDIDATES
+  logic [31:0] eligible_committed;
+  logic [31:0] eligible_excess;
+  logic [31:0] candidate;
+  logic        can_pick;
+
+  assign eligible_committed = class_committed & vready;
+  assign eligible_excess = class_excess & vready;
+  assign candidate = (|eligible_committed) ? eligible_committed : eligible_excess;
+  assign can_pick = run && slot != 2'd3 && ctrl_enable && credit_avail && !inflight_full;
+
+  function automatic logic precedes22(input logic [21:0] a, input logic [21:0] b);
+    logic [21:0] difference;
+    difference = a - b;
+    return difference[21];
+  endfunction
+
+  // COMPARE
+  // Eight groups of four are compared pair by pair, then the eight group leaders pair by pair. Ties go to the
+  // lower VP number at both levels.
+  logic [7:0][3:0]  local_winner;
+  logic [7:0]       group_valid;
+  logic [7:0][21:0] group_finish;
+  logic [7:0]       group_winner;
+  logic [31:0]      winner;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      logic [3:0][3:0] beats;
+      beats = '0;
+      for (int i = 0; i < 4; i++) begin
+        for (int k = i + 1; k < 4; k++) begin
+          beats[i][k] = !precedes22(kfinish[4*g + k], kfinish[4*g + i]);
+          beats[k][i] = !beats[i][k];
+        end
+      end
+      group_finish[g] = '0;
+      for (int i = 0; i < 4; i++) begin
+        local_winner[g][i] = candidate[4*g + i];
+        for (int k = 0; k < 4; k++)
+          if (k != i)
+            local_winner[g][i] = local_winner[g][i] && (!candidate[4*g + k] || beats[i][k]);
+        if (local_winner[g][i])
+          group_finish[g] = group_finish[g] | kfinish[4*g + i];
+      end
+      group_valid[g] = |candidate[4*g +: 4];
+    end
+  end
+
+  always_comb begin
+    logic [7:0][7:0] beats;
+    beats = '0;
+    for (int g = 0; g < 8; g++) begin
+      for (int k = g + 1; k < 8; k++) begin
+        beats[g][k] = !precedes22(group_finish[k], group_finish[g]);
+        beats[k][g] = !beats[g][k];
+      end
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_winner[g] = group_valid[g];
+      for (int k = 0; k < 8; k++)
+        if (k != g)
+          group_winner[g] = group_winner[g] && (!group_valid[k] || beats[g][k]);
+    end
+    for (int v = 0; v < 32; v++)
+      winner[v] = group_winner[v / 4] && local_winner[v / 4][v % 4];
+  end
+
+  assign pick = can_pick && (|candidate);
+  assign root_valid = pick;
+
+  always_comb begin
+    root_vp = '0;
+    for (int v = 0; v < 32; v++)
+      if (winner[v])
+        root_vp = root_vp | 5'(v);
+  end
+
+  // KEY UPDATE
+  // A refresh replaces the pick's own charge, because its values already count the pick.
+  logic [10:0] nominal64;
+  logic        key_clk;
+
+  assign nominal64 = 11'((17'(nominal) + 17'd63) >> 6);
+
+  function automatic logic [12:0] charge13(input logic [12:0] value, input logic [10:0] amount);
+    logic signed [13:0] result;
+    result = 14'(signed'(value)) - $signed({3'd0, amount});
+    if (result < -14'sd4096)
+      return 13'h1000;
+    else
+      return result[12:0];
+  endfunction
+
+  clock_gate u_gate_keys (
+    .clk       (clk),
+    .enable    (rst || can_pick || key_refresh || key2_refresh),
+    .scan_en   (scan_en),
+    .gated_clk (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    if (rst) begin
+      snapc <= '0;
+      snape <= '0;
+      kfinish <= '0;
+      kinc <= '0;
+    end
+    else begin
+      for (int v = 0; v < 32; v++) begin
+        if (key_refresh && key_vp == 5'(v)) begin
+          snapc[v] <= key_snapc;
+          snape[v] <= key_snape;
+          kfinish[v] <= key_finish;
+          if (key_inc_load)
+            kinc[v] <= key_inc;
+        end
+        else if (key2_refresh && key2_vp == 5'(v)) begin
+          snapc[v] <= key2_snapc;
+          snape[v] <= key2_snape;
+          kfinish[v] <= key2_finish;
+          if (key2_inc_load)
+            kinc[v] <= key2_inc;
+        end
+        else if (pick && winner[v]) begin
+          if (class_committed[v])
+            snapc[v] <= charge13(snapc[v], nominal64);
+          else
+            snape[v] <= charge13(snape[v], nominal64);
+          kfinish[v] <= kfinish[v] + 22'(kinc[v]);
+        end
+      end
+    end
+  end
+
+  // READ-BACK
+  logic [1:0] view_class;
+
+  always_comb begin
+    if (class_committed[view_select])
+      view_class = 2'd2;
+    else if (class_excess[view_select])
+      view_class = 2'd1;
+    else
+      view_class = 2'd0;
+  end
+
+  assign view_key = {7'd0, vready[view_select], view_class, kfinish[view_select]};
+
+endmodule

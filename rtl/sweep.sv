@@ -1,0 +1,114 @@
+// Refill sweep: pending flags, round-robin and flag pointers, and the choice of the next step.
+
+module sweep (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic [1:0]   slot,
+  input  logic [7:0]   sweep_interval,
+  input  logic [191:0] flag_set,
+  input  logic         flag_event,      // a level may set a flag this cycle
+  output logic         sweep_req,
+  output logic [7:0]   sweep_group,
+  input  logic         sweep_grant
+);
+
+  localparam logic [7:0] LAST_GROUP = 8'd191;
+
+  logic [191:0] flags;
+  logic [7:0]   rr;
+  logic [7:0]   fp;
+  logic [1:0]   sc;
+  logic [5:0]   since;           // service slots since the last round-robin step, held at 63
+
+  // STEP CHOICE
+  logic [5:0]   interval;
+  logic         due;
+  logic [191:0] from_pointer;
+  logic [191:0] search;
+  logic [191:0] first_flag;
+  logic [7:0]   flag_group;
+  logic         round_robin;
+
+  assign interval = (sweep_interval > 8'd42) ? 6'd42 : sweep_interval[5:0];
+  assign due = since >= interval;
+
+  always_comb begin
+    for (int g = 0; g < 192; g++)
+      from_pointer[g] = flags[g] && g >= int'(fp);
+  end
+
+  assign search = (|from_pointer) ? from_pointer : flags;
+  assign first_flag = search & (~search + 192'd1);
+
+  always_comb begin
+    flag_group = '0;
+    for (int g = 0; g < 192; g++)
+      if (first_flag[g])
+        flag_group = flag_group | 8'(g);
+  end
+
+  assign round_robin = (sc == 2'd3 && due) || !(|flags);
+  assign sweep_group = round_robin ? rr : flag_group;
+  assign sweep_req = (|flags) || due;
+
+  // POINTERS
+  logic service_slot;
+  logic state_clk;
+
+  assign service_slot = slot == 2'd3;
+
+  clock_gate u_gate_state (
+    .clk       (clk),
+    .enable    (rst || service_slot),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (rst) begin
+      rr <= '0;
+      fp <= '0;
+      sc <= '0;
+      since <= '0;
+    end
+    else begin
+      if (sweep_grant) begin
+        sc <= sc + 2'd1;
+        if (round_robin)
+          rr <= (rr == LAST_GROUP) ? 8'd0 : rr + 8'd1;
+        else
+          fp <= (flag_group == LAST_GROUP) ? 8'd0 : flag_group + 8'd1;
+      end
+      if (sweep_grant && round_robin)
+        since <= '0;
+      else if (since != 6'd63)
+        since <= since + 6'd1;
+    end
+  end
+
+  // FLAGS
+  logic flag_clk;
+
+  clock_gate u_gate_flags (
+    .clk       (clk),
+    .enable    (rst || flag_event || service_slot),
+    .scan_en   (scan_en),
+    .gated_clk (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
+    if (rst) begin
+      flags <= '0;
+    end
+    else begin
+      for (int g = 0; g < 192; g++) begin
+        if (flag_set[g])
+          flags[g] <= 1'b1;
+        else if (sweep_grant && sweep_group == 8'(g))
+          flags[g] <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,740 @@
+// Tenant level of the grant pass, with the tenant ready bits, the tenant cache and the tenant-group step.
+
+module tenant_pass (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic [15:0]           now,
+  input  logic [15:0]           nominal,
+
+  // PASS FROM THE ROOT
+  input  logic                  root_valid,
+  input  logic [4:0]            root_vp,
+
+  // VP LEVEL OF THE SAME PASS
+  input  logic                  vp_ok,
+  input  logic                  vp_class,
+  input  logic [15:0]           vp_incv,
+  input  logic [9:0]            vp_iwv,
+  output logic                  tenant_found,
+
+  // TO THE QUEUE LEVEL
+  output logic                  to_queue_stage,     // a pass is in its compare stage
+  output logic                  to_queue_valid,
+  output logic [6:0]            to_queue_tenant,
+  output logic [51:0]           to_queue_info,
+
+  // SERVICE OPERATION
+  input  logic                  svc_valid,
+  input  logic [2:0]            svc_kind,
+  input  logic [9:0]            svc_group,
+  input  logic [2:0]            svc_target,
+  input  logic [45:0]           svc_wdata,
+  input  logic [45:0]           vstate_b_data,      // VP word B of the step, for tgstamp
+  output logic [45:0]           reg_read_data,
+
+  // CORRECTION
+  input  logic                  corr_valid,
+  input  logic [9:0]            corr_queue,
+  input  logic                  corr_tclass,
+  input  logic [12:0]           corr_dtt,
+  input  logic [19:0]           corr_dft,
+
+  // SUMMARIES
+  input  logic [127:0]          qany,
+  output logic [31:0]           vready,
+  output logic [31:0]           flag_set,
+  output logic                  busy,
+  input  logic [4:0]            view_select,
+  output logic [31:0]           view_tready,
+
+  // MEMORIES
+  output logic [3:0]            tstate_read_en,
+  output logic [4:0]            tstate_read_addr,
+  input  logic [3:0][45:0]      tstate_read_data,
+  output logic [3:0]            tstate_write_en,
+  output logic [4:0]            tstate_write_addr,
+  output logic [3:0][45:0]      tstate_write_data,
+  output logic [3:0]            trate_enable,
+  output logic                  trate_write,
+  output logic [4:0]            trate_addr,
+  output logic [45:0]           trate_write_data,
+  input  logic [3:0][45:0]      trate_read_data
+);
+
+  localparam logic [2:0] SVC_TENANT_STEP = 3'd2;
+  localparam logic [2:0] SVC_READ = 3'd4;
+  localparam logic [2:0] SVC_RATE_WRITE = 3'd5;
+  localparam logic [2:0] TARGET_TENANT_RATE = 3'd1;
+  localparam logic [2:0] TARGET_TENANT_STATE = 3'd4;
+
+  // ARITHMETIC
+  function automatic logic [12:0] saturate13(input logic signed [15:0] value);
+    if (value > 16'sd4095)
+      return 13'sd4095;
+    else if (value < -16'sd4096)
+      return -13'sd4096;
+    else
+      return value[12:0];
+  endfunction
+
+  function automatic logic positive13(input logic [12:0] value);
+    return !value[12] && (|value[11:0]);
+  endfunction
+
+  // min(tokens + increment, depth)
+  function automatic logic [12:0] refill13(input logic [12:0] tokens, input logic [13:0] increment,
+                                           input logic [11:0] depth);
+    logic signed [15:0] sum;
+    sum = 16'(signed'(tokens)) + $signed({2'b0, increment});
+    if (sum > $signed({4'd0, depth}))
+      return {1'b0, depth};
+    else
+      return sum[12:0];
+  endfunction
+
+  function automatic logic precedes20(input logic [19:0] a, input logic [19:0] b);
+    logic [19:0] difference;
+    difference = a - b;
+    return difference[19];
+  endfunction
+
+  logic [16:0] nominal_round;
+  logic [11:0] charge;                               // nominal in 32-byte units, rounded
+
+  assign nominal_round = 17'(nominal) + 17'd16;
+  assign charge = nominal_round[16:5];
+
+  function automatic logic [12:0] charge13(input logic [12:0] tokens, input logic [11:0] amount);
+    return saturate13(16'(signed'(tokens)) - $signed({4'd0, amount}));
+  endfunction
+
+  // STAGE R+1: READ ISSUE
+  logic       enter_step;
+  logic       enter_read;
+  logic       enter_rate_write;
+  logic       enter;
+  logic       t1_valid;
+  logic       t1_pass;
+  logic       t1_step;
+  logic       t1_read;
+  logic       t1_rate_write;
+  logic [2:0] t1_target;
+  logic [4:0] t1_vp;
+  logic [1:0] t1_slot;
+  logic [45:0] t1_wdata;
+  logic [15:0] t1_stamp;
+
+  assign enter_step = svc_valid && svc_kind == SVC_TENANT_STEP;
+  assign enter_read = svc_valid && svc_kind == SVC_READ
+                      && (svc_target == TARGET_TENANT_RATE || svc_target == TARGET_TENANT_STATE);
+  assign enter_rate_write = svc_valid && svc_kind == SVC_RATE_WRITE && svc_target == TARGET_TENANT_RATE;
+  assign enter = root_valid || enter_step || enter_read || enter_rate_write;
+
+  logic t1_clk;
+
+  clock_gate u_gate_t1 (
+    .clk       (clk),
+    .enable    (enter),
+    .scan_en   (scan_en),
+    .gated_clk (t1_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      t1_valid <= 1'b0;
+    else
+      t1_valid <= enter;
+  end
+
+  always_ff @(posedge t1_clk) begin
+    t1_pass <= root_valid;
+    t1_step <= enter_step;
+    t1_read <= enter_read;
+    t1_rate_write <= enter_rate_write;
+    t1_target <= svc_target;
+    t1_wdata <= svc_wdata;
+    t1_stamp <= now;
+    if (root_valid) begin
+      t1_vp <= root_vp;
+      t1_slot <= '0;
+    end
+    else if (enter_step) begin
+      t1_vp <= svc_group[4:0];
+      t1_slot <= '0;
+    end
+    else begin
+      t1_vp <= svc_group[6:2];
+      t1_slot <= svc_group[1:0];
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      tstate_read_en[j] = t1_valid && (t1_pass || t1_step
+                                       || (t1_read && t1_target == TARGET_TENANT_STATE && t1_slot == 2'(j)));
+      trate_enable[j] = t1_valid && (t1_pass || t1_step
+                                     || ((t1_read || t1_rate_write) && t1_target == TARGET_TENANT_RATE
+                                         && t1_slot == 2'(j)));
+    end
+  end
+
+  assign tstate_read_addr = t1_vp;
+  assign trate_addr = t1_vp;
+  assign trate_write = t1_valid && t1_rate_write;
+  assign trate_write_data = t1_wdata;
+
+  // STAGE R+2: READ DATA
+  logic        t2_valid;
+  logic        t2_pass;
+  logic        t2_step;
+  logic        t2_read;
+  logic [2:0]  t2_target;
+  logic [4:0]  t2_vp;
+  logic [1:0]  t2_slot;
+  logic [15:0] t2_stamp;
+  logic        t2_clk;
+
+  clock_gate u_gate_t2 (
+    .clk       (clk),
+    .enable    (t1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (t2_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      t2_valid <= 1'b0;
+    else
+      t2_valid <= t1_valid;
+  end
+
+  always_ff @(posedge t2_clk) begin
+    t2_pass <= t1_pass;
+    t2_step <= t1_step;
+    t2_read <= t1_read;
+    t2_target <= t1_target;
+    t2_vp <= t1_vp;
+    t2_slot <= t1_slot;
+    t2_stamp <= t1_stamp;
+  end
+
+  always_comb begin
+    if (t2_target == TARGET_TENANT_RATE)
+      reg_read_data = trate_read_data[t2_slot];
+    else
+      reg_read_data = tstate_read_data[t2_slot];
+  end
+
+  // STAGE R+3: INCREMENTS, STEP REFILL AND SNAPSHOT FORWARD
+  logic             t3_valid;
+  logic             t3_pass;
+  logic             t3_step;
+  logic [4:0]       t3_vp;
+  logic [15:0]      t3_stamp;
+  logic [15:0]      t3_elapsed;
+  logic [3:0][45:0] t3_state;
+  logic [3:0][45:0] t3_rate;
+  logic             t3_clk;
+
+  clock_gate u_gate_t3 (
+    .clk       (clk),
+    .enable    (t2_valid && (t2_pass || t2_step)),
+    .scan_en   (scan_en),
+    .gated_clk (t3_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      t3_valid <= 1'b0;
+    else
+      t3_valid <= t2_valid && (t2_pass || t2_step);
+  end
+
+  always_ff @(posedge t3_clk) begin
+    t3_pass <= t2_pass;
+    t3_step <= t2_step;
+    t3_vp <= t2_vp;
+    t3_stamp <= t2_stamp;
+    t3_elapsed <= t2_stamp - vstate_b_data[45:30];
+    t3_state <= tstate_read_data;
+    t3_rate <= trate_read_data;
+  end
+
+  // step refill of the eight buckets
+  logic [3:0][1:0][13:0] step_increment;
+  logic [3:0][1:0][12:0] step_refilled;
+  logic [3:0][1:0][11:0] step_depth;
+
+  for (genvar j = 0; j < 4; j++) begin : g_member
+    for (genvar b = 0; b < 2; b++) begin : g_bucket
+      // bucket 0 committed (CIR, CBS), bucket 1 excess (EIR, EBS)
+      assign step_depth[j][b] = {t3_rate[j][24 + 6*b +: 6], 6'd0};
+
+      logic [23:0] product;
+
+      refill #(
+        .MANTISSA (8),
+        .SHIFT    (21),
+        .TOKENS   (13)
+      ) u_refill (
+        .mantissa     (t3_rate[j][12*b +: 8]),
+        .elapsed      (t3_elapsed),
+        .product      (product),
+        .product_used (product),
+        .exponent  (t3_rate[j][12*b + 8 +: 4]),
+        .tokens    (t3_state[j][13*b +: 13]),
+        .depth     (step_depth[j][b]),
+        .increment (step_increment[j][b]),
+        .refilled  (step_refilled[j][b])
+      );
+    end
+  end
+
+  // step record, live from S+4 to S+6, its write stage at S+5
+  logic                  record_valid;
+  logic [1:0]            record_age;
+  logic [4:0]            record_vp;
+  logic [3:0][1:0][13:0] record_increment;
+  logic [3:0][1:0][11:0] record_depth;
+  logic [3:0][45:0]      record_word;
+  logic [3:0][1:0]       record_rate_on;
+  logic                  record_clk;
+  logic                  record_write;
+
+  clock_gate u_gate_record (
+    .clk       (clk),
+    .enable    (t3_valid && t3_step),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+      record_age <= '0;
+    end
+    else if (t3_valid && t3_step) begin
+      record_valid <= 1'b1;
+      record_age <= '0;
+    end
+    else if (record_valid) begin
+      record_valid <= record_age != 2'd2;
+      record_age <= record_age + 2'd1;
+    end
+  end
+
+  always_ff @(posedge record_clk) begin
+    record_vp <= t3_vp;
+    record_increment <= step_increment;
+    record_depth <= step_depth;
+    for (int j = 0; j < 4; j++) begin
+      record_word[j] <= {t3_state[j][45:26], step_refilled[j][1], step_refilled[j][0]};
+      record_rate_on[j][0] <= t3_rate[j][7:0] != 8'd0;
+      record_rate_on[j][1] <= t3_rate[j][19:12] != 8'd0;
+    end
+  end
+
+  assign record_write = record_valid && record_age == 2'd1;
+
+  // pass: increments, forward of a step that wrote after this read, charged values
+  logic             forward;
+  logic [3:0][12:0] pass_committed;
+  logic [3:0][12:0] pass_excess;
+  logic [3:0][13:0] pass_increment;
+
+  assign forward = record_valid && record_vp == t3_vp;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [25:0] product;
+      product = 26'(nominal) * 26'(t3_rate[j][45:36]);
+      pass_increment[j] = (product[25:22] != 4'd0) ? 14'h3fff : product[21:8];
+      if (forward) begin
+        pass_committed[j] = refill13(t3_state[j][12:0], record_increment[j][0], record_depth[j][0]);
+        pass_excess[j] = refill13(t3_state[j][25:13], record_increment[j][1], record_depth[j][1]);
+      end
+      else begin
+        pass_committed[j] = t3_state[j][12:0];
+        pass_excess[j] = t3_state[j][25:13];
+      end
+    end
+  end
+
+  // STAGE R+4: COMPARE
+  logic             t4_valid;
+  logic [4:0]       t4_vp;
+  logic [3:0][12:0] t4_committed;
+  logic [3:0][12:0] t4_excess;
+  logic [3:0][19:0] t4_finish;
+  logic [3:0][12:0] t4_charged_committed;
+  logic [3:0][12:0] t4_charged_excess;
+  logic [3:0][19:0] t4_charged_finish;
+  logic [3:0][13:0] t4_increment;
+  logic [3:0][9:0]  t4_iwt;
+  logic [3:0][1:0]  t4_rate_on;
+  logic             t4_clk;
+
+  clock_gate u_gate_t4 (
+    .clk       (clk),
+    .enable    (t3_valid && t3_pass),
+    .scan_en   (scan_en),
+    .gated_clk (t4_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      t4_valid <= 1'b0;
+    else
+      t4_valid <= t3_valid && t3_pass;
+  end
+
+  always_ff @(posedge t4_clk) begin
+    t4_vp <= t3_vp;
+    t4_committed <= pass_committed;
+    t4_excess <= pass_excess;
+    t4_increment <= pass_increment;
+    for (int j = 0; j < 4; j++) begin
+      t4_finish[j] <= t3_state[j][45:26];
+      t4_charged_committed[j] <= charge13(pass_committed[j], charge);
+      t4_charged_excess[j] <= charge13(pass_excess[j], charge);
+      t4_charged_finish[j] <= t3_state[j][45:26] + 20'(pass_increment[j]);
+      t4_iwt[j] <= t3_rate[j][45:36];
+      t4_rate_on[j][0] <= t3_rate[j][7:0] != 8'd0;
+      t4_rate_on[j][1] <= t3_rate[j][19:12] != 8'd0;
+    end
+  end
+
+  assign to_queue_stage = t4_valid;
+
+  // CACHE
+  logic [3:0]       member_hit;
+  logic [3:0][47:0] member_data;
+  logic [3:0]       other_hit;
+  logic [3:0]       other_draining;
+  logic [3:0][47:0] other_data;
+  logic             write_valid;
+  logic [3:0]       write_slot;
+  logic [47:0]      write_data;
+  logic [47:0]      corr_data;
+  logic [47:0]      corr_new_data;
+  logic             retire;
+  logic [47:0]      retire_data;
+  logic [3:0]       update_valid;
+  logic [3:0][47:0] update_data;
+
+  node_cache #(
+    .TAG          (7),
+    .DATA         (48),
+    .MEMBERS      (4),
+    .UPDATE_OTHER (1'b1)
+  ) u_cache (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .activity        (t4_valid || corr_valid || record_write),
+    .next_valid      (t3_valid && t3_pass),
+    .next_group      (t3_vp),
+    .stage_group     (t4_vp),
+    .member_hit      (member_hit),
+    .member_draining (),
+    .member_data     (member_data),
+    .other_group     (record_vp),
+    .other_hit       (other_hit),
+    .other_draining  (other_draining),
+    .other_data      (other_data),
+    .write_valid     (write_valid),
+    .write_slot      (write_slot),
+    .write_data      (write_data),
+    .corr_valid      (corr_valid),
+    .corr_tag        (corr_queue[9:3]),
+    .corr_data       (corr_data),
+    .corr_new_data   (corr_new_data),
+    .retire          (retire),
+    .retire_data     (retire_data),
+    .update_valid    (update_valid),
+    .update_data     (update_data),
+    .full            ()
+  );
+
+  // MEMBER STATE
+  // In the write stage of a tenant-group step on the same VP, a cached winner is charged after the step's refill.
+  logic             same_step;
+  logic [3:0][12:0] state_committed;
+  logic [3:0][12:0] state_excess;
+  logic [3:0][19:0] state_finish;
+  logic [3:0][12:0] after_committed;   // member as left without a charge
+  logic [3:0][12:0] after_excess;
+  logic [3:0][12:0] charged_committed;
+  logic [3:0][12:0] charged_excess;
+  logic [3:0][19:0] charged_finish;
+  logic [3:0][1:0]  state_rate_on;
+
+  assign same_step = record_write && record_vp == t4_vp;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (member_hit[j]) begin
+        state_committed[j] = member_data[j][12:0];
+        state_excess[j] = member_data[j][25:13];
+        state_finish[j] = member_data[j][45:26];
+        if (same_step) begin
+          after_committed[j] = refill13(member_data[j][12:0], record_increment[j][0], record_depth[j][0]);
+          after_excess[j] = refill13(member_data[j][25:13], record_increment[j][1], record_depth[j][1]);
+        end
+        else begin
+          after_committed[j] = member_data[j][12:0];
+          after_excess[j] = member_data[j][25:13];
+        end
+        charged_committed[j] = charge13(after_committed[j], charge);
+        charged_excess[j] = charge13(after_excess[j], charge);
+        charged_finish[j] = member_data[j][45:26] + 20'(t4_increment[j]);
+      end
+      else begin
+        state_committed[j] = t4_committed[j];
+        state_excess[j] = t4_excess[j];
+        state_finish[j] = t4_finish[j];
+        after_committed[j] = t4_committed[j];
+        after_excess[j] = t4_excess[j];
+        charged_committed[j] = t4_charged_committed[j];
+        charged_excess[j] = t4_charged_excess[j];
+        charged_finish[j] = t4_charged_finish[j];
+      end
+      state_rate_on[j] = t4_rate_on[j];
+    end
+  end
+
+  // COMPARE
+  logic [3:0]      group_any;
+  logic [3:0]      eligible_committed;
+  logic [3:0]      eligible_excess;
+  logic            class_committed;
+  logic [3:0]      eligible;
+  logic [3:0][3:0] beats;
+  logic [3:0]      winner;
+  logic            charge_pass;
+
+  assign group_any = qany[4*t4_vp +: 4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      eligible_committed[j] = group_any[j] && positive13(state_committed[j]);
+      eligible_excess[j] = group_any[j] && positive13(state_excess[j]);
+    end
+  end
+
+  assign class_committed = |eligible_committed;
+  assign eligible = class_committed ? eligible_committed : eligible_excess;
+  assign tenant_found = t4_valid && (|eligible);
+
+  always_comb begin
+    beats = '0;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = j + 1; k < 4; k++) begin
+        beats[j][k] = !precedes20(state_finish[k], state_finish[j]);
+        beats[k][j] = !beats[j][k];
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      winner[j] = eligible[j];
+      for (int k = 0; k < 4; k++)
+        if (k != j)
+          winner[j] = winner[j] && (!eligible[k] || beats[j][k]);
+    end
+  end
+
+  assign charge_pass = tenant_found && vp_ok;
+
+  // WINNER WRITE
+  logic [3:0][47:0] winner_word;
+  logic [47:0]      chosen_word;
+  logic [1:0]       winner_index;
+
+  always_comb begin
+    chosen_word = '0;
+    winner_index = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (class_committed)
+        winner_word[j] = {state_rate_on[j], charged_finish[j], after_excess[j], charged_committed[j]};
+      else
+        winner_word[j] = {state_rate_on[j], charged_finish[j], charged_excess[j], after_committed[j]};
+      if (winner[j]) begin
+        chosen_word = chosen_word | winner_word[j];
+        winner_index = winner_index | 2'(j);
+      end
+    end
+  end
+
+  // correction, and the winner corrected when the correction names it
+  logic [1:0]  corr_slot;
+  logic        corr_on_winner;
+  logic [47:0] corrected_winner;
+
+  function automatic logic [47:0] correct(input logic [47:0] word, input logic committed,
+                                          input logic [12:0] tokens, input logic [19:0] finish);
+    logic [47:0] result;
+    result = word;
+    if (committed)
+      result[12:0] = saturate13(16'(signed'(word[12:0])) + 16'(signed'(tokens)));
+    else
+      result[25:13] = saturate13(16'(signed'(word[25:13])) + 16'(signed'(tokens)));
+    result[45:26] = word[45:26] + finish;
+    return result;
+  endfunction
+
+  assign corr_slot = corr_queue[4:3];
+  assign corr_on_winner = corr_valid && charge_pass && corr_queue[9:5] == t4_vp && winner[corr_slot];
+  assign corr_new_data = correct(corr_data, corr_tclass, corr_dtt, corr_dft);
+  assign corrected_winner = correct(winner_word[corr_slot], corr_tclass, corr_dtt, corr_dft);
+
+  assign write_valid = charge_pass;
+  assign write_slot = winner;
+  assign write_data = corr_on_winner ? corrected_winner : chosen_word;
+
+  // TO THE QUEUE LEVEL
+  assign to_queue_valid = charge_pass;
+  assign to_queue_tenant = {t4_vp, winner_index};
+  assign to_queue_info = {class_committed, vp_class, t4_iwt[winner_index], vp_iwv, t4_increment[winner_index],
+                          vp_incv};
+
+  // STEP WRITE
+  // Uncached members take the refilled snapshot, cached ones the refill on their entry, and a draining entry is
+  // written to memory as well.
+  logic [3:0][45:0] step_word;
+  logic [3:0]       step_memory;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      update_valid[j] = record_write && other_hit[j];
+      update_data[j] = {other_data[j][47:46], other_data[j][45:26],
+                        refill13(other_data[j][25:13], record_increment[j][1], record_depth[j][1]),
+                        refill13(other_data[j][12:0], record_increment[j][0], record_depth[j][0])};
+      if (other_hit[j]) begin
+        step_memory[j] = record_write && other_draining[j];
+        step_word[j] = update_data[j][45:0];
+      end
+      else begin
+        step_memory[j] = record_write;
+        step_word[j] = record_word[j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (retire) begin
+        tstate_write_en[j] = corr_queue[4:3] == 2'(j);
+        tstate_write_data[j] = retire_data[45:0];
+      end
+      else begin
+        tstate_write_en[j] = step_memory[j];
+        tstate_write_data[j] = step_word[j];
+      end
+    end
+  end
+
+  assign tstate_write_addr = retire ? corr_queue[9:5] : record_vp;
+
+  // TENANT READY BITS
+  logic [127:0] tpos;
+  logic [3:0]   group_positive;
+  logic [3:0]   step_positive;
+  logic         corr_positive;
+  logic [47:0]  corr_final;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (charge_pass && winner[j])
+        group_positive[j] = positive13(write_data[12:0]) || positive13(write_data[25:13]);
+      else
+        group_positive[j] = positive13(after_committed[j]) || positive13(after_excess[j]);
+      if (other_hit[j])
+        step_positive[j] = positive13(update_data[j][12:0]) || positive13(update_data[j][25:13]);
+      else
+        step_positive[j] = positive13(record_word[j][12:0]) || positive13(record_word[j][25:13]);
+    end
+  end
+
+  assign corr_final = corr_on_winner ? write_data : corr_new_data;
+  assign corr_positive = positive13(corr_final[12:0]) || positive13(corr_final[25:13]);
+
+  logic tpos_clk;
+
+  clock_gate u_gate_tpos (
+    .clk       (clk),
+    .enable    (rst || t4_valid || record_write || corr_valid),
+    .scan_en   (scan_en),
+    .gated_clk (tpos_clk)
+  );
+
+  // The compare stage already includes a same-VP step, so the step refreshes only another VP's tenants.
+  always_ff @(posedge tpos_clk) begin
+    if (rst) begin
+      tpos <= '0;
+    end
+    else begin
+      for (int t = 0; t < 128; t++) begin
+        if (t4_valid && t / 4 == int'(t4_vp))
+          tpos[t] <= group_positive[t % 4];
+        else if (record_write && t / 4 == int'(record_vp))
+          tpos[t] <= step_positive[t % 4];
+        if (corr_valid && t == int'(corr_queue[9:3]))
+          tpos[t] <= corr_positive;
+      end
+    end
+  end
+
+  logic [127:0] tready;
+
+  assign tready = tpos & qany;
+
+  always_comb begin
+    for (int v = 0; v < 32; v++)
+      vready[v] = |tready[4*v +: 4];
+  end
+
+  assign view_tready = tready[32*view_select[1:0] +: 32];
+
+  // REFILL FLAGS
+  logic winner_short;
+  logic corr_short;
+  logic step_short;
+
+  always_comb begin
+    if (class_committed)
+      winner_short = charge_pass && state_rate_on[winner_index][0] && !positive13(write_data[12:0]);
+    else
+      winner_short = charge_pass && state_rate_on[winner_index][1] && !positive13(write_data[25:13]);
+    if (corr_tclass)
+      corr_short = corr_valid && corr_data[46] && !positive13(corr_final[12:0]);
+    else
+      corr_short = corr_valid && corr_data[47] && !positive13(corr_final[25:13]);
+    step_short = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (other_hit[j]) begin
+        if ((record_rate_on[j][0] && !positive13(update_data[j][12:0]))
+            || (record_rate_on[j][1] && !positive13(update_data[j][25:13])))
+          step_short = 1'b1;
+      end
+      else begin
+        if ((record_rate_on[j][0] && !positive13(record_word[j][12:0]))
+            || (record_rate_on[j][1] && !positive13(record_word[j][25:13])))
+          step_short = 1'b1;
+      end
+    end
+    step_short = step_short && record_write;
+  end
+
+  always_comb begin
+    flag_set = '0;
+    if (winner_short)
+      flag_set[t4_vp] = 1'b1;
+    if (step_short)
+      flag_set[record_vp] = 1'b1;
+    if (corr_short)
+      flag_set[corr_queue[9:5]] = 1'b1;
+  end
+
+  assign busy = t4_valid || record_write || corr_valid;
+
+endmodule

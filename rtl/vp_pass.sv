@@ -1,0 +1,640 @@
+// VP level of the grant pass, with the VP cache, the VP step and the values of the VP key refresh.
+
+module vp_pass (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic [15:0]           now,
+  input  logic [15:0]           nominal,
+
+  // PASS FROM THE ROOT
+  input  logic                  root_valid,
+  input  logic [4:0]            root_vp,
+
+  // TENANT LEVEL OF THE SAME PASS
+  output logic                  vp_ok,
+  output logic                  vp_class,
+  output logic [15:0]           vp_incv,
+  output logic [9:0]            vp_iwv,
+  input  logic                  tenant_found,
+  output logic                  fail_early,
+
+  // KEY REFRESH: COMPARE STAGE, AND CORRECTION OR VP STEP
+  output logic                  key_refresh,
+  output logic [4:0]            key_vp,
+  output logic [12:0]           key_snapc,
+  output logic [12:0]           key_snape,
+  output logic [21:0]           key_finish,
+  output logic [15:0]           key_inc,
+  output logic                  key_inc_load,
+  output logic                  key2_refresh,
+  output logic [4:0]            key2_vp,
+  output logic [12:0]           key2_snapc,
+  output logic [12:0]           key2_snape,
+  output logic [21:0]           key2_finish,
+  output logic [15:0]           key2_inc,
+  output logic                  key2_inc_load,
+  input  logic [31:0][15:0]     key_inc_now,        // kinc of every key, kept by a correction
+
+  // SERVICE OPERATION
+  input  logic                  svc_valid,
+  input  logic [2:0]            svc_kind,
+  input  logic [9:0]            svc_group,
+  input  logic [2:0]            svc_target,
+  input  logic [1:0]            svc_word,
+  input  logic [45:0]           svc_wdata,
+  output logic [45:0]           reg_read_data,
+
+  // CORRECTION
+  input  logic                  corr_valid,
+  input  logic [9:0]            corr_queue,
+  input  logic                  corr_vclass,
+  input  logic [18:0]           corr_dtv,
+  input  logic [21:0]           corr_dfv,
+
+  // SUMMARIES
+  output logic [31:0]           flag_set,
+  output logic                  busy,
+
+  // MEMORIES
+  output logic [1:0]            vstate_read_en,
+  output logic [4:0]            vstate_read_addr,
+  input  logic [1:0][45:0]      vstate_read_data,
+  output logic [1:0]            vstate_write_en,
+  output logic [4:0]            vstate_write_addr,
+  output logic [1:0][45:0]      vstate_write_data,
+  output logic [45:0]           vstate_b_write_mask,
+  output logic                  vrate_enable,
+  output logic                  vrate_write,
+  output logic [4:0]            vrate_addr,
+  output logic [45:0]           vrate_write_data,
+  input  logic [45:0]           vrate_read_data
+);
+
+  localparam logic [2:0] SVC_TENANT_STEP = 3'd2;
+  localparam logic [2:0] SVC_VP_STEP = 3'd3;
+  localparam logic [2:0] SVC_READ = 3'd4;
+  localparam logic [2:0] SVC_RATE_WRITE = 3'd5;
+  localparam logic [2:0] TARGET_VP_RATE = 3'd2;
+  localparam logic [2:0] TARGET_VP_STATE = 3'd5;
+  localparam logic [45:0] TGSTAMP_MASK = {16'hffff, 30'd0};
+
+  // ARITHMETIC
+  function automatic logic [18:0] saturate19(input logic signed [20:0] value);
+    if (value > 21'sd262143)
+      return 19'sd262143;
+    else if (value < -21'sd262144)
+      return -19'sd262144;
+    else
+      return value[18:0];
+  endfunction
+
+  function automatic logic positive19(input logic [18:0] value);
+    return !value[18] && (|value[17:0]);
+  endfunction
+
+  // VP state: committed [18:0], excess [37:19], finish [59:38], stamp [75:60], rate on [77:76]
+  function automatic logic [77:0] correct(input logic [77:0] word, input logic committed,
+                                          input logic [18:0] tokens, input logic [21:0] finish);
+    logic [77:0] result;
+    result = word;
+    if (committed)
+      result[18:0] = saturate19(21'(signed'(word[18:0])) + 21'(signed'(tokens)));
+    else
+      result[37:19] = saturate19(21'(signed'(word[37:19])) + 21'(signed'(tokens)));
+    result[59:38] = word[59:38] + finish;
+    return result;
+  endfunction
+
+  function automatic logic [45:0] word_a(input logic [77:0] state);
+    return {state[45:38], state[37:0]};
+  endfunction
+
+  function automatic logic [45:0] word_b(input logic [77:0] state);
+    return {16'd0, state[75:60], state[59:46]};
+  endfunction
+
+  function automatic logic short(input logic [77:0] state);
+    return (state[76] && !positive19(state[18:0])) || (state[77] && !positive19(state[37:19]));
+  endfunction
+
+  // STAGE R+1: READ ISSUE
+  logic        enter_step;
+  logic        enter_tenant_step;
+  logic        enter_read;
+  logic        enter_rate_write;
+  logic        enter;
+  logic        t1_valid;
+  logic        t1_pass;
+  logic        t1_step;
+  logic        t1_tenant_step;
+  logic        t1_read;
+  logic        t1_rate_write;
+  logic [2:0]  t1_target;
+  logic [1:0]  t1_word;
+  logic [4:0]  t1_vp;
+  logic [45:0] t1_wdata;
+  logic [15:0] t1_stamp;
+
+  assign enter_step = svc_valid && svc_kind == SVC_VP_STEP;
+  assign enter_tenant_step = svc_valid && svc_kind == SVC_TENANT_STEP;
+  assign enter_read = svc_valid && svc_kind == SVC_READ
+                      && (svc_target == TARGET_VP_RATE || svc_target == TARGET_VP_STATE);
+  assign enter_rate_write = svc_valid && svc_kind == SVC_RATE_WRITE && svc_target == TARGET_VP_RATE;
+  assign enter = root_valid || enter_step || enter_tenant_step || enter_read || enter_rate_write;
+
+  logic t1_clk;
+
+  clock_gate u_gate_t1 (
+    .clk       (clk),
+    .enable    (enter),
+    .scan_en   (scan_en),
+    .gated_clk (t1_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      t1_valid <= 1'b0;
+    else
+      t1_valid <= enter;
+  end
+
+  always_ff @(posedge t1_clk) begin
+    t1_pass <= root_valid;
+    t1_step <= enter_step;
+    t1_tenant_step <= enter_tenant_step;
+    t1_read <= enter_read;
+    t1_rate_write <= enter_rate_write;
+    t1_target <= svc_target;
+    t1_word <= svc_word;
+    t1_wdata <= svc_wdata;
+    t1_stamp <= now;
+    t1_vp <= root_valid ? root_vp : svc_group[4:0];
+  end
+
+  logic t1_refill_op;
+
+  assign t1_refill_op = t1_pass || t1_step;
+
+  always_comb begin
+    vstate_read_en[0] = t1_valid && (t1_refill_op || (t1_read && t1_target == TARGET_VP_STATE && !t1_word[1]));
+    vstate_read_en[1] = t1_valid && (t1_refill_op || t1_tenant_step
+                                     || (t1_read && t1_target == TARGET_VP_STATE && t1_word[1]));
+  end
+
+  assign vstate_read_addr = t1_vp;
+  assign vrate_enable = t1_valid && (t1_refill_op || ((t1_read || t1_rate_write) && t1_target == TARGET_VP_RATE));
+  assign vrate_write = t1_valid && t1_rate_write;
+  assign vrate_addr = t1_vp;
+  assign vrate_write_data = t1_wdata;
+
+  // STAGE R+2: READ DATA
+  logic        t2_valid;
+  logic        t2_pass;
+  logic        t2_step;
+  logic        t2_tenant_step;
+  logic [2:0]  t2_target;
+  logic [1:0]  t2_word;
+  logic [4:0]  t2_vp;
+  logic [15:0] t2_stamp;
+  logic        t2_clk;
+
+  clock_gate u_gate_t2 (
+    .clk       (clk),
+    .enable    (t1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (t2_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      t2_valid <= 1'b0;
+    else
+      t2_valid <= t1_valid;
+  end
+
+  always_ff @(posedge t2_clk) begin
+    t2_pass <= t1_pass;
+    t2_step <= t1_step;
+    t2_tenant_step <= t1_tenant_step;
+    t2_target <= t1_target;
+    t2_word <= t1_word;
+    t2_vp <= t1_vp;
+    t2_stamp <= t1_stamp;
+  end
+
+  always_comb begin
+    if (t2_target == TARGET_VP_RATE)
+      reg_read_data = vrate_read_data;
+    else
+      reg_read_data = vstate_read_data[t2_word[1]];
+  end
+
+  // STAGE R+3: REFILL AND INCREMENT
+  logic        t3_valid;
+  logic        t3_pass;
+  logic        t3_step;
+  logic        t3_tenant_step;
+  logic [4:0]  t3_vp;
+  logic [15:0] t3_stamp;
+  logic [15:0] t3_elapsed;
+  logic [45:0] t3_word_a;
+  logic [45:0] t3_word_b;
+  logic [45:0] t3_rate;
+  logic        t3_clk;
+  logic        t2_forward;
+
+  assign t2_forward = t2_valid && (t2_pass || t2_step || t2_tenant_step);
+
+  clock_gate u_gate_t3 (
+    .clk       (clk),
+    .enable    (t2_forward),
+    .scan_en   (scan_en),
+    .gated_clk (t3_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      t3_valid <= 1'b0;
+    else
+      t3_valid <= t2_forward;
+  end
+
+  always_ff @(posedge t3_clk) begin
+    t3_pass <= t2_pass;
+    t3_step <= t2_step;
+    t3_tenant_step <= t2_tenant_step;
+    t3_vp <= t2_vp;
+    t3_stamp <= t2_stamp;
+    t3_elapsed <= t2_stamp - vstate_read_data[1][29:14];
+    t3_word_a <= vstate_read_data[0];
+    t3_word_b <= vstate_read_data[1];
+    t3_rate <= vrate_read_data;
+  end
+
+  logic [1:0][18:0] refilled;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bucket
+    logic [23:0] product;
+
+    refill #(
+      .MANTISSA (8),
+      .SHIFT    (16),
+      .TOKENS   (19)
+    ) u_refill (
+      .mantissa     (t3_rate[12*b +: 8]),
+      .elapsed      (t3_elapsed),
+      .product      (product),
+      .product_used (product),
+      .exponent     (t3_rate[12*b + 8 +: 4]),
+      .tokens       (t3_word_a[19*b +: 19]),
+      .depth        ({t3_rate[24 + 6*b +: 6], 12'd0}),
+      .increment    (),
+      .refilled     (refilled[b])
+    );
+  end
+
+  logic [77:0] snapshot;
+  logic [15:0] increment;
+
+  assign snapshot = {t3_rate[19:12] != 8'd0, t3_rate[7:0] != 8'd0, t3_stamp, t3_word_b[13:0], t3_word_a[45:38],
+                     refilled[1], refilled[0]};
+
+  always_comb begin
+    logic [25:0] product;
+    product = 26'(nominal) * 26'(t3_rate[45:36]);
+    increment = (product[25:24] != 2'd0) ? 16'hffff : product[23:8];
+  end
+
+  // STAGE R+4: COMPARE
+  logic        t4_valid;
+  logic [4:0]  t4_vp;
+  logic [77:0] t4_snapshot;
+  logic [15:0] t4_increment;
+  logic [9:0]  t4_iwv;
+  logic        t4_clk;
+
+  clock_gate u_gate_t4 (
+    .clk       (clk),
+    .enable    (t3_valid && t3_pass),
+    .scan_en   (scan_en),
+    .gated_clk (t4_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      t4_valid <= 1'b0;
+    else
+      t4_valid <= t3_valid && t3_pass;
+  end
+
+  always_ff @(posedge t4_clk) begin
+    t4_vp <= t3_vp;
+    t4_snapshot <= snapshot;
+    t4_increment <= increment;
+    t4_iwv <= t3_rate[45:36];
+  end
+
+  // step record, its write stage at S+5
+  logic        record_valid;
+  logic        record_age;
+  logic        record_tenant;
+  logic [4:0]  record_vp;
+  logic [77:0] record_snapshot;
+  logic [15:0] record_increment;
+  logic        record_clk;
+  logic        record_write;
+
+  clock_gate u_gate_record (
+    .clk       (clk),
+    .enable    (t3_valid && (t3_step || t3_tenant_step)),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+      record_age <= 1'b0;
+    end
+    else if (t3_valid && (t3_step || t3_tenant_step)) begin
+      record_valid <= 1'b1;
+      record_age <= 1'b0;
+    end
+    else if (record_valid) begin
+      record_valid <= !record_age;
+      record_age <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge record_clk) begin
+    record_tenant <= t3_tenant_step;
+    record_vp <= t3_vp;
+    record_snapshot <= snapshot;
+    record_increment <= increment;
+  end
+
+  assign record_write = record_valid && record_age;
+
+  // CACHE, ONE ENTRY PER VP
+  logic [31:0]       valid;
+  logic [31:0][5:0]  refs;
+  logic [31:0][2:0]  drain;
+  logic [31:0][77:0] data;
+  logic [31:0]       draining;
+
+  always_comb begin
+    for (int v = 0; v < 32; v++)
+      draining[v] = valid[v] && refs[v] == 6'd0;
+  end
+
+  // COMPARE STAGE
+  logic        cached;
+  logic [77:0] state;
+  logic        class_committed;
+  logic        success;
+  logic [77:0] charged;
+  logic [77:0] written;
+
+  assign cached = valid[t4_vp];
+  assign state = cached ? data[t4_vp] : t4_snapshot;
+  assign class_committed = positive19(state[18:0]);
+  assign vp_ok = t4_valid && (class_committed || positive19(state[37:19]));
+  assign vp_class = class_committed;
+  assign vp_incv = t4_increment;
+  assign vp_iwv = t4_iwv;
+  assign success = vp_ok && tenant_found;
+  assign fail_early = t4_valid && !success;
+
+  always_comb begin
+    charged = state;
+    if (class_committed)
+      charged[18:0] = saturate19(21'(signed'(state[18:0])) - 21'(nominal));
+    else
+      charged[37:19] = saturate19(21'(signed'(state[37:19])) - 21'(nominal));
+    charged[59:38] = state[59:38] + 22'(t4_increment);
+    charged[77:76] = t4_snapshot[77:76];
+  end
+
+  // CORRECTION
+  logic [4:0]  corr_vp;
+  logic        corr_same;
+  logic [77:0] corr_entry;
+  logic [77:0] corrected;
+  logic        retire;
+
+  assign corr_vp = corr_queue[9:5];
+  assign corr_same = corr_valid && t4_valid && corr_vp == t4_vp;
+  assign corr_entry = (corr_same && success) ? charged : data[corr_vp];
+  assign corrected = correct(corr_entry, corr_vclass, corr_dtv, corr_dfv);
+  assign written = (corr_same && success) ? corrected : charged;
+  assign retire = corr_valid && refs[corr_vp] == 6'd1 && !(corr_same && success);
+
+  logic cache_clk;
+
+  clock_gate u_gate_cache (
+    .clk       (clk),
+    .enable    (rst || t4_valid || corr_valid || (|draining)),
+    .scan_en   (scan_en),
+    .gated_clk (cache_clk)
+  );
+
+  always_ff @(posedge cache_clk) begin
+    if (rst) begin
+      valid <= '0;
+      refs <= '0;
+      drain <= '0;
+    end
+    else begin
+      for (int v = 0; v < 32; v++) begin
+        logic take;
+        logic release_ref;
+        take = success && t4_vp == 5'(v);
+        release_ref = corr_valid && corr_vp == 5'(v);
+        if (take && !release_ref)
+          refs[v] <= refs[v] + 6'd1;
+        else if (release_ref && !take)
+          refs[v] <= refs[v] - 6'd1;
+        if (take)
+          valid[v] <= 1'b1;
+        else if (draining[v] && drain[v] == 3'd1)
+          valid[v] <= 1'b0;
+        if (release_ref && refs[v] == 6'd1 && !take)
+          drain[v] <= 3'd4;
+        else if (draining[v] && !take)
+          drain[v] <= drain[v] - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge cache_clk) begin
+    for (int v = 0; v < 32; v++) begin
+      if (success && t4_vp == 5'(v))
+        data[v] <= written;
+      else if (corr_valid && corr_vp == 5'(v))
+        data[v] <= corrected;
+    end
+  end
+
+  // STEP WRITE
+  // A VP step writes an uncached VP from its snapshot; a tenant-group step writes tgstamp into word B.
+  logic        step_write;
+  logic        step_cached;
+  logic [77:0] step_state;
+
+  assign step_write = record_write && !record_tenant;
+  assign step_cached = valid[record_vp];
+  assign step_state = step_cached ? data[record_vp] : record_snapshot;
+
+  always_comb begin
+    vstate_write_en = '0;
+    vstate_write_addr = record_vp;
+    vstate_write_data[0] = word_a(record_snapshot);
+    vstate_write_data[1] = word_b(record_snapshot);
+    vstate_b_write_mask = ~TGSTAMP_MASK;
+    if (retire) begin
+      vstate_write_en = 2'b11;
+      vstate_write_addr = corr_vp;
+      vstate_write_data[0] = word_a(corrected);
+      vstate_write_data[1] = word_b(corrected);
+    end
+    else if (step_write && !step_cached) begin
+      vstate_write_en = 2'b11;
+    end
+    else if (record_write && record_tenant) begin
+      vstate_write_en = 2'b10;
+      vstate_write_data[1] = {record_snapshot[75:60], 30'd0};
+      vstate_b_write_mask = TGSTAMP_MASK;
+    end
+  end
+
+  // KEY REFRESH
+  // p counts the root picks of the VP in this cycle and the three before it, whose VP stage has not yet run.
+  logic [2:0]      pick_valid;
+  logic [2:0][4:0] pick_vp;
+  logic [10:0]     nominal64;
+
+  assign nominal64 = 11'((17'(nominal) + 17'd63) >> 6);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= '0;
+      pick_vp <= '0;
+    end
+    else begin
+      pick_valid <= {pick_valid[1:0], root_valid};
+      pick_vp <= {pick_vp[1:0], root_vp};
+    end
+  end
+
+  function automatic logic [1:0] earlier_picks(input logic [2:0] valid_in, input logic [2:0][4:0] vp_in,
+                                               input logic [4:0] vp);
+    logic [1:0] count;
+    count = '0;
+    for (int i = 0; i < 3; i++)
+      if (valid_in[i] && vp_in[i] == vp)
+        count = count + 2'd1;
+    return count;
+  endfunction
+
+  function automatic logic [12:0] snapshot13(input logic [18:0] tokens, input logic [12:0] picks_charge);
+    logic signed [13:0] value;
+    value = 14'(signed'(tokens[18:6])) - $signed({1'b0, picks_charge});
+    if (value < -14'sd4096)
+      return 13'h1000;
+    else
+      return value[12:0];
+  endfunction
+
+  function automatic logic [47:0] key_value(input logic [77:0] node, input logic [15:0] inc,
+                                            input logic [2:0] picks, input logic [10:0] unit);
+    logic [12:0] picks_charge;
+    logic [21:0] picks_finish;
+    picks_charge = 13'(picks) * 13'(unit);
+    picks_finish = 22'(picks) * 22'(inc);
+    return {node[59:38] + picks_finish, snapshot13(node[37:19], picks_charge),
+            snapshot13(node[18:0], picks_charge)};
+  endfunction
+
+  // first port: the compare stage
+  logic [77:0] key_state;
+  logic [1:0]  key_earlier;
+  logic [47:0] key_without;
+  logic [47:0] key_with;
+
+  assign key_state = success ? written : (corr_same ? corrected : state);
+  assign key_earlier = earlier_picks(pick_valid, pick_vp, t4_vp);
+  assign key_without = key_value(key_state, t4_increment, {1'b0, key_earlier}, nominal64);
+  assign key_with = key_value(key_state, t4_increment, 3'(key_earlier) + 3'd1, nominal64);
+
+  logic compare_keeps;             // a failed pass on the VP of a VP step leaves the key to the step
+
+  assign compare_keeps = !(step_write && record_vp == t4_vp && !success);
+  assign key_refresh = t4_valid && compare_keeps;
+  assign key_vp = t4_vp;
+  assign {key_finish, key_snape, key_snapc} = (root_valid && root_vp == t4_vp) ? key_with : key_without;
+  assign key_inc = t4_increment;
+  assign key_inc_load = 1'b1;
+
+  // second port: a correction on another VP, or the VP step
+  logic [4:0]  key2_target;
+  logic [77:0] key2_state;
+  logic [15:0] key2_increment;
+  logic [1:0]  key2_earlier;
+  logic [47:0] key2_without;
+  logic [47:0] key2_with;
+
+  always_comb begin
+    if (step_write) begin
+      key2_target = record_vp;
+      key2_state = step_state;
+      key2_increment = record_increment;
+      key2_refresh = !(t4_valid && record_vp == t4_vp && success);
+      key2_inc_load = 1'b1;
+    end
+    else begin
+      key2_target = corr_vp;
+      key2_state = corrected;
+      key2_increment = key_inc_now[corr_vp];
+      key2_refresh = corr_valid && !corr_same;
+      key2_inc_load = 1'b0;
+    end
+  end
+
+  assign key2_earlier = earlier_picks(pick_valid, pick_vp, key2_target);
+  assign key2_without = key_value(key2_state, key2_increment, {1'b0, key2_earlier}, nominal64);
+  assign key2_with = key_value(key2_state, key2_increment, 3'(key2_earlier) + 3'd1, nominal64);
+  assign key2_vp = key2_target;
+  assign {key2_finish, key2_snape, key2_snapc} = (root_valid && root_vp == key2_target) ? key2_with : key2_without;
+  assign key2_inc = key2_increment;
+
+  // REFILL FLAGS
+  logic winner_short;
+  logic corr_short;
+  logic step_short;
+
+  always_comb begin
+    if (class_committed)
+      winner_short = success && written[76] && !positive19(written[18:0]);
+    else
+      winner_short = success && written[77] && !positive19(written[37:19]);
+    if (corr_vclass)
+      corr_short = corr_valid && corrected[76] && !positive19(corrected[18:0]);
+    else
+      corr_short = corr_valid && corrected[77] && !positive19(corrected[37:19]);
+    step_short = step_write && short(step_state);
+  end
+
+  always_comb begin
+    flag_set = '0;
+    if (winner_short)
+      flag_set[t4_vp] = 1'b1;
+    if (corr_short)
+      flag_set[corr_vp] = 1'b1;
+    if (step_short)
+      flag_set[record_vp] = 1'b1;
+  end
+
+  assign busy = t4_valid || corr_valid || record_write;
+
+endmodule
