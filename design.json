@@ -7,7 +7,22 @@
     "rtl/mem_2p_128x64.sv",
     "rtl/mem_1p_128x64.sv",
     "rtl/mem_2p_32x46.sv",
-    "rtl/mem_1p_32x46.sv"
+    "rtl/mem_1p_32x46.sv",
+    "rtl/act_intake.sv",
+    "rtl/grant_if.sv",
+    "rtl/feedback.sv",
+    "rtl/reg_port.sv",
+    "rtl/reg_file.sv",
+    "rtl/timebase.sv",
+    "rtl/refill.sv",
+    "rtl/node_cache.sv",
+    "rtl/root.sv",
+    "rtl/vp_pass.sv",
+    "rtl/tenant_pass.sv",
+    "rtl/queue_pass.sv",
+    "rtl/sweep.sv",
+    "rtl/service.sv",
+    "rtl/ogma_txs.sv"
   ],
   "inc": [],
   "clocks": [
