@@ -20,8 +20,12 @@ module feedback (
   input  logic [11:0] head_iwq,
   input  logic [9:0]  head_iwt,
   input  logic [9:0]  head_iwv,
-  input  logic [15:0] head_length,
+  input  logic        next_recorded,
+  input  logic [15:0] next_length,
   output logic        head_advance,
+  input  logic [11:0] after_iwq,
+  input  logic [9:0]  after_iwt,
+  input  logic [9:0]  after_iwv,
   input  logic        refund_valid,
   input  logic [6:0]  refund_tenant,
   input  logic        refund_tclass,
@@ -49,6 +53,9 @@ module feedback (
   logic        length_valid;
   logic [9:0]  length_queue;
   logic [15:0] length_bytes;
+  logic [15:0] clamped_bytes;
+
+  assign clamped_bytes = |len_bytes[25:16] ? 16'hffff : len_bytes[15:0];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -59,7 +66,7 @@ module feedback (
 
   always_ff @(posedge clk) begin
     length_queue <= len_queue;
-    length_bytes <= |len_bytes[25:16] ? 16'hffff : len_bytes[15:0];
+    length_bytes <= clamped_bytes;
   end
 
   // MATCH
@@ -135,14 +142,19 @@ module feedback (
   assign head_advance = prepare_feedback;
 
   // FEEDBACK DELTAS
-  // The length being matched in this cycle is used directly when the head entry is the one matched.
+  // The length of the coming correction is chosen one edge ahead: the head entry's recorded length, or else the
+  // length arriving now, which is the one matched at the head in the next cycle if any is.
   logic [15:0] length;
   logic [16:0] nominal_less_length;
 
-  assign length = head_recorded ? head_length : length_bytes;
+  always_ff @(posedge clk)
+    length <= next_recorded ? next_length : clamped_bytes;
   assign nominal_less_length = {1'b0, nominal} - {1'b0, length};
 
-  // finish increments of the length and of the nominal charge
+  // NOMINAL INCREMENTS
+  // The increments of the nominal charge follow the head entry one edge late, from the entry after head when head
+  // moves. They are only stale in the cycle after a grant is written at the head, and an entry is never prepared
+  // in that cycle, because its feedback cannot be matched before the second cycle after the grant.
   function automatic logic [15:0] increment(logic [15:0] bytes, logic [11:0] weight, logic [15:0] limit);
     logic [19:0] scaled;
     scaled = 20'((28'(bytes) * 28'(weight)) >> 8);
@@ -151,19 +163,43 @@ module feedback (
     return scaled[15:0];
   endfunction
 
-  logic [15:0] queue_length_inc;
-  logic [15:0] queue_nominal_inc;
-  logic [15:0] tenant_length_inc;
-  logic [15:0] tenant_nominal_inc;
-  logic [15:0] vp_length_inc;
-  logic [15:0] vp_nominal_inc;
+  logic [11:0] source_iwq;
+  logic [9:0]  source_iwt;
+  logic [9:0]  source_iwv;
+  logic [15:0] nominal_incq;
+  logic [13:0] nominal_inct;
+  logic [15:0] nominal_incv;
 
-  assign queue_length_inc = increment(length, head_iwq, 16'hffff);
-  assign queue_nominal_inc = increment(nominal, head_iwq, 16'hffff);
-  assign tenant_length_inc = increment(length, {2'd0, head_iwt}, 16'h3fff);
-  assign tenant_nominal_inc = increment(nominal, {2'd0, head_iwt}, 16'h3fff);
-  assign vp_length_inc = increment(length, {2'd0, head_iwv}, 16'hffff);
-  assign vp_nominal_inc = increment(nominal, {2'd0, head_iwv}, 16'hffff);
+  assign source_iwq = head_advance ? after_iwq : head_iwq;
+  assign source_iwt = head_advance ? after_iwt : head_iwt;
+  assign source_iwv = head_advance ? after_iwv : head_iwv;
+
+  always_ff @(posedge clk) begin
+    nominal_incq <= increment(nominal, source_iwq, 16'hffff);
+    nominal_inct <= 14'(increment(nominal, {2'd0, source_iwt}, 16'h3fff));
+    nominal_incv <= increment(nominal, {2'd0, source_iwv}, 16'hffff);
+  end
+
+  // FINISH DELTAS
+  // inc(L) - inc(NOMINAL) is formed as (L * iw - inc(NOMINAL) * 256) / 256 in one product tree. The floor of the
+  // quotient is exact because the subtrahend is a multiple of 256, and 30 bits keep the negative results right.
+  logic [29:0] queue_product;
+  logic [29:0] tenant_product;
+  logic [29:0] vp_product;
+  logic [21:0] queue_delta;
+  logic [19:0] tenant_delta;
+  logic [21:0] vp_delta;
+
+  assign queue_product = 30'(length) * 30'(head_iwq);
+  assign tenant_product = 30'(length) * 30'(head_iwt);
+  assign vp_product = 30'(length) * 30'(head_iwv);
+
+  assign queue_delta = queue_product >= 30'h100_0000 ? 22'(16'hffff - nominal_incq)
+                                                     : 22'((queue_product - {6'd0, nominal_incq, 8'd0}) >> 8);
+  assign tenant_delta = tenant_product >= 30'h40_0000 ? 20'(14'h3fff - nominal_inct)
+                                                      : 20'((tenant_product - {8'd0, nominal_inct, 8'd0}) >> 8);
+  assign vp_delta = vp_product >= 30'h100_0000 ? 22'(16'hffff - nominal_incv)
+                                               : 22'((vp_product - {6'd0, nominal_incv, 8'd0}) >> 8);
 
   // tenant tokens in 32-byte units, rounded to nearest
   function automatic logic [11:0] units(logic [15:0] bytes);
@@ -201,7 +237,7 @@ module feedback (
   // A refund gives back the nominal charges of the VP and the tenant, and leaves the queue level alone.
   always_ff @(posedge correction_clk) begin
     corr_dtq <= {{2{nominal_less_length[16]}}, nominal_less_length, 7'd0};
-    corr_dfq <= {6'd0, queue_length_inc} - {6'd0, queue_nominal_inc};
+    corr_dfq <= queue_delta;
     if (refund_pop) begin
       corr_queue <= {refund_entry_tenant[refund_read], 3'd0};
       corr_qlevel <= 1'b0;
@@ -217,9 +253,9 @@ module feedback (
       corr_tclass <= head_tclass;
       corr_vclass <= head_vclass;
       corr_dtt <= {1'b0, nominal_units} - {1'b0, length_units};
-      corr_dft <= {4'd0, tenant_length_inc} - {4'd0, tenant_nominal_inc};
+      corr_dft <= tenant_delta;
       corr_dtv <= {{2{nominal_less_length[16]}}, nominal_less_length};
-      corr_dfv <= {6'd0, vp_length_inc} - {6'd0, vp_nominal_inc};
+      corr_dfv <= vp_delta;
     end
   end
 

@@ -32,8 +32,12 @@ module grant_if (
   output logic [11:0] head_iwq,
   output logic [9:0]  head_iwt,
   output logic [9:0]  head_iwv,
-  output logic [15:0] head_length,
+  output logic        next_recorded,   // head_recorded and the head's length as they will be in the next cycle
+  output logic [15:0] next_length,
   input  logic        head_advance,
+  output logic [11:0] after_iwq,       // inverse weights of the entry after head
+  output logic [9:0]  after_iwt,
+  output logic [9:0]  after_iwv,
   output logic        err_credit,
   output logic [5:0]  status_inflight,
   output logic [7:0]  status_credits
@@ -81,6 +85,7 @@ module grant_if (
   logic [5:0] xfer;
   logic [5:0] fb;
   logic [5:0] head;
+  logic [4:0] head_after;      // head + 1, kept apart to spare the increment in the select
   logic       transfer;
 
   assign transfer = gnt_valid && gnt_ready;
@@ -91,6 +96,7 @@ module grant_if (
       xfer <= 6'd0;
       fb <= 6'd0;
       head <= 6'd0;
+      head_after <= 5'd1;
     end else begin
       if (grant_valid)
         tail <= tail + 6'd1;
@@ -98,8 +104,10 @@ module grant_if (
         xfer <= xfer + 6'd1;
       if (fb_match)
         fb <= fb + 6'd1;
-      if (head_advance)
+      if (head_advance) begin
         head <= head + 6'd1;
+        head_after <= head_after + 5'd1;
+      end
     end
   end
 
@@ -159,18 +167,82 @@ module grant_if (
     assign entry_length[index] = length;
   end
 
-  // FEEDBACK AND CORRECTION VIEWS
-  assign fb_waiting = fb != xfer;
-  assign fb_queue = entry_queue[fb[4:0]];
+  // FEEDBACK VIEW
+  // The queue at fb is kept in its own register, so that the match needs no 32-way select.
+  logic [5:0] fb_next;
+  logic [4:0] fb_after;
 
+  assign fb_next = fb + {5'd0, fb_match};
+  assign fb_after = fb[4:0] + 5'd1;
+  assign fb_waiting = fb != xfer;
   assign head_recorded = head != fb;
-  assign head_queue = entry_queue[head[4:0]];
-  assign head_tclass = entry_tclass[head[4:0]];
-  assign head_vclass = entry_vclass[head[4:0]];
-  assign head_iwq = entry_iwq[head[4:0]];
-  assign head_iwt = entry_iwt[head[4:0]];
-  assign head_iwv = entry_iwv[head[4:0]];
-  assign head_length = entry_length[head[4:0]];
+
+  always_ff @(posedge clk) begin
+    if (grant_valid && tail == fb_next)
+      fb_queue <= grant_queue;
+    else if (fb_match)
+      fb_queue <= entry_queue[fb_after];
+  end
+
+  // HEAD COPY
+  // The entry at head is copied into its own registers one edge ahead, so that the correction arithmetic starts from
+  // flops and not from the 32-way select. A grant or a length written to the coming head entry goes in directly.
+  logic [5:0] head_next;
+  logic       head_grant_load;
+  logic       head_length_load;
+  logic       head_grant_clk;
+  logic       head_length_clk;
+
+  assign head_next = head + {5'd0, head_advance};
+  assign head_grant_load = (grant_valid && tail == head_next) || head_advance;
+  assign head_length_load = (fb_match && fb == head_next) || head_advance;
+
+  clock_gate u_head_grant_gate (
+    .clk       (clk),
+    .enable    (head_grant_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_grant_clk)
+  );
+
+  clock_gate u_head_length_gate (
+    .clk       (clk),
+    .enable    (head_length_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_length_clk)
+  );
+
+  always_ff @(posedge head_grant_clk) begin
+    if (grant_valid && tail == head_next) begin
+      head_queue <= grant_queue;
+      head_tclass <= grant_tclass;
+      head_vclass <= grant_vclass;
+      head_iwq <= grant_iwq;
+      head_iwt <= grant_iwt;
+      head_iwv <= grant_iwv;
+    end else begin
+      head_queue <= entry_queue[head_after];
+      head_tclass <= entry_tclass[head_after];
+      head_vclass <= entry_vclass[head_after];
+      head_iwq <= entry_iwq[head_after];
+      head_iwt <= entry_iwt[head_after];
+      head_iwv <= entry_iwv[head_after];
+    end
+  end
+
+  assign after_iwq = entry_iwq[head_after];
+  assign after_iwt = entry_iwt[head_after];
+  assign after_iwv = entry_iwv[head_after];
+
+  logic [15:0] head_length;
+  logic [15:0] head_length_new;
+
+  assign head_length_new = fb_match && fb == head_next ? fb_length : entry_length[head_after];
+
+  always_ff @(posedge head_length_clk)
+    head_length <= head_length_new;
+
+  assign next_length = head_length_load ? head_length_new : head_length;
+  assign next_recorded = head_next != fb_next;
 
   // OUTPUT REGISTER
   // Both outcomes of the transfer are prepared ahead, so gnt_ready only selects between them.
