@@ -12,16 +12,12 @@ module feedback (
   input  logic        fb_waiting,
   input  logic [9:0]  fb_queue,
   output logic        fb_match,
-  output logic [15:0] fb_length,
-  input  logic        head_recorded,
   input  logic [9:0]  head_queue,
   input  logic        head_tclass,
   input  logic        head_vclass,
   input  logic [11:0] head_iwq,
   input  logic [9:0]  head_iwt,
   input  logic [9:0]  head_iwv,
-  input  logic        next_recorded,
-  input  logic [15:0] next_length,
   output logic        head_advance,
   input  logic [11:0] after_iwq,
   input  logic [9:0]  after_iwt,
@@ -71,8 +67,56 @@ module feedback (
 
   // MATCH
   assign fb_match = length_valid && fb_waiting && length_queue == fb_queue;
-  assign fb_length = length_bytes;
   assign err_unmatched = length_valid && !fb_match;
+
+  // RECORDED LENGTHS
+  // Lengths of matched grants whose corrections are not yet prepared, in grant order. They are grants in flight,
+  // so 32 entries always suffice.
+  logic [15:0] recorded [32];
+  logic [4:0]  record_write;
+  logic [4:0]  record_read;
+  logic [4:0]  record_after;     // record_read + 1
+  logic [5:0]  record_count;
+  logic [5:0]  record_count_next;
+  logic        head_recorded;
+
+  for (genvar index = 0; index < 32; index++) begin : g_record
+    logic        record_clk;
+    logic [15:0] length;
+
+    clock_gate u_record_gate (
+      .clk       (clk),
+      .enable    (fb_match && record_write == index),
+      .scan_en   (scan_en),
+      .gated_clk (record_clk)
+    );
+
+    always_ff @(posedge record_clk)
+      length <= length_bytes;
+
+    assign recorded[index] = length;
+  end
+
+  assign record_count_next = record_count + {5'd0, fb_match} - {5'd0, head_advance};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_write <= 5'd0;
+      record_read <= 5'd0;
+      record_after <= 5'd1;
+      record_count <= 6'd0;
+    end else begin
+      if (fb_match)
+        record_write <= record_write + 5'd1;
+      if (head_advance) begin
+        record_read <= record_read + 5'd1;
+        record_after <= record_after + 5'd1;
+      end
+      record_count <= record_count_next;
+    end
+  end
+
+  assign head_recorded = record_count != 6'd0;
 
   // REFUND FIFO
   logic [6:0]  refund_entry_tenant [4];
@@ -142,13 +186,19 @@ module feedback (
   assign head_advance = prepare_feedback;
 
   // FEEDBACK DELTAS
-  // The length of the coming correction is chosen one edge ahead: the head entry's recorded length, or else the
-  // length arriving now, which is the one matched at the head in the next cycle if any is.
+  // The length of the coming correction is chosen one edge ahead: the oldest recorded length, the one being
+  // recorded now, or else the length arriving at the pins, which is the one matched at the head in the next cycle
+  // if any is.
   logic [15:0] length;
   logic [16:0] nominal_less_length;
-
-  always_ff @(posedge clk)
-    length <= next_recorded ? next_length : clamped_bytes;
+  always_ff @(posedge clk) begin
+    if (record_count_next == 6'd0)
+      length <= clamped_bytes;
+    else if (record_count == {5'd0, head_advance})
+      length <= length_bytes;
+    else
+      length <= recorded[head_advance ? record_after : record_read];
+  end
   assign nominal_less_length = {1'b0, nominal} - {1'b0, length};
 
   // NOMINAL INCREMENTS

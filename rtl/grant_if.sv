@@ -24,16 +24,12 @@ module grant_if (
   output logic        fb_waiting,      // a transferred grant awaits feedback
   output logic [9:0]  fb_queue,
   input  logic        fb_match,
-  input  logic [15:0] fb_length,
-  output logic        head_recorded,   // the oldest unprepared grant has its feedback
   output logic [9:0]  head_queue,
   output logic        head_tclass,
   output logic        head_vclass,
   output logic [11:0] head_iwq,
   output logic [9:0]  head_iwt,
   output logic [9:0]  head_iwv,
-  output logic        next_recorded,   // head_recorded and the head's length as they will be in the next cycle
-  output logic [15:0] next_length,
   input  logic        head_advance,
   output logic [11:0] after_iwq,       // inverse weights of the entry after head
   output logic [9:0]  after_iwt,
@@ -112,38 +108,27 @@ module grant_if (
   end
 
   // ENTRIES
-  // Each entry has one gate for the grant's fields and one for its length, which arrive in different cycles.
   logic [9:0]  entry_queue [32];
   logic        entry_tclass [32];
   logic        entry_vclass [32];
   logic [11:0] entry_iwq [32];
   logic [9:0]  entry_iwt [32];
   logic [9:0]  entry_iwv [32];
-  logic [15:0] entry_length [32];
 
   for (genvar index = 0; index < 32; index++) begin : g_entry
     logic        grant_clk;
-    logic        length_clk;
     logic [9:0]  queue;
     logic        tclass;
     logic        vclass;
     logic [11:0] iwq;
     logic [9:0]  iwt;
     logic [9:0]  iwv;
-    logic [15:0] length;
 
     clock_gate u_grant_gate (
       .clk       (clk),
       .enable    (grant_valid && tail[4:0] == index),
       .scan_en   (scan_en),
       .gated_clk (grant_clk)
-    );
-
-    clock_gate u_length_gate (
-      .clk       (clk),
-      .enable    (fb_match && fb[4:0] == index),
-      .scan_en   (scan_en),
-      .gated_clk (length_clk)
     );
 
     always_ff @(posedge grant_clk) begin
@@ -155,16 +140,12 @@ module grant_if (
       iwv <= grant_iwv;
     end
 
-    always_ff @(posedge length_clk)
-      length <= fb_length;
-
     assign entry_queue[index] = queue;
     assign entry_tclass[index] = tclass;
     assign entry_vclass[index] = vclass;
     assign entry_iwq[index] = iwq;
     assign entry_iwt[index] = iwt;
     assign entry_iwv[index] = iwv;
-    assign entry_length[index] = length;
   end
 
   // FEEDBACK VIEW
@@ -175,7 +156,6 @@ module grant_if (
   assign fb_next = fb + {5'd0, fb_match};
   assign fb_after = fb[4:0] + 5'd1;
   assign fb_waiting = fb != xfer;
-  assign head_recorded = head != fb;
 
   always_ff @(posedge clk) begin
     if (grant_valid && tail == fb_next)
@@ -186,32 +166,22 @@ module grant_if (
 
   // HEAD COPY
   // The entry at head is copied into its own registers one edge ahead, so that the correction arithmetic starts from
-  // flops and not from the 32-way select. A grant or a length written to the coming head entry goes in directly.
+  // flops and not from the 32-way select. A grant written to the coming head entry goes in directly.
   logic [5:0] head_next;
-  logic       head_grant_load;
-  logic       head_length_load;
-  logic       head_grant_clk;
-  logic       head_length_clk;
+  logic       head_load;
+  logic       head_clk;
 
   assign head_next = head + {5'd0, head_advance};
-  assign head_grant_load = (grant_valid && tail == head_next) || head_advance;
-  assign head_length_load = (fb_match && fb == head_next) || head_advance;
+  assign head_load = (grant_valid && tail == head_next) || head_advance;
 
-  clock_gate u_head_grant_gate (
+  clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_grant_load),
+    .enable    (head_load),
     .scan_en   (scan_en),
-    .gated_clk (head_grant_clk)
+    .gated_clk (head_clk)
   );
 
-  clock_gate u_head_length_gate (
-    .clk       (clk),
-    .enable    (head_length_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_length_clk)
-  );
-
-  always_ff @(posedge head_grant_clk) begin
+  always_ff @(posedge head_clk) begin
     if (grant_valid && tail == head_next) begin
       head_queue <= grant_queue;
       head_tclass <= grant_tclass;
@@ -232,17 +202,6 @@ module grant_if (
   assign after_iwq = entry_iwq[head_after];
   assign after_iwt = entry_iwt[head_after];
   assign after_iwv = entry_iwv[head_after];
-
-  logic [15:0] head_length;
-  logic [15:0] head_length_new;
-
-  assign head_length_new = fb_match && fb == head_next ? fb_length : entry_length[head_after];
-
-  always_ff @(posedge head_length_clk)
-    head_length <= head_length_new;
-
-  assign next_length = head_length_load ? head_length_new : head_length;
-  assign next_recorded = head_next != fb_next;
 
   // OUTPUT REGISTER
   // Both outcomes of the transfer are prepared ahead, so gnt_ready only selects between them.
