@@ -190,16 +190,16 @@ module ogma_txs #(
   logic         fb_waiting;
   logic [9:0]   fb_queue;
   logic         fb_match;
-  logic [15:0]  fb_length;
-  logic         head_recorded;
   logic [9:0]   head_queue;
   logic         head_tclass;
   logic         head_vclass;
   logic [11:0]  head_iwq;
   logic [9:0]   head_iwt;
   logic [9:0]   head_iwv;
-  logic [15:0]  head_length;
   logic         head_advance;
+  logic [11:0]  after_iwq;
+  logic [9:0]   after_iwt;
+  logic [9:0]   after_iwv;
 
   logic         xreq;
   logic         xwe;
@@ -535,16 +535,16 @@ module ogma_txs #(
     .fb_waiting      (fb_waiting),
     .fb_queue        (fb_queue),
     .fb_match        (fb_match),
-    .fb_length       (fb_length),
-    .head_recorded   (head_recorded),
     .head_queue      (head_queue),
     .head_tclass     (head_tclass),
     .head_vclass     (head_vclass),
     .head_iwq        (head_iwq),
     .head_iwt        (head_iwt),
     .head_iwv        (head_iwv),
-    .head_length     (head_length),
     .head_advance    (head_advance),
+    .after_iwq       (after_iwq),
+    .after_iwt       (after_iwt),
+    .after_iwv       (after_iwv),
     .err_credit      (err_credit),
     .status_inflight (status_inflight),
     .status_credits  (status_credits)
@@ -562,16 +562,16 @@ module ogma_txs #(
     .fb_waiting    (fb_waiting),
     .fb_queue      (fb_queue),
     .fb_match      (fb_match),
-    .fb_length     (fb_length),
-    .head_recorded (head_recorded),
     .head_queue    (head_queue),
     .head_tclass   (head_tclass),
     .head_vclass   (head_vclass),
     .head_iwq      (head_iwq),
     .head_iwt      (head_iwt),
     .head_iwv      (head_iwv),
-    .head_length   (head_length),
     .head_advance  (head_advance),
+    .after_iwq     (after_iwq),
+    .after_iwt     (after_iwt),
+    .after_iwv     (after_iwv),
     .refund_valid  (refund_valid),
     .refund_tenant (refund_tenant),
     .refund_tclass (refund_tclass),

@@ -806,8 +806,8 @@ module queue_pass #(
   // Service writes fall in slot 0 and write-backs never do, so the two share the port.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      if (retire) begin
-        qstate_write_en[j] = corr_slot == 3'(j);
+      if (corr_here) begin
+        qstate_write_en[j] = retire && corr_slot == 3'(j);
         qstate_write_data[j] = retire_data[63:0];
       end
       else begin
@@ -817,7 +817,7 @@ module queue_pass #(
     end
   end
 
-  assign qstate_write_addr = retire ? corr_queue[9:3] : s9_group;
+  assign qstate_write_addr = corr_here ? corr_queue[9:3] : s9_group;
 
   // READY REFRESH
   // Later events of a cycle take precedence: compare or service write, then correction, then deactivation.

@@ -622,8 +622,8 @@ module tenant_pass (
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      if (retire) begin
-        tstate_write_en[j] = corr_queue[4:3] == 2'(j);
+      if (corr_valid) begin
+        tstate_write_en[j] = retire && corr_queue[4:3] == 2'(j);
         tstate_write_data[j] = retire_data[45:0];
       end
       else begin
@@ -633,7 +633,7 @@ module tenant_pass (
     end
   end
 
-  assign tstate_write_addr = retire ? corr_queue[9:5] : record_vp;
+  assign tstate_write_addr = corr_valid ? corr_queue[9:5] : record_vp;
 
   // TENANT READY BITS
   logic [127:0] tpos;

@@ -425,9 +425,9 @@ module vp_pass (
 
   assign corr_vp = corr_queue[9:5];
   assign corr_same = corr_valid && t4_valid && corr_vp == t4_vp;
-  assign corr_entry = (corr_same && success) ? charged : data[corr_vp];
+  assign corr_entry = data[corr_vp];
   assign corrected = correct(corr_entry, corr_vclass, corr_dtv, corr_dfv);
-  assign written = (corr_same && success) ? corrected : charged;
+  assign written = (corr_same && success) ? correct(charged, corr_vclass, corr_dtv, corr_dfv) : charged;
   assign retire = corr_valid && refs[corr_vp] == 6'd1 && !(corr_same && success);
 
   logic cache_clk;
@@ -486,27 +486,29 @@ module vp_pass (
   assign step_cached = valid[record_vp];
   assign step_state = step_cached ? data[record_vp] : record_snapshot;
 
+  // Step writes fall in slot 0 and corrections never do, so only the enable waits for the late retire.
   always_comb begin
-    vstate_write_en = '0;
-    vstate_write_addr = record_vp;
-    vstate_write_data[0] = word_a(record_snapshot);
-    vstate_write_data[1] = word_b(record_snapshot);
-    vstate_b_write_mask = ~TGSTAMP_MASK;
-    if (retire) begin
-      vstate_write_en = 2'b11;
+    if (corr_valid) begin
+      vstate_write_en = {retire, retire};
       vstate_write_addr = corr_vp;
       vstate_write_data[0] = word_a(corrected);
       vstate_write_data[1] = word_b(corrected);
     end
-    else if (step_write && !step_cached) begin
-      vstate_write_en = 2'b11;
-    end
-    else if (record_write && record_tenant) begin
-      vstate_write_en = 2'b10;
+    else if (record_tenant) begin
+      vstate_write_en = {record_write, 1'b0};
+      vstate_write_addr = record_vp;
+      vstate_write_data[0] = word_a(record_snapshot);
       vstate_write_data[1] = {record_snapshot[75:60], 30'd0};
-      vstate_b_write_mask = TGSTAMP_MASK;
+    end
+    else begin
+      vstate_write_en = {2{step_write && !step_cached}};
+      vstate_write_addr = record_vp;
+      vstate_write_data[0] = word_a(record_snapshot);
+      vstate_write_data[1] = word_b(record_snapshot);
     end
   end
+
+  assign vstate_b_write_mask = (record_write && record_tenant) ? TGSTAMP_MASK : ~TGSTAMP_MASK;
 
   // KEY REFRESH
   // p counts the root picks of the VP in this cycle and the three before it, whose VP stage has not yet run.
