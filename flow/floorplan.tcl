@@ -9,10 +9,26 @@ read_sdc $::env(SDC_FILE)
 set_layout_rc
 set_cell_bars
 
-# TIE CELLS
-repair_tie_fanout
-
 set block [ord::get_db_block]
+
+# TIE CELLS
+# Each load gets a tie cell of its own, close by.
+set tie_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      dict set tie_masters [$master getName] [$mterm getName]
+    }
+  }
+}
+dict for {tie_cell tie_pin} $tie_masters {
+  set library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+  repair_tie_fanout $library/$tie_cell/$tie_pin
+}
 set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} {
@@ -73,9 +89,12 @@ if {$CORE_ROWS ne ""} {
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_total]
 puts [format "floorplan: core %.1f um2 planned, %d rows of %d sites" $core_area $rows $sites]
 
-initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $PLACE_SITE
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+initialize_floorplan -site $PLACE_SITE \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 set core [$block getCoreArea]
@@ -127,12 +146,12 @@ proc place_facing_row {insts left bottom_of_row top_of_row} {
     set height [macro_height $inst]
     set y [expr {$bottom_of_row ne "" ? $bottom_of_row : $top_of_row - $height}]
     if {$index % 2 == 0} {
-      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
       set channel_left [expr {$x + [macro_width $inst]}]
       set x [snap_to_sites [expr {$channel_left + $channel_width}]]
       lappend channels [list $channel_left $x $y [expr {$y + $height}]]
     } else {
-      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
       set x [expr {$x + [macro_width $inst]}]
     }
     incr index
@@ -145,15 +164,15 @@ proc place_facing_row {insts left bottom_of_row top_of_row} {
 set queue_rate [macros_of $queue_rate_master]
 set upper_rate [lrange $queue_rate 0 [expr {$queue_rate_upper_count - 1}]]
 set lower_rate [lrange $queue_rate $queue_rate_upper_count end]
-set y $core_top
+set y [expr {$core_top + $macro_stack_gap}]
 foreach inst $upper_rate {
-  set y [expr {$y - [macro_height $inst]}]
-  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
+  set y [expr {$y - [macro_height $inst] - $macro_stack_gap}]
+  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
 }
 set y $core_bottom
 foreach inst $lower_rate {
-  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
-  set y [expr {$y + [macro_height $inst]}]
+  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
+  set y [expr {$y + [macro_height $inst] + $macro_stack_gap}]
 }
 set queue_rate_right [expr {$core_left + [macro_width [lindex $queue_rate 0]]}]
 
@@ -197,16 +216,16 @@ foreach inst [$block getInsts] {
   set high_x [expr {min($die_width, [microns [$box xMax]] + $macro_halo)}]
   set low_y [expr {max(0.0, [microns [$box yMin]] - $macro_halo)}]
   set high_y [expr {min($die_height, [microns [$box yMax]] + $macro_halo)}]
-  if {abs([microns [$box xMin]] - $core_left) < 0.01} {
+  if {abs([microns [$box xMin]] - $core_left) < $flush_gap} {
     lappend excluded -exclude left:[format %.3f $low_y]-[format %.3f $high_y]
   }
-  if {abs([microns [$box xMax]] - $core_right) < 0.01} {
+  if {abs([microns [$box xMax]] - $core_right) < $flush_gap} {
     lappend excluded -exclude right:[format %.3f $low_y]-[format %.3f $high_y]
   }
-  if {abs([microns [$box yMin]] - $core_bottom) < 0.01} {
+  if {abs([microns [$box yMin]] - $core_bottom) < $flush_gap} {
     lappend excluded -exclude bottom:[format %.3f $low_x]-[format %.3f $high_x]
   }
-  if {abs([microns [$box yMax]] - $core_top) < 0.01} {
+  if {abs([microns [$box yMax]] - $core_top) < $flush_gap} {
     lappend excluded -exclude top:[format %.3f $low_x]-[format %.3f $high_x]
   }
 }

@@ -42,6 +42,14 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMO
 $(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/6_route.odb flow/finish.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,7_final,finish)
 
+# GDS
+# The macros have no layout of their own in the kit.
+$(LAYOUT_DIR)/7_final.gds: $(LAYOUT_DIR)/7_final.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(LAYOUT_DIR)/7_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd library_list=$(LAYOUT_DIR)/7_final.library \
+	  -rd allow_empty='fake.*' -rd top=$(TOP) > $(LAYOUT_DIR)/7_final.gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/7_final.gds.log; exit 1; }
+
 # PICTURES AND CHECKS
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb scripts/layout_picture.tcl
 	env $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/$*.def LAYOUT_IMAGE=$@ \
@@ -63,7 +71,8 @@ layout-check-case: scripts/check_floorplan.tcl tests/cases/macro_r90.def
 .PHONY: floorplan place layout layout-check layout-check-case
 floorplan: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/2_pdn.png
 place: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.png layout-check-4_place
+layout: $(LAYOUT_DIR)/7_final.gds $(LAYOUT_DIR)/7_final.png layout-check-7_final
 layout-check: layout-check-4_place layout-check-case
 
-RESULTS += $(LAYOUT_DIR)/4_place.odb
+RESULTS += $(LAYOUT_DIR)/7_final.gds
 EARLY_INPUT = $(LAYOUT_DIR)/4_place.def

@@ -9,7 +9,7 @@ global_placement -density $first_place_density
 source [file join [file dirname [info script]] stitch.tcl]
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -virtual_cts -density $PLACE_DENSITY
+global_placement -timing_driven -density $PLACE_DENSITY
 estimate_parasitics -placement
 
 # REPAIR AT THE SLOW CORNER

@@ -18,11 +18,13 @@ set PLACE_SITE asap7sc7p5t
 set macro_halo 2.0
 set channel_width 8.0
 set channel_mouth_depth 6.0
+set flush_gap 0.27                          ;# closer to the core edge than a row counts as flush
 set macro_band_gap 20.0                     ;# keeps rows beside macros over 14 um, so they get taps
 set queue_state_master fakeregfile_128x64
 set queue_rate_master fakeram7_128x64
 set tenant_state_master fakeregfile_32x46
 set tenant_rate_master fakeram_32x46
+set macro_stack_gap 0.48                    ;# end pins of stacked macros need room from the next one's metal
 set queue_rate_upper_count 3                ;# queue rate column is split for the activation pins
 set tenant_offset_from_centre 10.0
 set register_strip_height 16.0              ;# below the tenant rate row
@@ -70,7 +72,21 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set PLACE_DENSITY 0.62
 set first_place_density 0.62
 
+# CLOCK TREE
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL        ;# two macro clock pins are about 50 fF
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+                   BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_pattern ICG*
+set clock_gate_master ICGx3_ASAP7_75t_L
+set clock_gate_max_load 16                  ;# flops behind one gate, the tree's last level
+set cts_sink_cluster_size 16
+set hold_margin 10                          ;# ps
+
 # ROUTE
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
+set ROUTING_LAYER_ADJUSTMENT 0.25
+set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}  ;# in every threshold voltage

@@ -257,10 +257,10 @@ foreach bterm [$block getBTerms] {
     lassign [box_microns [$inst getBBox]] mx1 my1 mx2 my2
     set behind 0
     switch $edge {
-      left   { set behind [expr {abs($mx1 - $core_x1) < 0.01 && $y > $my1 && $y < $my2}] }
-      right  { set behind [expr {abs($mx2 - $core_x2) < 0.01 && $y > $my1 && $y < $my2}] }
-      bottom { set behind [expr {abs($my1 - $core_y1) < 0.01 && $x > $mx1 && $x < $mx2}] }
-      top    { set behind [expr {abs($my2 - $core_y2) < 0.01 && $x > $mx1 && $x < $mx2}] }
+      left   { set behind [expr {abs($mx1 - $core_x1) < $flush_gap && $y > $my1 && $y < $my2}] }
+      right  { set behind [expr {abs($mx2 - $core_x2) < $flush_gap && $y > $my1 && $y < $my2}] }
+      bottom { set behind [expr {abs($my1 - $core_y1) < $flush_gap && $x > $mx1 && $x < $mx2}] }
+      top    { set behind [expr {abs($my2 - $core_y2) < $flush_gap && $x > $mx1 && $x < $mx2}] }
     }
     if {$behind} {
       fail "pins: $name is behind [$inst getName]"
@@ -272,23 +272,30 @@ if {$failures == $pin_failures} {
 }
 
 # ROUTING LAYERS
+# Signal wiring is read from the DEF's NETS section, special nets left out.
 set wire_failures $failures
 set top_layer [layer_number $MAX_ROUTING_LAYER]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getType] eq "ROUTING" && [layer_number [$layer getName]] > $top_layer} {
-      fail "layers: [$net getName] has wire on [$layer getName]"
-      break
+set def_file [open $::env(LAYOUT_DEF)]
+set in_nets 0
+set net ""
+set high_nets {}
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets} {
+    regexp {^\s*-\s+(\S+)} $line -> net
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+M(\d+)} $line] {
+      if {$layer > $top_layer} {
+        dict set high_nets $net M$layer
+      }
     }
   }
+}
+close $def_file
+dict for {net layer} $high_nets {
+  fail "layers: $net has wire on $layer"
 }
 if {$failures == $wire_failures} {
   pass "layers: signal wires and pins on M1-$MAX_ROUTING_LAYER"

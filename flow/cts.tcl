@@ -1,0 +1,206 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] trace.tcl]
+
+open_stage 4_place
+set block [ord::get_db_block]
+set db [$block getDataBase]
+set halo_dbu [expr {int($macro_halo * [$block getDbUnitsPerMicron])}]
+
+# CLOCK WIRES
+set_wire_rc -clock -layer M5
+unset_dont_use $clock_buffers
+
+# CLOCK GATES
+# Each gate is the last level of the tree and drives its flops directly. A
+# gate with more flops than a leaf takes is copied, and each copy takes the
+# flops of one patch: columns by x, then runs by y within a column.
+set gate_master [$db findMaster $clock_gate_master]
+set gated_nets {}
+set copies 0
+foreach cell [get_cells -filter "ref_name =~ $clock_gate_pattern"] {
+  set gate [sta::sta_to_db_inst $cell]
+  $gate swapMaster $gate_master
+  set output_net [[$gate findITerm GCLK] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  lappend gated_nets $output_net
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= $clock_gate_max_load} {
+    continue
+  }
+  set groups [expr {int(ceil(double($count) / $clock_gate_max_load))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set loads [lsort -integer -index 1 $loads]
+  set patches {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set members [lrange $loads [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
+    set members [lsort -integer -index 2 $members]
+    set runs [expr {int(ceil(double([llength $members]) / $clock_gate_max_load))}]
+    for {set run 0} {$run < $runs} {incr run} {
+      set size [llength $members]
+      lappend patches [lrange $members [expr {$run * $size / $runs}] [expr {($run + 1) * $size / $runs - 1}]]
+    }
+  }
+  # The first patch stays on the gate itself, which moves to it
+  set gates_of_patches [list $gate]
+  foreach patch [lrange $patches 1 end] {
+    incr copies
+    set name "[$gate getName]_copy$copies"
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    [$copy findITerm GCLK] connect $net
+    foreach load $patch {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend gated_nets $net
+    lappend gates_of_patches $copy
+  }
+  foreach patch $patches gate_of_patch $gates_of_patches {
+    set sum_x 0
+    set sum_y 0
+    foreach load $patch {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    $gate_of_patch setLocation [expr {$sum_x / [llength $patch]}] [expr {$sum_y / [llength $patch]}]
+    $gate_of_patch setPlacementStatus PLACED
+  }
+}
+puts "cts: [llength $gated_nets] gated clock nets, $copies of them on copies of their gate"
+global_connect
+detailed_placement
+
+# MACRO CLOCK PINS OFF
+# The tree builder would give the macros a tree of their own, clocked well
+# away from their flops, so their pins come off now and join the register
+# tree once it stands.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_pins [list $iterm [clock_port $iterm]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
+
+# CLOCK TREE
+set_cts_config -skip_nets [lmap net $gated_nets {$net getName}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size -balance_levels
+
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# Each macro gets a buffer of its own beside its clock pins, fed from the
+# net that feeds the nearest leaf buffer of its clock's free tree. The macro
+# then sits at the depth of the flops, a wire shorter.
+proc tree_leaves {port} {
+  global block
+  set leaves {}
+  set nets [list [[find_port $block $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set inputs [signal_inputs $inst]
+      foreach output [$inst getITerms] {
+        if {[llength $inputs] != 1 || ![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set next [$output getNet]
+        lappend nets $next
+        foreach load [$next getITerms] {
+          if {[$load isInputSignal] && [[$load getInst] findITerm SI] ne "NULL"} {
+            lappend leaves [list $inst $net]
+            break
+          }
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+set buffer_master [$db findMaster $macro_clock_buffer]
+set leaves_by_clock {}
+set macro_buffers {}
+foreach entry $macro_pins {
+  lassign $entry iterm clock
+  set macro [$iterm getInst]
+  if {![dict exists $macro_buffers [$macro getName]]} {
+    if {![dict exists $leaves_by_clock $clock]} {
+      dict set leaves_by_clock $clock [tree_leaves $clock]
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach leaf [dict get $leaves_by_clock $clock] {
+      lassign $leaf buffer net
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no leaf of the $clock tree for [$macro getName]"
+    }
+    set name "clkbuf_macro_[string map {/ _ . _ \\ "" [ _ ] _} [$macro getName]]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    # Beside the pin edge, just outside the halo
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "MY"} {
+      set x [expr {[$box xMax] + $halo_dbu}]
+    } else {
+      set x [expr {[$box xMin] - $halo_dbu - [$buffer_master getWidth]}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers [$macro getName] $net
+  }
+  $iterm connect [dict get $macro_buffers [$macro getName]]
+}
+puts "cts: [dict size $macro_buffers] macros hung on the register tree"
+global_connect
+detailed_placement
+
+# TIMING BEHIND THE TREE
+# Port delays count from the tree's mean arrival, so the constraints are read
+# again with the tree built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_latency -corner slow
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_latency -corner slow
+report_clock_skew -corner slow
+report_stage 5_cts
+save_stage 5_cts

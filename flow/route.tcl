@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+open_stage 5_cts
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+global_route -congestion_report_file $results_dir/6_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $results_dir/6_route_drc.rpt \
+  -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+
+# FILL
+set fillers {}
+foreach vt $vt_list {
+  foreach master $fill_masters {
+    lappend fillers ${master}_ASAP7_75t_[vt_tag $vt]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+report_stage 6_route
+save_stage 6_route
