@@ -191,6 +191,7 @@ module feedback (
   // if any is.
   logic [15:0] length;
   logic [16:0] nominal_less_length;
+
   always_ff @(posedge clk) begin
     if (record_count_next == 6'd0)
       length <= clamped_bytes;
@@ -199,6 +200,7 @@ module feedback (
     else
       length <= recorded[head_advance ? record_after : record_read];
   end
+
   assign nominal_less_length = {1'b0, nominal} - {1'b0, length};
 
   // NOMINAL INCREMENTS
