@@ -89,6 +89,7 @@ module ogma_txs #(
   logic [12:0]  key_snapc;
   logic [12:0]  key_snape;
   logic [21:0]  key_finish;
+  logic [47:0]  key_picked;
   logic [15:0]  key_inc;
   logic         key_inc_load;
   logic         key2_refresh;
@@ -96,6 +97,7 @@ module ogma_txs #(
   logic [12:0]  key2_snapc;
   logic [12:0]  key2_snape;
   logic [21:0]  key2_finish;
+  logic [47:0]  key2_picked;
   logic [15:0]  key2_inc;
   logic         key2_inc_load;
   logic [31:0][15:0] key_inc_now;
@@ -264,6 +266,7 @@ module ogma_txs #(
     .key_snapc     (key_snapc),
     .key_snape     (key_snape),
     .key_finish    (key_finish),
+    .key_picked    (key_picked),
     .key_inc       (key_inc),
     .key_inc_load  (key_inc_load),
     .key2_refresh  (key2_refresh),
@@ -271,6 +274,7 @@ module ogma_txs #(
     .key2_snapc    (key2_snapc),
     .key2_snape    (key2_snape),
     .key2_finish   (key2_finish),
+    .key2_picked   (key2_picked),
     .key2_inc      (key2_inc),
     .key2_inc_load (key2_inc_load),
     .key_inc_now   (key_inc_now),
@@ -298,6 +302,7 @@ module ogma_txs #(
     .key_snapc           (key_snapc),
     .key_snape           (key_snape),
     .key_finish          (key_finish),
+    .key_picked          (key_picked),
     .key_inc             (key_inc),
     .key_inc_load        (key_inc_load),
     .key2_refresh        (key2_refresh),
@@ -305,6 +310,7 @@ module ogma_txs #(
     .key2_snapc          (key2_snapc),
     .key2_snape          (key2_snape),
     .key2_finish         (key2_finish),
+    .key2_picked         (key2_picked),
     .key2_inc            (key2_inc),
     .key2_inc_load       (key2_inc_load),
     .key_inc_now         (key_inc_now),
@@ -402,8 +408,9 @@ module ogma_txs #(
     .svc_kind          (svc_kind),
     .svc_group         (svc_group),
     .svc_target        (svc_target),
-    .svc_wdata         (svc_wdata),
+    .svc_wdata         (svc_wdata[39:0]),
     .reg_read_data     (queue_read_data),
+    .act_head_valid    (act_head_valid),
     .act_head_queue    (act_head_queue),
     .act_head_active   (act_head_active),
     .act_grant         (act_grant),
@@ -464,7 +471,8 @@ module ogma_txs #(
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .now              (now),
+    .slot             (slot),
+    .frame            (now[3:2]),
     .run              (run),
     .act_head_valid   (act_head_valid),
     .act_head_queue   (act_head_queue),

@@ -15,15 +15,16 @@ module queue_pass #(
   input  logic [6:0]            to_queue_tenant,
   input  logic [51:0]           to_queue_info,      // tclass, vclass, iwt, iwv, inct, incv
 
-  // SERVICE OPERATION
+  // SERVICE OPERATION, IN ITS READ ISSUE CYCLE
   input  logic                  svc_valid,
   input  logic [2:0]            svc_kind,
   input  logic [9:0]            svc_group,
   input  logic [2:0]            svc_target,
-  input  logic [45:0]           svc_wdata,
+  input  logic [39:0]           svc_wdata,
   output logic [63:0]           reg_read_data,      // valid in the third cycle of a register read
 
   // INTAKE
+  input  logic                  act_head_valid,
   input  logic [9:0]            act_head_queue,
   output logic                  act_head_active,
   input  logic                  act_grant,
@@ -107,55 +108,58 @@ module queue_pass #(
   assign charge = $signed({5'd0, nominal, 7'd0});
 
   // STAGE R+5: READ ISSUE
-  logic        enter_service;
-  logic        enter;
-  logic        s5_valid;
+  // A pass comes from the tenant compare stage of the cycle before; a service operation is read from the service
+  // unit's registers in this cycle.
+  logic        s5_pass;
+  logic [6:0]  s5_pass_group;
+  logic [51:0] s5_info;
   logic        s5_service;
+  logic        s5_valid;
   logic [2:0]  s5_kind;
   logic [6:0]  s5_group;
   logic [9:0]  s5_node;
-  logic [51:0] s5_info;
   logic [2:0]  s5_target;
   logic [39:0] s5_wdata;
   logic [15:0] s5_stamp;
-
-  assign enter_service = svc_valid
-                         && (svc_kind == SVC_ACTIVATE || svc_kind == SVC_QUEUE_STEP
-                             || ((svc_kind == SVC_READ || svc_kind == SVC_RATE_WRITE)
-                                 && (svc_target == TARGET_QUEUE_RATE || svc_target == TARGET_QUEUE_STATE)));
-  assign enter = to_queue_valid || enter_service;
-
-  logic s5_clk;
+  logic        s5_clk;
 
   clock_gate u_gate_s5 (
     .clk       (clk),
-    .enable    (to_queue_stage || enter_service),
+    .enable    (to_queue_stage),
     .scan_en   (scan_en),
     .gated_clk (s5_clk)
   );
 
   always_ff @(posedge clk) begin
     if (rst)
-      s5_valid <= 1'b0;
+      s5_pass <= 1'b0;
     else
-      s5_valid <= enter;
+      s5_pass <= to_queue_valid;
   end
 
   always_ff @(posedge s5_clk) begin
-    s5_service <= enter_service;
-    s5_kind <= svc_kind;
+    s5_pass_group <= to_queue_tenant;
     s5_info <= to_queue_info;
-    s5_target <= svc_target;
-    s5_wdata <= svc_wdata[39:0];
-    s5_stamp <= now;
-    if (enter_service) begin
-      s5_group <= (svc_kind == SVC_QUEUE_STEP) ? svc_group[6:0] : svc_group[9:3];
-      s5_node <= svc_group;
-    end
-    else begin
-      s5_group <= to_queue_tenant;
-      s5_node <= '0;
-    end
+  end
+
+  assign s5_service = svc_valid
+                      && (svc_kind == SVC_ACTIVATE || svc_kind == SVC_QUEUE_STEP
+                          || ((svc_kind == SVC_READ || svc_kind == SVC_RATE_WRITE)
+                              && (svc_target == TARGET_QUEUE_RATE || svc_target == TARGET_QUEUE_STATE)));
+  assign s5_valid = s5_pass || s5_service;
+  assign s5_kind = svc_kind;
+  assign s5_node = svc_group;
+  assign s5_target = svc_target;
+  assign s5_wdata = svc_wdata;
+  assign s5_stamp = now;
+
+  always_comb begin
+    if (s5_pass)
+      s5_group = s5_pass_group;
+    else if (svc_kind == SVC_QUEUE_STEP)
+      s5_group = svc_group[6:0];
+    else
+      s5_group = svc_group[9:3];
   end
 
   logic s5_refill_op;        // pass, activation or queue-group step
@@ -826,24 +830,25 @@ module queue_pass #(
   logic       corr_ready;
   logic [25:0] corr_final_tokens;
 
+  // every member's result is formed before the winner is known, so the select comes last
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       if (s9_pass && winner[j])
-        group_ready[j] = member_active[j] && positive26(write_data[25:0]);
+        group_ready[j] = member_active[j] && positive26(winner_tokens[j]);
       else
         group_ready[j] = member_active[j] && state_positive[j];
     end
   end
 
   assign group_refresh = s9_pass || (s9_write && (s9_kind == SVC_ACTIVATE || s9_kind == SVC_QUEUE_STEP));
-  assign corr_final_tokens = corr_on_winner ? write_data[25:0] : corrected_tokens;
+  assign corr_final_tokens = corr_on_winner ? corrected_winner_tokens : corrected_tokens;
   assign corr_ready = active[corr_queue] && positive26(corr_final_tokens);
 
   logic summary_clk;
 
   clock_gate u_gate_summary (
     .clk       (clk),
-    .enable    (rst || s9_valid || corr_here || deact_valid || act_grant),
+    .enable    (rst || s9_valid || corr_here || deact_valid || act_head_valid),
     .scan_en   (scan_en),
     .gated_clk (summary_clk)
   );
@@ -876,7 +881,14 @@ module queue_pass #(
   logic corr_short;
   logic service_short;
 
-  assign winner_short = write_valid && chosen_rate_on && !positive26(write_data[25:0]);
+  always_comb begin
+    winner_short = 1'b0;
+    for (int j = 0; j < 8; j++)
+      if (winner[j] && s9_rate_on[j] && !positive26(winner_tokens[j]))
+        winner_short = 1'b1;
+    winner_short = winner_short && s9_pass;
+  end
+
   assign corr_short = corr_here && corr_data[64] && active[corr_queue] && !positive26(corr_final_tokens);
 
   always_comb begin

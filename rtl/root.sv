@@ -23,6 +23,7 @@ module root (
   input  logic [12:0]      key_snapc,
   input  logic [12:0]      key_snape,
   input  logic [21:0]      key_finish,
+  input  logic [47:0]      key_picked,
   input  logic [15:0]      key_inc,
   input  logic             key_inc_load,
   input  logic             key2_refresh,
@@ -30,6 +31,7 @@ module root (
   input  logic [12:0]      key2_snapc,
   input  logic [12:0]      key2_snape,
   input  logic [21:0]      key2_finish,
+  input  logic [47:0]      key2_picked,
   input  logic [15:0]      key2_inc,
   input  logic             key2_inc_load,
   output logic [31:0][15:0] key_inc_now,
@@ -135,7 +137,7 @@ module root (
   end
 
   // KEY UPDATE
-  // A refresh replaces the pick's own charge, because its values already count the pick.
+  // A refresh replaces the pick's own charge: the level sends its values with and without a pick in this cycle.
   logic [10:0] nominal64;
   logic        key_clk;
 
@@ -167,16 +169,18 @@ module root (
     else begin
       for (int v = 0; v < 32; v++) begin
         if (key_refresh && key_vp == 5'(v)) begin
-          snapc[v] <= key_snapc;
-          snape[v] <= key_snape;
-          kfinish[v] <= key_finish;
+          if (pick && winner[v])
+            {kfinish[v], snape[v], snapc[v]} <= key_picked;
+          else
+            {kfinish[v], snape[v], snapc[v]} <= {key_finish, key_snape, key_snapc};
           if (key_inc_load)
             kinc[v] <= key_inc;
         end
         else if (key2_refresh && key2_vp == 5'(v)) begin
-          snapc[v] <= key2_snapc;
-          snape[v] <= key2_snape;
-          kfinish[v] <= key2_finish;
+          if (pick && winner[v])
+            {kfinish[v], snape[v], snapc[v]} <= key2_picked;
+          else
+            {kfinish[v], snape[v], snapc[v]} <= {key2_finish, key2_snape, key2_snapc};
           if (key2_inc_load)
             kinc[v] <= key2_inc;
         end

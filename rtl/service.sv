@@ -4,7 +4,8 @@ module service (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
-  input  logic [15:0] now,
+  input  logic [1:0]  slot,
+  input  logic [1:0]  frame,          // service slots counted from reset, modulo 4
   input  logic        run,
 
   // REQUESTERS
@@ -23,7 +24,7 @@ module service (
   input  logic [7:0]  sweep_group,
   output logic        sweep_grant,
 
-  // OPERATION
+  // OPERATION, VALID IN S + 1
   output logic        svc_valid,
   output logic [2:0]  svc_kind,
   output logic [9:0]  svc_group,
@@ -54,25 +55,22 @@ module service (
   logic [1:0] wrote;
   logic [6:0] wrote_addr;
 
-  assign slot_open = run && now[1:0] == 2'd3;
+  assign slot_open = run && slot == 2'd3;
 
   // READ CONFLICTS
   // A read of the state that the previous operation writes would meet that write at one edge.
-  logic       queue_blocked;
-  logic       sweep_blocked;
-  logic       reg_blocked;
-  logic [7:0] sweep_vp_group;
+  logic queue_blocked;
+  logic sweep_blocked;
+  logic reg_blocked;
 
+  // tenant groups and VPs both start on a multiple of 32, so the VP is the low five bits
   assign queue_blocked = wrote == WROTE_QUEUE && wrote_addr == act_head_queue[9:3];
-  assign sweep_vp_group = sweep_group - 8'd160;
 
   always_comb begin
     if (sweep_group < 8'd128)
       sweep_blocked = wrote == WROTE_QUEUE && wrote_addr == sweep_group[6:0];
-    else if (sweep_group < 8'd160)
-      sweep_blocked = (wrote == WROTE_TENANT || wrote == WROTE_VP) && wrote_addr[4:0] == sweep_group[4:0];
     else
-      sweep_blocked = (wrote == WROTE_TENANT || wrote == WROTE_VP) && wrote_addr[4:0] == sweep_vp_group[4:0];
+      sweep_blocked = (wrote == WROTE_TENANT || wrote == WROTE_VP) && wrote_addr[4:0] == sweep_group[4:0];
   end
 
   always_comb begin
@@ -97,7 +95,7 @@ module service (
   assign act_may = slot_open && act_head_valid && !queue_blocked;
   assign reg_may = slot_open && reg_mem_req && !reg_blocked;
   assign sweep_may = slot_open && sweep_req && !sweep_blocked;
-  assign sweep_first = now[3:2] == 2'd3;
+  assign sweep_first = frame == 2'd3;
 
   always_comb begin
     act_grant = 1'b0;
@@ -114,31 +112,41 @@ module service (
   end
 
   // OPERATION
+  // The operation is registered here and read by the levels in S + 1, its read issue cycle.
+  logic       grant_any;
+  logic [2:0] next_kind;
+  logic [9:0] next_group;
+
+  assign grant_any = act_grant || reg_mem_grant || sweep_grant;
+
   always_comb begin
-    svc_valid = act_grant || reg_mem_grant || sweep_grant;
-    svc_target = reg_mem_kind;
-    svc_word = reg_mem_word;
-    svc_wdata = reg_mem_wdata;
     if (act_grant) begin
-      svc_kind = SVC_ACTIVATE;
-      svc_group = act_head_queue;
+      next_kind = SVC_ACTIVATE;
+      next_group = act_head_queue;
     end
     else if (reg_mem_grant) begin
-      svc_kind = reg_mem_write ? SVC_RATE_WRITE : SVC_READ;
-      svc_group = reg_mem_addr;
+      next_kind = reg_mem_write ? SVC_RATE_WRITE : SVC_READ;
+      next_group = reg_mem_addr;
     end
     else if (sweep_group < 8'd128) begin
-      svc_kind = SVC_QUEUE_STEP;
-      svc_group = {3'd0, sweep_group[6:0]};
+      next_kind = SVC_QUEUE_STEP;
+      next_group = {3'd0, sweep_group[6:0]};
     end
     else if (sweep_group < 8'd160) begin
-      svc_kind = SVC_TENANT_STEP;
-      svc_group = {5'd0, sweep_group[4:0]};
+      next_kind = SVC_TENANT_STEP;
+      next_group = {5'd0, sweep_group[4:0]};
     end
     else begin
-      svc_kind = SVC_VP_STEP;
-      svc_group = {5'd0, sweep_vp_group[4:0]};
+      next_kind = SVC_VP_STEP;
+      next_group = {5'd0, sweep_group[4:0]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      svc_valid <= 1'b0;
+    else
+      svc_valid <= grant_any;
   end
 
   // ARBITER STATE
@@ -156,22 +164,30 @@ module service (
       wrote <= WROTE_NONE;
       wrote_addr <= '0;
     end
-    else if (svc_valid && (svc_kind == SVC_ACTIVATE || svc_kind == SVC_QUEUE_STEP)) begin
+    else if (act_grant || (sweep_grant && next_kind == SVC_QUEUE_STEP)) begin
       wrote <= WROTE_QUEUE;
-      wrote_addr <= (svc_kind == SVC_ACTIVATE) ? svc_group[9:3] : svc_group[6:0];
+      wrote_addr <= act_grant ? act_head_queue[9:3] : sweep_group[6:0];
     end
-    else if (svc_valid && svc_kind == SVC_TENANT_STEP) begin
+    else if (sweep_grant && next_kind == SVC_TENANT_STEP) begin
       wrote <= WROTE_TENANT;
-      wrote_addr <= svc_group[6:0];
+      wrote_addr <= {2'd0, sweep_group[4:0]};
     end
-    else if (svc_valid && svc_kind == SVC_VP_STEP) begin
+    else if (sweep_grant && next_kind == SVC_VP_STEP) begin
       wrote <= WROTE_VP;
-      wrote_addr <= svc_group[6:0];
+      wrote_addr <= {2'd0, sweep_group[4:0]};
     end
     else begin
       wrote <= WROTE_NONE;
       wrote_addr <= '0;
     end
+  end
+
+  always_ff @(posedge state_clk) begin
+    svc_kind <= next_kind;
+    svc_group <= next_group;
+    svc_target <= reg_mem_kind;
+    svc_word <= reg_mem_word;
+    svc_wdata <= reg_mem_wdata;
   end
 
   // REGISTER READ-BACK

@@ -17,29 +17,34 @@ module sweep (
 
   logic [191:0] flags;
   logic [7:0]   rr;
-  logic [7:0]   fp;
+  logic [191:0] from_pointer;    // groups at or after the flag pointer fp, kept as a mask
   logic [1:0]   sc;
   logic [5:0]   since;           // service slots since the last round-robin step, held at 63
+
+  // bit g of the result is the OR of the bits below g, by a prefix of logarithmic depth
+  function automatic logic [191:0] any_below(input logic [191:0] value);
+    logic [191:0] below;
+    below = value << 1;
+    for (int step = 1; step < 192; step = step * 2)
+      below = below | (below << step);
+    return below;
+  endfunction
 
   // STEP CHOICE
   logic [5:0]   interval;
   logic         due;
-  logic [191:0] from_pointer;
+  logic [191:0] ahead;
   logic [191:0] search;
   logic [191:0] first_flag;
   logic [7:0]   flag_group;
   logic         round_robin;
+  logic [191:0] rr_select;
 
   assign interval = (sweep_interval > 8'd42) ? 6'd42 : sweep_interval[5:0];
   assign due = since >= interval;
-
-  always_comb begin
-    for (int g = 0; g < 192; g++)
-      from_pointer[g] = flags[g] && g >= int'(fp);
-  end
-
-  assign search = (|from_pointer) ? from_pointer : flags;
-  assign first_flag = search & (~search + 192'd1);
+  assign ahead = flags & from_pointer;
+  assign search = (|ahead) ? ahead : flags;
+  assign first_flag = search & ~any_below(search);
 
   always_comb begin
     flag_group = '0;
@@ -51,6 +56,11 @@ module sweep (
   assign round_robin = (sc == 2'd3 && due) || !(|flags);
   assign sweep_group = round_robin ? rr : flag_group;
   assign sweep_req = (|flags) || due;
+
+  always_comb begin
+    for (int g = 0; g < 192; g++)
+      rr_select[g] = rr == 8'(g);
+  end
 
   // POINTERS
   logic service_slot;
@@ -68,7 +78,7 @@ module sweep (
   always_ff @(posedge state_clk) begin
     if (rst) begin
       rr <= '0;
-      fp <= '0;
+      from_pointer <= '1;
       sc <= '0;
       since <= '0;
     end
@@ -77,8 +87,10 @@ module sweep (
         sc <= sc + 2'd1;
         if (round_robin)
           rr <= (rr == LAST_GROUP) ? 8'd0 : rr + 8'd1;
+        else if (first_flag[191])
+          from_pointer <= '1;
         else
-          fp <= (flag_group == LAST_GROUP) ? 8'd0 : flag_group + 8'd1;
+          from_pointer <= any_below(first_flag);
       end
       if (sweep_grant && round_robin)
         since <= '0;
@@ -88,7 +100,10 @@ module sweep (
   end
 
   // FLAGS
-  logic flag_clk;
+  logic         flag_clk;
+  logic [191:0] cleared;
+
+  assign cleared = sweep_grant ? (round_robin ? rr_select : first_flag) : '0;
 
   clock_gate u_gate_flags (
     .clk       (clk),
@@ -98,17 +113,10 @@ module sweep (
   );
 
   always_ff @(posedge flag_clk) begin
-    if (rst) begin
+    if (rst)
       flags <= '0;
-    end
-    else begin
-      for (int g = 0; g < 192; g++) begin
-        if (flag_set[g])
-          flags[g] <= 1'b1;
-        else if (sweep_grant && sweep_group == 8'(g))
-          flags[g] <= 1'b0;
-      end
-    end
+    else
+      flags <= flag_set | (flags & ~cleared);
   end
 
 endmodule

@@ -24,7 +24,7 @@ module tenant_pass (
   output logic [6:0]            to_queue_tenant,
   output logic [51:0]           to_queue_info,
 
-  // SERVICE OPERATION
+  // SERVICE OPERATION, IN ITS READ ISSUE CYCLE
   input  logic                  svc_valid,
   input  logic [2:0]            svc_kind,
   input  logic [9:0]            svc_group,
@@ -110,63 +110,51 @@ module tenant_pass (
   endfunction
 
   // STAGE R+1: READ ISSUE
-  logic       enter_step;
-  logic       enter_read;
-  logic       enter_rate_write;
-  logic       enter;
-  logic       t1_valid;
-  logic       t1_pass;
-  logic       t1_step;
-  logic       t1_read;
-  logic       t1_rate_write;
-  logic [2:0] t1_target;
-  logic [4:0] t1_vp;
-  logic [1:0] t1_slot;
-  logic [45:0] t1_wdata;
-  logic [15:0] t1_stamp;
-
-  assign enter_step = svc_valid && svc_kind == SVC_TENANT_STEP;
-  assign enter_read = svc_valid && svc_kind == SVC_READ
-                      && (svc_target == TARGET_TENANT_RATE || svc_target == TARGET_TENANT_STATE);
-  assign enter_rate_write = svc_valid && svc_kind == SVC_RATE_WRITE && svc_target == TARGET_TENANT_RATE;
-  assign enter = root_valid || enter_step || enter_read || enter_rate_write;
-
-  logic t1_clk;
+  // A pass comes from the root pick of the cycle before; a service operation is read from the service unit's
+  // registers in this cycle.
+  logic        t1_pass;
+  logic [4:0]  t1_pass_vp;
+  logic        t1_step;
+  logic        t1_read;
+  logic        t1_rate_write;
+  logic        t1_valid;
+  logic [2:0]  t1_target;
+  logic [4:0]  t1_vp;
+  logic [1:0]  t1_slot;
+  logic        t1_clk;
 
   clock_gate u_gate_t1 (
     .clk       (clk),
-    .enable    (enter),
+    .enable    (root_valid),
     .scan_en   (scan_en),
     .gated_clk (t1_clk)
   );
 
   always_ff @(posedge clk) begin
     if (rst)
-      t1_valid <= 1'b0;
+      t1_pass <= 1'b0;
     else
-      t1_valid <= enter;
+      t1_pass <= root_valid;
   end
 
-  always_ff @(posedge t1_clk) begin
-    t1_pass <= root_valid;
-    t1_step <= enter_step;
-    t1_read <= enter_read;
-    t1_rate_write <= enter_rate_write;
-    t1_target <= svc_target;
-    t1_wdata <= svc_wdata;
-    t1_stamp <= now;
-    if (root_valid) begin
-      t1_vp <= root_vp;
-      t1_slot <= '0;
-    end
-    else if (enter_step) begin
-      t1_vp <= svc_group[4:0];
-      t1_slot <= '0;
-    end
-    else begin
-      t1_vp <= svc_group[6:2];
-      t1_slot <= svc_group[1:0];
-    end
+  always_ff @(posedge t1_clk)
+    t1_pass_vp <= root_vp;
+
+  assign t1_step = svc_valid && svc_kind == SVC_TENANT_STEP;
+  assign t1_read = svc_valid && svc_kind == SVC_READ
+                   && (svc_target == TARGET_TENANT_RATE || svc_target == TARGET_TENANT_STATE);
+  assign t1_rate_write = svc_valid && svc_kind == SVC_RATE_WRITE && svc_target == TARGET_TENANT_RATE;
+  assign t1_valid = t1_pass || t1_step || t1_read || t1_rate_write;
+  assign t1_target = svc_target;
+
+  always_comb begin
+    if (t1_pass)
+      t1_vp = t1_pass_vp;
+    else if (t1_step)
+      t1_vp = svc_group[4:0];
+    else
+      t1_vp = svc_group[6:2];
+    t1_slot = svc_group[1:0];
   end
 
   always_comb begin
@@ -182,13 +170,12 @@ module tenant_pass (
   assign tstate_read_addr = t1_vp;
   assign trate_addr = t1_vp;
   assign trate_write = t1_valid && t1_rate_write;
-  assign trate_write_data = t1_wdata;
+  assign trate_write_data = svc_wdata;
 
   // STAGE R+2: READ DATA
   logic        t2_valid;
   logic        t2_pass;
   logic        t2_step;
-  logic        t2_read;
   logic [2:0]  t2_target;
   logic [4:0]  t2_vp;
   logic [1:0]  t2_slot;
@@ -212,11 +199,10 @@ module tenant_pass (
   always_ff @(posedge t2_clk) begin
     t2_pass <= t1_pass;
     t2_step <= t1_step;
-    t2_read <= t1_read;
     t2_target <= t1_target;
     t2_vp <= t1_vp;
     t2_slot <= t1_slot;
-    t2_stamp <= t1_stamp;
+    t2_stamp <= now;
   end
 
   always_comb begin
@@ -263,7 +249,6 @@ module tenant_pass (
 
   // step refill of the eight buckets
   logic [3:0][1:0][13:0] step_increment;
-  logic [3:0][1:0][12:0] step_refilled;
   logic [3:0][1:0][11:0] step_depth;
 
   for (genvar j = 0; j < 4; j++) begin : g_member
@@ -282,11 +267,11 @@ module tenant_pass (
         .elapsed      (t3_elapsed),
         .product      (product),
         .product_used (product),
-        .exponent  (t3_rate[j][12*b + 8 +: 4]),
-        .tokens    (t3_state[j][13*b +: 13]),
-        .depth     (step_depth[j][b]),
-        .increment (step_increment[j][b]),
-        .refilled  (step_refilled[j][b])
+        .exponent     (t3_rate[j][12*b + 8 +: 4]),
+        .tokens       (t3_state[j][13*b +: 13]),
+        .depth        (step_depth[j][b]),
+        .increment    (step_increment[j][b]),
+        .refilled     ()
       );
     end
   end
@@ -297,7 +282,7 @@ module tenant_pass (
   logic [4:0]            record_vp;
   logic [3:0][1:0][13:0] record_increment;
   logic [3:0][1:0][11:0] record_depth;
-  logic [3:0][45:0]      record_word;
+  logic [3:0][45:0]      record_word;     // unrefilled, the refill is added in the write stage
   logic [3:0][1:0]       record_rate_on;
   logic                  record_clk;
   logic                  record_write;
@@ -329,7 +314,7 @@ module tenant_pass (
     record_increment <= step_increment;
     record_depth <= step_depth;
     for (int j = 0; j < 4; j++) begin
-      record_word[j] <= {t3_state[j][45:26], step_refilled[j][1], step_refilled[j][0]};
+      record_word[j] <= t3_state[j];
       record_rate_on[j][0] <= t3_rate[j][7:0] != 8'd0;
       record_rate_on[j][1] <= t3_rate[j][19:12] != 8'd0;
     end
@@ -598,6 +583,15 @@ module tenant_pass (
                           vp_incv};
 
   // STEP WRITE
+  logic [3:0][45:0] record_refilled;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++)
+      record_refilled[j] = {record_word[j][45:26],
+                            refill13(record_word[j][25:13], record_increment[j][1], record_depth[j][1]),
+                            refill13(record_word[j][12:0], record_increment[j][0], record_depth[j][0])};
+  end
+
   // Uncached members take the refilled snapshot, cached ones the refill on their entry, and a draining entry is
   // written to memory as well.
   logic [3:0][45:0] step_word;
@@ -615,7 +609,7 @@ module tenant_pass (
       end
       else begin
         step_memory[j] = record_write;
-        step_word[j] = record_word[j];
+        step_word[j] = record_refilled[j];
       end
     end
   end
@@ -642,20 +636,21 @@ module tenant_pass (
   logic         corr_positive;
   logic [47:0]  corr_final;
 
+  // every member's result is formed before the winner is known, so the select comes last
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       if (charge_pass && winner[j])
-        group_positive[j] = positive13(write_data[12:0]) || positive13(write_data[25:13]);
+        group_positive[j] = positive13(winner_word[j][12:0]) || positive13(winner_word[j][25:13]);
       else
         group_positive[j] = positive13(after_committed[j]) || positive13(after_excess[j]);
       if (other_hit[j])
         step_positive[j] = positive13(update_data[j][12:0]) || positive13(update_data[j][25:13]);
       else
-        step_positive[j] = positive13(record_word[j][12:0]) || positive13(record_word[j][25:13]);
+        step_positive[j] = positive13(record_refilled[j][12:0]) || positive13(record_refilled[j][25:13]);
     end
   end
 
-  assign corr_final = corr_on_winner ? write_data : corr_new_data;
+  assign corr_final = corr_on_winner ? corrected_winner : corr_new_data;
   assign corr_positive = positive13(corr_final[12:0]) || positive13(corr_final[25:13]);
 
   logic tpos_clk;
@@ -701,10 +696,14 @@ module tenant_pass (
   logic step_short;
 
   always_comb begin
-    if (class_committed)
-      winner_short = charge_pass && state_rate_on[winner_index][0] && !positive13(write_data[12:0]);
-    else
-      winner_short = charge_pass && state_rate_on[winner_index][1] && !positive13(write_data[25:13]);
+    winner_short = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (class_committed)
+        winner_short = winner_short || (winner[j] && state_rate_on[j][0] && !positive13(winner_word[j][12:0]));
+      else
+        winner_short = winner_short || (winner[j] && state_rate_on[j][1] && !positive13(winner_word[j][25:13]));
+    end
+    winner_short = winner_short && charge_pass;
     if (corr_tclass)
       corr_short = corr_valid && corr_data[46] && !positive13(corr_final[12:0]);
     else
@@ -717,8 +716,8 @@ module tenant_pass (
           step_short = 1'b1;
       end
       else begin
-        if ((record_rate_on[j][0] && !positive13(record_word[j][12:0]))
-            || (record_rate_on[j][1] && !positive13(record_word[j][25:13])))
+        if ((record_rate_on[j][0] && !positive13(record_refilled[j][12:0]))
+            || (record_rate_on[j][1] && !positive13(record_refilled[j][25:13])))
           step_short = 1'b1;
       end
     end

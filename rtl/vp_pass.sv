@@ -25,6 +25,7 @@ module vp_pass (
   output logic [12:0]           key_snapc,
   output logic [12:0]           key_snape,
   output logic [21:0]           key_finish,
+  output logic [47:0]           key_picked,         // finish, snape, snapc if the root picks the VP now
   output logic [15:0]           key_inc,
   output logic                  key_inc_load,
   output logic                  key2_refresh,
@@ -32,11 +33,12 @@ module vp_pass (
   output logic [12:0]           key2_snapc,
   output logic [12:0]           key2_snape,
   output logic [21:0]           key2_finish,
+  output logic [47:0]           key2_picked,
   output logic [15:0]           key2_inc,
   output logic                  key2_inc_load,
   input  logic [31:0][15:0]     key_inc_now,        // kinc of every key, kept by a correction
 
-  // SERVICE OPERATION
+  // SERVICE OPERATION, IN ITS READ ISSUE CYCLE
   input  logic                  svc_valid,
   input  logic [2:0]            svc_kind,
   input  logic [9:0]            svc_group,
@@ -119,58 +121,47 @@ module vp_pass (
   endfunction
 
   // STAGE R+1: READ ISSUE
-  logic        enter_step;
-  logic        enter_tenant_step;
-  logic        enter_read;
-  logic        enter_rate_write;
-  logic        enter;
-  logic        t1_valid;
+  // A pass comes from the root pick of the cycle before; a service operation is read from the service unit's
+  // registers in this cycle.
   logic        t1_pass;
+  logic [4:0]  t1_pass_vp;
   logic        t1_step;
   logic        t1_tenant_step;
   logic        t1_read;
   logic        t1_rate_write;
+  logic        t1_valid;
   logic [2:0]  t1_target;
   logic [1:0]  t1_word;
   logic [4:0]  t1_vp;
-  logic [45:0] t1_wdata;
   logic [15:0] t1_stamp;
-
-  assign enter_step = svc_valid && svc_kind == SVC_VP_STEP;
-  assign enter_tenant_step = svc_valid && svc_kind == SVC_TENANT_STEP;
-  assign enter_read = svc_valid && svc_kind == SVC_READ
-                      && (svc_target == TARGET_VP_RATE || svc_target == TARGET_VP_STATE);
-  assign enter_rate_write = svc_valid && svc_kind == SVC_RATE_WRITE && svc_target == TARGET_VP_RATE;
-  assign enter = root_valid || enter_step || enter_tenant_step || enter_read || enter_rate_write;
-
-  logic t1_clk;
+  logic        t1_clk;
 
   clock_gate u_gate_t1 (
     .clk       (clk),
-    .enable    (enter),
+    .enable    (root_valid),
     .scan_en   (scan_en),
     .gated_clk (t1_clk)
   );
 
   always_ff @(posedge clk) begin
     if (rst)
-      t1_valid <= 1'b0;
+      t1_pass <= 1'b0;
     else
-      t1_valid <= enter;
+      t1_pass <= root_valid;
   end
 
-  always_ff @(posedge t1_clk) begin
-    t1_pass <= root_valid;
-    t1_step <= enter_step;
-    t1_tenant_step <= enter_tenant_step;
-    t1_read <= enter_read;
-    t1_rate_write <= enter_rate_write;
-    t1_target <= svc_target;
-    t1_word <= svc_word;
-    t1_wdata <= svc_wdata;
-    t1_stamp <= now;
-    t1_vp <= root_valid ? root_vp : svc_group[4:0];
-  end
+  always_ff @(posedge t1_clk)
+    t1_pass_vp <= root_vp;
+
+  assign t1_step = svc_valid && svc_kind == SVC_VP_STEP;
+  assign t1_tenant_step = svc_valid && svc_kind == SVC_TENANT_STEP;
+  assign t1_read = svc_valid && svc_kind == SVC_READ && (svc_target == TARGET_VP_RATE || svc_target == TARGET_VP_STATE);
+  assign t1_rate_write = svc_valid && svc_kind == SVC_RATE_WRITE && svc_target == TARGET_VP_RATE;
+  assign t1_valid = t1_pass || t1_step || t1_tenant_step || t1_read || t1_rate_write;
+  assign t1_vp = t1_pass ? t1_pass_vp : svc_group[4:0];
+  assign t1_target = svc_target;
+  assign t1_word = svc_word;
+  assign t1_stamp = now;
 
   logic t1_refill_op;
 
@@ -186,7 +177,7 @@ module vp_pass (
   assign vrate_enable = t1_valid && (t1_refill_op || ((t1_read || t1_rate_write) && t1_target == TARGET_VP_RATE));
   assign vrate_write = t1_valid && t1_rate_write;
   assign vrate_addr = t1_vp;
-  assign vrate_write_data = t1_wdata;
+  assign vrate_write_data = svc_wdata;
 
   // STAGE R+2: READ DATA
   logic        t2_valid;
@@ -328,7 +319,19 @@ module vp_pass (
       t4_valid <= t3_valid && t3_pass;
   end
 
+  // The entry of the VP is read a cycle early, with the writes of that cycle forwarded.
+  logic        t4_cached;
+  logic [77:0] t4_entry;
+
   always_ff @(posedge t4_clk) begin
+    if (success && t4_vp == t3_vp) begin
+      t4_cached <= 1'b1;
+      t4_entry <= written;
+    end
+    else begin
+      t4_cached <= valid[t3_vp] && !(draining[t3_vp] && drain[t3_vp] == 3'd1);
+      t4_entry <= (corr_valid && corr_vp == t3_vp) ? corrected : data[t3_vp];
+    end
     t4_vp <= t3_vp;
     t4_snapshot <= snapshot;
     t4_increment <= increment;
@@ -396,8 +399,8 @@ module vp_pass (
   logic [77:0] charged;
   logic [77:0] written;
 
-  assign cached = valid[t4_vp];
-  assign state = cached ? data[t4_vp] : t4_snapshot;
+  assign cached = t4_cached;
+  assign state = cached ? t4_entry : t4_snapshot;
   assign class_committed = positive19(state[18:0]);
   assign vp_ok = t4_valid && (class_committed || positive19(state[37:19]));
   assign vp_class = class_committed;
@@ -574,7 +577,8 @@ module vp_pass (
   assign compare_keeps = !(step_write && record_vp == t4_vp && !success);
   assign key_refresh = t4_valid && compare_keeps;
   assign key_vp = t4_vp;
-  assign {key_finish, key_snape, key_snapc} = (root_valid && root_vp == t4_vp) ? key_with : key_without;
+  assign {key_finish, key_snape, key_snapc} = key_without;
+  assign key_picked = key_with;
   assign key_inc = t4_increment;
   assign key_inc_load = 1'b1;
 
@@ -607,7 +611,8 @@ module vp_pass (
   assign key2_without = key_value(key2_state, key2_increment, {1'b0, key2_earlier}, nominal64);
   assign key2_with = key_value(key2_state, key2_increment, 3'(key2_earlier) + 3'd1, nominal64);
   assign key2_vp = key2_target;
-  assign {key2_finish, key2_snape, key2_snapc} = (root_valid && root_vp == key2_target) ? key2_with : key2_without;
+  assign {key2_finish, key2_snape, key2_snapc} = key2_without;
+  assign key2_picked = key2_with;
   assign key2_inc = key2_increment;
 
   // REFILL FLAGS
