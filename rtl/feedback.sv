@@ -286,9 +286,14 @@ module feedback (
 
   assign corr_done = corr_valid;
 
+  // The queue token delta is a whole number of bytes, so its seven fraction bits are always zero.
+  logic [18:0] queue_token_delta;
+
+  assign corr_dtq = {queue_token_delta, 7'd0};
+
   // A refund gives back the nominal charges of the VP and the tenant, and leaves the queue level alone.
   always_ff @(posedge correction_clk) begin
-    corr_dtq <= {{2{nominal_less_length[16]}}, nominal_less_length, 7'd0};
+    queue_token_delta <= {{2{nominal_less_length[16]}}, nominal_less_length};
     corr_dfq <= queue_delta;
     if (refund_pop) begin
       corr_queue <= {refund_entry_tenant[refund_read], 3'd0};
