@@ -78,6 +78,16 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in shift the synchronizer flops are links of the chains and take scan data through their muxes"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xreq*", "u_reg_file.xack*"]
+reason = "four-phase request and acknowledge, each through a sync_bits of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xwe*", "u_reg_port.word_address*", "u_reg_port.word_data*", "u_reg_file.xrdata*"]
+reason = "held by the handshake while the request or acknowledge is high, and taken once it is seen synchronized"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
