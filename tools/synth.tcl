@@ -33,6 +33,7 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+set_reset_inputs {rst_n reg_rst_n}
 read_rtl -top $top -parameter REFILL_MULTIPLIERS=$::env(REFILL_MULTIPLIERS) {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -44,5 +45,6 @@ synthesize -stages $out/stages
 write_netlist $out/$top.v
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
 report_checks -path_count 20 > $out/paths.rpt
 write_register_record $out/registers.tsv
