@@ -24,8 +24,8 @@ read_lef [glob $platform/lef/fake*.lef]
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
-# Leakage counts more than the default, to hold SLVT near 15% of the cells and leave room in the 25% for the
-# clock tree and repair.
+# Leakage counts more than the default, so that SLVT stays well inside its 25% once the clock tree and repair
+# add their cells.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 # DESIGN
