@@ -14,7 +14,6 @@ MACRO_MODELS = $(wildcard macros/*.sv)
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 EQUIV_DIR = $(BUILD)/eqcheck
-SIM_DIR = $(BUILD)/sim
 STAMP = scripts/content_stamp.sh
 
 # flow.mk adds the layout's results to RESULTS and names its last database in SIGNOFF_INPUTS.
@@ -66,17 +65,17 @@ $(EQUIV_RUN)/verdict.txt: $(EQUIV_RUN).sha
 	$(CHECK_EQUIVALENCE) $(EQUIV_NETLIST) $(SYNTH_STAGES) $(EQUIV_RUN)
 
 # SIMULATION
-# Runs the testbench once for each set of plusargs in design.json, every time it is asked for.
+# Runs the testbench once for each set of plusargs in design.json, every time it is asked for, with the period of
+# the first clock added last as sign-off does.
+PERIOD_NS := $(shell python3 scripts/design_field.py $(DESIGN) clocks.0.period_ns)
+
 sim:
 	@test -n "$(BENCH_TOP)" || { echo "sim: design.json names no testbench"; exit 1; }
-	@mkdir -p $(SIM_DIR)
-	@python3 scripts/design_field.py --lines $(DESIGN) bench.plusargs > $(SIM_DIR)/runs.txt
-	@test -s $(SIM_DIR)/runs.txt || echo "" > $(SIM_DIR)/runs.txt
-	@status=0; while read -r plusargs; do \
+	@python3 scripts/design_field.py --lines $(DESIGN) bench.plusargs | { status=0; while read -r plusargs; do \
 	  echo "sim: $(BENCH_TOP) $$plusargs"; \
-	  $(SIMULATE) $(SIM_CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) --top $(BENCH_TOP) $$plusargs \
-	    < /dev/null || status=1; \
-	done < $(SIM_DIR)/runs.txt; exit $$status
+	  $(SIMULATE) $(SIM_CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) --top $(BENCH_TOP) \
+	    $$plusargs +period_ns=$(PERIOD_NS) < /dev/null || status=1; \
+	done; exit $$status; }
 
 # SIGN-OFF
 signoff: $(SIGNOFF_INPUTS)

@@ -11,7 +11,10 @@ def main():
     with open(path) as handle:
         value = json.load(handle)
     for part in key.split("."):
-        value = value.get(part) if isinstance(value, dict) else None
+        if isinstance(value, list) and part.isdigit() and int(part) < len(value):
+            value = value[int(part)]
+        else:
+            value = value.get(part) if isinstance(value, dict) else None
     if value is None:
         return
     if not isinstance(value, list):
