@@ -16,9 +16,8 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 EQUIV_DIR = $(BUILD)/eqcheck
 STAMP = scripts/content_stamp.sh
 
-# flow.mk adds the layout's results to RESULTS and names its last database in SIGNOFF_INPUTS.
+# flow.mk adds the layout's results, which sign-off reads too.
 RESULTS = $(SYNTH_NETLIST)
-SIGNOFF_INPUTS = $(RESULTS)
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -39,7 +38,7 @@ $(SYNTH_DIR)/synth.sha: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 	@python3 scripts/cell_mix.py $@ > $(SYNTH_DIR)/cell_mix.txt
 	@cat $(SYNTH_DIR)/cell_mix.txt
 
@@ -57,7 +56,7 @@ EQUIV_RUN = $(EQUIV_DIR)/$(notdir $(basename $(EQUIV_NETLIST)))
 
 eqcheck: $(EQUIV_RUN)/verdict.txt
 
-$(EQUIV_RUN).sha: $(EQUIV_NETLIST) FORCE
+$(EQUIV_RUN).sha: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ "$(EQUIV_VERSION) $(TOP) $(REFILL_MULTIPLIERS) $(SYNTH_VTS)" \
 	  $(EQUIV_NETLIST) $(SYNTH_STAGES) $(RTL_FILES) $(EQUIV_SCRIPTS)
 
@@ -78,7 +77,7 @@ sim:
 	done; exit $$status; }
 
 # SIGN-OFF
-signoff: $(SIGNOFF_INPUTS)
+signoff: $(RESULTS)
 	signoff run $(SIGNOFF_CONFIG)
 
 # Constraints and taps ahead of routing. flow.mk points EARLY_INPUT at its placed DEF.
