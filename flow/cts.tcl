@@ -108,9 +108,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size -balance_levels
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro gets a buffer of its own beside its clock pins, fed from the
-# net that feeds the nearest leaf buffer of its clock's free tree. The macro
-# then sits at the depth of the flops, a wire shorter.
+# Each macro gets a buffer of its own beside its clock pins. The buffer is
+# first fed from the net above the nearest leaf buffer of its clock's free
+# tree, and then moved up the tree, a level at a time, until the macro is
+# clocked a little ahead of the median flop of its clock.
 proc tree_leaves {port} {
   global block
   set leaves {}
@@ -140,6 +141,10 @@ proc tree_leaves {port} {
     }
   }
   return $leaves
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
 
 set buffer_master [$db findMaster $macro_clock_buffer]
@@ -180,13 +185,53 @@ foreach entry $macro_pins {
     }
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
-    dict set macro_buffers [$macro getName] $net
+    dict set macro_buffers [$macro getName] [list $buffer $iterm $clock]
   }
-  $iterm connect [dict get $macro_buffers [$macro getName]]
+  $iterm connect [[[lindex [dict get $macro_buffers [$macro getName]] 0] findITerm Y] getNet]
 }
-puts "cts: [dict size $macro_buffers] macros hung on the register tree"
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+set targets {}
+foreach clock [lsort -unique [lmap entry $macro_pins {lindex $entry 1}]] {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [clock_port [$inst findITerm CLK]] eq $clock} {
+      lappend arrivals [pin_arrival $inst CLK]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  dict set targets $clock [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $macro_clock_lead}]
+}
+dict for {name entry} $macro_buffers {
+  lassign $entry buffer iterm clock
+  set input [$buffer findITerm A]
+  set pin [[$iterm getMTerm] getName]
+  set target [dict get $targets $clock]
+  set arrival [pin_arrival [$iterm getInst] $pin]
+  while {$arrival > $target} {
+    lassign [net_driver [$input getNet]] kind driver
+    set inputs [expr {$kind eq "pin" ? [signal_inputs [$driver getInst]] : {}}]
+    if {[llength $inputs] != 1 || [[$driver getInst] findITerm CLK] ne "NULL"} {
+      break
+    }
+    set feed [$input getNet]
+    $input disconnect
+    $input connect [[lindex $inputs 0] getNet]
+    estimate_parasitics -placement
+    set higher [pin_arrival [$iterm getInst] $pin]
+    # A level up that lands further from the target is taken back
+    if {abs($higher - $target) > abs($arrival - $target)} {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $higher
+  }
+  puts [format "cts: %s clocked at %.1f ps, median flop of %s less lead %.1f ps" $name $arrival $clock $target]
+}
 
 # TIMING BEHIND THE TREE
 # Port delays count from the tree's mean arrival, so the constraints are read
@@ -194,13 +239,13 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-report_clock_latency -corner slow
+report_clock_latency -scenes slow
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_clock_latency -corner slow
-report_clock_skew -corner slow
+report_clock_latency -scenes slow
+report_clock_skew -scenes slow
 report_stage 5_cts
 save_stage 5_cts

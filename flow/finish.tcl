@@ -21,8 +21,7 @@ foreach master $macro_masters {
 close $library
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/7_final.spef
+time_extracted 7_final
 report_stage 7_final
-report_clock_latency -corner slow
-report_clock_skew -corner slow
+report_clock_latency -scenes slow
+report_clock_skew -scenes slow

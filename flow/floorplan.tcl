@@ -127,6 +127,29 @@ proc snap_to_sites {x} {
   return [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
 }
 
+# Lowest or highest y at which the macro's M4 pins sit on M4 tracks
+proc snap_to_pin_tracks {inst y direction} {
+  global block dbu
+  set grid [$block findTrackGrid [[[$block getDataBase] getTech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set phase ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$phase eq "" && [$mterm getSigType] eq "SIGNAL" && [[$box getTechLayer] getName] eq "M4"} {
+          set phase [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set rest [expr {(int(round($y * $dbu)) + $phase - $origin) % $step}]
+  if {$rest == 0} {
+    return $y
+  }
+  set shift [expr {$direction eq "up" ? $step - $rest : -$rest}]
+  return [expr {$y + double($shift) / $dbu}]
+}
+
 proc macro_width {inst} {
   return [microns [[$inst getMaster] getWidth]]
 }
@@ -144,14 +167,18 @@ proc place_facing_row {insts left bottom_of_row top_of_row} {
   set index 0
   foreach inst $insts {
     set height [macro_height $inst]
-    set y [expr {$bottom_of_row ne "" ? $bottom_of_row : $top_of_row - $height}]
+    if {$bottom_of_row ne ""} {
+      set y [snap_to_pin_tracks $inst $bottom_of_row up]
+    } else {
+      set y [snap_to_pin_tracks $inst [expr {$top_of_row - $height}] down]
+    }
     if {$index % 2 == 0} {
-      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
       set channel_left [expr {$x + [macro_width $inst]}]
       set x [snap_to_sites [expr {$channel_left + $channel_width}]]
       lappend channels [list $channel_left $x $y [expr {$y + $height}]]
     } else {
-      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
       set x [expr {$x + [macro_width $inst]}]
     }
     incr index
@@ -166,12 +193,13 @@ set upper_rate [lrange $queue_rate 0 [expr {$queue_rate_upper_count - 1}]]
 set lower_rate [lrange $queue_rate $queue_rate_upper_count end]
 set y [expr {$core_top + $macro_stack_gap}]
 foreach inst $upper_rate {
-  set y [expr {$y - [macro_height $inst] - $macro_stack_gap}]
-  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
+  set y [snap_to_pin_tracks $inst [expr {$y - [macro_height $inst] - $macro_stack_gap}] down]
+  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
 }
 set y $core_bottom
 foreach inst $lower_rate {
-  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
+  set y [snap_to_pin_tracks $inst $y up]
+  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
   set y [expr {$y + [macro_height $inst] + $macro_stack_gap}]
 }
 set queue_rate_right [expr {$core_left + [macro_width [lindex $queue_rate 0]]}]

@@ -60,6 +60,19 @@ proc open_stage {stage} {
   set_cell_bars
 }
 
+# The timer takes extracted wires through SPEF, read for each corner. Port
+# delays count from a register near the mean clock arrival, so the
+# constraints are read again on the new wires.
+proc time_extracted {stage} {
+  global results_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/$stage.spef
+  }
+  read_sdc $::env(SDC_FILE)
+}
+
 proc save_stage {stage} {
   global results_dir
   write_db $results_dir/$stage.odb

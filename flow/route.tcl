@@ -21,6 +21,25 @@ global_route -end_incremental
 detailed_route -output_drc $results_dir/6_route_drc.rpt \
   -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
 
+# HOLD ON EXTRACTED WIRES
+# The estimates load the clock nets more than extraction finds, and the
+# router moves clock wires to make way, so hold is repaired in rounds on
+# extracted wires until it holds.
+for {set round 1} {$round <= $route_hold_rounds} {incr round} {
+  time_extracted 6_route
+  set hold_slack [sta::worst_slack -min]
+  puts [format "route: hold slack %.1f ps on extracted wires, round %d" $hold_slack $round]
+  if {$hold_slack >= 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results_dir/6_route_drc.rpt \
+    -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+}
+
 # FILL
 set fillers {}
 foreach vt $vt_list {

@@ -74,6 +74,7 @@ set first_place_density 0.62
 
 # CLOCK TREE
 set macro_clock_pins {clk rclk wclk}
+set macro_clock_lead 10                     ;# ps ahead of the median flop, for hold at the macro inputs
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL        ;# two macro clock pins are about 50 fF
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
                    BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
@@ -89,4 +90,5 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
 set ROUTING_LAYER_ADJUSTMENT 0.25
+set route_hold_rounds 3
 set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}  ;# in every threshold voltage
