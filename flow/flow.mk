@@ -61,6 +61,15 @@ layout-check-%: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.tcl flow/trace.tcl
 	  || { grep -E "^FAIL|^check_floorplan|Error" $(LAYOUT_DIR)/$*.check.log; exit 1; }
 	@grep -E "^ok|^check_floorplan" $(LAYOUT_DIR)/$*.check.log
 
+# Insertion and skew at each corner, macro clock pins included
+layout-clock: $(LAYOUT_DIR)/7_final.odb scripts/clock_report.tcl flow/trace.tcl
+	@for corner in slow fast; do \
+	  env $(LAYOUT_ENV) CLOCK_CORNER=$$corner LAYOUT_DEF=$(LAYOUT_DIR)/7_final.def LAYOUT_SPEF=$(LAYOUT_DIR)/7_final.spef \
+	    $(OPENROAD) -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/7_final.clock_$$corner.log 2>&1; \
+	  status=$$?; grep -E "^FAIL|^clk|^reg_clk|^clock_report|Error" $(LAYOUT_DIR)/7_final.clock_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
 # The check must fail on this case, a macro turned by 90 degrees.
 layout-check-case: scripts/check_floorplan.tcl tests/cases/macro_r90.def
 	@mkdir -p $(LAYOUT_DIR)
@@ -68,10 +77,10 @@ layout-check-case: scripts/check_floorplan.tcl tests/cases/macro_r90.def
 	  $(OPENROAD) -threads $(LAYOUT_THREADS) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/case.check.log 2>&1
 	@grep -E "^FAIL" $(LAYOUT_DIR)/case.check.log
 
-.PHONY: floorplan place layout layout-check layout-check-case
+.PHONY: floorplan place layout layout-check layout-check-case layout-clock
 floorplan: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/2_pdn.png
 place: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.png layout-check-4_place
-layout: $(LAYOUT_DIR)/7_final.gds $(LAYOUT_DIR)/7_final.png layout-check-7_final
+layout: $(LAYOUT_DIR)/7_final.gds $(LAYOUT_DIR)/7_final.png layout-check-7_final layout-clock
 layout-check: layout-check-4_place layout-check-case
 
 RESULTS += $(LAYOUT_DIR)/7_final.gds

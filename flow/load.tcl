@@ -21,10 +21,11 @@ proc read_layout_lefs {} {
 
 # Both corners are loaded in every stage. The macros have a typical view
 # only, so the same file serves both corners.
-proc read_libraries {} {
+proc read_libraries {{corners {slow fast}}} {
   global lib_dir vt_list macro_masters
-  define_corners slow fast
-  foreach {corner process} {slow SS fast FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
     foreach vt $vt_list {
       foreach group {AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz
                      OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz

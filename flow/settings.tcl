@@ -84,6 +84,8 @@ set clock_gate_master ICGx3_ASAP7_75t_L
 set clock_gate_max_load 16                  ;# flops behind one gate, the tree's last level
 set cts_sink_cluster_size 16
 set hold_margin 10                          ;# ps
+set clock_insertion_limit 350              ;# ps, macro clock pins included
+set clock_skew_limit 80
 
 # ROUTE
 set MIN_ROUTING_LAYER M2
