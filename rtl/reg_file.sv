@@ -176,10 +176,6 @@ module reg_file #(
         abandoned <= 1'b1;
 
       case (state)
-        IDLE: begin
-          if (accept)
-            state <= PERFORM;
-        end
         PERFORM: begin
           if (memory_access) begin
             state <= MEMORY;
@@ -209,7 +205,10 @@ module reg_file #(
             xack <= 1'b0;
           end
         end
-        default: state <= IDLE;
+        default: begin
+          if (accept)
+            state <= PERFORM;
+        end
       endcase
 
       if (finish) begin
