@@ -622,9 +622,9 @@ module vp_pass (
 
   always_comb begin
     if (class_committed)
-      winner_short = success && written[76] && !positive19(written[18:0]);
+      winner_short = success && charged[76] && !positive19(charged[18:0]);
     else
-      winner_short = success && written[77] && !positive19(written[37:19]);
+      winner_short = success && charged[77] && !positive19(charged[37:19]);
     if (corr_vclass)
       corr_short = corr_valid && corrected[76] && !positive19(corrected[18:0]);
     else
