@@ -36,13 +36,10 @@ module node_cache #(
   output logic [DATA-1:0]                  corr_data,       // entry before the correction
   input  logic [DATA-1:0]                  corr_new_data,
   output logic                             retire,          // write-back of the corrected entry this cycle
-  output logic [DATA-1:0]                  retire_data,
 
   // SERVICE UPDATE
   input  logic [MEMBERS-1:0]               update_valid,
-  input  logic [MEMBERS-1:0][DATA-1:0]     update_data,
-
-  output logic                             full             // no free entry at the start of the cycle
+  input  logic [MEMBERS-1:0][DATA-1:0]     update_data
 );
 
   localparam int ENTRIES = 32;
@@ -145,7 +142,6 @@ module node_cache #(
 
   // A winner that takes the corrected entry in the same cycle keeps it held, so nothing retires.
   assign retire = corr_valid && corr_last && !(|(corr_select & write_select));
-  assign retire_data = corr_new_data;
 
   // UPDATE ENTRY
   logic [ENTRIES-1:0]           update_select;
@@ -190,8 +186,6 @@ module node_cache #(
     else
       free_pick_next = pick_first;
   end
-
-  assign full = ~|free_pick;
 
   // ENTRY UPDATE
   always_ff @(posedge cache_clk) begin

@@ -99,9 +99,7 @@ module queue_pass #(
 
   // a precedes b in the modular finish order
   function automatic logic precedes22(input logic [21:0] a, input logic [21:0] b);
-    logic [21:0] difference;
-    difference = a - b;
-    return difference[21];
+    return |((a - b) & 22'h200000);
   endfunction
 
   logic signed [27:0] charge;                       // nominal in 1/128 byte
@@ -117,7 +115,7 @@ module queue_pass #(
   logic        s5_valid;
   logic [2:0]  s5_kind;
   logic [6:0]  s5_group;
-  logic [9:0]  s5_node;
+  logic [2:0]  s5_slot;             // member named by an activation or register access
   logic [2:0]  s5_target;
   logic [39:0] s5_wdata;
   logic [15:0] s5_stamp;
@@ -148,7 +146,7 @@ module queue_pass #(
                               && (svc_target == TARGET_QUEUE_RATE || svc_target == TARGET_QUEUE_STATE)));
   assign s5_valid = s5_pass || s5_service;
   assign s5_kind = svc_kind;
-  assign s5_node = svc_group;
+  assign s5_slot = svc_group[2:0];
   assign s5_target = svc_target;
   assign s5_wdata = svc_wdata;
   assign s5_stamp = now;
@@ -175,7 +173,7 @@ module queue_pass #(
   // state memories
   always_comb begin
     for (int j = 0; j < 8; j++)
-      qstate_read_en[j] = s5_valid && (s5_refill_op || (s5_read_state && s5_node[2:0] == 3'(j)));
+      qstate_read_en[j] = s5_valid && (s5_refill_op || (s5_read_state && s5_slot == 3'(j)));
   end
 
   assign qstate_read_addr = s5_group;
@@ -186,7 +184,7 @@ module queue_pass #(
 
   always_comb begin
     row_new = row_hold;
-    row_new[40*s5_node[2:0] +: 40] = s5_wdata;
+    row_new[40*s5_slot +: 40] = s5_wdata;
   end
 
   assign qrate_enable = s5_valid && (s5_refill_op || s5_read_rate || s5_rate_write);
@@ -199,7 +197,7 @@ module queue_pass #(
   logic        s6_service;
   logic [2:0]  s6_kind;
   logic [6:0]  s6_group;
-  logic [9:0]  s6_node;
+  logic [2:0]  s6_slot;
   logic [51:0] s6_info;
   logic [15:0] s6_stamp;
   logic        s6_read_rate;
@@ -224,7 +222,7 @@ module queue_pass #(
     s6_service <= s5_service;
     s6_kind <= s5_kind;
     s6_group <= s5_group;
-    s6_node <= s5_node;
+    s6_slot <= s5_slot;
     s6_info <= s5_info;
     s6_stamp <= s5_stamp;
     s6_read_rate <= s5_read_rate;
@@ -255,9 +253,9 @@ module queue_pass #(
   // register read-back
   always_comb begin
     if (s6_read_rate)
-      reg_read_data = {24'd0, read_rate[s6_node[2:0]]};
+      reg_read_data = {24'd0, read_rate[s6_slot]};
     else
-      reg_read_data = qstate_read_data[s6_node[2:0]];
+      reg_read_data = qstate_read_data[s6_slot];
   end
 
   logic row_clk;
@@ -335,7 +333,7 @@ module queue_pass #(
   logic             s7_service;
   logic [2:0]       s7_kind;
   logic [6:0]       s7_group;
-  logic [9:0]       s7_node;
+  logic [2:0]       s7_slot;
   logic [51:0]      s7_info;
   logic [15:0]      s7_stamp;
   logic [7:0][25:0] s7_tokens;
@@ -366,7 +364,7 @@ module queue_pass #(
     s7_service <= s6_service;
     s7_kind <= s6_kind;
     s7_group <= s6_group;
-    s7_node <= s6_node;
+    s7_slot <= s6_slot;
     s7_info <= s6_info;
     s7_stamp <= s6_stamp;
     s7_tokens <= read_tokens;
@@ -384,9 +382,9 @@ module queue_pass #(
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      logic [27:0] product;
-      product = 28'(nominal) * 28'(s7_rate[j][39:28]);
-      nominal_increment[j] = (product[27:24] != 4'd0) ? 16'hffff : product[23:8];
+      logic [19:0] scaled;
+      scaled = 20'((28'(nominal) * 28'(s7_rate[j][39:28])) >> 8);
+      nominal_increment[j] = (scaled[19:16] != 4'd0) ? 16'hffff : scaled[15:0];
     end
   end
 
@@ -395,7 +393,7 @@ module queue_pass #(
   logic             s8_service;
   logic [2:0]       s8_kind;
   logic [6:0]       s8_group;
-  logic [9:0]       s8_node;
+  logic [2:0]       s8_slot;
   logic [51:0]      s8_info;
   logic [15:0]      s8_stamp;
   logic [7:0][25:0] s8_tokens;
@@ -425,7 +423,7 @@ module queue_pass #(
     s8_service <= s7_service;
     s8_kind <= s7_kind;
     s8_group <= s7_group;
-    s8_node <= s7_node;
+    s8_slot <= s7_slot;
     s8_info <= s7_info;
     s8_stamp <= s7_stamp;
     s8_tokens <= s7_tokens;
@@ -462,6 +460,7 @@ module queue_pass #(
 
   for (genvar i = 0; i < N; i++) begin : g_refill
     logic [27:0] product;
+    logic [26:0] increment_unused;
 
     refill #(
       .MANTISSA (12),
@@ -475,7 +474,7 @@ module queue_pass #(
       .exponent  (unit_exponent[i]),
       .tokens    (unit_tokens[i]),
       .depth     (unit_depth[i]),
-      .increment (),
+      .increment (increment_unused),
       .refilled  (unit_refilled[i])
     );
 
@@ -513,7 +512,7 @@ module queue_pass #(
   logic             s9_service;
   logic [2:0]       s9_kind;
   logic [6:0]       s9_group;
-  logic [9:0]       s9_node;
+  logic [2:0]       s9_slot;           // slot of the activated queue
   logic [51:0]      s9_info;
   logic [7:0][25:0] s9_tokens;
   logic [7:0][21:0] s9_finish;
@@ -544,7 +543,7 @@ module queue_pass #(
     s9_service <= s8_service;
     s9_kind <= s8_kind;
     s9_group <= s8_group;
-    s9_node <= s8_node;
+    s9_slot <= s8_slot;
     s9_info <= s8_info;
     s9_tokens <= snapshot_tokens;
     s9_finish <= s8_finish;
@@ -594,7 +593,8 @@ module queue_pass #(
   logic [64:0]      corr_data;
   logic [64:0]      corr_new_data;
   logic             retire;
-  logic [64:0]      retire_data;
+  logic [7:0][64:0] other_data_unused;
+  logic [7:0]       other_draining_unused;
   logic [7:0]       update_valid;
   logic [7:0][64:0] update_data;
 
@@ -618,8 +618,8 @@ module queue_pass #(
     .member_data     (member_data),
     .other_group     (s6_group),
     .other_hit       (other_hit),
-    .other_draining  (),
-    .other_data      (),
+    .other_draining  (other_draining_unused),
+    .other_data      (other_data_unused),
     .write_valid     (write_valid),
     .write_slot      (write_slot),
     .write_data      (write_data),
@@ -628,10 +628,8 @@ module queue_pass #(
     .corr_data       (corr_data),
     .corr_new_data   (corr_new_data),
     .retire          (retire),
-    .retire_data     (retire_data),
     .update_valid    (update_valid),
-    .update_data     (update_data),
-    .full            ()
+    .update_data     (update_data)
   );
 
   // MEMBER STATE
@@ -668,7 +666,7 @@ module queue_pass #(
   logic [7:0] winner;
   logic       found;
 
-  assign activate_slot = s9_node[2:0];
+  assign activate_slot = s9_slot;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -812,7 +810,7 @@ module queue_pass #(
     for (int j = 0; j < 8; j++) begin
       if (corr_here) begin
         qstate_write_en[j] = retire && corr_slot == 3'(j);
-        qstate_write_data[j] = retire_data[63:0];
+        qstate_write_data[j] = corr_new_data[63:0];
       end
       else begin
         qstate_write_en[j] = service_memory[j];

@@ -70,9 +70,7 @@ module root (
   assign can_pick = run && slot != 2'd3 && ctrl_enable && credit_avail && !inflight_full;
 
   function automatic logic precedes22(input logic [21:0] a, input logic [21:0] b);
-    logic [21:0] difference;
-    difference = a - b;
-    return difference[21];
+    return |((a - b) & 22'h200000);
   endfunction
 
   // COMPARE

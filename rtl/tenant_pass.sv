@@ -27,15 +27,15 @@ module tenant_pass (
   // SERVICE OPERATION, IN ITS READ ISSUE CYCLE
   input  logic                  svc_valid,
   input  logic [2:0]            svc_kind,
-  input  logic [9:0]            svc_group,
+  input  logic [6:0]            svc_group,
   input  logic [2:0]            svc_target,
   input  logic [45:0]           svc_wdata,
-  input  logic [45:0]           vstate_b_data,      // VP word B of the step, for tgstamp
+  input  logic [15:0]           tgstamp,            // read from VP word B with the tenant words
   output logic [45:0]           reg_read_data,
 
   // CORRECTION
   input  logic                  corr_valid,
-  input  logic [9:0]            corr_queue,
+  input  logic [6:0]            corr_tenant,
   input  logic                  corr_tclass,
   input  logic [12:0]           corr_dtt,
   input  logic [19:0]           corr_dft,
@@ -45,7 +45,7 @@ module tenant_pass (
   output logic [31:0]           vready,
   output logic [31:0]           flag_set,
   output logic                  busy,
-  input  logic [4:0]            view_select,
+  input  logic [1:0]            view_select,
   output logic [31:0]           view_tready,
 
   // MEMORIES
@@ -94,16 +94,12 @@ module tenant_pass (
   endfunction
 
   function automatic logic precedes20(input logic [19:0] a, input logic [19:0] b);
-    logic [19:0] difference;
-    difference = a - b;
-    return difference[19];
+    return |((a - b) & 20'h80000);
   endfunction
 
-  logic [16:0] nominal_round;
   logic [11:0] charge;                               // nominal in 32-byte units, rounded
 
-  assign nominal_round = 17'(nominal) + 17'd16;
-  assign charge = nominal_round[16:5];
+  assign charge = 12'((17'(nominal) + 17'd16) >> 5);
 
   function automatic logic [12:0] charge13(input logic [12:0] tokens, input logic [11:0] amount);
     return saturate13(16'(signed'(tokens)) - $signed({4'd0, amount}));
@@ -217,7 +213,6 @@ module tenant_pass (
   logic             t3_pass;
   logic             t3_step;
   logic [4:0]       t3_vp;
-  logic [15:0]      t3_stamp;
   logic [15:0]      t3_elapsed;
   logic [3:0][45:0] t3_state;
   logic [3:0][45:0] t3_rate;
@@ -241,8 +236,7 @@ module tenant_pass (
     t3_pass <= t2_pass;
     t3_step <= t2_step;
     t3_vp <= t2_vp;
-    t3_stamp <= t2_stamp;
-    t3_elapsed <= t2_stamp - vstate_b_data[45:30];
+    t3_elapsed <= t2_stamp - tgstamp;
     t3_state <= tstate_read_data;
     t3_rate <= trate_read_data;
   end
@@ -257,6 +251,7 @@ module tenant_pass (
       assign step_depth[j][b] = {t3_rate[j][24 + 6*b +: 6], 6'd0};
 
       logic [23:0] product;
+      logic [12:0] refilled_unused;
 
       refill #(
         .MANTISSA (8),
@@ -271,7 +266,7 @@ module tenant_pass (
         .tokens       (t3_state[j][13*b +: 13]),
         .depth        (step_depth[j][b]),
         .increment    (step_increment[j][b]),
-        .refilled     ()
+        .refilled     (refilled_unused)
       );
     end
   end
@@ -332,9 +327,9 @@ module tenant_pass (
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [25:0] product;
-      product = 26'(nominal) * 26'(t3_rate[j][45:36]);
-      pass_increment[j] = (product[25:22] != 4'd0) ? 14'h3fff : product[21:8];
+      logic [17:0] scaled;
+      scaled = 18'((26'(nominal) * 26'(t3_rate[j][45:36])) >> 8);
+      pass_increment[j] = (scaled[17:14] != 4'd0) ? 14'h3fff : scaled[13:0];
       if (forward) begin
         pass_committed[j] = refill13(t3_state[j][12:0], record_increment[j][0], record_depth[j][0]);
         pass_excess[j] = refill13(t3_state[j][25:13], record_increment[j][1], record_depth[j][1]);
@@ -404,7 +399,7 @@ module tenant_pass (
   logic [47:0]      corr_data;
   logic [47:0]      corr_new_data;
   logic             retire;
-  logic [47:0]      retire_data;
+  logic [3:0]       member_draining_unused;
   logic [3:0]       update_valid;
   logic [3:0][47:0] update_data;
 
@@ -422,7 +417,7 @@ module tenant_pass (
     .next_group      (t3_vp),
     .stage_group     (t4_vp),
     .member_hit      (member_hit),
-    .member_draining (),
+    .member_draining (member_draining_unused),
     .member_data     (member_data),
     .other_group     (record_vp),
     .other_hit       (other_hit),
@@ -432,14 +427,12 @@ module tenant_pass (
     .write_slot      (write_slot),
     .write_data      (write_data),
     .corr_valid      (corr_valid),
-    .corr_tag        (corr_queue[9:3]),
+    .corr_tag        (corr_tenant),
     .corr_data       (corr_data),
     .corr_new_data   (corr_new_data),
     .retire          (retire),
-    .retire_data     (retire_data),
     .update_valid    (update_valid),
-    .update_data     (update_data),
-    .full            ()
+    .update_data     (update_data)
   );
 
   // MEMBER STATE
@@ -567,8 +560,8 @@ module tenant_pass (
     return result;
   endfunction
 
-  assign corr_slot = corr_queue[4:3];
-  assign corr_on_winner = corr_valid && charge_pass && corr_queue[9:5] == t4_vp && winner[corr_slot];
+  assign corr_slot = corr_tenant[1:0];
+  assign corr_on_winner = corr_valid && charge_pass && corr_tenant[6:2] == t4_vp && winner[corr_slot];
   assign corr_new_data = correct(corr_data, corr_tclass, corr_dtt, corr_dft);
   assign corrected_winner = correct(winner_word[corr_slot], corr_tclass, corr_dtt, corr_dft);
 
@@ -617,8 +610,8 @@ module tenant_pass (
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       if (corr_valid) begin
-        tstate_write_en[j] = retire && corr_queue[4:3] == 2'(j);
-        tstate_write_data[j] = retire_data[45:0];
+        tstate_write_en[j] = retire && corr_tenant[1:0] == 2'(j);
+        tstate_write_data[j] = corr_new_data[45:0];
       end
       else begin
         tstate_write_en[j] = step_memory[j];
@@ -627,14 +620,14 @@ module tenant_pass (
     end
   end
 
-  assign tstate_write_addr = corr_valid ? corr_queue[9:5] : record_vp;
+  assign tstate_write_addr = corr_valid ? corr_tenant[6:2] : record_vp;
 
   // TENANT READY BITS
   logic [127:0] tpos;
   logic [3:0]   group_positive;
   logic [3:0]   step_positive;
   logic         corr_positive;
-  logic [47:0]  corr_final;
+  logic [25:0]  corr_final;             // buckets after the correction
 
   // every member's result is formed before the winner is known, so the select comes last
   always_comb begin
@@ -650,7 +643,7 @@ module tenant_pass (
     end
   end
 
-  assign corr_final = corr_on_winner ? corrected_winner : corr_new_data;
+  assign corr_final = corr_on_winner ? corrected_winner[25:0] : corr_new_data[25:0];
   assign corr_positive = positive13(corr_final[12:0]) || positive13(corr_final[25:13]);
 
   logic tpos_clk;
@@ -673,7 +666,7 @@ module tenant_pass (
           tpos[t] <= group_positive[t % 4];
         else if (record_write && t / 4 == int'(record_vp))
           tpos[t] <= step_positive[t % 4];
-        if (corr_valid && t == int'(corr_queue[9:3]))
+        if (corr_valid && t == int'(corr_tenant))
           tpos[t] <= corr_positive;
       end
     end
@@ -688,7 +681,7 @@ module tenant_pass (
       vready[v] = |tready[4*v +: 4];
   end
 
-  assign view_tready = tready[32*view_select[1:0] +: 32];
+  assign view_tready = tready[32*view_select +: 32];
 
   // REFILL FLAGS
   logic winner_short;
@@ -731,7 +724,7 @@ module tenant_pass (
     if (step_short)
       flag_set[record_vp] = 1'b1;
     if (corr_short)
-      flag_set[corr_queue[9:5]] = 1'b1;
+      flag_set[corr_tenant[6:2]] = 1'b1;
   end
 
   assign busy = t4_valid || record_write || corr_valid;

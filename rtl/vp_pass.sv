@@ -41,15 +41,15 @@ module vp_pass (
   // SERVICE OPERATION, IN ITS READ ISSUE CYCLE
   input  logic                  svc_valid,
   input  logic [2:0]            svc_kind,
-  input  logic [9:0]            svc_group,
+  input  logic [4:0]            svc_group,
   input  logic [2:0]            svc_target,
-  input  logic [1:0]            svc_word,
+  input  logic                  svc_word_b,         // VP word B of a read-back
   input  logic [45:0]           svc_wdata,
   output logic [45:0]           reg_read_data,
 
   // CORRECTION
   input  logic                  corr_valid,
-  input  logic [9:0]            corr_queue,
+  input  logic [4:0]            corr_vp,
   input  logic                  corr_vclass,
   input  logic [18:0]           corr_dtv,
   input  logic [21:0]           corr_dfv,
@@ -108,16 +108,12 @@ module vp_pass (
     return result;
   endfunction
 
-  function automatic logic [45:0] word_a(input logic [77:0] state);
-    return {state[45:38], state[37:0]};
+  function automatic logic [45:0] word_b(input logic [29:0] stamp_finish);
+    return {16'd0, stamp_finish};
   endfunction
 
-  function automatic logic [45:0] word_b(input logic [77:0] state);
-    return {16'd0, state[75:60], state[59:46]};
-  endfunction
-
-  function automatic logic short(input logic [77:0] state);
-    return (state[76] && !positive19(state[18:0])) || (state[77] && !positive19(state[37:19]));
+  function automatic logic short(input logic [1:0] rate_on, input logic [37:0] tokens);
+    return (rate_on[0] && !positive19(tokens[18:0])) || (rate_on[1] && !positive19(tokens[37:19]));
   endfunction
 
   // STAGE R+1: READ ISSUE
@@ -131,7 +127,6 @@ module vp_pass (
   logic        t1_rate_write;
   logic        t1_valid;
   logic [2:0]  t1_target;
-  logic [1:0]  t1_word;
   logic [4:0]  t1_vp;
   logic [15:0] t1_stamp;
   logic        t1_clk;
@@ -158,9 +153,8 @@ module vp_pass (
   assign t1_read = svc_valid && svc_kind == SVC_READ && (svc_target == TARGET_VP_RATE || svc_target == TARGET_VP_STATE);
   assign t1_rate_write = svc_valid && svc_kind == SVC_RATE_WRITE && svc_target == TARGET_VP_RATE;
   assign t1_valid = t1_pass || t1_step || t1_tenant_step || t1_read || t1_rate_write;
-  assign t1_vp = t1_pass ? t1_pass_vp : svc_group[4:0];
+  assign t1_vp = t1_pass ? t1_pass_vp : svc_group;
   assign t1_target = svc_target;
-  assign t1_word = svc_word;
   assign t1_stamp = now;
 
   logic t1_refill_op;
@@ -168,9 +162,9 @@ module vp_pass (
   assign t1_refill_op = t1_pass || t1_step;
 
   always_comb begin
-    vstate_read_en[0] = t1_valid && (t1_refill_op || (t1_read && t1_target == TARGET_VP_STATE && !t1_word[1]));
+    vstate_read_en[0] = t1_valid && (t1_refill_op || (t1_read && t1_target == TARGET_VP_STATE && !svc_word_b));
     vstate_read_en[1] = t1_valid && (t1_refill_op || t1_tenant_step
-                                     || (t1_read && t1_target == TARGET_VP_STATE && t1_word[1]));
+                                     || (t1_read && t1_target == TARGET_VP_STATE && svc_word_b));
   end
 
   assign vstate_read_addr = t1_vp;
@@ -185,7 +179,7 @@ module vp_pass (
   logic        t2_step;
   logic        t2_tenant_step;
   logic [2:0]  t2_target;
-  logic [1:0]  t2_word;
+  logic        t2_word_b;
   logic [4:0]  t2_vp;
   logic [15:0] t2_stamp;
   logic        t2_clk;
@@ -209,7 +203,7 @@ module vp_pass (
     t2_step <= t1_step;
     t2_tenant_step <= t1_tenant_step;
     t2_target <= t1_target;
-    t2_word <= t1_word;
+    t2_word_b <= svc_word_b;
     t2_vp <= t1_vp;
     t2_stamp <= t1_stamp;
   end
@@ -218,7 +212,7 @@ module vp_pass (
     if (t2_target == TARGET_VP_RATE)
       reg_read_data = vrate_read_data;
     else
-      reg_read_data = vstate_read_data[t2_word[1]];
+      reg_read_data = vstate_read_data[t2_word_b];
   end
 
   // STAGE R+3: REFILL AND INCREMENT
@@ -230,7 +224,7 @@ module vp_pass (
   logic [15:0] t3_stamp;
   logic [15:0] t3_elapsed;
   logic [45:0] t3_word_a;
-  logic [45:0] t3_word_b;
+  logic [13:0] t3_finish_high;
   logic [45:0] t3_rate;
   logic        t3_clk;
   logic        t2_forward;
@@ -259,7 +253,7 @@ module vp_pass (
     t3_stamp <= t2_stamp;
     t3_elapsed <= t2_stamp - vstate_read_data[1][29:14];
     t3_word_a <= vstate_read_data[0];
-    t3_word_b <= vstate_read_data[1];
+    t3_finish_high <= vstate_read_data[1][13:0];
     t3_rate <= vrate_read_data;
   end
 
@@ -267,6 +261,7 @@ module vp_pass (
 
   for (genvar b = 0; b < 2; b++) begin : g_bucket
     logic [23:0] product;
+    logic [19:0] increment_unused;
 
     refill #(
       .MANTISSA (8),
@@ -280,7 +275,7 @@ module vp_pass (
       .exponent     (t3_rate[12*b + 8 +: 4]),
       .tokens       (t3_word_a[19*b +: 19]),
       .depth        ({t3_rate[24 + 6*b +: 6], 12'd0}),
-      .increment    (),
+      .increment    (increment_unused),
       .refilled     (refilled[b])
     );
   end
@@ -288,13 +283,13 @@ module vp_pass (
   logic [77:0] snapshot;
   logic [15:0] increment;
 
-  assign snapshot = {t3_rate[19:12] != 8'd0, t3_rate[7:0] != 8'd0, t3_stamp, t3_word_b[13:0], t3_word_a[45:38],
+  assign snapshot = {t3_rate[19:12] != 8'd0, t3_rate[7:0] != 8'd0, t3_stamp, t3_finish_high, t3_word_a[45:38],
                      refilled[1], refilled[0]};
 
   always_comb begin
-    logic [25:0] product;
-    product = 26'(nominal) * 26'(t3_rate[45:36]);
-    increment = (product[25:24] != 2'd0) ? 16'hffff : product[23:8];
+    logic [17:0] scaled;
+    scaled = 18'((26'(nominal) * 26'(t3_rate[45:36])) >> 8);
+    increment = (scaled[17:16] != 2'd0) ? 16'hffff : scaled[15:0];
   end
 
   // STAGE R+4: COMPARE
@@ -420,13 +415,11 @@ module vp_pass (
   end
 
   // CORRECTION
-  logic [4:0]  corr_vp;
   logic        corr_same;
   logic [77:0] corr_entry;
   logic [77:0] corrected;
   logic        retire;
 
-  assign corr_vp = corr_queue[9:5];
   assign corr_same = corr_valid && t4_valid && corr_vp == t4_vp;
   assign corr_entry = data[corr_vp];
   assign corrected = correct(corr_entry, corr_vclass, corr_dtv, corr_dfv);
@@ -483,31 +476,32 @@ module vp_pass (
   // A VP step writes an uncached VP from its snapshot; a tenant-group step writes tgstamp into word B.
   logic        step_write;
   logic        step_cached;
-  logic [77:0] step_state;
+  logic [61:0] step_state;         // rate on, finish and tokens
 
   assign step_write = record_write && !record_tenant;
   assign step_cached = valid[record_vp];
-  assign step_state = step_cached ? data[record_vp] : record_snapshot;
+  assign step_state = step_cached ? {data[record_vp][77:76], data[record_vp][59:0]}
+                                  : {record_snapshot[77:76], record_snapshot[59:0]};
 
   // Step writes fall in slot 0 and corrections never do, so only the enable waits for the late retire.
   always_comb begin
     if (corr_valid) begin
       vstate_write_en = {retire, retire};
       vstate_write_addr = corr_vp;
-      vstate_write_data[0] = word_a(corrected);
-      vstate_write_data[1] = word_b(corrected);
+      vstate_write_data[0] = corrected[45:0];
+      vstate_write_data[1] = word_b(corrected[75:46]);
     end
     else if (record_tenant) begin
       vstate_write_en = {record_write, 1'b0};
       vstate_write_addr = record_vp;
-      vstate_write_data[0] = word_a(record_snapshot);
+      vstate_write_data[0] = record_snapshot[45:0];
       vstate_write_data[1] = {record_snapshot[75:60], 30'd0};
     end
     else begin
       vstate_write_en = {2{step_write && !step_cached}};
       vstate_write_addr = record_vp;
-      vstate_write_data[0] = word_a(record_snapshot);
-      vstate_write_data[1] = word_b(record_snapshot);
+      vstate_write_data[0] = record_snapshot[45:0];
+      vstate_write_data[1] = word_b(record_snapshot[75:46]);
     end
   end
 
@@ -542,32 +536,40 @@ module vp_pass (
     return count;
   endfunction
 
-  function automatic logic [12:0] snapshot13(input logic [18:0] tokens, input logic [12:0] picks_charge);
+  // tokens in 64-byte units, the token count shifted right by six
+  function automatic logic [12:0] snapshot13(input logic [12:0] tokens64, input logic [12:0] picks_charge);
     logic signed [13:0] value;
-    value = 14'(signed'(tokens[18:6])) - $signed({1'b0, picks_charge});
+    value = 14'(signed'(tokens64)) - $signed({1'b0, picks_charge});
     if (value < -14'sd4096)
       return 13'h1000;
     else
       return value[12:0];
   endfunction
 
-  function automatic logic [47:0] key_value(input logic [77:0] node, input logic [15:0] inc,
+  // finish, excess and committed tokens in 64-byte units of the state the key is refreshed from
+  function automatic logic [47:0] key_value(input logic [47:0] node, input logic [15:0] inc,
                                             input logic [2:0] picks, input logic [10:0] unit);
     logic [12:0] picks_charge;
     logic [21:0] picks_finish;
     picks_charge = 13'(picks) * 13'(unit);
     picks_finish = 22'(picks) * 22'(inc);
-    return {node[59:38] + picks_finish, snapshot13(node[37:19], picks_charge),
-            snapshot13(node[18:0], picks_charge)};
+    return {node[47:26] + picks_finish, snapshot13(node[25:13], picks_charge), snapshot13(node[12:0], picks_charge)};
   endfunction
 
   // first port: the compare stage
-  logic [77:0] key_state;
+  logic [47:0] key_state;
   logic [1:0]  key_earlier;
   logic [47:0] key_without;
   logic [47:0] key_with;
 
-  assign key_state = success ? written : (corr_same ? corrected : state);
+  always_comb begin
+    if (success)
+      key_state = {written[59:38], written[37:25], written[18:6]};
+    else if (corr_same)
+      key_state = {corrected[59:38], corrected[37:25], corrected[18:6]};
+    else
+      key_state = {state[59:38], state[37:25], state[18:6]};
+  end
   assign key_earlier = earlier_picks(pick_valid, pick_vp, t4_vp);
   assign key_without = key_value(key_state, t4_increment, {1'b0, key_earlier}, nominal64);
   assign key_with = key_value(key_state, t4_increment, 3'(key_earlier) + 3'd1, nominal64);
@@ -584,7 +586,7 @@ module vp_pass (
 
   // second port: a correction on another VP, or the VP step
   logic [4:0]  key2_target;
-  logic [77:0] key2_state;
+  logic [47:0] key2_state;
   logic [15:0] key2_increment;
   logic [1:0]  key2_earlier;
   logic [47:0] key2_without;
@@ -593,14 +595,14 @@ module vp_pass (
   always_comb begin
     if (step_write) begin
       key2_target = record_vp;
-      key2_state = step_state;
+      key2_state = {step_state[59:38], step_state[37:25], step_state[18:6]};
       key2_increment = record_increment;
       key2_refresh = !(t4_valid && record_vp == t4_vp && success);
       key2_inc_load = 1'b1;
     end
     else begin
       key2_target = corr_vp;
-      key2_state = corrected;
+      key2_state = {corrected[59:38], corrected[37:25], corrected[18:6]};
       key2_increment = key_inc_now[corr_vp];
       key2_refresh = corr_valid && !corr_same;
       key2_inc_load = 1'b0;
@@ -629,7 +631,7 @@ module vp_pass (
       corr_short = corr_valid && corrected[76] && !positive19(corrected[18:0]);
     else
       corr_short = corr_valid && corrected[77] && !positive19(corrected[37:19]);
-    step_short = step_write && short(step_state);
+    step_short = step_write && short(step_state[61:60], step_state[37:0]);
   end
 
   always_comb begin
