@@ -4,7 +4,8 @@ module node_cache #(
   parameter int TAG = 10,            // node number width
   parameter int DATA = 65,           // state word width
   parameter int MEMBERS = 8,         // siblings in a group
-  parameter bit UPDATE_OTHER = 1'b0  // service updates name the members of the other lookup
+  parameter bit UPDATE_OTHER = 1'b0, // service updates name the members of the other lookup
+  parameter bit UPDATE_SHARED = 1'b0 // one update word for whichever member is updated
 ) (
   input  logic                             clk,
   input  logic                             rst,
@@ -154,9 +155,12 @@ module node_cache #(
       for (int m = 0; m < MEMBERS; m++) begin
         if (update_valid[m] && (UPDATE_OTHER ? other[m][e] : hit[m][e])) begin
           update_select[e] = 1'b1;
-          update_entry[e] = update_entry[e] | update_data[m];
+          if (!UPDATE_SHARED)
+            update_entry[e] = update_entry[e] | update_data[m];
         end
       end
+      if (UPDATE_SHARED)
+        update_entry[e] = update_data[0];
     end
   end
 

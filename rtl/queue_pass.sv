@@ -487,8 +487,6 @@ module queue_pass #(
   logic [7:0][25:0] snapshot_tokens;
   logic [7:0][15:0] snapshot_stamp;
   logic [7:0]       snapshot_positive;
-  logic [7:0][25:0] charged_tokens;
-  logic [7:0][21:0] charged_finish;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -502,8 +500,6 @@ module queue_pass #(
       end
       snapshot_stamp[j] = refilled_member[j] ? s8_stamp : s8_old_stamp[j];
       snapshot_positive[j] = positive26(snapshot_tokens[j]);
-      charged_tokens[j] = saturate26(28'(signed'(snapshot_tokens[j])) - charge);
-      charged_finish[j] = s8_finish[j] + 22'(s8_increment[j]);
     end
   end
 
@@ -518,8 +514,6 @@ module queue_pass #(
   logic [7:0][21:0] s9_finish;
   logic [7:0][15:0] s9_stamp;
   logic [7:0]       s9_positive;
-  logic [7:0][25:0] s9_charged_tokens;
-  logic [7:0][21:0] s9_charged_finish;
   logic [7:0][15:0] s9_increment;
   logic [7:0][11:0] s9_iwq;
   logic [7:0]       s9_rate_on;
@@ -549,8 +543,6 @@ module queue_pass #(
     s9_finish <= s8_finish;
     s9_stamp <= snapshot_stamp;
     s9_positive <= snapshot_positive;
-    s9_charged_tokens <= charged_tokens;
-    s9_charged_finish <= charged_finish;
     s9_increment <= s8_increment;
     for (int j = 0; j < 8; j++) begin
       s9_iwq[j] <= s8_rate[j][39:28];
@@ -601,10 +593,11 @@ module queue_pass #(
   assign corr_here = corr_valid && corr_qlevel;
 
   node_cache #(
-    .TAG          (10),
-    .DATA         (65),
-    .MEMBERS      (8),
-    .UPDATE_OTHER (1'b0)
+    .TAG           (10),
+    .DATA          (65),
+    .MEMBERS       (8),
+    .UPDATE_OTHER  (1'b0),
+    .UPDATE_SHARED (1'b1)
   ) u_cache (
     .clk             (clk),
     .rst             (rst),
@@ -633,6 +626,8 @@ module queue_pass #(
   );
 
   // MEMBER STATE
+  // Each member's charged value is formed beside the compare, from its entry or its snapshot.
+  logic [7:0][25:0] state_tokens;
   logic [7:0][21:0] state_finish;
   logic [7:0]       state_positive;
   logic [7:0][25:0] winner_tokens;     // charged value of each member, should it win
@@ -642,19 +637,19 @@ module queue_pass #(
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       if (member_hit[j]) begin
+        state_tokens[j] = member_data[j][25:0];
         state_finish[j] = member_data[j][47:26];
         state_positive[j] = positive26(member_data[j][25:0]);
-        winner_tokens[j] = saturate26(28'(signed'(member_data[j][25:0])) - charge);
-        winner_finish[j] = member_data[j][47:26] + 22'(s9_increment[j]);
         winner_stamp[j] = member_data[j][63:48];
       end
       else begin
+        state_tokens[j] = s9_tokens[j];
         state_finish[j] = s9_finish[j];
         state_positive[j] = s9_positive[j];
-        winner_tokens[j] = s9_charged_tokens[j];
-        winner_finish[j] = s9_charged_finish[j];
         winner_stamp[j] = s9_stamp[j];
       end
+      winner_tokens[j] = saturate26(28'(signed'(state_tokens[j])) - charge);
+      winner_finish[j] = state_finish[j] + 22'(s9_increment[j]);
     end
   end
 
@@ -787,12 +782,17 @@ module queue_pass #(
     return result;
   endfunction
 
+  // the activated member's entry is the only one updated, so every member carries the same word
+  logic [64:0] restamp_word;
+
+  assign restamp_word = {member_data[activate_slot][64:48], restamp_finish, member_data[activate_slot][25:0]};
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic restamp;
       restamp = s9_activate && activate_slot == 3'(j);
       update_valid[j] = restamp && member_hit[j];
-      update_data[j] = {member_data[j][64:48], restamp_finish, member_data[j][25:0]};
+      update_data[j] = restamp_word;
       if (member_hit[j]) begin
         service_memory[j] = restamp && member_draining[j];
         service_word[j] = update_data[j][63:0];

@@ -404,10 +404,11 @@ module tenant_pass (
   logic [3:0][47:0] update_data;
 
   node_cache #(
-    .TAG          (7),
-    .DATA         (48),
-    .MEMBERS      (4),
-    .UPDATE_OTHER (1'b1)
+    .TAG           (7),
+    .DATA          (48),
+    .MEMBERS       (4),
+    .UPDATE_OTHER  (1'b1),
+    .UPDATE_SHARED (1'b0)
   ) u_cache (
     .clk             (clk),
     .rst             (rst),
