@@ -84,6 +84,7 @@ module ogma_txs #(
   logic [31:0]  vready;
   logic [127:0] qany;
 
+  logic         key_activity;
   logic         key_refresh;
   logic [4:0]   key_vp;
   logic [12:0]  key_snapc;
@@ -261,6 +262,7 @@ module ogma_txs #(
     .pick          (pick),
     .root_valid    (root_valid),
     .root_vp       (root_vp),
+    .key_activity  (key_activity),
     .key_refresh   (key_refresh),
     .key_vp        (key_vp),
     .key_snapc     (key_snapc),
@@ -297,6 +299,7 @@ module ogma_txs #(
     .vp_iwv              (vp_iwv),
     .tenant_found        (tenant_found),
     .fail_early          (fail_early),
+    .key_activity        (key_activity),
     .key_refresh         (key_refresh),
     .key_vp              (key_vp),
     .key_snapc           (key_snapc),

@@ -18,6 +18,7 @@ module root (
   output logic [4:0]       root_vp,
 
   // KEY REFRESH
+  input  logic             key_activity,      // a refresh is possible this cycle, from registers
   input  logic             key_refresh,
   input  logic [4:0]       key_vp,
   input  logic [12:0]      key_snapc,
@@ -152,7 +153,7 @@ module root (
 
   clock_gate u_gate_keys (
     .clk       (clk),
-    .enable    (rst || can_pick || key_refresh || key2_refresh),
+    .enable    (rst || can_pick || key_activity),
     .scan_en   (scan_en),
     .gated_clk (key_clk)
   );

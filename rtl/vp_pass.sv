@@ -20,6 +20,7 @@ module vp_pass (
   output logic                  fail_early,
 
   // KEY REFRESH: COMPARE STAGE, AND CORRECTION OR VP STEP
+  output logic                  key_activity,
   output logic                  key_refresh,
   output logic [4:0]            key_vp,
   output logic [12:0]           key_snapc,
@@ -645,5 +646,6 @@ module vp_pass (
   end
 
   assign busy = t4_valid || corr_valid || record_write;
+  assign key_activity = busy;
 
 endmodule
