@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 3_scan
 
 # FIRST PLACEMENT
-global_placement -density $first_place_density
+global_placement -density $PLACE_DENSITY
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] stitch.tcl]

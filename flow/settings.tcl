@@ -1,6 +1,6 @@
 # LIBRARIES
 set DESIGN_NAME ogma_txs
-set vt_list {RVT LVT SLVT}                  ;# first one gives taps and fill
+set vt_list {RVT LVT SLVT}
 set macro_masters {fakeregfile_128x64 fakeram7_128x64 fakeregfile_32x46 fakeram_32x46}
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set data_dont_use {*_ASAP7_75t_SL}          ;# SLVT kept for the clock tree
@@ -9,7 +9,7 @@ set data_dont_use {*_ASAP7_75t_SL}          ;# SLVT kept for the clock tree
 set CORE_UTILIZATION 52                     ;# percent, judged on the routed design
 set cell_area_growth 1.2                    ;# scan, hold buffers, clock tree and repair
 set die_aspect_ratio 1.5                    ;# width over height
-set CORE_MARGIN 1.08                       ;# four rows, twenty sites
+set CORE_MARGIN 1.08                        ;# four rows, twenty sites
 set CORE_ROWS ""                            ;# frozen outline, once set
 set CORE_SITES ""
 set PLACE_SITE asap7sc7p5t
@@ -70,12 +70,11 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACE
 set PLACE_DENSITY 0.62
-set first_place_density 0.62
 
 # CLOCK TREE
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_lead 10                     ;# ps ahead of the median flop, for hold at the macro inputs
-set macro_clock_buffer BUFx12f_ASAP7_75t_SL        ;# two macro clock pins are about 50 fF
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL ;# two macro clock pins are about 50 fF
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
                    BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
@@ -84,7 +83,7 @@ set clock_gate_master ICGx3_ASAP7_75t_L
 set clock_gate_max_load 16                  ;# flops behind one gate, the tree's last level
 set cts_sink_cluster_size 16
 set hold_margin 10                          ;# ps
-set clock_insertion_limit 350              ;# ps, macro clock pins included
+set clock_insertion_limit 350               ;# ps, macro clock pins included
 set clock_skew_limit 80
 
 # ROUTE

@@ -28,7 +28,6 @@ proc remove_unloaded {net} {
 
 # SCAN FLOPS BY CLOCK
 set flops_by_clock {}
-set first_stages {}
 foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
   set inst [sta::sta_to_db_inst $cell]
   set clock [clock_port [$inst findITerm CLK]]
