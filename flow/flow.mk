@@ -70,6 +70,10 @@ layout-clock: $(LAYOUT_DIR)/7_final.odb scripts/clock_report.tcl flow/trace.tcl
 	  test $$status -eq 0 || exit 1; \
 	done
 
+# The flow through placement fails on a constraint that matches nothing or an endpoint without one
+layout-faults-%: $(LAYOUT_DIR)/%.odb
+	@if test -s $(LAYOUT_DIR)/$*.faults; then cat $(LAYOUT_DIR)/$*.faults; exit 1; fi
+
 # The check must fail on this case, a macro turned by 90 degrees.
 layout-check-case: scripts/check_floorplan.tcl tests/cases/macro_r90.def
 	@mkdir -p $(LAYOUT_DIR)
@@ -79,7 +83,7 @@ layout-check-case: scripts/check_floorplan.tcl tests/cases/macro_r90.def
 
 .PHONY: floorplan place layout layout-check layout-check-case layout-clock
 floorplan: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/2_pdn.png
-place: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.png layout-check-4_place
+place: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.png layout-check-4_place layout-faults-4_place
 layout: $(LAYOUT_DIR)/7_final.gds $(LAYOUT_DIR)/7_final.png layout-check-7_final layout-clock
 layout-check: layout-check-4_place layout-check-case
 

@@ -53,10 +53,11 @@ proc set_cell_bars {} {
 }
 
 proc open_stage {stage} {
-  global results_dir
+  global results_dir sdc_messages
   read_libraries
   read_db $results_dir/$stage.odb
-  read_sdc $::env(SDC_FILE)
+  with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
+  puts -nonewline $sdc_messages
   set_layout_rc
   set_cell_bars
 }

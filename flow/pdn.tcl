@@ -44,7 +44,10 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-check_power_grid -net VDD
-check_power_grid -net VSS
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "pdn: $net is not one connected grid"
+  }
+}
 
 save_stage 2_pdn

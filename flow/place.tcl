@@ -22,3 +22,26 @@ check_placement
 estimate_parasitics -placement
 report_stage 4_place
 save_stage 4_place
+
+# CONSTRAINT FAULTS
+# Constraints that match nothing and endpoints without a setup check go to a
+# file of their own, which the make target of this stage holds empty. An
+# endpoint that check_setup lists but a max delay covers (a reset into its
+# synchronizer, with hold cut) is constrained.
+set faults [open $results_dir/4_place.faults w]
+foreach line [split $sdc_messages \n] {
+  if {[regexp {not found|does nothing} $line]} {
+    puts $faults $line
+  }
+}
+with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -verbose}
+foreach line [split $unconstrained \n] {
+  if {![regexp {^\s+(\S+)$} $line -> pin]} {
+    continue
+  }
+  with_output_to_variable checks {report_checks -to [get_pins $pin] -path_delay max -format end}
+  if {![regexp {MET|VIOLATED} $checks]} {
+    puts $faults "unconstrained endpoint $pin"
+  }
+}
+close $faults

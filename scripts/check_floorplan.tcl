@@ -200,6 +200,26 @@ if {$channels == 0} {
   pass "keep-outs: channels between facing macros $channels, soft blockages [llength $soft]"
 }
 
+# SUPPLIES
+set supply_failures $failures
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+      if {$unconnected <= 10} {
+        fail "supplies: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+    }
+  }
+}
+if {$unconnected > 10} {
+  fail "supplies: [expr {$unconnected - 10}] more supply pins are on no net"
+}
+if {$failures == $supply_failures} {
+  pass "supplies: every supply pin is on its net"
+}
+
 # PIN SIDES
 set pin_failures $failures
 set pin_count 0
