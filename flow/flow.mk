@@ -42,6 +42,9 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMO
 $(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/6_route.odb flow/finish.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,7_final,finish)
 
+# Each stage writes its DEF with its database
+$(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+
 # GDS
 # The macros have no layout of their own in the kit.
 $(LAYOUT_DIR)/7_final.gds: $(LAYOUT_DIR)/7_final.odb scripts/merge_gds.py
