@@ -462,6 +462,7 @@ module ogma_txs #(
     .rst            (rst),
     .scan_en        (scan_en),
     .slot           (slot),
+    .run            (run),
     .sweep_interval (sweep_interval),
     .flag_set       ({vp_flags, tenant_flags, queue_flags}),
     .flag_event     (queue_busy || tenant_busy || vp_busy),

@@ -5,6 +5,7 @@ module sweep (
   input  logic         rst,
   input  logic         scan_en,
   input  logic [1:0]   slot,
+  input  logic         run,
   input  logic [7:0]   sweep_interval,
   input  logic [191:0] flag_set,
   input  logic         flag_event,      // a level may set a flag this cycle
@@ -19,7 +20,7 @@ module sweep (
   logic [7:0]   rr;
   logic [191:0] from_pointer;    // groups at or after the flag pointer fp, kept as a mask
   logic [1:0]   sc;
-  logic [5:0]   since;           // service slots since the last round-robin step, held at 63
+  logic [5:0]   since;           // service slots since the last round-robin step, this one included, held at 63
 
   // bit g of the result is the OR of the bits below g, by a prefix of logarithmic depth
   function automatic logic [191:0] any_below(input logic [191:0] value);
@@ -80,7 +81,7 @@ module sweep (
       rr <= '0;
       from_pointer <= '1;
       sc <= '0;
-      since <= '0;
+      since <= 6'd1;
     end
     else begin
       if (sweep_grant) begin
@@ -92,9 +93,10 @@ module sweep (
         else
           from_pointer <= any_below(first_flag);
       end
+      // Only service slots after the initialization walk count, so that a round takes N slots a step.
       if (sweep_grant && round_robin)
-        since <= '0;
-      else if (since != 6'd63)
+        since <= 6'd1;
+      else if (run && since != 6'd63)
         since <= since + 6'd1;
     end
   end
