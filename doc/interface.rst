@@ -126,6 +126,29 @@ One access is in progress at a time, so two accesses never overlap. Inside the b
 crosses back the same way. An access to a flip-flop register takes effect in the ``clk`` cycle after the core sees
 the request. An access to a memory waits for a service slot, and a write to a rate word takes two.
 
+The crossing works edge by edge as follows, so that a model can follow it exactly.
+
+On every rising edge of ``reg_clk``, from the values before the edge (``ack_seen`` is the core's acknowledge ``xack``
+after two ``reg_clk`` flip-flops):
+
+* ``reg_req`` high, the request ``xreq`` low, ``reg_ack`` low and ``ack_seen`` low: ``xreq`` rises, and ``reg_we``,
+  ``reg_addr`` and ``reg_wdata`` are captured;
+* otherwise ``xreq`` and ``ack_seen`` high: ``xreq`` falls, ``reg_ack`` rises and ``reg_rdata`` takes the core's
+  read data;
+* otherwise ``reg_req`` low: ``reg_ack`` falls.
+
+On every rising edge of ``clk`` (``request_seen`` is ``xreq`` after two ``clk`` flip-flops):
+
+* idle and ``request_seen`` high: the access is accepted, the captured fields are copied, and the next cycle is the
+  perform cycle ``P``;
+* a flip-flop register is read or written in ``P``, the write taking effect at edge ``P + 1``, and ``xack`` rises at
+  edge ``P + 1``;
+* a memory access raises its service request at edge ``P + 1``. A read granted in service slot ``S`` raises
+  ``xack`` at edge ``S + 4``. A rate write is read in its first granted slot ``S1``, raises its request again at edge
+  ``S1 + 4``, is written in its second granted slot ``S2``, and raises ``xack`` at edge ``S2 + 1``;
+* with ``xack`` high, ``request_seen`` low: ``xack`` falls and the core is idle again;
+* an access whose request fell before it finished (only a register-domain reset does that) ends without ``xack``.
+
 Reads have no side effect. Every counter and sticky status is cleared by a write.
 
 Resets and the register port

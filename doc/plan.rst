@@ -325,7 +325,9 @@ The parameter ``REFILL_MULTIPLIERS`` (``N``, 4 to 8, planned 8) sets the number 
   a pass because they are eligible without it. The assignment uses the memory snapshot even for a slot that turns out
   cached.
 * In a queue-group step of the sweep or an activation step, the multipliers go to the uncached slots with the largest
-  elapsed time, ties to the lower slot, at most ``N``. With ``N = 8`` every uncached slot is refilled.
+  elapsed time, ties to the lower slot, at most ``N``. A slot counts as uncached when it has no valid cache entry at
+  the start of ``S + 2``, the cycle in which the read data arrives, because the multiply starts in the next cycle.
+  With ``N = 8`` every uncached slot is refilled.
 
 A slot without a multiplier keeps its tokens and its stamp. With ``N < 8`` each queue is still refilled at least once
 every ``ceil(8 / N)`` sweep rounds.
@@ -536,9 +538,13 @@ its granted steps ``sc`` (2 bits). When granted, it takes:
 A round-robin step advances ``rr`` by one (wrapping). The sweep requests a slot when a flag is set or the round-robin
 step is due.
 
-Sweep interval. ``SWEEP_INTERVAL`` (8 bits, reset 0) slows the round-robin walk of an idle block. The round-robin
-step is due when at least ``min(SWEEP_INTERVAL, 42)`` service slots have passed since the last round-robin step. With
-the clamp a round takes at most ``192 * 42 * 4 = 32,256`` cycles, inside 32,768. Flagged steps are never slowed.
+Sweep interval. ``SWEEP_INTERVAL`` (8 bits, reset 0) slows the round-robin walk of an idle block. A counter
+``since`` (saturating at 63) counts the service slots from cycle 128 on, the current one included: it is 1 in the
+first service slot after the walk and in the first service slot after a granted round-robin step, and one more in
+every later service slot. The round-robin step is due in a service slot whose ``since`` is at least
+``min(SWEEP_INTERVAL, 42)``, so with a busy sweep a round-robin step comes every ``min(SWEEP_INTERVAL, 42)`` service
+slots, and every slot when the value is 0 or 1. With the clamp a round takes at most ``192 * 42 * 4 = 32,256``
+cycles, inside 32,768. Flagged steps are never slowed.
 
 Activation step
 ---------------
@@ -673,6 +679,11 @@ Register-domain reset
 ``reg_ack`` and ``reg_rdata`` go to 0 and the request to the core falls. The core finishes an access that it has
 started and then drops its acknowledge. The register side leaves reset waiting for that acknowledge to be low, and
 only then accepts a request. An access cut short by a register-domain reset may or may not take effect.
+``reg_rst_n`` must be low for at least four ``reg_clk`` cycles.
+
+At power-up both resets are asserted, and ``rst_n`` must stay low until ``reg_rst_n`` has been low for at least four
+``reg_clk`` cycles. The register side then holds no request when the core first looks at the crossing, and the core
+cannot take a stale request for one pending across a core reset.
 
 Throughput and latency
 ======================
