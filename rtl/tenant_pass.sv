@@ -506,6 +506,8 @@ module tenant_pass (
   assign eligible = class_committed ? eligible_committed : eligible_excess;
   assign tenant_found = t4_valid && (|eligible);
 
+  // Finish times more than half the range apart do not order, so the winner is the one that a scan in slot order
+  // keeps: a later member takes the lead only if it precedes the current lead. This still gives exactly one winner.
   always_comb begin
     beats = '0;
     for (int j = 0; j < 4; j++) begin
@@ -514,11 +516,15 @@ module tenant_pass (
         beats[k][j] = !beats[j][k];
       end
     end
+    winner = '0;
     for (int j = 0; j < 4; j++) begin
-      winner[j] = eligible[j];
-      for (int k = 0; k < 4; k++)
-        if (k != j)
-          winner[j] = winner[j] && (!eligible[k] || beats[j][k]);
+      logic takes;
+      takes = eligible[j] && winner == '0;
+      for (int i = 0; i < j; i++)
+        if (winner[i] && !beats[i][j])
+          takes = eligible[j];
+      if (takes)
+        winner = 4'(1) << j;
     end
   end
 
@@ -702,6 +708,9 @@ module tenant_pass (
       corr_short = corr_valid && corr_data[46] && !positive13(corr_final[12:0]);
     else
       corr_short = corr_valid && corr_data[47] && !positive13(corr_final[25:13]);
+    if (retire && ((corr_data[46] && !positive13(corr_final[12:0]))
+                   || (corr_data[47] && !positive13(corr_final[25:13]))))
+      corr_short = 1'b1;
     step_short = 1'b0;
     for (int j = 0; j < 4; j++) begin
       if (other_hit[j]) begin

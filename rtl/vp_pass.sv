@@ -632,6 +632,8 @@ module vp_pass (
       corr_short = corr_valid && corrected[76] && !positive19(corrected[18:0]);
     else
       corr_short = corr_valid && corrected[77] && !positive19(corrected[37:19]);
+    if (retire && short(corrected[77:76], corrected[37:0]))
+      corr_short = 1'b1;
     step_short = step_write && short(step_state[61:60], step_state[37:0]);
   end
 
