@@ -5,7 +5,9 @@ module node_cache #(
   parameter int DATA = 65,           // state word width
   parameter int MEMBERS = 8,         // siblings in a group
   parameter bit UPDATE_OTHER = 1'b0, // service updates name the members of the other lookup
-  parameter bit UPDATE_SHARED = 1'b0 // one update word for whichever member is updated
+  parameter bit UPDATE_SHARED = 1'b0, // one update word for whichever member is updated
+  parameter int UPDATE_LSB = 0,      // field that a service update writes
+  parameter int UPDATE_WIDTH = DATA
 ) (
   input  logic                             clk,
   input  logic                             rst,
@@ -40,11 +42,25 @@ module node_cache #(
 
   // SERVICE UPDATE
   input  logic [MEMBERS-1:0]               update_valid,
-  input  logic [MEMBERS-1:0][DATA-1:0]     update_data
+  input  logic [MEMBERS-1:0][UPDATE_WIDTH-1:0] update_data
 );
 
   localparam int ENTRIES = 32;
   localparam int SLOTS = $clog2(MEMBERS);
+  localparam int REST = DATA - UPDATE_WIDTH;
+
+  // bits of a word outside the update field
+  function automatic logic [REST-1:0] rest_of(input logic [DATA-1:0] word);
+    logic [REST-1:0] rest;
+    rest = '0;
+    for (int b = 0; b < DATA; b++) begin
+      if (b < UPDATE_LSB)
+        rest[b] = word[b];
+      else if (b >= UPDATE_LSB + UPDATE_WIDTH)
+        rest[b - UPDATE_WIDTH] = word[b];
+    end
+    return rest;
+  endfunction
 
   // ENTRIES
   logic [ENTRIES-1:0]           valid;
@@ -52,6 +68,21 @@ module node_cache #(
   logic [ENTRIES-1:0][2:0]      drain;
   logic [ENTRIES-1:0][TAG-1:0]  tag;
   logic [ENTRIES-1:0][DATA-1:0] data;
+  logic [ENTRIES-1:0][UPDATE_WIDTH-1:0] data_field;
+  logic [ENTRIES-1:0][REST-1:0] data_rest;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < DATA; b++) begin
+        if (b < UPDATE_LSB)
+          data[e][b] = data_rest[e][b];
+        else if (b < UPDATE_LSB + UPDATE_WIDTH)
+          data[e][b] = data_field[e][b - UPDATE_LSB];
+        else
+          data[e][b] = data_rest[e][b - UPDATE_WIDTH];
+      end
+    end
+  end
   logic [ENTRIES-1:0]           draining;
   logic [ENTRIES-1:0]           last_cycle;      // draining entry in its last valid cycle
 
@@ -145,8 +176,8 @@ module node_cache #(
   assign retire = corr_valid && corr_last && !(|(corr_select & write_select));
 
   // UPDATE ENTRY
-  logic [ENTRIES-1:0]           update_select;
-  logic [ENTRIES-1:0][DATA-1:0] update_entry;
+  logic [ENTRIES-1:0]                   update_select;
+  logic [ENTRIES-1:0][UPDATE_WIDTH-1:0] update_entry;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -236,16 +267,46 @@ module node_cache #(
 
   // tag and data need no reset, since every use is qualified by valid
   always_ff @(posedge cache_clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
+    for (int e = 0; e < ENTRIES; e++)
       if (allocate && free_pick[e])
         tag[e] <= {stage_group, write_index};
+  end
 
+  // ENTRY DATA
+  // Each entry has its own clock gates, one for the update field and one for the other bits, so the late write
+  // select drives a gate enable instead of a hold mux on every bit.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic field_clk;
+    logic rest_clk;
+
+    clock_gate u_gate_field (
+      .clk       (clk),
+      .enable    (write_select[e] | corr_select[e] | update_select[e]),
+      .scan_en   (scan_en),
+      .gated_clk (field_clk)
+    );
+
+    clock_gate u_gate_rest (
+      .clk       (clk),
+      .enable    (write_select[e] | corr_select[e]),
+      .scan_en   (scan_en),
+      .gated_clk (rest_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
       if (write_select[e])
-        data[e] <= write_data;
+        data_field[e] <= write_data[UPDATE_LSB +: UPDATE_WIDTH];
       else if (corr_select[e])
-        data[e] <= corr_new_data;
-      else if (update_select[e])
-        data[e] <= update_entry[e];
+        data_field[e] <= corr_new_data[UPDATE_LSB +: UPDATE_WIDTH];
+      else
+        data_field[e] <= update_entry[e];
+    end
+
+    always_ff @(posedge rest_clk) begin
+      if (write_select[e])
+        data_rest[e] <= rest_of(write_data);
+      else
+        data_rest[e] <= rest_of(corr_new_data);
     end
   end
 

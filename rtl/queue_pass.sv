@@ -588,7 +588,7 @@ module queue_pass #(
   logic [7:0][64:0] other_data_unused;
   logic [7:0]       other_draining_unused;
   logic [7:0]       update_valid;
-  logic [7:0][64:0] update_data;
+  logic [7:0][21:0] update_data;       // finish field
 
   assign corr_here = corr_valid && corr_qlevel;
 
@@ -597,7 +597,9 @@ module queue_pass #(
     .DATA          (65),
     .MEMBERS       (8),
     .UPDATE_OTHER  (1'b0),
-    .UPDATE_SHARED (1'b1)
+    .UPDATE_SHARED (1'b1),
+    .UPDATE_LSB    (26),
+    .UPDATE_WIDTH  (22)
   ) u_cache (
     .clk             (clk),
     .rst             (rst),
@@ -792,10 +794,10 @@ module queue_pass #(
       logic restamp;
       restamp = s9_activate && activate_slot == 3'(j);
       update_valid[j] = restamp && member_hit[j];
-      update_data[j] = restamp_word;
+      update_data[j] = restamp_finish;
       if (member_hit[j]) begin
         service_memory[j] = restamp && member_draining[j];
-        service_word[j] = update_data[j][63:0];
+        service_word[j] = restamp_word[63:0];
       end
       else begin
         service_memory[j] = s9_write && (s9_kind == SVC_ACTIVATE || s9_kind == SVC_QUEUE_STEP);

@@ -401,14 +401,16 @@ module tenant_pass (
   logic             retire;
   logic [3:0]       member_draining_unused;
   logic [3:0]       update_valid;
-  logic [3:0][47:0] update_data;
+  logic [3:0][25:0] update_data;       // token fields
 
   node_cache #(
     .TAG           (7),
     .DATA          (48),
     .MEMBERS       (4),
     .UPDATE_OTHER  (1'b1),
-    .UPDATE_SHARED (1'b0)
+    .UPDATE_SHARED (1'b0),
+    .UPDATE_LSB    (0),
+    .UPDATE_WIDTH  (26)
   ) u_cache (
     .clk             (clk),
     .rst             (rst),
@@ -438,7 +440,10 @@ module tenant_pass (
 
   // MEMBER STATE
   // In the write stage of a tenant-group step on the same VP, a cached winner is charged after the step's refill.
+  // The step's other lookup then names the same entries as the stage lookup, so its refill is reused.
   logic             same_step;
+  logic [3:0][45:0] step_source;       // member word that the step refills
+  logic [3:0][25:0] step_tokens;       // its buckets after the refill
   logic [3:0][12:0] state_committed;
   logic [3:0][12:0] state_excess;
   logic [3:0][19:0] state_finish;
@@ -458,8 +463,8 @@ module tenant_pass (
         state_excess[j] = member_data[j][25:13];
         state_finish[j] = member_data[j][45:26];
         if (same_step) begin
-          after_committed[j] = refill13(member_data[j][12:0], record_increment[j][0], record_depth[j][0]);
-          after_excess[j] = refill13(member_data[j][25:13], record_increment[j][1], record_depth[j][1]);
+          after_committed[j] = step_tokens[j][12:0];
+          after_excess[j] = step_tokens[j][25:13];
         end
         else begin
           after_committed[j] = member_data[j][12:0];
@@ -583,34 +588,23 @@ module tenant_pass (
                           vp_incv};
 
   // STEP WRITE
-  logic [3:0][45:0] record_refilled;
-
-  always_comb begin
-    for (int j = 0; j < 4; j++)
-      record_refilled[j] = {record_word[j][45:26],
-                            refill13(record_word[j][25:13], record_increment[j][1], record_depth[j][1]),
-                            refill13(record_word[j][12:0], record_increment[j][0], record_depth[j][0])};
-  end
-
-  // Uncached members take the refilled snapshot, cached ones the refill on their entry, and a draining entry is
+  // Cached members take the refill on their entry, uncached ones the refilled snapshot, and a draining entry is
   // written to memory as well.
   logic [3:0][45:0] step_word;
   logic [3:0]       step_memory;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
+      step_source[j] = other_hit[j] ? other_data[j][45:0] : record_word[j];
+      step_tokens[j] = {refill13(step_source[j][25:13], record_increment[j][1], record_depth[j][1]),
+                        refill13(step_source[j][12:0], record_increment[j][0], record_depth[j][0])};
+      step_word[j] = {step_source[j][45:26], step_tokens[j]};
       update_valid[j] = record_write && other_hit[j];
-      update_data[j] = {other_data[j][47:46], other_data[j][45:26],
-                        refill13(other_data[j][25:13], record_increment[j][1], record_depth[j][1]),
-                        refill13(other_data[j][12:0], record_increment[j][0], record_depth[j][0])};
-      if (other_hit[j]) begin
+      update_data[j] = step_tokens[j];
+      if (other_hit[j])
         step_memory[j] = record_write && other_draining[j];
-        step_word[j] = update_data[j][45:0];
-      end
-      else begin
+      else
         step_memory[j] = record_write;
-        step_word[j] = record_refilled[j];
-      end
     end
   end
 
@@ -643,10 +637,7 @@ module tenant_pass (
         group_positive[j] = positive13(winner_word[j][12:0]) || positive13(winner_word[j][25:13]);
       else
         group_positive[j] = positive13(after_committed[j]) || positive13(after_excess[j]);
-      if (other_hit[j])
-        step_positive[j] = positive13(update_data[j][12:0]) || positive13(update_data[j][25:13]);
-      else
-        step_positive[j] = positive13(record_refilled[j][12:0]) || positive13(record_refilled[j][25:13]);
+      step_positive[j] = positive13(step_tokens[j][12:0]) || positive13(step_tokens[j][25:13]);
     end
   end
 
@@ -712,18 +703,10 @@ module tenant_pass (
                    || (corr_data[47] && !positive13(corr_final[25:13]))))
       corr_short = 1'b1;
     step_short = 1'b0;
-    for (int j = 0; j < 4; j++) begin
-      if (other_hit[j]) begin
-        if ((record_rate_on[j][0] && !positive13(update_data[j][12:0]))
-            || (record_rate_on[j][1] && !positive13(update_data[j][25:13])))
-          step_short = 1'b1;
-      end
-      else begin
-        if ((record_rate_on[j][0] && !positive13(record_refilled[j][12:0]))
-            || (record_rate_on[j][1] && !positive13(record_refilled[j][25:13])))
-          step_short = 1'b1;
-      end
-    end
+    for (int j = 0; j < 4; j++)
+      if ((record_rate_on[j][0] && !positive13(step_tokens[j][12:0]))
+          || (record_rate_on[j][1] && !positive13(step_tokens[j][25:13])))
+        step_short = 1'b1;
     step_short = step_short && record_write;
   end
 

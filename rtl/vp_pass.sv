@@ -464,11 +464,24 @@ module vp_pass (
     end
   end
 
-  always_ff @(posedge cache_clk) begin
-    for (int v = 0; v < 32; v++) begin
-      if (success && t4_vp == 5'(v))
+  // Each entry has its own clock gate, so the late take drives a gate enable instead of a hold mux on every bit.
+  for (genvar v = 0; v < 32; v++) begin : g_entry
+    logic take;
+    logic entry_clk;
+
+    assign take = success && t4_vp == 5'(v);
+
+    clock_gate u_gate_data (
+      .clk       (clk),
+      .enable    (take || (corr_valid && corr_vp == 5'(v))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (take)
         data[v] <= written;
-      else if (corr_valid && corr_vp == 5'(v))
+      else
         data[v] <= corrected;
     end
   end
