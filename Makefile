@@ -21,7 +21,7 @@ RESULTS = $(SYNTH_NETLIST)
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck sim signoff early check-slvt test-scripts FORCE
+.PHONY: all synth eqcheck sim signoff early check-slvt test-scripts ci ci-function eqcheck-placed FORCE
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -94,5 +94,19 @@ test-scripts:
 	  > $(SYNTH_DIR)/tests/cell_mix.log 2>&1; then echo "cell_mix: the bad case passed"; exit 1; fi
 	@grep -q "SLVT is 66.7% of the standard cells, over 25%" $(SYNTH_DIR)/tests/cell_mix.log
 	@echo "cell_mix: the bad case fails"
+
+# CONTINUOUS INTEGRATION
+# The bench and its mutants on the RTL, the flow through placement with its checks, equivalence of the placed
+# netlist with the RTL, and the early sign-off of the placed design.
+CI_CHECKS = lock,design,bench,mutants
+CI_JOBS = 8
+
+ci: ci-function test-scripts place layout-check eqcheck-placed early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function
+
+eqcheck-placed: $(LAYOUT_DIR)/4_place.v
+	$(MAKE) eqcheck EQUIV_NETLIST=$(LAYOUT_DIR)/4_place.v
 
 FORCE:

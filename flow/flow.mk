@@ -21,29 +21,52 @@ define layout_stage
 	@cat $(LAYOUT_DIR)/$(1).time
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/floorplan.tcl $(LAYOUT_COMMON)
+# A stage reruns when the content of its inputs changes: its stamp holds their digest and is rewritten only then.
+$(LAYOUT_DIR)/1_floorplan.sha: FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/floorplan.tcl $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
 	$(call layout_stage,1_floorplan,floorplan)
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/2_pdn.sha: $(LAYOUT_DIR)/1_floorplan.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha
 	$(call layout_stage,2_pdn,pdn)
 
-$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb flow/scan.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/3_scan.sha: $(LAYOUT_DIR)/2_pdn.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/2_pdn.odb flow/scan.tcl $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.sha
 	$(call layout_stage,3_scan,scan)
 
-$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/trace.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/4_place.sha: $(LAYOUT_DIR)/3_scan.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/trace.tcl $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.sha
 	$(call layout_stage,4_place,place)
 
-$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/5_cts.sha: $(LAYOUT_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha
 	$(call layout_stage,5_cts,cts)
 
-$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/6_route.sha: $(LAYOUT_DIR)/5_cts.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.sha
 	$(call layout_stage,6_route,route)
 
-$(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/6_route.odb flow/finish.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/7_final.sha: $(LAYOUT_DIR)/6_route.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/6_route.odb flow/finish.tcl $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/7_final.sha
 	$(call layout_stage,7_final,finish)
 
-# Each stage writes its DEF with its database
+# Each stage writes its DEF with its database, and placement its netlist too
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+$(LAYOUT_DIR)/4_place.v: $(LAYOUT_DIR)/4_place.odb ;
 
 # GDS
 # The macros have no layout of their own in the kit.

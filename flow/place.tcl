@@ -22,6 +22,7 @@ check_placement
 estimate_parasitics -placement
 report_stage 4_place
 save_stage 4_place
+write_verilog $results_dir/4_place.v
 
 # CONSTRAINT FAULTS
 # Constraints that match nothing and endpoints without a setup check go to a
