@@ -15,6 +15,7 @@ module register_master
 
   typedef enum {IDLE, REQUEST, RELEASE} phase_t;
 
+  bit          eager = 1'b1;
   access_t     pending [$];
   phase_t      phase = IDLE;
   int unsigned submitted = 0;
@@ -42,9 +43,11 @@ module register_master
       phase <= IDLE;
     end else begin
       edges++;
+      // The next request may rise in the cycle after reg_ack is seen low. An eager master starts
+      // it then, otherwise a cycle later.
       case (phase)
-        IDLE: begin
-          if (pending.size() > 0 && !reg_ack) begin
+        IDLE, RELEASE: begin
+          if (pending.size() > 0 && !reg_ack && (phase == IDLE || eager)) begin
             access_t access;
             access = pending.pop_front();
             reg_req <= 1'b1;
@@ -53,6 +56,8 @@ module register_master
             reg_wdata <= access.data;
             started_at = edges;
             phase <= REQUEST;
+          end else if (!reg_ack) begin
+            phase <= IDLE;
           end
         end
         REQUEST: begin
@@ -65,10 +70,6 @@ module register_master
             reg_req <= 1'b0;
             phase <= RELEASE;
           end
-        end
-        RELEASE: begin
-          if (!reg_ack)
-            phase <= IDLE;
         end
         default: phase <= IDLE;
       endcase
@@ -98,6 +99,10 @@ module register_master
     wait (finished > id);
     data = cut[id] ? 32'hdead_dead : results[id];
   endtask
+
+  function automatic bit requesting();
+    return phase == REQUEST;
+  endfunction
 
   function automatic bit busy();
     return pending.size() > 0 || phase != IDLE;

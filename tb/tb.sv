@@ -113,6 +113,8 @@ module tb;
   port_model u_port (
     .clk       (clk),
     .cycle     (cycle),
+    .gnt_valid (gnt_valid),
+    .gnt_ready (gnt_ready),
     .len_valid (len_valid),
     .len_bytes (len_bytes),
     .crd_valid (crd_valid)
@@ -157,20 +159,31 @@ module tb;
 
   // RESULTS
   longint unsigned grants = 0;
-  int unsigned errors = 0;
-  int unsigned mismatches = 0;
-  string       test = "workload";
-  int unsigned seed = 1;
+  int unsigned     errors = 0;
+  int unsigned     mismatches = 0;
+  string           test = "workload";
+  int unsigned     seed = 1;
 
   function automatic void fail(string what);
     errors++;
-    $display("ERROR cycle %0d: %s", cycle, what);
-    if (errors >= 20)
+    $display("ERROR cycle %0d (core cycle %0d): %s", cycle, core_cycle(cycle), what);
+    if (errors >= 20 + mismatch_limit)
       finish_run();
   endfunction
 
+  function automatic void note(string what);
+    $display("NOTE core cycle %0d: %s", core_cycle(cycle), what);
+  endfunction
+
   function automatic void finish_run();
+    if (model.model_faults > 0) begin
+      errors++;
+      $display("ERROR: the reference model found %0d faults of its own, the first: %s", model.model_faults,
+               model.model_fault_text);
+    end
     $display("RESULT test %s seed %0d cycles %0d grants %0d errors %0d", test, seed, cycle, grants, errors);
+    $display("RESULT model passes %0d granted, %0d failed at the VP and tenant stage, %0d refunded", model.grants_made,
+             model.passes_failed_early, model.passes_refunded);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -179,7 +192,7 @@ module tb;
   endfunction
 
   // WATCHDOG
-  longint unsigned deadline = 100000;
+  longint unsigned deadline = 400000;
 
   always @(posedge clk)
     if (cycle >= deadline) begin
@@ -187,10 +200,47 @@ module tb;
       finish_run();
     end
 
+  // CORE CYCLES
+  // Cycle 0 of the core starts at the second edge that samples rst_n high.
+  longint zero_edge = 0;
+  int     high_edges = 0;
+  int     low_edges = 0;
+  bit     core_live = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      high_edges <= 0;
+      low_edges <= low_edges + 1;
+      core_live <= 1'b0;
+    end else if (high_edges < 2) begin
+      low_edges <= 0;
+      high_edges <= high_edges + 1;
+      if (high_edges == 1) begin
+        zero_edge <= longint'(cycle);
+        core_live <= 1'b1;
+      end
+    end
+  end
+
+  // core cycle of the interval that follows an edge
+  function automatic longint core_cycle(longint unsigned edge_number);
+    return longint'(edge_number) - zero_edge;
+  endfunction
+
+  // core cycle in which a process woken at a falling edge runs
+  function automatic longint core_now();
+    return longint'(cycle) - 1 - zero_edge;
+  endfunction
+
   // GRANT COMPARE
   // Both sides register their outputs, so the values seen at an edge are those of the cycle
   // before it and the grant stream is compared cycle by cycle.
-  bit comparing = 1'b0;
+  bit   comparing = 1'b0;
+  logic seen_gnt_valid = 1'b0;
+  logic [9:0] seen_gnt_queue = '0;
+  logic seen_gnt_ready = 1'b0;
+  bit   activated [QUEUES];
+  longint grant_starts [$];            // core cycles in which a new grant appeared on the pins
 
   always @(posedge clk) begin
     if (gnt_valid === 1'b1 && gnt_ready === 1'b1)
@@ -202,15 +252,27 @@ module tb;
       if (act_ready !== expected_act_ready)
         mismatch($sformatf("act_ready expected %b, actual %b", expected_act_ready, act_ready));
     end
-  end
 
-  always @(posedge reg_clk) begin
-    if (comparing) begin
-      if (reg_ack !== expected_reg_ack)
-        mismatch($sformatf("reg_ack expected %b, actual %b", expected_reg_ack, reg_ack));
-      else if (reg_ack === 1'b1 && reg_rdata !== expected_reg_rdata)
-        mismatch($sformatf("reg_rdata at %h expected %h, actual %h", reg_addr, expected_reg_rdata, reg_rdata));
+    // protocol rules that hold whatever the model says
+    if (core_live && comparing) begin
+      if (seen_gnt_valid === 1'b1 && seen_gnt_ready !== 1'b1 && rst_n === 1'b1 && high_edges >= 2 &&
+          (gnt_valid !== 1'b1 || gnt_queue !== seen_gnt_queue) && core_cycle(cycle) > 1)
+        fail($sformatf("grant of queue %0d withdrawn before it transferred", seen_gnt_queue));
+      if (gnt_valid === 1'b1 && !activated[gnt_queue])
+        fail($sformatf("grant of queue %0d, which was never activated", gnt_queue));
     end
+    if (low_edges >= 3 && (gnt_valid !== 1'b0 || act_ready !== 1'b0))
+      fail("act_ready or gnt_valid not low while the core is in reset");
+    if (gnt_valid === 1'b1 && seen_gnt_valid !== 1'b1)
+      grant_starts.push_back(core_cycle(cycle) - 1);
+    if (gnt_valid === 1'b1 && seen_gnt_valid === 1'b1 && seen_gnt_ready === 1'b1)
+      grant_starts.push_back(core_cycle(cycle) - 1);
+    seen_gnt_valid = gnt_valid;
+    seen_gnt_queue = gnt_queue;
+    seen_gnt_ready = gnt_ready;
+
+    if (act_valid === 1'b1 && act_ready === 1'b1 && act_data[10] && act_data[31:11] == 0)
+      activated[act_data[9:0]] = 1'b1;
   end
 
   function automatic string grant_text(logic valid, logic [9:0] queue);
@@ -222,21 +284,202 @@ module tb;
   endfunction
 
   // The model and the design part ways at the first difference, so only the first few are shown.
+  int unsigned mismatch_limit = 4;
+  initial void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
+
   function automatic void mismatch(string what);
     mismatches++;
-    fail(what);
-    if (mismatches >= 4)
+    if (mismatches <= mismatch_limit)
+      $display("ERROR cycle %0d (core cycle %0d): %s", cycle, core_cycle(cycle), what);
+    errors++;
+    if (mismatches >= mismatch_limit)
       finish_run();
   endfunction
 
+  // REGISTER COMPARE
+  // The crossing's timing is not fixed to the cycle, so read data is compared access by access.
+  logic [31:0] design_reads [$];
+  logic [31:0] model_reads [$];
+  logic [15:0] read_addresses [$];
+  logic        seen_reg_ack = 1'b0;
+  logic        seen_expected_ack = 1'b0;
+  bit          compare_reads = 1'b1;
+
+  always @(posedge reg_clk) begin
+    if (reg_ack === 1'b1 && seen_reg_ack !== 1'b1) begin
+      design_reads.push_back(reg_we ? 32'h0 : reg_rdata);
+      read_addresses.push_back(reg_addr);
+    end
+    if (expected_reg_ack === 1'b1 && seen_expected_ack !== 1'b1)
+      model_reads.push_back(expected_reg_rdata);
+    seen_reg_ack = reg_ack;
+    seen_expected_ack = expected_reg_ack;
+    while (design_reads.size() > 0 && model_reads.size() > 0) begin
+      logic [31:0] actual;
+      logic [31:0] expected;
+      logic [15:0] address;
+      actual = design_reads.pop_front();
+      expected = model_reads.pop_front();
+      address = read_addresses.pop_front();
+      if (compare_reads && actual !== expected)
+        mismatch($sformatf("register read at %h expected %h, actual %h", address, expected, actual));
+    end
+  end
+
+  function automatic void forget_reads();
+    design_reads.delete();
+    model_reads.delete();
+    read_addresses.delete();
+  endfunction
+
   // STEPS
+  // Long waits sleep through most of the count, which keeps the simulator's event load low,
+  // and always end on a falling edge.
   task automatic cycles(int unsigned count);
-    repeat (count) @(negedge clk);
+    longint unsigned target;
+    target = cycle + count;
+    if (count > 2)
+      #(period_ns * (count - 2));
+    do
+      @(negedge clk);
+    while (cycle < target);
   endtask
 
+  task automatic until_core_cycle(longint target);
+    if (core_now() < target)
+      cycles(int'(target - core_now()));
+  endtask
+
+  // REGISTERS
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CTRL = 16'h0004;
+  localparam logic [15:0] NOMINAL = 16'h0008;
+  localparam logic [15:0] SWEEP_INTERVAL = 16'h000C;
+  localparam logic [15:0] STATUS = 16'h0010;
+  localparam logic [15:0] DEPTH_STATUS = 16'h0014;
+  localparam logic [15:0] ERR_ACT_RESERVED = 16'h0018;
+  localparam logic [15:0] ERR_ACT_ACTIVE = 16'h001C;
+  localparam logic [15:0] ERR_FB_UNMATCHED = 16'h0020;
+  localparam logic [15:0] ERR_CREDIT_OVERFLOW = 16'h0024;
+
+  task automatic write_reg(logic [15:0] address, logic [31:0] data);
+    u_register.write(address, data);
+  endtask
+
+  task automatic read_reg(logic [15:0] address, output logic [31:0] data);
+    u_register.read(address, data);
+  endtask
+
+  task automatic expect_reg(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, expected, mask));
+  endtask
+
+  // RATE WORDS
+  logic [31:0] queue_word0 [QUEUES];
+  logic [31:0] queue_word1 [QUEUES];
+  bit          queue_set [QUEUES];
+  logic [31:0] tenant_word0 [TENANTS];
+  logic [31:0] tenant_word1 [TENANTS];
+  bit          tenant_set [TENANTS];
+  logic [31:0] port_word0 [PORTS];
+  logic [31:0] port_word1 [PORTS];
+  bit          port_set [PORTS];
+
+  // queue rate in bytes a cycle, as mantissa and exponent in units of 2^-20 byte a cycle
+  function automatic logic [31:0] queue_rate_word(real bytes_per_cycle, int depth_bytes);
+    longint units;
+    int exponent;
+    int depth;
+    units = longint'(bytes_per_cycle * 1048576.0);
+    exponent = 0;
+    while ((units >> exponent) >= 4096)
+      exponent++;
+    depth = (depth_bytes + 63) / 64;
+    if (depth > 4095)
+      depth = 4095;
+    return {4'd0, 12'(depth), 4'(exponent), 12'(units >> exponent)};
+  endfunction
+
+  // tenant and VP rate in bytes a cycle, in units of 2^-16 byte a cycle
+  function automatic logic [11:0] node_rate(real bytes_per_cycle);
+    longint units;
+    int exponent;
+    units = longint'(bytes_per_cycle * 65536.0);
+    exponent = 0;
+    while ((units >> exponent) >= 256)
+      exponent++;
+    return {4'(exponent), 8'(units >> exponent)};
+  endfunction
+
+  function automatic void set_queue(int q, real rate, int depth_bytes, int weight);
+    queue_word0[q] = queue_rate_word(rate, depth_bytes);
+    queue_word1[q] = 32'(weight);
+    queue_set[q] = 1'b1;
+  endfunction
+
+  // bucket sizes in units of 2,048 bytes
+  function automatic void set_tenant(int t, real committed, int committed_size, real excess, int excess_size,
+                                     int weight);
+    tenant_word0[t] = {8'd0, node_rate(excess), node_rate(committed)};
+    tenant_word1[t] = {10'd0, 10'(weight), 6'(excess_size), 6'(committed_size)};
+    tenant_set[t] = 1'b1;
+  endfunction
+
+  // bucket sizes in units of 4,096 bytes
+  function automatic void set_port(int v, real committed, int committed_size, real excess, int excess_size,
+                                   int weight);
+    port_word0[v] = {8'd0, node_rate(excess), node_rate(committed)};
+    port_word1[v] = {10'd0, 10'(weight), 6'(excess_size), 6'(committed_size)};
+    port_set[v] = 1'b1;
+  endfunction
+
+  // queue 8 B a cycle, tenant 16 and VP 48 B a cycle, each inside the depth rule
+  function automatic void open_queue(int q, int weight = 256);
+    set_queue(q, 8.0, 65536, weight);
+    if (!tenant_set[tenant_of(q)])
+      set_tenant(tenant_of(q), 16.0, 40, 0.0, 1, 256);
+    if (!port_set[port_of(q)])
+      set_port(port_of(q), 48.0, 56, 0.0, 1, 256);
+  endfunction
+
+  // Every tenant and VP word 0 is written, so that no unset bucket refills or sets a flag.
+  // Queues matter only in the groups in use, where the unused ones get a rate of zero.
+  task automatic program_rates();
+    for (int v = 0; v < PORTS; v++) begin
+      write_reg(16'h6400 + 16'(8 * v), port_set[v] ? port_word0[v] : 32'd0);
+      if (port_set[v])
+        write_reg(16'h6404 + 16'(8 * v), port_word1[v]);
+    end
+    for (int t = 0; t < TENANTS; t++) begin
+      write_reg(16'h6000 + 16'(8 * t), tenant_set[t] ? tenant_word0[t] : 32'd0);
+      if (tenant_set[t])
+        write_reg(16'h6004 + 16'(8 * t), tenant_word1[t]);
+    end
+    for (int g = 0; g < TENANTS; g++) begin
+      bit used;
+      used = 1'b0;
+      for (int j = 0; j < 8; j++)
+        used |= queue_set[g * 8 + j];
+      if (!used)
+        continue;
+      for (int j = 0; j < 8; j++) begin
+        int q;
+        q = g * 8 + j;
+        write_reg(16'h4000 + 16'(8 * q), queue_set[q] ? queue_word0[q] : 32'd0);
+        if (queue_set[q])
+          write_reg(16'h4004 + 16'(8 * q), queue_word1[q]);
+      end
+    end
+  endtask
+
+  // RESETS
   task automatic power_on();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    u_port.holding = 1'b1;
     cycles(6);
     rst_n = 1'b1;
     @(negedge reg_clk);
@@ -245,24 +488,92 @@ module tb;
     comparing = 1'b1;
   endtask
 
-  // RUNS
-  task automatic run_workload();
-    for (int q = 0; q < QUEUES; q++) begin
-      u_queues.set_length(q, 64, 1518);
-      u_queues.keep_full(q);
-    end
-    u_port.give(64);
-    cycles(3000);
+  localparam int WALK_END = 128;
 
-    begin
-      longint unsigned counted;
-      counted = grants;
-      cycles(1000);
-      $display("FIGURE grants_per_kcycle %0d", grants - counted);
-    end
+  // Core reset alone, asserted and released between edges, at least four cycles long.
+  task automatic core_reset(int unsigned length);
+    u_port.holding = 1'b1;
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    cycles(length);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    for (int q = 0; q < QUEUES; q++)
+      activated[q] = 1'b0;
   endtask
 
+  // Returns in core cycle -1, the last cycle of the reset, so that a credit given now is on the
+  // pins in cycle 0. The edge that starts cycle 0 is then the next one.
+  task automatic until_reset_ends(output longint next_zero_edge);
+    wait (rst_n === 1'b1 && high_edges == 1);
+    @(negedge clk);
+    next_zero_edge = longint'(cycle);
+  endtask
+
+  // After the rate words: a core reset clears whatever the sweep made of the rate memories'
+  // contents from before power-up, and the initialization walk leaves every node state at zero.
+  task automatic start_clean(int nominal_bytes = 1518);
+    // the last access must have left the crossing, or the core performs it again after the reset
+    while (u_register.busy())
+      @(negedge clk);
+    cycles(20);
+    core_reset(6);
+    wait (core_live);
+    until_core_cycle(WALK_END);
+    if (nominal_bytes != 1518)
+      write_reg(NOMINAL, 32'(nominal_bytes));
+    write_reg(CTRL, 32'd1);
+    u_port.holding = 1'b0;
+  endtask
+
+  // MEASUREMENTS
+  longint unsigned window_bytes [QUEUES];
+  longint unsigned window_grants [QUEUES];
+
+  function automatic void window_start();
+    for (int q = 0; q < QUEUES; q++) begin
+      window_bytes[q] = u_queues.bytes[q];
+      window_grants[q] = u_queues.grants[q];
+    end
+  endfunction
+
+  function automatic longint unsigned bytes_since(int q);
+    return u_queues.bytes[q] - window_bytes[q];
+  endfunction
+
+  function automatic longint unsigned grants_since(int q);
+    return u_queues.grants[q] - window_grants[q];
+  endfunction
+
+  function automatic real share(longint unsigned part, longint unsigned whole);
+    return whole == 0 ? 0.0 : real'(part) / real'(whole);
+  endfunction
+
+  function automatic void expect_share(string what, real measured, real wanted, real tolerance);
+    $display("MEASURE %s %0.4f (wanted %0.4f)", what, measured, wanted);
+    if (measured < wanted - tolerance || measured > wanted + tolerance)
+      fail($sformatf("%s is %0.4f, outside %0.4f +- %0.4f", what, measured, wanted, tolerance));
+  endfunction
+
+  function automatic void keep_queues_full(int first, int last, int low, int high);
+    for (int q = first; q <= last; q++) begin
+      u_queues.set_length(q, low, high);
+      u_queues.keep_full(q);
+    end
+  endfunction
+
+  `include "tb_runs.svh"
+
   initial begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_set[q] = 1'b0;
+      activated[q] = 1'b0;
+    end
+    for (int t = 0; t < TENANTS; t++)
+      tenant_set[t] = 1'b0;
+    for (int v = 0; v < PORTS; v++)
+      port_set[v] = 1'b0;
+
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -270,8 +581,19 @@ module tb;
 
     power_on();
     case (test)
-      "workload": run_workload();
-      default:    fail($sformatf("no run named %s", test));
+      "workload":       run_workload();
+      "latency":        run_latency();
+      "fairness":       run_fairness();
+      "shaping":        run_shaping();
+      "committed":      run_committed();
+      "activation":     run_activation();
+      "inflight":       run_inflight();
+      "lengths":        run_lengths();
+      "registers":      run_registers();
+      "core_reset":     run_core_reset();
+      "register_reset": run_register_reset();
+      "random":         run_random();
+      default:          fail($sformatf("no run named %s", test));
     endcase
     finish_run();
   end
