@@ -7,7 +7,8 @@ module node_cache #(
   parameter bit UPDATE_OTHER = 1'b0, // service updates name the members of the other lookup
   parameter bit UPDATE_SHARED = 1'b0, // one update word for whichever member is updated
   parameter int UPDATE_LSB = 0,      // field that a service update writes
-  parameter int UPDATE_WIDTH = DATA
+  parameter int UPDATE_WIDTH = DATA,
+  parameter bit OTHER_AHEAD = 1'b0   // the other lookup is registered a cycle ahead
 ) (
   input  logic                             clk,
   input  logic                             rst,
@@ -23,6 +24,7 @@ module node_cache #(
   output logic [MEMBERS-1:0][DATA-1:0]     member_data,
 
   // OTHER LOOKUP
+  input  logic                             other_next_valid, // the other group is looked up at the coming edge
   input  logic [TAG-$clog2(MEMBERS)-1:0]   other_group,
   output logic [MEMBERS-1:0]               other_hit,
   output logic [MEMBERS-1:0]               other_draining,
@@ -98,7 +100,7 @@ module node_cache #(
 
   clock_gate u_gate (
     .clk       (clk),
-    .enable    (rst | activity | next_valid | (|draining)),
+    .enable    (rst | activity | next_valid | other_next_valid | (|draining)),
     .scan_en   (scan_en),
     .gated_clk (cache_clk)
   );
@@ -119,11 +121,12 @@ module node_cache #(
 
   // OTHER MEMBERS
   logic [MEMBERS-1:0][ENTRIES-1:0] other;
+  logic [MEMBERS-1:0][ENTRIES-1:0] other_ahead;  // registered one cycle ahead, used with OTHER_AHEAD
 
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
       for (int e = 0; e < ENTRIES; e++)
-        other[m][e] = valid[e] && tag[e] == {other_group, SLOTS'(m)};
+        other[m][e] = OTHER_AHEAD ? other_ahead[m][e] : valid[e] && tag[e] == {other_group, SLOTS'(m)};
       other_hit[m] = |other[m];
       other_draining[m] = |(other[m] & draining);
       other_data[m] = '0;
@@ -263,6 +266,27 @@ module node_cache #(
         end
       end
     end
+  end
+
+  // lookahead of the other members, in the same way
+  if (OTHER_AHEAD) begin : g_other_ahead
+    always_ff @(posedge cache_clk) begin
+      if (rst)
+        other_ahead <= '0;
+      else begin
+        for (int m = 0; m < MEMBERS; m++) begin
+          for (int e = 0; e < ENTRIES; e++) begin
+            other_ahead[m][e] <= other_next_valid
+                                 && ((valid[e] && !(last_cycle[e] && !write_select[e])
+                                      && tag[e] == {other_group, SLOTS'(m)})
+                                     || (allocate && free_pick[e] && write_slot[m] && other_group == stage_group));
+          end
+        end
+      end
+    end
+  end
+  else begin : g_other_now
+    assign other_ahead = '0;
   end
 
   // tag and data need no reset, since every use is qualified by valid

@@ -339,7 +339,8 @@ module queue_pass #(
   logic [7:0][25:0] s7_tokens;
   logic [7:0][21:0] s7_finish;
   logic [7:0][15:0] s7_old_stamp;
-  logic [7:0][39:0] s7_rate;
+  logic [7:0][39:12] s7_rate;          // weight, depth and exponent
+  logic [7:0]       s7_rate_on;
   logic [N-1:0]          s7_assign_valid;
   logic [N-1:0][7:0]     s7_assign_slot;
   logic [N-1:0][11:0]    s7_assign_mantissa;
@@ -370,9 +371,11 @@ module queue_pass #(
     s7_tokens <= read_tokens;
     s7_finish <= read_finish;
     s7_old_stamp <= read_stamp;
-    s7_rate <= read_rate;
+    for (int j = 0; j < 8; j++) begin
+      s7_rate[j] <= read_rate[j][39:12];
+      s7_rate_on[j] <= read_rate[j][11:0] != 12'd0;
+    end
     s7_assign_valid <= assign_valid;
-    s7_assign_slot <= assign_slot;
     s7_assign_mantissa <= assign_mantissa;
     s7_assign_elapsed <= assign_elapsed;
   end
@@ -399,7 +402,8 @@ module queue_pass #(
   logic [7:0][25:0] s8_tokens;
   logic [7:0][21:0] s8_finish;
   logic [7:0][15:0] s8_old_stamp;
-  logic [7:0][39:0] s8_rate;
+  logic [7:0][39:12] s8_rate;
+  logic [7:0]       s8_rate_on;
   logic [7:0][15:0] s8_increment;
   logic [N-1:0]          s8_assign_valid;
   logic [N-1:0][7:0]     s8_assign_slot;
@@ -430,9 +434,26 @@ module queue_pass #(
     s8_finish <= s7_finish;
     s8_old_stamp <= s7_old_stamp;
     s8_rate <= s7_rate;
+    s8_rate_on <= s7_rate_on;
     s8_increment <= nominal_increment;
     s8_assign_valid <= s7_assign_valid;
-    s8_assign_slot <= s7_assign_slot;
+  end
+
+  // With eight multipliers each slot has its own, so the assignment is fixed and needs no registers.
+  if (N == 8) begin : g_fixed_slots
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        s7_assign_slot[i] = 8'(1) << i;
+        s8_assign_slot[i] = 8'(1) << i;
+      end
+    end
+  end
+  else begin : g_ranked_slots
+    always_ff @(posedge s7_clk)
+      s7_assign_slot <= assign_slot;
+
+    always_ff @(posedge s8_clk)
+      s8_assign_slot <= s7_assign_slot;
   end
 
   // refill units, the product registered between R+7 and R+8
@@ -546,7 +567,7 @@ module queue_pass #(
     s9_increment <= s8_increment;
     for (int j = 0; j < 8; j++) begin
       s9_iwq[j] <= s8_rate[j][39:28];
-      s9_rate_on[j] <= s8_rate[j][11:0] != 12'd0;
+      s9_rate_on[j] <= s8_rate_on[j];
     end
   end
 
@@ -563,7 +584,23 @@ module queue_pass #(
   logic [1023:0] qready;
   logic [7:0]    member_active;
 
-  assign member_active = active[8*s9_group +: 8];
+  // The members' active bits are read in the stage before, with the deactivation and activation of that cycle
+  // applied, so the 128-way read is off the compare.
+  logic [7:0] member_active_next;
+
+  always_comb begin
+    member_active_next = active[8*s8_group +: 8];
+    for (int j = 0; j < 8; j++) begin
+      if (deact_valid && deact_queue == {s8_group, 3'(j)})
+        member_active_next[j] = 1'b0;
+      else if (act_grant && act_head_queue == {s8_group, 3'(j)})
+        member_active_next[j] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge s9_clk)
+    member_active <= member_active_next;
+
   assign act_head_active = active[act_head_queue];
 
   always_comb begin
@@ -599,7 +636,8 @@ module queue_pass #(
     .UPDATE_OTHER  (1'b0),
     .UPDATE_SHARED (1'b1),
     .UPDATE_LSB    (26),
-    .UPDATE_WIDTH  (22)
+    .UPDATE_WIDTH  (22),
+    .OTHER_AHEAD   (1'b0)
   ) u_cache (
     .clk             (clk),
     .rst             (rst),
@@ -611,6 +649,7 @@ module queue_pass #(
     .member_hit      (member_hit),
     .member_draining (member_draining),
     .member_data     (member_data),
+    .other_next_valid (1'b0),
     .other_group     (s6_group),
     .other_hit       (other_hit),
     .other_draining  (other_draining_unused),

@@ -137,10 +137,12 @@ module root (
 
   // KEY UPDATE
   // A refresh replaces the pick's own charge: the level sends its values with and without a pick in this cycle.
+  // NOMINAL changes only while the block is disabled with no pick in flight, so its unit of 64 bytes is registered.
   logic [10:0] nominal64;
   logic        key_clk;
 
-  assign nominal64 = 11'((17'(nominal) + 17'd63) >> 6);
+  always_ff @(posedge clk)
+    nominal64 <= 11'((17'(nominal) + 17'd63) >> 6);
 
   function automatic logic [12:0] charge13(input logic [12:0] value, input logic [10:0] amount);
     logic signed [13:0] result;
@@ -157,6 +159,14 @@ module root (
     .scan_en   (scan_en),
     .gated_clk (key_clk)
   );
+
+  // one charge per VP, on the bucket of its class
+  logic [31:0][12:0] class_charged;
+
+  always_comb begin
+    for (int v = 0; v < 32; v++)
+      class_charged[v] = charge13(class_committed[v] ? snapc[v] : snape[v], nominal64);
+  end
 
   always_ff @(posedge key_clk) begin
     if (rst) begin
@@ -185,9 +195,9 @@ module root (
         end
         else if (pick && winner[v]) begin
           if (class_committed[v])
-            snapc[v] <= charge13(snapc[v], nominal64);
+            snapc[v] <= class_charged[v];
           else
-            snape[v] <= charge13(snape[v], nominal64);
+            snape[v] <= class_charged[v];
           kfinish[v] <= kfinish[v] + 22'(kinc[v]);
         end
       end

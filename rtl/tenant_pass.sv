@@ -99,7 +99,9 @@ module tenant_pass (
 
   logic [11:0] charge;                               // nominal in 32-byte units, rounded
 
-  assign charge = 12'((17'(nominal) + 17'd16) >> 5);
+  // registered, since NOMINAL changes only while the block is disabled with no pick in flight
+  always_ff @(posedge clk)
+    charge <= 12'((17'(nominal) + 17'd16) >> 5);
 
   function automatic logic [12:0] charge13(input logic [12:0] tokens, input logic [11:0] amount);
     return saturate13(16'(signed'(tokens)) - $signed({4'd0, amount}));
@@ -410,7 +412,8 @@ module tenant_pass (
     .UPDATE_OTHER  (1'b1),
     .UPDATE_SHARED (1'b0),
     .UPDATE_LSB    (0),
-    .UPDATE_WIDTH  (26)
+    .UPDATE_WIDTH  (26),
+    .OTHER_AHEAD   (1'b1)
   ) u_cache (
     .clk             (clk),
     .rst             (rst),
@@ -422,6 +425,7 @@ module tenant_pass (
     .member_hit      (member_hit),
     .member_draining (member_draining_unused),
     .member_data     (member_data),
+    .other_next_valid (record_valid && record_age == 2'd0),
     .other_group     (record_vp),
     .other_hit       (other_hit),
     .other_draining  (other_draining),

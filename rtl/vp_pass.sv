@@ -527,7 +527,9 @@ module vp_pass (
   logic [2:0][4:0] pick_vp;
   logic [10:0]     nominal64;
 
-  assign nominal64 = 11'((17'(nominal) + 17'd63) >> 6);
+  // registered, since NOMINAL changes only while the block is disabled with no pick in flight
+  always_ff @(posedge clk)
+    nominal64 <= 11'((17'(nominal) + 17'd63) >> 6);
 
   always_ff @(posedge clk) begin
     if (rst) begin
