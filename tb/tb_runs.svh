@@ -515,6 +515,14 @@
     expect_reg(ERR_ACT_RESERVED, 32'd0, 32'hFFFF_FFFF, "ERR_ACT_RESERVED cleared");
     expect_reg(ERR_CREDIT_OVERFLOW, 32'd0, 32'hFFFF_FFFF, "ERR_CREDIT_OVERFLOW cleared");
 
+    // a rate word of zero turns the bucket off, and the depth rule is checked all the same
+    write_reg(DEPTH_STATUS, 32'd0);
+    write_reg(16'h4000 + 16'(8 * 47), 32'd0);
+    read_reg(DEPTH_STATUS, word);
+    $display("MEASURE DEPTH_STATUS after a zero rate word %h", word);
+    write_reg(16'h4000 + 16'(8 * 47), queue_word0[47]);
+    write_reg(DEPTH_STATUS, 32'd0);
+
     // summaries and node state of an idle queue
     expect_reg(16'h0100, 32'h0000_0003, 32'hFFFF_FFFF, "QUEUE_ACTIVE[0]");
     read_reg(16'h0280, word);
