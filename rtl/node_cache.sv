@@ -8,7 +8,10 @@ module node_cache #(
   parameter bit UPDATE_SHARED = 1'b0, // one update word for whichever member is updated
   parameter int UPDATE_LSB = 0,      // field that a service update writes
   parameter int UPDATE_WIDTH = DATA,
-  parameter bit OTHER_AHEAD = 1'b0   // the other lookup is registered a cycle ahead
+  parameter bit OTHER_AHEAD = 1'b0,  // the other lookup is registered a cycle ahead
+  parameter int MEMBER_WIDTH = DATA, // low bits of each member read by the stage
+  parameter int KEEP_LSB = 0,        // field that only an allocation writes, a re-take keeps it
+  parameter int KEEP_WIDTH = 0
 ) (
   input  logic                             clk,
   input  logic                             rst,
@@ -22,6 +25,8 @@ module node_cache #(
   output logic [MEMBERS-1:0]               member_hit,
   output logic [MEMBERS-1:0]               member_draining,
   output logic [MEMBERS-1:0][DATA-1:0]     member_data,
+  input  logic [$clog2(MEMBERS)-1:0]       picked_slot,     // one member read in full
+  output logic [DATA-1:0]                  picked_data,
 
   // OTHER LOOKUP
   input  logic                             other_next_valid, // the other group is looked up at the coming edge
@@ -115,8 +120,15 @@ module node_cache #(
       member_data[m] = '0;
       for (int e = 0; e < ENTRIES; e++)
         if (hit[m][e])
-          member_data[m] = member_data[m] | data[e];
+          member_data[m][MEMBER_WIDTH-1:0] = member_data[m][MEMBER_WIDTH-1:0] | data[e][MEMBER_WIDTH-1:0];
     end
+  end
+
+  always_comb begin
+    picked_data = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (hit[picked_slot][e])
+        picked_data = picked_data | data[e];
   end
 
   // OTHER MEMBERS
@@ -297,6 +309,18 @@ module node_cache #(
   end
 
   // ENTRY DATA
+  // A winner that re-takes its entry keeps the entry's own copy of the kept field.
+  logic [ENTRIES-1:0][DATA-1:0] retake_data;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      retake_data[e] = write_data;
+      for (int b = KEEP_LSB; b < KEEP_LSB + KEEP_WIDTH; b++)
+        if (!allocate)
+          retake_data[e][b] = data[e][b];
+    end
+  end
+
   // Each entry has its own clock gates, one for the update field and one for the other bits, so the late write
   // select drives a gate enable instead of a hold mux on every bit.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -328,7 +352,7 @@ module node_cache #(
 
     always_ff @(posedge rest_clk) begin
       if (write_select[e])
-        data_rest[e] <= rest_of(write_data);
+        data_rest[e] <= rest_of(retake_data[e]);
       else
         data_rest[e] <= rest_of(corr_new_data);
     end

@@ -614,7 +614,8 @@ module queue_pass #(
   // CACHE
   logic [7:0]       member_hit;
   logic [7:0]       member_draining;
-  logic [7:0][64:0] member_data;
+  logic [7:0][64:0] member_data;       // tokens and finish only
+  logic [64:0]      activated_data;
   logic             write_valid;
   logic [7:0]       write_slot;
   logic [64:0]      write_data;
@@ -637,7 +638,10 @@ module queue_pass #(
     .UPDATE_SHARED (1'b1),
     .UPDATE_LSB    (26),
     .UPDATE_WIDTH  (22),
-    .OTHER_AHEAD   (1'b0)
+    .OTHER_AHEAD   (1'b0),
+    .MEMBER_WIDTH  (48),
+    .KEEP_LSB      (48),
+    .KEEP_WIDTH    (16)
   ) u_cache (
     .clk             (clk),
     .rst             (rst),
@@ -649,6 +653,8 @@ module queue_pass #(
     .member_hit      (member_hit),
     .member_draining (member_draining),
     .member_data     (member_data),
+    .picked_slot     (s9_slot),
+    .picked_data     (activated_data),
     .other_next_valid (1'b0),
     .other_group     (s6_group),
     .other_hit       (other_hit),
@@ -673,7 +679,6 @@ module queue_pass #(
   logic [7:0]       state_positive;
   logic [7:0][25:0] winner_tokens;     // charged value of each member, should it win
   logic [7:0][21:0] winner_finish;
-  logic [7:0][15:0] winner_stamp;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -681,13 +686,11 @@ module queue_pass #(
         state_tokens[j] = member_data[j][25:0];
         state_finish[j] = member_data[j][47:26];
         state_positive[j] = positive26(member_data[j][25:0]);
-        winner_stamp[j] = member_data[j][63:48];
       end
       else begin
         state_tokens[j] = s9_tokens[j];
         state_finish[j] = s9_finish[j];
         state_positive[j] = s9_positive[j];
-        winner_stamp[j] = s9_stamp[j];
       end
       winner_tokens[j] = saturate26(28'(signed'(state_tokens[j])) - charge);
       winner_finish[j] = state_finish[j] + 22'(s9_increment[j]);
@@ -748,7 +751,7 @@ module queue_pass #(
       if (winner[j]) begin
         chosen_tokens = chosen_tokens | winner_tokens[j];
         chosen_finish = chosen_finish | winner_finish[j];
-        chosen_stamp = chosen_stamp | winner_stamp[j];
+        chosen_stamp = chosen_stamp | s9_stamp[j];    // a cached winner keeps its entry's stamp
         chosen_rate_on = chosen_rate_on | s9_rate_on[j];
         winner_index = winner_index | 3'(j);
       end
@@ -826,7 +829,7 @@ module queue_pass #(
   // the activated member's entry is the only one updated, so every member carries the same word
   logic [64:0] restamp_word;
 
-  assign restamp_word = {member_data[activate_slot][64:48], restamp_finish, member_data[activate_slot][25:0]};
+  assign restamp_word = {activated_data[64:48], restamp_finish, activated_data[25:0]};
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin

@@ -413,7 +413,8 @@ module tenant_pass (
     .UPDATE_SHARED (1'b0),
     .UPDATE_LSB    (0),
     .UPDATE_WIDTH  (26),
-    .OTHER_AHEAD   (1'b1)
+    .OTHER_AHEAD   (1'b1),
+    .MEMBER_WIDTH  (46)
   ) u_cache (
     .clk             (clk),
     .rst             (rst),
@@ -425,6 +426,8 @@ module tenant_pass (
     .member_hit      (member_hit),
     .member_draining (member_draining_unused),
     .member_data     (member_data),
+    .picked_slot     (2'd0),
+    .picked_data     (),
     .other_next_valid (record_valid && record_age == 2'd0),
     .other_group     (record_vp),
     .other_hit       (other_hit),

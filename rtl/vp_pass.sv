@@ -526,10 +526,15 @@ module vp_pass (
   logic [2:0]      pick_valid;
   logic [2:0][4:0] pick_vp;
   logic [10:0]     nominal64;
+  logic [4:0][12:0] picks_charge;   // charge of 0 to 4 picks in 64-byte units
+
+  assign nominal64 = 11'((17'(nominal) + 17'd63) >> 6);
 
   // registered, since NOMINAL changes only while the block is disabled with no pick in flight
-  always_ff @(posedge clk)
-    nominal64 <= 11'((17'(nominal) + 17'd63) >> 6);
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++)
+      picks_charge[k] <= 13'(k) * 13'(nominal64);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -563,13 +568,20 @@ module vp_pass (
   endfunction
 
   // finish, excess and committed tokens in 64-byte units of the state the key is refreshed from
-  function automatic logic [47:0] key_value(input logic [47:0] node, input logic [15:0] inc,
-                                            input logic [2:0] picks, input logic [10:0] unit);
-    logic [12:0] picks_charge;
-    logic [21:0] picks_finish;
-    picks_charge = 13'(picks) * 13'(unit);
-    picks_finish = 22'(picks) * 22'(inc);
-    return {node[47:26] + picks_finish, snapshot13(node[25:13], picks_charge), snapshot13(node[12:0], picks_charge)};
+  function automatic logic [47:0] key_value(input logic [47:0] node, input logic [21:0] finish,
+                                            input logic [12:0] charge);
+    return {node[47:26] + finish, snapshot13(node[25:13], charge), snapshot13(node[12:0], charge)};
+  endfunction
+
+  // finish increments of 0 to 4 picks
+  function automatic logic [4:0][21:0] picks_finish(input logic [15:0] inc);
+    logic [4:0][21:0] result;
+    result[0] = '0;
+    result[1] = 22'(inc);
+    result[2] = 22'(inc) << 1;
+    result[3] = 22'(inc) + (22'(inc) << 1);
+    result[4] = 22'(inc) << 2;
+    return result;
   endfunction
 
   // first port: the compare stage
@@ -586,9 +598,13 @@ module vp_pass (
     else
       key_state = {state[59:38], state[37:25], state[18:6]};
   end
+  logic [4:0][21:0] key_finish_steps;
+
   assign key_earlier = earlier_picks(pick_valid, pick_vp, t4_vp);
-  assign key_without = key_value(key_state, t4_increment, {1'b0, key_earlier}, nominal64);
-  assign key_with = key_value(key_state, t4_increment, 3'(key_earlier) + 3'd1, nominal64);
+  assign key_finish_steps = picks_finish(t4_increment);
+  assign key_without = key_value(key_state, key_finish_steps[key_earlier], picks_charge[key_earlier]);
+  assign key_with = key_value(key_state, key_finish_steps[3'(key_earlier) + 3'd1],
+                              picks_charge[3'(key_earlier) + 3'd1]);
 
   logic compare_keeps;             // a failed pass on the VP of a VP step leaves the key to the step
 
@@ -625,9 +641,13 @@ module vp_pass (
     end
   end
 
+  logic [4:0][21:0] key2_finish_steps;
+
   assign key2_earlier = earlier_picks(pick_valid, pick_vp, key2_target);
-  assign key2_without = key_value(key2_state, key2_increment, {1'b0, key2_earlier}, nominal64);
-  assign key2_with = key_value(key2_state, key2_increment, 3'(key2_earlier) + 3'd1, nominal64);
+  assign key2_finish_steps = picks_finish(key2_increment);
+  assign key2_without = key_value(key2_state, key2_finish_steps[key2_earlier], picks_charge[key2_earlier]);
+  assign key2_with = key_value(key2_state, key2_finish_steps[3'(key2_earlier) + 3'd1],
+                               picks_charge[3'(key2_earlier) + 3'd1]);
   assign key2_vp = key2_target;
   assign {key2_finish, key2_snape, key2_snapc} = key2_without;
   assign key2_picked = key2_with;
