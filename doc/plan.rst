@@ -378,9 +378,10 @@ edge ``C + 1`` from the VP's state after the event, less the charges of the root
 not yet run. With ``p`` the number of root picks of ``v`` in cycles ``C - 3`` to ``C`` (at most 3, including a pick
 in cycle ``C`` itself):
 
-* ``snapc = floor(ctokens / 64) - p * nom64`` and ``snape = floor(etokens / 64) - p * nom64``, each saturated to
+* ``snapc = ceil(ctokens / 64) - p * nom64`` and ``snape = ceil(etokens / 64) - p * nom64``, each saturated to
   -4,096 .. 4,095 (only the class bucket of each pick is charged at the root, but subtracting from both keeps the rule
-  simple and is never less safe);
+  simple and is never less safe). The snapshot rounds up, so a bucket holding 1 to 63 bytes still gives its class,
+  as the VP pass would; rounding down left such a VP with class none and no refill flag until its round-robin step;
 * ``kfinish = finish + p * kinc`` modulo ``2^22``;
 * ``kinc = min((NOMINAL * iwv) >> 8, 65535)``, from the VP rate word read by that pass or step; a correction leaves
   ``kinc`` unchanged.
