@@ -187,8 +187,16 @@ module node_cache #(
     end
   end
 
-  // A winner that takes the corrected entry in the same cycle keeps it held, so nothing retires.
-  assign retire = corr_valid && corr_last && !(|(corr_select & write_select));
+  // A winner that takes the corrected entry in the same cycle keeps it held, so nothing retires. An allocation never
+  // takes it, since a free entry has no references, so the members' entries are matched early and the winner last.
+  logic [MEMBERS-1:0] corr_member;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++)
+      corr_member[m] = |(hit[m] & corr_select);
+  end
+
+  assign retire = corr_valid && corr_last && !(write_valid && (|(write_slot & corr_member)));
 
   // UPDATE ENTRY
   logic [ENTRIES-1:0]                   update_select;

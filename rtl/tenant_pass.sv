@@ -93,6 +93,14 @@ module tenant_pass (
       return sum[12:0];
   endfunction
 
+  // positive13(refill13(...)) without the clamp, since a depth of 0 leaves no tokens
+  function automatic logic refill_positive13(input logic [12:0] tokens, input logic [13:0] increment,
+                                             input logic [11:0] depth);
+    logic signed [15:0] sum;
+    sum = 16'(signed'(tokens)) + $signed({2'b0, increment});
+    return sum > 16'sd0 && depth != 12'd0;
+  endfunction
+
   function automatic logic precedes20(input logic [19:0] a, input logic [19:0] b);
     return |((a - b) & 20'h80000);
   endfunction
@@ -644,7 +652,8 @@ module tenant_pass (
         group_positive[j] = positive13(winner_word[j][12:0]) || positive13(winner_word[j][25:13]);
       else
         group_positive[j] = positive13(after_committed[j]) || positive13(after_excess[j]);
-      step_positive[j] = positive13(step_tokens[j][12:0]) || positive13(step_tokens[j][25:13]);
+      step_positive[j] = refill_positive13(step_source[j][12:0], record_increment[j][0], record_depth[j][0])
+                         || refill_positive13(step_source[j][25:13], record_increment[j][1], record_depth[j][1]);
     end
   end
 
@@ -711,8 +720,10 @@ module tenant_pass (
       corr_short = 1'b1;
     step_short = 1'b0;
     for (int j = 0; j < 4; j++)
-      if ((record_rate_on[j][0] && !positive13(step_tokens[j][12:0]))
-          || (record_rate_on[j][1] && !positive13(step_tokens[j][25:13])))
+      if ((record_rate_on[j][0]
+           && !refill_positive13(step_source[j][12:0], record_increment[j][0], record_depth[j][0]))
+          || (record_rate_on[j][1]
+              && !refill_positive13(step_source[j][25:13], record_increment[j][1], record_depth[j][1])))
         step_short = 1'b1;
     step_short = step_short && record_write;
   end
