@@ -72,7 +72,7 @@ sim:
 	@test -n "$(BENCH_TOP)" || { echo "sim: design.json names no testbench"; exit 1; }
 	@python3 scripts/design_field.py --lines $(DESIGN) bench.plusargs | { status=0; while read -r plusargs; do \
 	  echo "sim: $(BENCH_TOP) $$plusargs"; \
-	  $(SIMULATE) $(SIM_CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) --top $(BENCH_TOP) \
+	  $(SIMULATE) +incdir+tb $(SIM_CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) --top $(BENCH_TOP) \
 	    $$plusargs +period_ns=$(PERIOD_NS) < /dev/null || status=1; \
 	done; exit $$status; }
 
