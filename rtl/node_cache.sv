@@ -77,7 +77,10 @@ module node_cache #(
   logic [ENTRIES-1:0][DATA-1:0] data;
   logic [ENTRIES-1:0][UPDATE_WIDTH-1:0] data_field;
   logic [ENTRIES-1:0][REST-1:0] data_rest;
+  logic [ENTRIES-1:0]           draining;
+  logic [ENTRIES-1:0]           last_cycle;      // draining entry in its last valid cycle
 
+  // entry words from the update field and the other bits
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       for (int b = 0; b < DATA; b++) begin
@@ -90,8 +93,6 @@ module node_cache #(
       end
     end
   end
-  logic [ENTRIES-1:0]           draining;
-  logic [ENTRIES-1:0]           last_cycle;      // draining entry in its last valid cycle
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
