@@ -557,20 +557,22 @@ module vp_pass (
     return count;
   endfunction
 
-  // tokens in 64-byte units, the token count shifted right by six
-  function automatic logic [12:0] snapshot13(input logic [12:0] tokens64, input logic [12:0] picks_charge);
-    logic signed [13:0] value;
-    value = 14'(signed'(tokens64)) - $signed({1'b0, picks_charge});
-    if (value < -14'sd4096)
+  // tokens in 64-byte units, rounded up, less the charge of the picks, saturated at both ends
+  function automatic logic [12:0] snapshot13(input logic [18:0] tokens, input logic [12:0] picks_charge);
+    logic signed [14:0] value;
+    value = 15'(signed'(tokens[18:6])) + 15'(|tokens[5:0]) - $signed({2'b0, picks_charge});
+    if (value < -15'sd4096)
       return 13'h1000;
+    else if (value > 15'sd4095)
+      return 13'h0fff;
     else
       return value[12:0];
   endfunction
 
   // finish, excess and committed tokens in 64-byte units of the state the key is refreshed from
-  function automatic logic [47:0] key_value(input logic [47:0] node, input logic [21:0] finish,
+  function automatic logic [47:0] key_value(input logic [59:0] node, input logic [21:0] finish,
                                             input logic [12:0] charge);
-    return {node[47:26] + finish, snapshot13(node[25:13], charge), snapshot13(node[12:0], charge)};
+    return {node[59:38] + finish, snapshot13(node[37:19], charge), snapshot13(node[18:0], charge)};
   endfunction
 
   // finish increments of 0 to 4 picks
@@ -585,18 +587,18 @@ module vp_pass (
   endfunction
 
   // first port: the compare stage
-  logic [47:0] key_state;
+  logic [59:0] key_state;
   logic [1:0]  key_earlier;
   logic [47:0] key_without;
   logic [47:0] key_with;
 
   always_comb begin
     if (success)
-      key_state = {written[59:38], written[37:25], written[18:6]};
+      key_state = written[59:0];
     else if (corr_same)
-      key_state = {corrected[59:38], corrected[37:25], corrected[18:6]};
+      key_state = corrected[59:0];
     else
-      key_state = {state[59:38], state[37:25], state[18:6]};
+      key_state = state[59:0];
   end
   logic [4:0][21:0] key_finish_steps;
 
@@ -618,7 +620,7 @@ module vp_pass (
 
   // second port: a correction on another VP, or the VP step
   logic [4:0]  key2_target;
-  logic [47:0] key2_state;
+  logic [59:0] key2_state;
   logic [15:0] key2_increment;
   logic [1:0]  key2_earlier;
   logic [47:0] key2_without;
@@ -627,14 +629,14 @@ module vp_pass (
   always_comb begin
     if (step_write) begin
       key2_target = record_vp;
-      key2_state = {step_state[59:38], step_state[37:25], step_state[18:6]};
+      key2_state = step_state[59:0];
       key2_increment = record_increment;
       key2_refresh = !(t4_valid && record_vp == t4_vp && success);
       key2_inc_load = 1'b1;
     end
     else begin
       key2_target = corr_vp;
-      key2_state = {corrected[59:38], corrected[37:25], corrected[18:6]};
+      key2_state = corrected[59:0];
       key2_increment = key_inc_now[corr_vp];
       key2_refresh = corr_valid && !corr_same;
       key2_inc_load = 1'b0;
