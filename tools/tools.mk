@@ -19,6 +19,8 @@ EQUIV_SCRIPTS = tools/eqcheck.sh tools/drop_outputs.py
 SIM_VERSION := $(shell poppy --version 2>/dev/null | head -1)
 SIMULATE = poppy sim --threads $(THREADS)
 SIM_CELL_MODELS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify
+# A netlist's cell models as a library, without their timing: $(call SIM_LIBRARY,FILE)
+SIM_LIBRARY = -v $(1) -nospecify
 
 # LAYOUT
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
