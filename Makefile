@@ -25,6 +25,7 @@ RESULTS = $(SYNTH_NETLIST)
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/own.mk
 
 all: $(RESULTS)
 

@@ -1,0 +1,38 @@
+# OWN CHECKS
+# The checks that sign-off leaves to the project. Each has a bad case that it must fail on, and own-checks runs
+# both.
+OWN_DIR = $(BUILD)/own
+FINAL_NETLIST = $(LAYOUT_DIR)/7_final.v
+CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
+
+.PHONY: own-checks scan-shift scan-shift-case
+
+own-checks: scan-shift scan-shift-case
+
+# The final stage writes its netlist with its database
+$(FINAL_NETLIST): $(LAYOUT_DIR)/7_final.odb ;
+
+$(CELL_MODELS): scripts/cell_models.py
+	@python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# SCAN SHIFT
+# Every chain of a netlist, with scan_en high and both clocks at the 10 ns shift period
+scan_shift = $(SIMULATE) $(call SIM_LIBRARY,$(CELL_MODELS)) tests/scan_shift_tb.sv $(1) $(MACRO_MODELS) \
+  --top scan_shift_tb +scan_flops=$$(grep -cE '^ *SDFH' $(1)) < /dev/null > $(2) 2>&1
+
+scan-shift: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan_shift_tb.sv
+	@mkdir -p $(OWN_DIR)/scan
+	@$(call scan_shift,$(FINAL_NETLIST),$(OWN_DIR)/scan/shift.log) \
+	  || { grep -E "FAIL|rror" $(OWN_DIR)/scan/shift.log | head -30; exit 1; }
+	@grep -E "^chain" $(OWN_DIR)/scan/shift.log
+	@grep -qx "SCAN PASS" $(OWN_DIR)/scan/shift.log
+
+# The same netlist with one flop taken out of its chain
+scan-shift-case: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan_shift_tb.sv tests/cases/break_scan_chain.py
+	@mkdir -p $(OWN_DIR)/scan
+	@python3 tests/cases/break_scan_chain.py $(FINAL_NETLIST) $(OWN_DIR)/scan/broken.v
+	@if $(call scan_shift,$(OWN_DIR)/scan/broken.v,$(OWN_DIR)/scan/case.log); then \
+	  echo "scan-shift: the broken chain passed"; exit 1; fi
+	@grep -E "^SCAN FAIL: the chains hold" $(OWN_DIR)/scan/case.log
+	@rm -f $(OWN_DIR)/scan/broken.v
+	@echo "scan-shift: the broken chain fails"
