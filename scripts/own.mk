@@ -5,9 +5,9 @@ OWN_DIR = $(BUILD)/own
 FINAL_NETLIST = $(LAYOUT_DIR)/7_final.v
 CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
 
-.PHONY: own-checks scan-shift scan-shift-case
+.PHONY: own-checks scan-shift scan-shift-case reset-x reset-x-case
 
-own-checks: scan-shift scan-shift-case
+own-checks: scan-shift scan-shift-case reset-x reset-x-case
 
 # The final stage writes its netlist with its database
 $(FINAL_NETLIST): $(LAYOUT_DIR)/7_final.odb ;
@@ -36,3 +36,25 @@ scan-shift-case: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan_shift_tb.sv tests/ca
 	@grep -E "^SCAN FAIL: the chains hold" $(OWN_DIR)/scan/case.log
 	@rm -f $(OWN_DIR)/scan/broken.v
 	@echo "scan-shift: the broken chain fails"
+
+# RESET
+# Four-state run of the RTL through both resets
+reset_x = $(SIMULATE) $(SIM_CELL_MODELS) $(1) $(MACRO_MODELS) tests/reset_x_tb.sv --top reset_x_tb \
+  < /dev/null > $(2) 2>&1
+
+reset-x: $(RTL_FILES) tests/reset_x_tb.sv
+	@mkdir -p $(OWN_DIR)/reset
+	@$(call reset_x,$(RTL_FILES),$(OWN_DIR)/reset/reset.log) \
+	  || { grep -E "FAIL|rror" $(OWN_DIR)/reset/reset.log | head -30; exit 1; }
+	@grep -x "RESET PASS" $(OWN_DIR)/reset/reset.log
+
+# A copy of the RTL in which gnt_valid has lost its reset
+reset-x-case: $(RTL_FILES) tests/reset_x_tb.sv tests/cases/grant_valid_no_reset.patch
+	@rm -rf $(OWN_DIR)/reset/case
+	@mkdir -p $(OWN_DIR)/reset/case
+	@cp -r rtl $(OWN_DIR)/reset/case/
+	@patch -s -d $(OWN_DIR)/reset/case -p1 < tests/cases/grant_valid_no_reset.patch
+	@if $(call reset_x,$(addprefix $(OWN_DIR)/reset/case/,$(RTL_FILES)),$(OWN_DIR)/reset/case.log); then \
+	  echo "reset-x: the RTL without the gnt_valid reset passed"; exit 1; fi
+	@grep -m 1 -E "^RESET FAIL at .* gnt_valid x" $(OWN_DIR)/reset/case.log
+	@echo "reset-x: the RTL without the gnt_valid reset fails"
