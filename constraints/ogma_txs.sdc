@@ -98,12 +98,10 @@ set_output_delay {*}$core_clock -max $scan_budget $scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $scan_outputs
 set_output_delay {*}$register_clock -max $register_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[7]}]
-if {$mode ne "func"} {
-  set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
-  set_input_delay {*}$core_clock -min 0.0 $scan_inputs
-  set_input_delay {*}$register_clock -max $register_scan_budget [get_ports {scan_in[7]}]
-  set_input_delay {*}$register_clock -min 0.0 [get_ports {scan_in[7]}]
-}
+set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $scan_inputs
+set_input_delay {*}$register_clock -max $register_scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$register_clock -min 0.0 [get_ports {scan_in[7]}]
 if {$mode eq "layout"} {
   set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
