@@ -112,8 +112,8 @@ module ogma_txs_model #(
     return (length + 16) / 32;
   endfunction
 
-  function automatic int floor64(int tokens);
-    return tokens >>> 6;
+  function automatic int ceil64(int tokens);
+    return (tokens + 63) >>> 6;
   endfunction
 
   // RATE FIELDS
@@ -333,19 +333,19 @@ module ogma_txs_model #(
   logic [31:0] core_wdata = '0;
   int          mem_grants = 0;
   longint      mem_data_at = -1;
+  longint      mem_request_at = 0;
   logic [31:0] mem_row = '0;
   logic        xack = 1'b0;
   logic [31:0] xrdata = '0;
+  bit          config_pending = 1'b0;
+  logic [15:0] config_address = '0;
+  logic [31:0] config_data = '0;
 
   // REGISTER PORT, REGISTER SIDE
-  localparam int REG_WAIT = 0;
-  localparam int REG_IDLE = 1;
-  localparam int REG_BUSY = 2;
   logic        reg_sync_1 = 1'b0;
   logic        reg_sync_2 = 1'b0;
   logic        ack_sync_1 = 1'b0;
   logic        ack_sync_2 = 1'b0;
-  int          reg_state = REG_WAIT;
   logic        xreq = 1'b0;
   logic        xwe = 1'b0;
   logic [15:0] xaddr = '0;
@@ -440,8 +440,8 @@ module ogma_txs_model #(
     picks = recent_picks(port, now);
     if (reload)
       kinc[port] = increase;
-    snapc[port] = clamp(longint'(floor64(ctokens)) - picks * nominal_units64(), -4096, 4095);
-    snape[port] = clamp(longint'(floor64(etokens)) - picks * nominal_units64(), -4096, 4095);
+    snapc[port] = clamp(longint'(ceil64(ctokens)) - picks * nominal_units64(), -4096, 4095);
+    snape[port] = clamp(longint'(ceil64(etokens)) - picks * nominal_units64(), -4096, 4095);
     kfinish[port] = wrap(longint'(finish) + longint'(picks) * kinc[port], 22);
     if (tracing())
       $display("TRACE %0d key %0d tokens %0d %0d picks %0d snap %0d %0d finish %0d", now, port, ctokens, etokens,
@@ -574,6 +574,8 @@ module ogma_txs_model #(
     core_state = CORE_IDLE;
     mem_grants = 0;
     mem_data_at = -1;
+    mem_request_at = 0;
+    config_pending = 1'b0;
   endfunction
 
   // INITIALIZATION WALK
@@ -674,14 +676,26 @@ module ogma_txs_model #(
     end
   endfunction
 
+  // Configuration written in the perform cycle steers the core from the next cycle on, while a
+  // cleared counter or status counts an event of the perform cycle itself.
+  function automatic void config_apply();
+    if (!config_pending)
+      return;
+    config_pending = 1'b0;
+    if (config_address == 16'h0004)
+      ctrl_enable = config_data[0];
+    else if (config_address == 16'h0008)
+      nominal = int'(config_data[15:0]);
+    else if (config_address == 16'h000C)
+      sweep_interval = int'(config_data[7:0]);
+  endfunction
+
   function automatic void flop_write(logic [15:0] address, logic [31:0] data);
-    if (address == 16'h0004)
-      ctrl_enable = data[0];
-    else if (address == 16'h0008)
-      nominal = int'(data[15:0]);
-    else if (address == 16'h000C)
-      sweep_interval = int'(data[7:0]);
-    else if (address == 16'h0014) begin
+    if (address == 16'h0004 || address == 16'h0008 || address == 16'h000C) begin
+      config_pending = 1'b1;
+      config_address = address;
+      config_data = data;
+    end else if (address == 16'h0014) begin
       depth_flags = 0;
       depth_node = 0;
     end else if (address == 16'h0018)
@@ -894,8 +908,9 @@ module ogma_txs_model #(
       walk_step(now);
 
     // REGISTER PORT, CORE SIDE
-    // A write takes effect in the cycle after the core sees the request, ahead of this cycle's
-    // decisions, and a counter cleared in the cycle of an event then counts that event.
+    // A counter cleared in the perform cycle counts that cycle's event, so the access runs ahead
+    // of this cycle's decisions.
+    config_apply();
     register_core(now);
 
     // FEEDBACK MATCH
@@ -1086,7 +1101,7 @@ module ogma_txs_model #(
       int reg_target;
 
       act_request = intake.size() > 0 && intake[0][31:11] == 0 && intake[0][10] && !active[intake[0][9:0]];
-      reg_request = core_state == CORE_MEMORY && mem_data_at < 0;
+      reg_request = core_state == CORE_MEMORY && mem_data_at < 0 && now >= mem_request_at;
       limit = sweep_interval < 42 ? sweep_interval : 42;
       since_now = sweep_since + 1;
       rr_due = since_now >= limit;
@@ -1154,7 +1169,7 @@ module ogma_txs_model #(
           end
         end
       end
-      sweep_since = since_now > 255 ? 255 : since_now;
+      sweep_since = since_now > 63 ? 63 : since_now;
       service_count++;
       if (tracing()) begin
         string flagged;
@@ -1197,10 +1212,14 @@ module ogma_txs_model #(
           pop_head = 1'b1;
         if (granted_kind == OP_REGISTER) begin
           mem_grants++;
-          if (core_we && mem_grants >= 2)
-            mem_data_at = now + 1;        // the row write issues in S + 1
-          else if (!core_we)
-            mem_data_at = now + 2;        // read data valid in S + 2
+          if (core_we && mem_grants >= 2) begin
+            mem_data_at = now;
+            register_finish(32'd0);
+          end else if (!core_we) begin
+            mem_data_at = now + 3;
+          end else begin
+            mem_request_at = now + 4;
+          end
         end
       end
     end
@@ -1964,38 +1983,49 @@ module ogma_txs_model #(
 
   // REGISTER ACCESS IN THE CORE
   // The core sees the request in the cycle its second synchronizer stage is high, copies it at the
-  // edge that ends that cycle and performs a flip-flop access in the next cycle.
+  // edge that ends that cycle and performs a flip-flop access in the next cycle. A request that falls
+  // while the access is under way comes only from a reset of the register side, and the access then
+  // ends without an acknowledge.
+  bit core_request_fell = 1'b0;
+
+  function automatic void register_finish(logic [31:0] data);
+    xrdata_next = data;
+    if (core_request_fell || !req_sync_2) begin
+      core_state = CORE_IDLE;
+    end else begin
+      xack_next = 1'b1;
+      core_state = CORE_DONE;
+    end
+  endfunction
+
   function automatic void register_core(longint now);
+    if (core_state != CORE_IDLE && core_state != CORE_DONE && !req_sync_2)
+      core_request_fell = 1'b1;
     case (core_state)
       CORE_IDLE: begin
-        if (req_sync_2 && !xack) begin
+        if (req_sync_2) begin
           core_we = xwe;
           core_addr = {xaddr[15:2], 2'b00};
           core_wdata = xwdata;
           core_state = CORE_EXEC;
+          core_request_fell = 1'b0;
         end
       end
       CORE_EXEC: begin
-        if (needs_memory(core_addr, core_we) && now >= WALK) begin
+        if (needs_memory(core_addr, core_we)) begin
           core_state = CORE_MEMORY;
           mem_grants = 0;
           mem_data_at = -1;
-        end else if (needs_memory(core_addr, core_we)) begin
-          // memory accesses wait for the end of the walk
+          mem_request_at = now + 1;
         end else begin
           if (core_we)
             flop_write(core_addr, core_wdata);
-          xrdata_next = core_we ? 32'd0 : read_flops(core_addr);
-          xack_next = 1'b1;
-          core_state = CORE_DONE;
+          register_finish(core_we ? 32'd0 : read_flops(core_addr));
         end
       end
       CORE_MEMORY: begin
-        if (mem_data_at >= 0 && now >= mem_data_at) begin
-          xrdata_next = core_we ? 32'd0 : mem_row;
-          xack_next = 1'b1;
-          core_state = CORE_DONE;
-        end
+        if (mem_data_at >= 0 && now >= mem_data_at)
+          register_finish(core_we ? 32'd0 : mem_row);
       end
       CORE_DONE: begin
         if (!req_sync_2) begin
@@ -2008,51 +2038,26 @@ module ogma_txs_model #(
   endfunction
 
   // REGISTER CLOCK
-  // Each rising edge of reg_req is one access. Accesses wait in a list and cross one at a time, so
-  // that an access is never lost when the design's crossing is faster than the model's.
-  logic        req_seen = 1'b0;
-  logic [48:0] reg_accesses [$];
-
+  // The acknowledge synchronizer has no reset, so after a reset of this side a request waits until
+  // the core's acknowledge of an access it had already seen has fallen.
   always @(posedge reg_clk) begin
+    ack_sync_1 <= xack;
+    ack_sync_2 <= ack_sync_1;
     if (!reg_sync_2) begin
-      req_seen <= 1'b0;
-      reg_accesses.delete();
       xreq <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
-      ack_sync_1 <= 1'b0;
-      ack_sync_2 <= 1'b0;
-      reg_state <= REG_WAIT;
-    end else begin
-      ack_sync_1 <= xack;
-      ack_sync_2 <= ack_sync_1;
-      req_seen <= reg_req;
-      if (reg_req && !req_seen)
-        reg_accesses.push_back({reg_we, reg_addr, reg_wdata});
-      case (reg_state)
-        REG_WAIT: if (!ack_sync_2) reg_state <= REG_IDLE;
-        REG_IDLE: begin
-          reg_ack <= 1'b0;
-          if (reg_accesses.size() > 0) begin
-            logic [48:0] access;
-            access = reg_accesses.pop_front();
-            xreq <= 1'b1;
-            xwe <= access[48];
-            xaddr <= access[47:32];
-            xwdata <= access[31:0];
-            reg_state <= REG_BUSY;
-          end
-        end
-        REG_BUSY: begin
-          if (ack_sync_2) begin
-            reg_ack <= 1'b1;
-            reg_rdata <= xrdata;
-            xreq <= 1'b0;
-            reg_state <= REG_WAIT;
-          end
-        end
-        default: reg_state <= REG_WAIT;
-      endcase
+    end else if (reg_req && !xreq && !reg_ack && !ack_sync_2) begin
+      xreq <= 1'b1;
+      xwe <= reg_we;
+      xaddr <= reg_addr;
+      xwdata <= reg_wdata;
+    end else if (xreq && ack_sync_2) begin
+      xreq <= 1'b0;
+      reg_ack <= 1'b1;
+      reg_rdata <= xrdata;
+    end else if (!reg_req) begin
+      reg_ack <= 1'b0;
     end
     reg_sync_1 <= reg_rst_n;
     reg_sync_2 <= reg_sync_1;

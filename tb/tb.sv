@@ -297,15 +297,33 @@ module tb;
   endfunction
 
   // REGISTER COMPARE
-  // The crossing's timing is not fixed to the cycle, so read data is compared access by access.
+  // The model follows the crossing edge by edge, so reg_ack is compared in every reg_clk cycle, and
+  // reg_rdata too while it holds the data of a read or its reset value. Read data is also compared
+  // access by access, which names the address of a wrong read.
   logic [31:0] design_reads [$];
   logic [31:0] model_reads [$];
   logic [15:0] read_addresses [$];
   logic        seen_reg_ack = 1'b0;
   logic        seen_expected_ack = 1'b0;
   bit          compare_reads = 1'b1;
+  bit          rdata_defined = 1'b1;
+  logic [15:0] last_address = '0;
 
   always @(posedge reg_clk) begin
+    if (comparing) begin
+      if (reg_ack !== expected_reg_ack)
+        mismatch($sformatf("reg_ack expected %b, actual %b (access at %h)", expected_reg_ack, reg_ack, reg_addr));
+      if (rdata_defined && reg_rdata !== expected_reg_rdata)
+        mismatch($sformatf("reg_rdata expected %h, actual %h (last read at %h)", expected_reg_rdata, reg_rdata,
+                           last_address));
+    end
+    if (reg_rst_n !== 1'b1)
+      rdata_defined = 1'b1;
+    else if (reg_ack === 1'b1 && seen_reg_ack !== 1'b1) begin
+      rdata_defined = reg_we !== 1'b1;
+      last_address = reg_addr;
+    end
+
     if (reg_ack === 1'b1 && seen_reg_ack !== 1'b1) begin
       design_reads.push_back(reg_we ? 32'h0 : reg_rdata);
       read_addresses.push_back(reg_addr);
@@ -476,16 +494,29 @@ module tb;
   endtask
 
   // RESETS
+  localparam int REGISTER_RESET_CYCLES = 5;
+
+  // Both resets from time 0. The core reset is released only after the register side has been in
+  // reset for five reg_clk cycles, because a netlist starts its register side from random values.
   task automatic power_on();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     u_port.holding = 1'b1;
-    cycles(6);
-    rst_n = 1'b1;
+    repeat (REGISTER_RESET_CYCLES) @(posedge reg_clk);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
     cycles(4);
+    rst_n = 1'b1;
+    cycles(4);
     comparing = 1'b1;
+  endtask
+
+  // Register-domain reset alone, asserted and released between reg_clk edges.
+  task automatic register_reset();
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (REGISTER_RESET_CYCLES) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
   endtask
 
   localparam int WALK_END = 128;

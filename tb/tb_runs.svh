@@ -633,12 +633,9 @@
         @(negedge clk);
       if (round != 2)
         #(25.0);
-      @(negedge reg_clk);
-      reg_rst_n = 1'b0;
       forget_reads();
-      repeat (3) @(negedge reg_clk);
       before_grants = grants;
-      reg_rst_n = 1'b1;
+      register_reset();
       disable fork;
 
       // a request in the first register clock cycle after the reset
