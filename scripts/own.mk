@@ -7,7 +7,7 @@ CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
 
 .PHONY: own-checks scan-shift scan-shift-case reset-x reset-x-case
 
-own-checks: scan-shift scan-shift-case reset-x reset-x-case
+own-checks: scan-shift scan-shift-case reset-x reset-x-case handoff-check handoff-check-case
 
 # The final stage writes its netlist with its database
 $(FINAL_NETLIST): $(LAYOUT_DIR)/7_final.odb ;
@@ -58,3 +58,58 @@ reset-x-case: $(RTL_FILES) tests/reset_x_tb.sv tests/cases/grant_valid_no_reset.
 	  echo "reset-x: the RTL without the gnt_valid reset passed"; exit 1; fi
 	@grep -m 1 -E "^RESET FAIL at .* gnt_valid x" $(OWN_DIR)/reset/case.log
 	@echo "reset-x: the RTL without the gnt_valid reset fails"
+
+# HAND-OFF VIEWS
+# From the final database: the abstract and the functional SDC in one session, then a timing model for each
+# corner in a session of its own, from constraints without set_driving_cell.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_CORNERS = slow fast
+HANDOFF_LIBERTY = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
+HANDOFF_COPIES = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_LIBERTY) $(HANDOFF_COPIES)
+HANDOFF_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_SDC = $(OWN_DIR)/handoff/no_driving_cell.sdc
+
+.PHONY: handoff handoff-check handoff-check-case
+
+handoff: $(HANDOFF_VIEWS) handoff-check
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc &: $(LAYOUT_DIR)/7_final.odb $(SDC) scripts/handoff_views.tcl
+	@mkdir -p $(HANDOFF_DIR) $(OWN_DIR)/handoff
+	env $(HANDOFF_ENV) HANDOFF_VIEW=abstract SDC_FILE=$(SDC) $(LAYOUT_EXE) -threads $(THREADS) -exit \
+	  scripts/handoff_views.tcl > $(OWN_DIR)/handoff/abstract.log 2>&1 \
+	  || { tail -20 $(OWN_DIR)/handoff/abstract.log; exit 1; }
+
+$(HANDOFF_SDC): $(SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/7_final.spef $(HANDOFF_SDC) scripts/handoff_views.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	env $(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* SDC_FILE=$(HANDOFF_SDC) $(LAYOUT_EXE) \
+	  -threads $(THREADS) -exit scripts/handoff_views.tcl > $(OWN_DIR)/handoff/liberty_$*.log 2>&1 \
+	  || { tail -20 $(OWN_DIR)/handoff/liberty_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_DIR)/7_final.spef
+$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/7_final.gds
+$(HANDOFF_COPIES):
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Every view has the netlist's ports with their directions
+check_handoff = python3 scripts/check_handoff.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v --lef $(1) \
+  $(addprefix --lib ,$(HANDOFF_LIBERTY)) --other $(HANDOFF_DIR)/$(TOP).sdc --other $(HANDOFF_DIR)/$(TOP).spef \
+  --other $(HANDOFF_DIR)/$(TOP).gds
+
+handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff.py
+	@$(call check_handoff,$(HANDOFF_DIR)/$(TOP).lef)
+
+# The abstract without scan_en
+handoff-check-case: $(HANDOFF_VIEWS) scripts/check_handoff.py tests/cases/drop_lef_pin.py
+	@mkdir -p $(OWN_DIR)/handoff
+	@python3 tests/cases/drop_lef_pin.py $(HANDOFF_DIR)/$(TOP).lef scan_en $(OWN_DIR)/handoff/case.lef
+	@if $(call check_handoff,$(OWN_DIR)/handoff/case.lef) > $(OWN_DIR)/handoff/case.log 2>&1; then \
+	  echo "handoff-check: an abstract without scan_en passed"; exit 1; fi
+	@grep -E "^FAIL .* lacks port scan_en" $(OWN_DIR)/handoff/case.log
+	@echo "handoff-check: an abstract without scan_en fails"
