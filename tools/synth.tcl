@@ -37,6 +37,10 @@ set_reset_inputs {rst_n reg_rst_n}
 read_rtl -top $top -parameter REFILL_MULTIPLIERS=$::env(REFILL_MULTIPLIERS) {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Placement has found setup paths 100 to 150 ps worse than this tool's own layout estimate, so synthesis works to a
+# core clock uncertainty that much larger than the specification's 35 ps.
+set_clock_uncertainty -setup [expr {35.0 + $::env(SYNTH_SETUP_MARGIN)}] [get_clocks clk]
+
 # Clock gates of the wrappers stay, also where an enable reads constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
