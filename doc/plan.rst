@@ -879,9 +879,11 @@ Register group                  Enable
 root keys                       a root pick or a key refresh in this cycle
 VP and tenant stages R+1..R+4   stage valid (pass or service operation in that stage)
 queue stages R+5..R+9           stage valid
-tenant and queue caches         any compare-stage write, correction, service update or drain step at the
-                                level
-VP cache                        as above at the VP level
+tenant and queue caches         two gates an entry: the field that a service update writes (a write, correction
+                                or update of that entry) and the rest (a write or correction of it); tags, counts
+                                and valid bits share one gate for any such event or drain step at the level
+VP cache                        one gate a VP entry (a write or correction of it); counts and valid bits share
+                                one gate as above
 active and ready bits           a compare stage, service write, correction or intake pop
 in-flight FIFO entries          grant produced or feedback recorded
 correction registers            correction prepared
