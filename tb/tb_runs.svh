@@ -442,6 +442,27 @@
     write_reg(SWEEP_INTERVAL, 32'hFFFF_FF2A);
     expect_reg(SWEEP_INTERVAL, 32'h0000_002A, 32'hFFFF_FFFF, "SWEEP_INTERVAL keeps 8 bits");
     write_reg(SWEEP_INTERVAL, 32'd0);
+
+    // sweep interval: on an idle block the walk steps one group every 3 service slots, so the
+    // refill stamps of consecutive idle queue groups differ by 12 cycles
+    write_reg(SWEEP_INTERVAL, 32'd3);
+    cycles(2500);
+    while (model.sweep_rr < 37 || model.sweep_rr > 157)
+      @(negedge clk);
+    begin
+      int first_group;
+      logic [15:0] stamps [8];
+      first_group = model.sweep_rr - 37;
+      for (int k = 0; k < 8; k++) begin
+        read_reg(16'h8004 + 16'(64 * (first_group + k)), word);
+        stamps[k] = word[31:16];
+      end
+      for (int k = 1; k < 8; k++)
+        if (16'(stamps[k] - stamps[k - 1]) != 16'd12)
+          fail($sformatf("queue groups %0d and %0d refilled %0d cycles apart with SWEEP_INTERVAL 3, expected 12",
+                         first_group + k - 1, first_group + k, 16'(stamps[k] - stamps[k - 1])));
+    end
+    write_reg(SWEEP_INTERVAL, 32'd0);
     write_reg(NOMINAL, 32'hABCD_1000);
     expect_reg(NOMINAL, 32'h0000_1000, 32'hFFFF_FFFF, "NOMINAL keeps 16 bits");
     write_reg(NOMINAL, 32'd1518);
