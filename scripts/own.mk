@@ -5,9 +5,9 @@ OWN_DIR = $(BUILD)/own
 FINAL_NETLIST = $(LAYOUT_DIR)/7_final.v
 CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
 
-.PHONY: own-checks scan-shift scan-shift-case reset-x reset-x-case
+.PHONY: own-checks scan-shift scan-shift-case reset-x reset-x-case idle-power idle-power-case
 
-own-checks: scan-shift scan-shift-case reset-x reset-x-case handoff-check handoff-check-case
+own-checks: scan-shift scan-shift-case reset-x reset-x-case idle-power idle-power-case handoff-check handoff-check-case
 
 # The final stage writes its netlist with its database
 $(FINAL_NETLIST): $(LAYOUT_DIR)/7_final.odb ;
@@ -58,6 +58,66 @@ reset-x-case: $(RTL_FILES) tests/reset_x_tb.sv tests/cases/grant_valid_no_reset.
 	  echo "reset-x: the RTL without the gnt_valid reset passed"; exit 1; fi
 	@grep -m 1 -E "^RESET FAIL at .* gnt_valid x" $(OWN_DIR)/reset/case.log
 	@echo "reset-x: the RTL without the gnt_valid reset fails"
+
+# IDLE POWER
+# Standard-cell power of the workload's idle window against its full-load window, at the typical corner. The
+# workload runs twice on the final netlist: first for its window times, then to dump the design's nets across
+# them. POWER_LOG, POWER_VCD and POWER_SCOPE can name another run's log, activity and design instance instead.
+IDLE_LIMIT_PCT = 15
+POWER_DIR = $(OWN_DIR)/power
+POWER_LOG ?= $(POWER_DIR)/workload.log
+POWER_VCD ?= $(POWER_DIR)/workload.vcd
+POWER_SCOPE ?= $(BENCH_TOP)/dut
+POWER_WINDOWS = full_load idle
+WORKLOAD_PLUSARGS = $(shell python3 scripts/design_field.py --lines $(DESIGN) bench.plusargs | grep -m 1 workload)
+POWER_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SPEF=$(LAYOUT_DIR)/7_final.spef \
+  SDC_FILE=$(SDC) POWER_SCOPE=$(POWER_SCOPE) IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT)
+
+workload_run = $(SIMULATE) $(SIM_RANDOM_START) +incdir+tb $(call SIM_LIBRARY,$(CELL_MODELS)) $(BENCH_FILES) \
+  $(FINAL_NETLIST) $(MACRO_MODELS) --top $(BENCH_TOP) $(WORKLOAD_PLUSARGS) +period_ns=$(PERIOD_NS)
+
+window_activity = python3 scripts/window_activity.py $(1) $(2) $(FINAL_NETLIST) $(3) --top $(TOP) \
+  --scope $(POWER_SCOPE) $(addprefix --window ,$(POWER_WINDOWS))
+
+window_power = env $(POWER_ENV) POWER_WINDOW_DIR=$(1) $(LAYOUT_EXE) -threads $(THREADS) -exit \
+  scripts/window_power.tcl > $(2) 2>&1
+
+$(POWER_DIR)/workload.log: $(FINAL_NETLIST) $(CELL_MODELS) $(BENCH_FILES) $(MACRO_MODELS)
+	@mkdir -p $(POWER_DIR)
+	$(workload_run) < /dev/null > $@.run 2>&1 || { grep -v warning $@.run | tail -20; exit 1; }
+	@mv $@.run $@
+
+# The dump starts 10 ns early and ends 10 ns late, so each window opens on dumped values.
+$(POWER_DIR)/workload.vcd: $(POWER_DIR)/workload.log tests/activity_dump.sv
+	@from=$$(sed -n 's/^FIGURE full_load_from_ns \([0-9.]*\).*/\1/p' $<); \
+	to=$$(sed -n 's/^FIGURE idle_to_ns \([0-9.]*\).*/\1/p' $<); \
+	if [ -z "$$from" ] || [ -z "$$to" ]; then \
+	  echo "idle-power: the workload run prints no FIGURE full_load_from_ns and idle_to_ns"; exit 1; fi; \
+	$(workload_run) tests/activity_dump.sv --top activity_dump +dump_file=$(abspath $@) \
+	  +dump_from_ns=$$(python3 -c "print(max(0.0, $$from - 10))") +dump_to_ns=$$(python3 -c "print($$to + 10)") \
+	  < /dev/null > $(POWER_DIR)/dump.log 2>&1 || { grep -v warning $(POWER_DIR)/dump.log | tail -20; rm -f $@; exit 1; }
+
+$(POWER_DIR)/windows/full_load.saif $(POWER_DIR)/windows/idle.saif &: $(POWER_LOG) $(POWER_VCD) \
+  $(FINAL_NETLIST) scripts/window_activity.py
+	$(call window_activity,$(POWER_VCD),$(POWER_LOG),$(POWER_DIR)/windows)
+
+idle-power: $(POWER_DIR)/windows/full_load.saif $(POWER_DIR)/windows/idle.saif scripts/window_power.tcl
+	@$(call window_power,$(POWER_DIR)/windows,$(POWER_DIR)/power.log) \
+	  || { grep -E "^FAIL|^window_power: full load|rror" $(POWER_DIR)/power.log; exit 1; }
+	@grep -E "^ok|^window_power: full load" $(POWER_DIR)/power.log
+
+# An activity file whose idle window repeats the full-load window
+idle-power-case: $(POWER_LOG) $(POWER_VCD) $(FINAL_NETLIST) scripts/window_activity.py scripts/window_power.tcl \
+  tests/cases/busy_idle.py
+	@mkdir -p $(POWER_DIR)/case
+	python3 tests/cases/busy_idle.py $(POWER_VCD) $(POWER_LOG) $(POWER_DIR)/case/busy_idle.vcd \
+	  $(POWER_DIR)/case/busy_idle.log
+	$(call window_activity,$(POWER_DIR)/case/busy_idle.vcd,$(POWER_DIR)/case/busy_idle.log,$(POWER_DIR)/case)
+	@if $(call window_power,$(POWER_DIR)/case,$(POWER_DIR)/case/power.log); then \
+	  echo "idle-power: an idle window as busy as full load passed"; exit 1; fi
+	@grep -E "^FAIL idle is" $(POWER_DIR)/case/power.log
+	@rm -f $(POWER_DIR)/case/busy_idle.vcd
+	@echo "idle-power: an idle window as busy as full load fails"
 
 # HAND-OFF VIEWS
 # From the final database: the abstract and the functional SDC in one session, then a timing model for each

@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+# Writes an activity file whose idle window repeats the full-load window of a run change for change, with the
+# FIGURE lines that place both windows.
+
+import re
+import sys
+
+UNITS_NS = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}
+
+vcd_path, log_path, case_vcd_path, case_log_path = sys.argv[1:5]
+
+figures = dict(re.findall(r"^FIGURE (\w+) ([0-9.]+)\s*$", open(log_path).read(), re.M))
+header = []
+values = {}
+changes = []
+with open(vcd_path) as vcd:
+    for line in vcd:
+        header.append(line)
+        if "$enddefinitions" in line:
+            break
+    scale = re.search(r"\$timescale\s*(\d+)\s*([a-z]+)\s*\$end", " ".join(header))
+    unit_ns = int(scale.group(1)) * UNITS_NS[scale.group(2)]
+    start = round(float(figures["full_load_from_ns"]) / unit_ns)
+    end = round(float(figures["full_load_to_ns"]) / unit_ns)
+    now = 0
+    for line in vcd:
+        if line.startswith("#"):
+            now = int(line[1:])
+            if now > end:
+                break
+            if now > start:
+                changes.append(f"#{now - start}\n")
+        elif line.startswith("$") or not line.strip():
+            continue
+        elif now <= start:
+            values[line.split()[-1] if line[0] in "bB" else line[1:].strip()] = line
+        else:
+            changes.append(line)
+
+length = end - start
+with open(case_vcd_path, "w") as case:
+    case.writelines(header)
+    case.write("#0\n$dumpvars\n")
+    case.writelines(values.values())
+    case.write("$end\n")
+    case.writelines(changes)
+    case.write(f"#{length}\n")
+    case.writelines(values.values())
+    for line in changes:
+        case.write(f"#{int(line[1:]) + length}\n" if line.startswith("#") else line)
+    case.write(f"#{2 * length}\n")
+
+with open(case_log_path, "w") as log:
+    log.write(f"FIGURE full_load_from_ns 0\nFIGURE full_load_to_ns {length * unit_ns:g}\n")
+    log.write(f"FIGURE idle_from_ns {length * unit_ns:g}\nFIGURE idle_to_ns {2 * length * unit_ns:g}\n")
+print(f"busy_idle: two windows of {length * unit_ns:g} ns with the same changes in {case_vcd_path}")
