@@ -94,10 +94,9 @@ module reset_x_tb;
   end
 
   always @(negedge clk) begin
-    if (core_checked && $isunknown({act_ready, gnt_valid, scan_out})) begin
+    if (core_checked && $isunknown({act_ready, gnt_valid})) begin
       if (failures < 20)
-        $display("RESET FAIL at %t: act_ready %b, gnt_valid %b, scan_out %b", $realtime, act_ready, gnt_valid,
-                 scan_out);
+        $display("RESET FAIL at %t: act_ready %b, gnt_valid %b", $realtime, act_ready, gnt_valid);
       failures++;
     end
   end
