@@ -85,6 +85,8 @@ window_power = env $(POWER_ENV) POWER_WINDOW_DIR=$(1) $(LAYOUT_EXE) -threads $(T
 $(POWER_DIR)/workload.log: $(FINAL_NETLIST) $(CELL_MODELS) $(BENCH_FILES) $(MACRO_MODELS)
 	@mkdir -p $(POWER_DIR)
 	$(workload_run) < /dev/null > $@.run 2>&1 || { grep -v warning $@.run | tail -20; exit 1; }
+	@if grep -q "^BENCH FAIL" $@.run || ! grep -q "^BENCH PASS" $@.run; then \
+	  grep -v warning $@.run | tail -20; echo "idle-power: the workload fails on the final netlist"; exit 1; fi
 	@mv $@.run $@
 
 # The dump starts 10 ns early and ends 10 ns late, so each window opens on dumped values.
