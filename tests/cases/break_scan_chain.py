@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-# Copies a netlist with one scan flop taken out of its chain: the next flop's SI is moved to the skipped flop's SI
-# net, so that chain is one flop short while the skipped flop stays in the netlist.
-
 import re
 import sys
 
@@ -22,6 +19,8 @@ for match, pins in flops:
 else:
     sys.exit("break_scan_chain: no flop follows another in a chain")
 
+# The next flop's SI moves to the skipped flop's SI net, so the chain is one flop short while the skipped flop
+# stays in the netlist
 old_block = match.group(0)
 new_block = old_block.replace(f".SI({pins['SI']})", f".SI({skipped[1]['SI']})")
 text = text[:match.start()] + new_block + text[match.end():]

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-# Writes an activity file whose idle window repeats the full-load window of a run change for change, with the
-# FIGURE lines that place both windows.
-
 import re
 import sys
 
@@ -37,6 +34,7 @@ with open(vcd_path) as vcd:
         else:
             changes.append(line)
 
+# The idle window repeats the full-load window change for change
 length = end - start
 with open(case_vcd_path, "w") as case:
     case.writelines(header)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# Copies a LEF without one pin of its macro.
-
 import re
 import sys
 
