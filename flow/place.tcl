@@ -12,8 +12,18 @@ source [file join [file dirname [info script]] stitch.tcl]
 global_placement -timing_driven -density $PLACE_DENSITY
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Each port meets a buffer of its own, so that the neighbours see one pin load and one driver.
+buffer_ports -inputs -outputs
+
 # REPAIR AT THE SLOW CORNER
 repair_design
+
+# SLVT may fix setup by resizing alone, so that buffers stay out of it and its share stays within 25% of the cells.
+unset_dont_use $data_dont_use
+set_dont_use $DONT_USE_CELLS
+repair_timing -setup -skip_buffering
+set_dont_use $data_dont_use
 repair_timing -setup
 detailed_placement
 improve_placement
