@@ -18,7 +18,7 @@ $(CELL_MODELS): scripts/cell_models.py
 # SCAN SHIFT
 # Every chain of a netlist, with scan_en high and both clocks at the 10 ns shift period
 scan_shift = $(SIMULATE) $(call SIM_LIBRARY,$(CELL_MODELS)) tests/scan_shift_tb.sv $(1) $(MACRO_MODELS) \
-  --top scan_shift_tb +scan_flops=$$(grep -cE '^ *SDFH' $(1)) < /dev/null > $(2) 2>&1
+  --top scan_shift_tb +scan_flops=$$(grep -cE '^ *SDF' $(1)) < /dev/null > $(2) 2>&1
 
 scan-shift: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan_shift_tb.sv
 	@mkdir -p $(OWN_DIR)/scan
