@@ -197,6 +197,7 @@ def main():
                     saif.write(f"      {text}\n")
                 saif.write("    )\n  )\n")
             saif.write(")" * len(wanted) + "\n)\n")
+        (args.out_dir / f"{name}.pins").write_text(f"{annotated}\n")
         print(f"window_activity: {name} from {start * unit_ps / 1000:.1f} to {end * unit_ps / 1000:.1f} ns, "
               f"{len(nets)} nets on {annotated} pins in {path}")
 

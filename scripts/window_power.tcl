@@ -32,7 +32,15 @@ set_layout_rc
 # Standard cells only: the macros' and pads' rows are taken off the total.
 proc cell_power_mw {window} {
   global window_dir scope
-  read_saif -scope $scope $window_dir/$window.saif
+  with_output_to_variable messages {read_saif -scope $scope $window_dir/$window.saif}
+  puts -nonewline $messages
+
+  # A scope or names that do not match leave the pins to default activities, which read_saif only reports.
+  set written [string trim [read [set file [open $window_dir/$window.pins]]]]
+  close $file
+  if {![regexp {Annotated (\d+) pin} $messages -> annotated] || $annotated < 0.99 * $written} {
+    error "window_power: read_saif annotated [expr {[info exists annotated] ? $annotated : 0}] of $written pins"
+  }
   with_output_to_variable text {report_power -digits 6}
   puts "window_power: $window"
   puts $text
