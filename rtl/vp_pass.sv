@@ -656,9 +656,13 @@ module vp_pass (
   assign key2_inc = key2_increment;
 
   // REFILL FLAGS
-  logic winner_short;
-  logic corr_short;
-  logic step_short;
+  // A correction of the winner is judged on the charged and corrected word, which is what the entry takes.
+  logic        winner_short;
+  logic        corr_short;
+  logic        step_short;
+  logic [77:0] corr_final;
+
+  assign corr_final = (corr_same && success) ? written : corrected;
 
   always_comb begin
     if (class_committed)
@@ -666,9 +670,9 @@ module vp_pass (
     else
       winner_short = success && charged[77] && !positive19(charged[37:19]);
     if (corr_vclass)
-      corr_short = corr_valid && corrected[76] && !positive19(corrected[18:0]);
+      corr_short = corr_valid && corr_final[76] && !positive19(corr_final[18:0]);
     else
-      corr_short = corr_valid && corrected[77] && !positive19(corrected[37:19]);
+      corr_short = corr_valid && corr_final[77] && !positive19(corr_final[37:19]);
     if (retire && short(corrected[77:76], corrected[37:0]))
       corr_short = 1'b1;
     step_short = step_write && short(step_state[61:60], step_state[37:0]);
