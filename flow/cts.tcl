@@ -240,6 +240,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_latency -scenes slow
+repair_setup_by_resizing
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -52,6 +52,15 @@ proc set_cell_bars {} {
   set_dont_use [concat $DONT_USE_CELLS $data_dont_use]
 }
 
+# Setup repair may resize into SLVT but never buffer with it, which keeps SLVT within 25% of the cells.
+proc repair_setup_by_resizing {} {
+  global DONT_USE_CELLS data_dont_use
+  unset_dont_use $data_dont_use
+  set_dont_use $DONT_USE_CELLS
+  repair_timing -setup -skip_buffering
+  set_cell_bars
+}
+
 proc open_stage {stage} {
   global results_dir sdc_messages
   read_libraries

@@ -19,11 +19,7 @@ buffer_ports -inputs -outputs
 # REPAIR AT THE SLOW CORNER
 repair_design
 
-# SLVT may fix setup by resizing alone, so that buffers stay out of it and its share stays within 25% of the cells.
-unset_dont_use $data_dont_use
-set_dont_use $DONT_USE_CELLS
-repair_timing -setup -skip_buffering
-set_dont_use $data_dont_use
+repair_setup_by_resizing
 repair_timing -setup
 detailed_placement
 improve_placement

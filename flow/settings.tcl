@@ -7,7 +7,7 @@ set data_dont_use {*_ASAP7_75t_SL}          ;# SLVT kept for the clock tree
 
 # FLOORPLAN
 set CORE_UTILIZATION 52                     ;# percent, judged on the routed design
-set cell_area_growth 1.2                    ;# scan, hold buffers, clock tree and repair
+set cell_area_growth 1.25                   ;# scan, clock tree, repair and hold: 1.25 measured on the routed design
 set die_aspect_ratio 1.5                    ;# width over height
 set CORE_MARGIN 1.08                        ;# four rows, twenty sites
 set CORE_ROWS ""                            ;# frozen outline, once set
