@@ -526,6 +526,13 @@ The sweep walks 192 groups: queue groups 0 to 127, tenant groups 128 to 159 and 
   ``S + 1 - tgstamp``. Its update of a cached tenant is ``min(tokens + inc, depth)`` on both buckets of the entry as
   it stands in ``W``. It writes ``tgstamp = S + 1`` into VP word B with the write mask, whether or not the VP is
   cached. ``tpos`` of all four is refreshed.
+* A tenant-group step holds its refill back when at least one of the eight buckets is short, none of the short ones
+  would rise above 0, and the elapsed time is below 32,768 cycles. It then writes nothing: no tenant word, no cache
+  entry and no ``tgstamp``, so the refill owed keeps growing. ``tpos`` is refreshed from the unchanged buckets, and
+  the group's flag is set again at ``W + 1`` because a short bucket remains. Short and positive are judged on the
+  buckets as they stand in ``W`` (cached tenants from their entries, the others from the snapshot). Without this
+  rule a short tenant, whose group the sweep steps every few tens of cycles, lost the fraction below one 32-byte
+  unit at every step and delivered 0.95 of its rate; now it loses at most one unit each time it recovers.
 * VP step: refills an uncached VP with ``stamp_new = S + 1`` and writes it, and refreshes its key. A cached VP gets
   no update and its key is refreshed from the entry.
 
