@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module ogma_txs_model #(
-  parameter int REFILL_MULTIPLIERS = 8
+  parameter int REFILL_MULTIPLIERS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -262,6 +262,10 @@ module ogma_txs_model #(
   int          p_te [16][4];
   int          p_tf [16][4];
   logic [45:0] p_trate [16][4];
+  bit          p_forward [16];
+  int          p_forward_op [16];
+  int          p_tc_read [16][4];
+  int          p_te_read [16][4];
   bit          p_ok [16];
   int          p_tenant [16];
   bit          p_tclass [16];
@@ -284,6 +288,7 @@ module ogma_txs_model #(
   int          o_qt [2][8];
   int          o_qf [2][8];
   int          o_qs [2][8];
+  bit          o_uncached [2][8];    // no valid cache entry at the start of S + 2
   logic [39:0] o_qrate [2][8];
   int          o_tc [2][4];
   int          o_te [2][4];
@@ -297,6 +302,7 @@ module ogma_txs_model #(
   int          o_vs [2];
   logic [45:0] o_vrate [2];
   int          vmem_tgstamp_read [2];
+  bit          o_hold [2];           // tenant-group refill held back in W
 
   // START OF CYCLE VIEW OF A TENANT AND VP COMPARE STAGE
   bit          view_vp_cached;
@@ -968,6 +974,7 @@ module ogma_txs_model #(
         p_vf[i] = vmem_finish[v];
         p_vs[i] = vmem_stamp[v];
         p_vrate[i] = vrate[v];
+        p_forward[i] = 1'b0;
         for (int s = 0; s < 4; s++) begin
           p_tc[i][s] = tmem_c[v][s];
           p_te[i][s] = tmem_e[v][s];
@@ -996,7 +1003,11 @@ module ogma_txs_model #(
         for (int o = 0; o < 2; o++) begin
           if (o_live[o] && o_kind[o] == OP_TENANT_GROUP && o_group[o] == v &&
               p_root[i] + 1 >= o_slot[o] + 2 && p_root[i] + 1 <= o_slot[o] + 4) begin
+            p_forward[i] = 1'b1;
+            p_forward_op[i] = o;
             for (int s = 0; s < 4; s++) begin
+              p_tc_read[i][s] = p_tc[i][s];
+              p_te_read[i][s] = p_te[i][s];
               p_tc[i][s] = clamp(longint'(p_tc[i][s]) + o_tinc_c[o][s], -(1 << 30), n_cbs(o_trate[o][s]) * 64);
               p_te[i][s] = clamp(longint'(p_te[i][s]) + o_tinc_e[o][s], -(1 << 30), n_ebs(o_trate[o][s]) * 64);
             end
@@ -1061,6 +1072,9 @@ module ogma_txs_model #(
     for (int o = 0; o < 2; o++) begin
       if (o_live[o] && o_slot[o] + 1 == now)
         service_read(o);
+      if (o_live[o] && o_slot[o] + 2 == now)
+        for (int j = 0; j < 8; j++)
+          o_uncached[o][j] = !qc_valid[o_group[o] * 8 + j];
       if (o_live[o] && o_slot[o] + 3 == now && o_kind[o] == OP_TENANT_GROUP) begin
         int elapsed;
         elapsed = elapsed_since(o_slot[o] + 1, vmem_tgstamp_read[o]);
@@ -1190,6 +1204,7 @@ module ogma_txs_model #(
         int o;
         o = int'((now >> 2) % 2);
         o_live[o] = 1'b1;
+        o_hold[o] = 1'b0;
         o_slot[o] = now;
         o_kind[o] = granted_kind;
         o_group[o] = granted_group;
@@ -1257,8 +1272,17 @@ module ogma_txs_model #(
     begin
       int i;
       i = int'((now - 4) % 16);
-      if (now >= 4 && p_live[i] && p_root[i] == now - 4)
+      if (now >= 4 && p_live[i] && p_root[i] == now - 4) begin
+
+        // The forward was applied in R + 3, before the step's W could decide to hold back, so it is taken
+        // out again here for a step that wrote nothing.
+        if (p_forward[i] && o_hold[p_forward_op[i]])
+          for (int s = 0; s < 4; s++) begin
+            p_tc[i][s] = p_tc_read[i][s];
+            p_te[i][s] = p_te_read[i][s];
+          end
         tenant_compare(i, now, early_fail, key_refreshed);
+      end
     end
 
     // QUEUE COMPARE STAGE (R + 9)
@@ -1510,7 +1534,7 @@ module ogma_txs_model #(
           int best;
           best = -1;
           for (int j = 0; j < 8; j++)
-            if (!chosen[j] && !qc_valid[g * 8 + j])
+            if (!chosen[j] && o_uncached[o][j])
               if (best < 0 || elapsed_since(stamp_cycle, stamp[j]) > elapsed_since(stamp_cycle, stamp[best]))
                 best = j;
           if (best < 0)
@@ -1586,6 +1610,47 @@ module ogma_txs_model #(
 
       OP_TENANT_GROUP: begin
         bit short_left;
+        bit any_short;
+        bit recovers;
+        int elapsed;
+
+        // hold-back, judged on the buckets as they stand in W
+        any_short = 1'b0;
+        recovers = 1'b0;
+        for (int s = 0; s < 4; s++) begin
+          int t;
+          int c;
+          int e;
+          t = g * 4 + s;
+          c = tc_valid[t] ? tc_c[t] : o_tc[o][s];
+          e = tc_valid[t] ? tc_e[t] : o_te[o][s];
+          if (c <= 0 && n_cmant(trate[g][s]) != 0) begin
+            any_short = 1'b1;
+            if (clamp(longint'(c) + o_tinc_c[o][s], -(1 << 30), n_cbs(o_trate[o][s]) * 64) > 0)
+              recovers = 1'b1;
+          end
+          if (e <= 0 && n_emant(trate[g][s]) != 0) begin
+            any_short = 1'b1;
+            if (clamp(longint'(e) + o_tinc_e[o][s], -(1 << 30), n_ebs(o_trate[o][s]) * 64) > 0)
+              recovers = 1'b1;
+          end
+        end
+        elapsed = elapsed_since(stamp_cycle, vmem_tgstamp_read[o]);
+        o_hold[o] = any_short && !recovers && elapsed < 32768;
+        if (tracing())
+          $display("TRACE %0d tenant step %0d: tgstamp %0d inc %0d %0d, held %0d", now, g, vmem_tgstamp_read[o],
+                   o_tinc_c[o][0], o_tinc_e[o][0], o_hold[o]);
+
+        if (o_hold[o]) begin
+          for (int s = 0; s < 4; s++) begin
+            int t;
+            t = g * 4 + s;
+            tpos[t] = tc_valid[t] ? (tc_c[t] > 0 || tc_e[t] > 0) : (o_tc[o][s] > 0 || o_te[o][s] > 0);
+          end
+          flags_set[128 + g] = 1'b1;
+          return;
+        end
+
         short_left = 1'b0;
         for (int s = 0; s < 4; s++) begin
           int t;
@@ -1614,10 +1679,6 @@ module ogma_txs_model #(
               short_left = 1'b1;
           end
         end
-        if (tracing())
-          $display("TRACE %0d tenant step %0d: tgstamp %0d inc %0d %0d, tenant 0 cached %0d c %0d e %0d (memory %0d %0d)",
-                   now, g, vmem_tgstamp_read[o], o_tinc_c[o][0], o_tinc_e[o][0], tc_valid[g * 4], tc_c[g * 4],
-                   tc_e[g * 4], tmem_c[g][0], tmem_e[g][0]);
         vmem_tgstamp[g] = wrap(stamp_cycle, 16);
         if (short_left)
           flags_set[128 + g] = 1'b1;

@@ -141,7 +141,7 @@
   task automatic run_shaping();
     longint end_cycle;
     logic [31:0] status;
-    set_queue(0, 8.0, 36000, 256);
+    set_queue(0, 8.0, 72000, 256);
     set_queue(8, 8.0, 2048, 256);
     set_tenant(0, 16.0, 40, 0.0, 1, 256);
     set_tenant(1, 16.0, 40, 0.0, 1, 256);
@@ -434,7 +434,8 @@
     expect_reg(CTRL, 32'd1, 32'hFFFF_FFFF, "CTRL");
     expect_reg(NOMINAL, 32'd1518, 32'hFFFF_FFFF, "NOMINAL after reset");
     expect_reg(SWEEP_INTERVAL, 32'd0, 32'hFFFF_FFFF, "SWEEP_INTERVAL after reset");
-    expect_reg(STATUS, 32'h0800_0001, 32'h0F00_0001, "STATUS walk done and REFILL_MULTIPLIERS");
+    expect_reg(STATUS, {4'd0, 4'(model.REFILL_MULTIPLIERS), 24'd1}, 32'h0F00_0001,
+               "STATUS walk done and REFILL_MULTIPLIERS");
     expect_reg(16'h0030, 32'd0, 32'hFFFF_FFFF, "unlisted address");
     expect_reg(16'hFFFC, 32'd0, 32'hFFFF_FFFF, "unlisted address at the top");
     write_reg(ID, 32'h1234_5678);
