@@ -176,6 +176,7 @@ module ogma_txs #(
   logic [31:0]  vp_flags;
   logic         queue_busy;
   logic         tenant_busy;
+  logic         tenant_step_held;
   logic         vp_busy;
 
   logic         err_reserved;
@@ -323,6 +324,7 @@ module ogma_txs #(
     .svc_target          (svc_target),
     .svc_word_b          (svc_word[1]),
     .svc_wdata           (svc_wdata),
+    .tenant_step_held    (tenant_step_held),
     .reg_read_data       (vp_read_data),
     .corr_valid          (corr_valid),
     .corr_vp             (corr_queue[9:5]),
@@ -369,6 +371,7 @@ module ogma_txs #(
     .svc_target        (svc_target),
     .svc_wdata         (svc_wdata),
     .tgstamp           (vstate_read_data[1][45:30]),
+    .step_held         (tenant_step_held),
     .reg_read_data     (tenant_read_data),
     .corr_valid        (corr_valid),
     .corr_tenant       (corr_queue[9:3]),

@@ -31,6 +31,7 @@ module tenant_pass (
   input  logic [2:0]            svc_target,
   input  logic [45:0]           svc_wdata,
   input  logic [15:0]           tgstamp,            // read from VP word B with the tenant words
+  output logic                  step_held,          // the step in its write stage writes nothing
   output logic [45:0]           reg_read_data,
 
   // CORRECTION
@@ -289,6 +290,8 @@ module tenant_pass (
   logic [3:0][1:0][11:0] record_depth;
   logic [3:0][45:0]      record_word;     // unrefilled, the refill is added in the write stage
   logic [3:0][1:0]       record_rate_on;
+  logic                  record_recent;   // elapsed time below 32,768 cycles
+  logic                  record_held;
   logic                  record_clk;
   logic                  record_write;
 
@@ -303,14 +306,18 @@ module tenant_pass (
     if (rst) begin
       record_valid <= 1'b0;
       record_age <= '0;
+      record_held <= 1'b0;
     end
     else if (t3_valid && t3_step) begin
       record_valid <= 1'b1;
       record_age <= '0;
+      record_held <= 1'b0;
     end
     else if (record_valid) begin
       record_valid <= record_age != 2'd2;
       record_age <= record_age + 2'd1;
+      if (record_write)
+        record_held <= step_held;
     end
   end
 
@@ -318,6 +325,7 @@ module tenant_pass (
     record_vp <= t3_vp;
     record_increment <= step_increment;
     record_depth <= step_depth;
+    record_recent <= !t3_elapsed[15];
     for (int j = 0; j < 4; j++) begin
       record_word[j] <= t3_state[j];
       record_rate_on[j][0] <= t3_rate[j][7:0] != 8'd0;
@@ -328,12 +336,18 @@ module tenant_pass (
   assign record_write = record_valid && record_age == 2'd1;
 
   // pass: increments, forward of a step that wrote after this read, charged values
+  // A step that is still two cycles from its write stage is forwarded, and the compare stage in that write stage
+  // takes the unrefilled snapshot back if the step is held.
   logic             forward;
+  logic             forward_pending;
+  logic             forward_held;
   logic [3:0][12:0] pass_committed;
   logic [3:0][12:0] pass_excess;
   logic [3:0][13:0] pass_increment;
 
-  assign forward = record_valid && record_vp == t3_vp;
+  assign forward_held = record_age == 2'd1 ? step_held : record_age == 2'd2 && record_held;
+  assign forward = record_valid && record_vp == t3_vp && !forward_held;
+  assign forward_pending = forward && record_age == 2'd0;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -363,6 +377,9 @@ module tenant_pass (
   logic [3:0][13:0] t4_increment;
   logic [3:0][9:0]  t4_iwt;
   logic [3:0][1:0]  t4_rate_on;
+  logic             t4_pending;
+  logic [3:0][12:0] t4_raw_committed;  // snapshot without the pending forward
+  logic [3:0][12:0] t4_raw_excess;
   logic             t4_clk;
 
   clock_gate u_gate_t4 (
@@ -384,7 +401,10 @@ module tenant_pass (
     t4_committed <= pass_committed;
     t4_excess <= pass_excess;
     t4_increment <= pass_increment;
+    t4_pending <= forward_pending;
     for (int j = 0; j < 4; j++) begin
+      t4_raw_committed[j] <= t3_state[j][12:0];
+      t4_raw_excess[j] <= t3_state[j][25:13];
       t4_finish[j] <= t3_state[j][45:26];
       t4_charged_committed[j] <= charge13(pass_committed[j], charge);
       t4_charged_excess[j] <= charge13(pass_excess[j], charge);
@@ -469,7 +489,15 @@ module tenant_pass (
   logic [3:0][19:0] charged_finish;
   logic [3:0][1:0]  state_rate_on;
 
+  // The hold decision comes late in the write stage, so it only selects between results formed both ways. Eligibility
+  // stays on the forwarded snapshot, whose buckets are above 0 exactly where the unrefilled ones are when the step
+  // is held, a bucket of depth 0 aside.
+  logic             step_applies;
+  logic             pending_held;
+
   assign same_step = record_write && record_vp == t4_vp;
+  assign step_applies = same_step && !step_held;
+  assign pending_held = t4_pending && step_held;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -477,26 +505,36 @@ module tenant_pass (
         state_committed[j] = member_data[j][12:0];
         state_excess[j] = member_data[j][25:13];
         state_finish[j] = member_data[j][45:26];
-        if (same_step) begin
+        if (step_applies) begin
           after_committed[j] = step_tokens[j][12:0];
           after_excess[j] = step_tokens[j][25:13];
+          charged_committed[j] = charge13(step_tokens[j][12:0], charge);
+          charged_excess[j] = charge13(step_tokens[j][25:13], charge);
         end
         else begin
           after_committed[j] = member_data[j][12:0];
           after_excess[j] = member_data[j][25:13];
+          charged_committed[j] = charge13(member_data[j][12:0], charge);
+          charged_excess[j] = charge13(member_data[j][25:13], charge);
         end
-        charged_committed[j] = charge13(after_committed[j], charge);
-        charged_excess[j] = charge13(after_excess[j], charge);
         charged_finish[j] = member_data[j][45:26] + 20'(t4_increment[j]);
       end
       else begin
         state_committed[j] = t4_committed[j];
         state_excess[j] = t4_excess[j];
         state_finish[j] = t4_finish[j];
-        after_committed[j] = t4_committed[j];
-        after_excess[j] = t4_excess[j];
-        charged_committed[j] = t4_charged_committed[j];
-        charged_excess[j] = t4_charged_excess[j];
+        if (pending_held) begin
+          after_committed[j] = t4_raw_committed[j];
+          after_excess[j] = t4_raw_excess[j];
+          charged_committed[j] = charge13(t4_raw_committed[j], charge);
+          charged_excess[j] = charge13(t4_raw_excess[j], charge);
+        end
+        else begin
+          after_committed[j] = t4_committed[j];
+          after_excess[j] = t4_excess[j];
+          charged_committed[j] = t4_charged_committed[j];
+          charged_excess[j] = t4_charged_excess[j];
+        end
         charged_finish[j] = t4_charged_finish[j];
       end
       state_rate_on[j] = t4_rate_on[j];
@@ -607,6 +645,8 @@ module tenant_pass (
   // written to memory as well.
   logic [3:0][45:0] step_word;
   logic [3:0]       step_memory;
+  logic [3:0][1:0]  step_bucket_short;
+  logic [3:0][1:0]  step_bucket_rises;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -614,12 +654,26 @@ module tenant_pass (
       step_tokens[j] = {refill13(step_source[j][25:13], record_increment[j][1], record_depth[j][1]),
                         refill13(step_source[j][12:0], record_increment[j][0], record_depth[j][0])};
       step_word[j] = {step_source[j][45:26], step_tokens[j]};
-      update_valid[j] = record_write && other_hit[j];
+      for (int b = 0; b < 2; b++) begin
+        step_bucket_short[j][b] = record_rate_on[j][b] && !positive13(step_source[j][13*b +: 13]);
+        step_bucket_rises[j][b] = refill_positive13(step_source[j][13*b +: 13], record_increment[j][b],
+                                                    record_depth[j][b]);
+      end
+    end
+  end
+
+  // hold-back: a short bucket and none that recovers, inside half the stamp range
+  assign step_held = record_write && record_recent && (|step_bucket_short)
+                     && !(|(step_bucket_short & step_bucket_rises));
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      update_valid[j] = record_write && !step_held && other_hit[j];
       update_data[j] = step_tokens[j];
       if (other_hit[j])
-        step_memory[j] = record_write && other_draining[j];
+        step_memory[j] = record_write && !step_held && other_draining[j];
       else
-        step_memory[j] = record_write;
+        step_memory[j] = record_write && !step_held;
     end
   end
 
@@ -652,8 +706,10 @@ module tenant_pass (
         group_positive[j] = positive13(winner_word[j][12:0]) || positive13(winner_word[j][25:13]);
       else
         group_positive[j] = positive13(after_committed[j]) || positive13(after_excess[j]);
-      step_positive[j] = refill_positive13(step_source[j][12:0], record_increment[j][0], record_depth[j][0])
-                         || refill_positive13(step_source[j][25:13], record_increment[j][1], record_depth[j][1]);
+      if (step_held)
+        step_positive[j] = positive13(step_source[j][12:0]) || positive13(step_source[j][25:13]);
+      else
+        step_positive[j] = step_bucket_rises[j][0] || step_bucket_rises[j][1];
     end
   end
 
@@ -718,14 +774,7 @@ module tenant_pass (
     if (retire && ((corr_data[46] && !positive13(corr_final[12:0]))
                    || (corr_data[47] && !positive13(corr_final[25:13]))))
       corr_short = 1'b1;
-    step_short = 1'b0;
-    for (int j = 0; j < 4; j++)
-      if ((record_rate_on[j][0]
-           && !refill_positive13(step_source[j][12:0], record_increment[j][0], record_depth[j][0]))
-          || (record_rate_on[j][1]
-              && !refill_positive13(step_source[j][25:13], record_increment[j][1], record_depth[j][1])))
-        step_short = 1'b1;
-    step_short = step_short && record_write;
+    step_short = record_write && (|(record_rate_on & ~step_bucket_rises));
   end
 
   always_comb begin

@@ -46,6 +46,7 @@ module vp_pass (
   input  logic [2:0]            svc_target,
   input  logic                  svc_word_b,         // VP word B of a read-back
   input  logic [45:0]           svc_wdata,
+  input  logic                  tenant_step_held,   // the tenant-group step in its write stage holds back
   output logic [45:0]           reg_read_data,
 
   // CORRECTION
@@ -506,7 +507,7 @@ module vp_pass (
       vstate_write_data[1] = word_b(corrected[75:46]);
     end
     else if (record_tenant) begin
-      vstate_write_en = {record_write, 1'b0};
+      vstate_write_en = {record_write && !tenant_step_held, 1'b0};
       vstate_write_addr = record_vp;
       vstate_write_data[0] = record_snapshot[45:0];
       vstate_write_data[1] = {record_snapshot[75:60], 30'd0};
