@@ -2,7 +2,7 @@ TOP = ogma_txs
 DESIGN = design.json
 SDC = constraints/ogma_txs.sdc
 SIGNOFF_CONFIG = signoff/$(TOP).toml
-REFILL_MULTIPLIERS = 8
+REFILL_MULTIPLIERS = 4
 THREADS = 4
 BUILD = build
 

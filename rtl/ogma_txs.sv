@@ -1,7 +1,7 @@
 // Transmit shaping scheduler of one 400 GbE port: picks the queue that sends next for every credit.
 
 module ogma_txs #(
-  parameter int REFILL_MULTIPLIERS = 8
+  parameter int REFILL_MULTIPLIERS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
