@@ -182,9 +182,11 @@ module queue_pass #(
   logic [319:0] row_hold;
   logic [319:0] row_new;
 
+  // Merge by a constant select for each slot, because a variable part-select here becomes a shift with a negative
+  // offset once the design is read into a netlist, which Verilator evaluates wrongly for slots 1 to 7.
   always_comb begin
-    row_new = row_hold;
-    row_new[40*s5_slot +: 40] = s5_wdata;
+    for (int j = 0; j < 8; j++)
+      row_new[40*j +: 40] = s5_slot == 3'(j) ? s5_wdata : row_hold[40*j +: 40];
   end
 
   assign qrate_enable = s5_valid && (s5_refill_op || s5_read_rate || s5_rate_write);
