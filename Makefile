@@ -78,8 +78,11 @@ sim:
 	done; exit $$status; }
 
 # SIGN-OFF
+# The project's own checks run whatever the command's verdict, and either failing fails the target.
 signoff: $(RESULTS)
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  $(MAKE) -k own-checks layout-check-7_final layout-clock check-slvt SLVT_NETLIST=$(LAYOUT_DIR)/7_final.v \
+	  || status=1; exit $$status
 
 # Constraints and taps ahead of routing. flow.mk points EARLY_INPUT at its placed DEF.
 EARLY_INPUT ?= $(SYNTH_NETLIST)
