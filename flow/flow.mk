@@ -22,7 +22,7 @@ define layout_stage
 endef
 
 # A stage reruns when the content of its inputs changes: its stamp holds their digest and is rewritten only then.
-$(LAYOUT_DIR)/1_floorplan.sha: FORCE
+$(LAYOUT_DIR)/1_floorplan.sha: $(SYNTH_NETLIST_FILES) FORCE
 	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/floorplan.tcl $(LAYOUT_COMMON)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
