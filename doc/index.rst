@@ -10,6 +10,12 @@ node with its own token buckets and weighted-fair finish time.
   derived sizes and margins.
 * ``interface.rst``: the ports, the register map and the outcome of requests that meet on one address or resource.
 * ``integration.rst``: what a chip team needs to place two instances in the NIC.
-* ``design_review.rst``: the findings against the plan, their fixes and the runs that cover them.
+* ``design_review.rst``: the findings against the plan and those that came later, their fixes and the runs that
+  cover them.
 
-The table of layout runs and their records are in ``runs/README.rst``.
+Outside this folder:
+
+* ``tb/README.rst``: the testbench, the reference model, the twelve runs and their results on the RTL.
+* ``tests/README.rst``: the project's own checks (scan shift, the four-state reset run, idle power and the hand-off
+  views), each with the bad case it must fail on.
+* ``runs/README.rst``: the table of layout runs, with a record for each run that decided something.

@@ -50,8 +50,10 @@ Clock         Frequency                          Notes
 
 * ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is synchronized by two flip-flops in its own
   domain, and the logic behind them is reset synchronously, so both clocks must run while their resets are asserted.
-* ``rst_n`` must stay low for at least four ``clk`` cycles.
-* The two resets need no order between them. Each resets only its own side.
+* ``rst_n`` must stay low for at least four ``clk`` cycles, and ``reg_rst_n`` for at least four ``reg_clk`` cycles.
+* At power-up both resets are asserted, and ``rst_n`` stays low until ``reg_rst_n`` has been low for at least four
+  ``reg_clk`` cycles. The register side then holds no request when the core first looks at the crossing.
+* After power-up either reset may be applied alone. Each resets only its own side.
 * After ``rst_n`` is released the core runs a 128-cycle initialization walk that clears the state memories.
   ``act_ready`` rises at the end of it at the earliest, and ``STATUS[0]`` reads 1 once it is done.
 
@@ -61,8 +63,8 @@ Bring-up and register programming
 The rate memories are undefined after power-up and keep their contents across both resets. Every other register
 returns to its reset value on a core reset. We bring an instance up in this order:
 
-1. Release ``rst_n`` and ``reg_rst_n``. Register accesses can start at once, and accesses to the memories wait until
-   the initialization walk has finished.
+1. Release ``reg_rst_n`` and ``rst_n``, in the power-up order above. Register accesses can start at once, and
+   accesses to the memories wait until the initialization walk has finished.
 2. Write ``NOMINAL`` if the default of 1,518 bytes does not suit the port, and ``SWEEP_INTERVAL`` if wanted. The depth
    rule below is checked with the ``NOMINAL`` in force when each rate word is written, so ``NOMINAL`` goes first.
 3. Write every rate word: both words of each queue, tenant and VP. A rate mantissa of 0 turns a bucket off.
@@ -86,8 +88,9 @@ Depth rule
 
 A drained bucket is refilled by the sweep within ``T = 4,096`` cycles. A bucket therefore delivers its configured rate
 only if its depth in bytes is at least ``rate * T + NOMINAL``, with the rate in bytes a cycle. With fewer than eight
-queue refill multipliers, ``T`` for queues grows by ``ceil(8 / REFILL_MULTIPLIERS)``. ``STATUS[27:24]`` reads the
-built value.
+queue refill multipliers, ``T`` for queues grows by ``ceil(8 / REFILL_MULTIPLIERS)``. The block is built with four,
+so a queue bucket needs ``rate * 8,192 + NOMINAL`` bytes, while tenants and VPs keep ``T = 4,096``.
+``STATUS[27:24]`` reads the built value.
 
 The register file checks every rate write against this rule for the queue bucket and for both buckets of a tenant or
 VP, and records a violation in ``DEPTH_STATUS``. The write is performed either way. A bucket that breaks the rule
@@ -135,6 +138,13 @@ the queue manager know of it. Once the core leaves reset:
 A register-domain reset alone leaves the scheduling untouched. An access cut short by it may or may not take effect,
 so software repeats it. The register side accepts a new request once the core's acknowledge has fallen, a few ``clk``
 cycles after the reset.
+
+Outline
+=======
+
+The die is derived from the synthesized cell area, as ``plan.rst`` shows under sizes and margins, and comes to about
+300 x 200 um. The first estimate of 206 x 137 um assumed a far smaller synthesized area. ``plan.rst`` gives the exact
+outline, and the LEF view carries it.
 
 Pins and the ECO revision
 =========================
@@ -187,6 +197,9 @@ netlist     the routed gate-level netlist, with the scan chains stitched
 SPEF        the extracted parasitics of the routed design
 SDC         the constraints by mode (``func`` and ``shift``)
 ==========  ==================================================================
+
+The ``handoff-check`` target (``tests/README.rst``) checks that every view has the netlist's ports with their
+directions.
 
 The memory macros have typical-only timing views. Every figure that rests on them is an estimate: the slack of paths
 that start or end at a macro (clock to output 218 ps in the typical view, 240 ps with the 10% derate that sign-off
