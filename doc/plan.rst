@@ -318,7 +318,8 @@ Who refills
 REFILL_MULTIPLIERS
 ------------------
 
-The parameter ``REFILL_MULTIPLIERS`` (``N``, 4 to 8, planned 8) sets the number of queue refill multipliers.
+The parameter ``REFILL_MULTIPLIERS`` (``N``, 4 to 8) sets the number of queue refill multipliers. It is 4: every
+setting gives about three times the estimate of 50,000 cells, and 4 comes nearest it.
 
 * In a queue pass the multipliers go to the slots whose snapshot tokens are at most 0, those with the largest
   elapsed time first, ties to the lower slot, at most ``N`` of them. Slots with positive tokens are never refilled by
@@ -904,8 +905,9 @@ side are not gated. The macros' clocks are not gated; their enables are low when
 Floorplan and clocking
 ======================
 
-* The die is 207.36 x 138.24 um (3:2), a whole number of 0.054 um sites and 0.27 um rows. The core is inset
-  1.08 um on every side, 205.2 x 136.08 um (27,924 um2).
+* The die is 298.08 x 198.72 um (3:2, 59,236 um2), a whole number of 0.054 um sites and 0.27 um rows. The core is
+  inset 1.08 um on every side, 295.92 x 196.56 um (58,166 um2, 728 rows of 5,480 sites). These figures come from
+  the floorplan of the RTL at its freeze (see `RTL freeze`_) and are frozen in the flow's settings.
 * Queue cluster, west of centre: the eight queue state macros in a north row and a south row of four, as facing
   pairs (MY, 8 um channel, R0); the five queue rate macros in a column along the west edge, MY; the queue pass
   between them.
@@ -931,9 +933,11 @@ buffers, clock tree and repair), plus taps and macros, at 52% utilization:
 
 * macros: ``8 x 8.36 x 33.6 + 5 x 16.72 x 21.6 + 6 x 6.08 x 16.8 + 5 x 6.08 x 11.2 = 2,247.2 + 1,805.8 + 612.9 +
   340.5 = 5,006.3 um2``;
-* with ``A_syn = 8,000 um2``: ``(9,600 + 5,006) / 0.52 = 28,090 um2``, about 28,300 um2 with taps;
-* a 3:2 rectangle of that area is 206 x 137 um, rounded to the site grid as above. The outline is frozen from the
-  first full pass.
+* the plan's estimate of ``A_syn = 8,000 um2`` gave ``(9,600 + 5,006) / 0.52 = 28,090 um2``, a 206 x 137 um die;
+* the synthesized design has ``A_syn = 20,022 um2`` of standard cells (143,743 cells, 21,150 flip-flops), so the
+  core is sized for it. The trial layouts grew the cells 1.25 times from synthesis to routing, not 1.2, so the
+  factor is 1.25: ``(20,022 x 1.25 + 5,006 + 168) / 0.52 = 58,080 um2``, 295.92 x 196.56 um on the site grid.
+  The outline is frozen from this pass.
 
 =======================================  ============================================================
 Item                                     Figure
@@ -947,8 +951,16 @@ register port                            4.5 ns of 10 ns on ``reg_clk``
 credit to grant                          12 or 13 cycles, 14 allowed
 grant rate                               750 per 1,000 cycles; full rate for feedback up to 29 cycles
 picks in flight at 16-cycle feedback     about 22 of 32
-cells                                    about 50,000 placed, about 12,000 flip-flops
+cells                                    about 50,000 placed, about 12,000 flip-flops (estimate); 143,743
+                                         synthesized with 21,150 flip-flops (measured)
 macros                                   24, 5,006 um2
 =======================================  ============================================================
 
 The figures that rest on the macros' typical-only views are estimates.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``225797f``. Its floorplan gives the 298.08 x 198.72 um die (59,236 um2) above, which
+the flow's settings now hold. From here on an RTL change needs a reason from a sign-off report, a review or a
+failing test.
