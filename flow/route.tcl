@@ -13,7 +13,6 @@ global_route -congestion_report_file $results_dir/6_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_setup_by_resizing
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
