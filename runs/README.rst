@@ -10,10 +10,18 @@ WNS, TNS and hold are the worst setup slack, the total setup slack and the worst
 reached. Slack on paths that start or end at a memory macro rests on the macros' typical-only views, so those figures
 are estimates.
 
-======  ======  ===============  ========  ========  ========  ========  =====  ==========  =====
-Run     Commit  Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Cells
-                                                     WNS (ps)
-======  ======  ===============  ========  ========  ========  ========  =====  ==========  =====
-======  ======  ===============  ========  ========  ========  ========  =====  ==========  =====
+=================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
+Run                Commit   Stage reached         WNS (ps)         TNS (ns)  Hold (ps)        Overflow       DRC  Area (um2)  Cells
+=================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
+first layout       194e3a4  GDS, sign-off timing  -450 (sign-off)  -2,312    -3.9 (sign-off)  ..             0    32,505      204,851
+margin trial       77b21e9  placement             -3.7             ..        ..               ..             ..   ..          169,544
+leakage trial      77b21e9  route                 +28.8            0         +7.5             ..             ..   29,798      ..
+frozen RTL         225797f  route                 -53.4            ..        +8.1             ..             ..   29,491      ..
+frozen RTL, final  82292b7  GDS                   -73.1            -49.1     +9.1             18, rerouted   0    29,659      175,138
+=================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
 
-No run has been recorded yet.
+Area is the design area with macros, by the flow's report; cells are the placed or routed standard cells without
+fill and taps. ``..`` marks a figure the run did not report. The first layout's WNS, TNS and hold are sign-off's own
+(``--only slack,electrical``); the others are the flow's timer. Records: ``first_synthesis.rst``,
+``first_layout.rst``, ``closing_the_clock.rst``.
+
