@@ -102,7 +102,7 @@ test-scripts:
 # CONTINUOUS INTEGRATION
 # The bench and its mutants on the RTL, the flow through placement with its checks, equivalence of the placed
 # netlist with the RTL, and the early sign-off of the placed design.
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 CI_JOBS = 8
 
 ci: ci-function test-scripts place layout-check eqcheck-placed early
