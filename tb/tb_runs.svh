@@ -222,6 +222,11 @@
     set_port(2, 8.0, 9, 0.0, 1, 256);
     set_tenant(8, 40.0, 63, 0.0, 1, 256);
     set_queue(64, 40.0, 166400, 256);
+    // VP 5 committed 1 and excess 10 with a 252 KB excess bucket, idle until cycle 9,000, under tenant 20
+    // committed 1 and excess 30 with a 2 KB excess bucket
+    set_port(5, 1.0, 1, 10.0, 63, 256);
+    set_tenant(20, 1.0, 1, 30.0, 1, 256);
+    set_queue(160, 40.0, 166400, 256);
     program_rates();
     start_clean();
     keep_queues_full(0, 0, 1000, 1000);
@@ -234,6 +239,10 @@
     // Tenant 0's finish time falls behind tenant 1's by 24 bytes a cycle, so the run ends before the
     // gap reaches the tenant compare window of 2^19.
     end_cycle = 18000;
+    until_core_cycle(9000);
+
+    // VP 5 spends the excess it saved while idle, over 64 KB of it
+    keep_queues_full(160, 160, 1000, 1000);
     until_core_cycle(end_cycle);
 
     expect_rate("shaped queue 0 under committed tenant 0", bytes_of(0, 0), end_cycle, 8.0);
@@ -241,6 +250,9 @@
     expect_rate("tenant 2, committed only", bytes_of(16, 16), end_cycle, 16.0);
     expect_rate("VP 1, committed and excess", bytes_of(32, 32), end_cycle, 16.0);
     expect_rate("VP 2, committed only", bytes_of(64, 64), end_cycle, 8.0);
+    $display("MEASURE VP 5 delivers %0d bytes in its last 9,000 cycles", bytes_of(160, 160));
+    if (bytes_of(160, 160) < 9000 * 11 + 65536)
+      fail("VP 5 did not spend the excess bucket it filled while idle");
     if (model.passes_refunded == 0)
       fail("no pass ended without a queue, so no refund was exercised");
   endtask
