@@ -13,7 +13,7 @@ MACRO_MODELS = $(wildcard macros/*.sv)
 
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-EQUIV_DIR = $(BUILD)/eqcheck
+EQUIV_DIR = $(BUILD)/equivalence
 STAMP = scripts/content_stamp.sh
 
 # flow.mk adds the layout's results, which sign-off reads too.
@@ -21,7 +21,7 @@ RESULTS = $(SYNTH_NETLIST)
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck sim signoff early check-slvt test-scripts ci ci-function eqcheck-placed FORCE
+.PHONY: all synth equivalence sim signoff early check-slvt test-scripts ci ci-function equivalence-placed FORCE
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -55,7 +55,7 @@ check-slvt: $(SLVT_NETLIST)
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_RUN = $(EQUIV_DIR)/$(notdir $(basename $(EQUIV_NETLIST)))
 
-eqcheck: $(EQUIV_RUN)/verdict.txt
+equivalence: $(EQUIV_RUN)/verdict.txt
 
 $(EQUIV_RUN).sha: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ "$(EQUIV_VERSION) $(TOP) $(REFILL_MULTIPLIERS) $(SYNTH_VTS)" \
@@ -105,12 +105,12 @@ test-scripts:
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_JOBS = 8
 
-ci: ci-function test-scripts place layout-check eqcheck-placed early
+ci: ci-function test-scripts place layout-check equivalence-placed early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function
 
-eqcheck-placed: $(LAYOUT_DIR)/4_place.v
-	$(MAKE) eqcheck EQUIV_NETLIST=$(LAYOUT_DIR)/4_place.v
+equivalence-placed: $(LAYOUT_DIR)/4_place.v
+	$(MAKE) equivalence EQUIV_NETLIST=$(LAYOUT_DIR)/4_place.v
 
 FORCE:
