@@ -65,6 +65,14 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# SCAN INPUTS IN FUNC
+# In func the scan inputs reach only scan muxes held by case analysis, but they keep the shift mode's tester
+# budget: 30% of the core period on chains 0 to 6, 3 ns on the register clock's chain 7.
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
