@@ -32,7 +32,7 @@ Port                    Width  Direction  Clock     Meaning                     
 ``reg_req``             1      in         reg_clk   access request, level                           \-
 ``reg_we``              1      in         reg_clk   1 = write                                       \-
 ``reg_addr``            16     in         reg_clk   byte address, bits [1:0] ignored                \-
-``reg_wdata``           32     in         reg_clk   write data                                      \-
+``reg_wdata``           32     in         reg_clk   write data, bits [31:28] ignored                \-
 ``reg_ack``             1      out        reg_clk   access done, level                              0
 ``reg_rdata``           32     out        reg_clk   read data, valid while ``reg_ack`` is high      0
 ``scan_en``             1      in         \-        0 in mode ``func``, 1 in mode ``shift``         \-

@@ -96,6 +96,17 @@ scheme = "qualified"
 from = ["u_reg_port.xwe*", "u_reg_port.word_address*", "u_reg_port.word_data*", "u_reg_file.xrdata*"]
 reason = "held by the handshake while the request or acknowledge is high, and taken once it is seen synchronized"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide and word-aligned, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field lies above bit 27, so those write-data bits are not kept"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
