@@ -325,6 +325,7 @@ module ogma_txs_model #(
   int     sweep_fp = 0;
   int     sweep_sc = 0;
   int     sweep_since = 0;
+  int     reg_waited = 0;       // service slots with a register request not granted, up to 4
 
   // REGISTER PORT, CORE SIDE
   localparam int CORE_IDLE = 0;
@@ -577,6 +578,7 @@ module ogma_txs_model #(
     sweep_fp = 0;
     sweep_sc = 0;
     sweep_since = 0;
+    reg_waited = 0;
     core_state = CORE_IDLE;
     mem_grants = 0;
     mem_data_at = -1;
@@ -1143,12 +1145,18 @@ module ogma_txs_model #(
       register_read_target(core_addr, reg_memory, reg_target);
       sweep_first = (service_count % 4) == 3;
 
+      // A register access that has waited four service slots goes ahead of the activation.
       for (int turn = 0; turn < 3 && !granted; turn++) begin
         int who;
-        if (sweep_first)
-          who = turn == 0 ? 2 : turn - 1;
+        int order [3];
+        if (reg_waited >= 4)
+          order = '{1, 0, 2};
         else
-          who = turn;
+          order = '{0, 1, 2};
+        if (sweep_first)
+          who = turn == 0 ? 2 : order[turn - 1];
+        else
+          who = order[turn];
         if (who == 0 && act_request && !blocked(MEM_QSTATE, int'(intake[0][9:0]) / 8, MEM_NONE, 0, MEM_NONE, 0)) begin
           granted = 1'b1;
           granted_kind = OP_ACTIVATE;
@@ -1184,6 +1192,10 @@ module ogma_txs_model #(
         end
       end
       sweep_since = since_now > 63 ? 63 : since_now;
+      if (!reg_request)
+        reg_waited = 0;
+      else if (!(granted && granted_kind == OP_REGISTER) && reg_waited < 4)
+        reg_waited++;
       service_count++;
       if (tracing()) begin
         string flagged;

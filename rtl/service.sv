@@ -86,16 +86,21 @@ module service (
   end
 
   // GRANT
-  // Activation, register access, sweep; every fourth service slot puts a requesting sweep first.
-  logic act_may;
-  logic reg_may;
-  logic sweep_may;
-  logic sweep_first;
+  // Activation, register access, sweep; every fourth service slot puts a requesting sweep first. A register access
+  // that has waited four service slots goes ahead of the activation, so that sustained activations cannot hold it
+  // off and hang the register bus.
+  logic       act_may;
+  logic       reg_may;
+  logic       sweep_may;
+  logic       sweep_first;
+  logic       reg_urgent;
+  logic [2:0] reg_waited;     // service slots with a register request not granted, up to 4
 
   assign act_may = slot_open && act_head_valid && !queue_blocked;
   assign reg_may = slot_open && reg_mem_req && !reg_blocked;
   assign sweep_may = slot_open && sweep_req && !sweep_blocked;
   assign sweep_first = frame == 2'd3;
+  assign reg_urgent = reg_waited[2];
 
   always_comb begin
     act_grant = 1'b0;
@@ -103,6 +108,8 @@ module service (
     sweep_grant = 1'b0;
     if (sweep_first && sweep_may)
       sweep_grant = 1'b1;
+    else if (reg_urgent && reg_may)
+      reg_mem_grant = 1'b1;
     else if (act_may)
       act_grant = 1'b1;
     else if (reg_may)
@@ -180,6 +187,17 @@ module service (
       wrote <= WROTE_NONE;
       wrote_addr <= '0;
     end
+  end
+
+  // The count runs over both slots of a rate write, whose second request comes in the next service slot, and clears
+  // in a service slot without a register request.
+  always_ff @(posedge state_clk) begin
+    if (rst)
+      reg_waited <= 3'd0;
+    else if (!reg_mem_req)
+      reg_waited <= 3'd0;
+    else if (!reg_mem_grant && !reg_urgent)
+      reg_waited <= reg_waited + 3'd1;
   end
 
   always_ff @(posedge state_clk) begin
