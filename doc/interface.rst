@@ -149,6 +149,26 @@ On every rising edge of ``clk`` (``request_seen`` is ``xreq`` after two ``clk`` 
 * with ``xack`` high, ``request_seen`` low: ``xack`` falls and the core is idle again;
 * an access whose request fell before it finished (only a register-domain reset does that) ends without ``xack``.
 
+The time of an access is bounded under any load. A register access to a memory that has waited four service slots
+goes ahead of a waiting activation (see the access arbiter in ``plan.rst``), so sustained activations cannot hold it
+off. Counted from the ``reg_clk`` edge at which ``xreq`` rises (edge 0), with the block running:
+
+=====================  ===================  ===========================
+Access                 ``xack`` rises by    ``reg_ack`` rises by
+=====================  ===================  ===========================
+flip-flop register     ``clk`` edge P + 1   ``reg_clk`` edge 3
+rate word read         ``clk`` edge P + 28  ``reg_clk`` edge 6
+rate word write        ``clk`` edge P + 29  ``reg_clk`` edge 6
+node state read        ``clk`` edge P + 36  ``reg_clk`` edge 7
+=====================  ===================  ===========================
+
+The perform cycle ``P`` begins at most three ``clk`` cycles after ``xreq`` rises: up to one to the first ``clk`` edge,
+one more in the synchronizer and one for the accept. ``reg_ack`` rises at the third ``reg_clk`` edge after ``xack``
+(two synchronizer flip-flops, then the handshake). The ``reg_clk`` column follows from 850 MHz and 100 MHz, for
+example ``(3 + 36) x 1.176 = 45.9 ns`` for a node state read, sampled at edge 5. A synchronizer that resolves a late
+sample adds one cycle of its own clock, which adds at most one ``reg_clk`` cycle to these figures. The requester sees
+``reg_ack`` at the edge after it rises.
+
 Reads have no side effect. Every counter and sticky status is cleared by a write.
 
 Resets and the register port
@@ -268,7 +288,8 @@ Requests                                        Outcome
 ==============================================  =================================================================
 activation and register write, one queue        independent: the activation writes state, the register write
                                                 writes the rate row; their service slots follow the arbiter's
-                                                order, activation first
+                                                order, activation first until the register access has waited
+                                                four service slots
 two register writes to one rate word            performed in the order of the handshake, one after the other
 register write to a queue rate and an           the pass uses the rate word it read; the new rate applies to
 in-flight pass on that queue                    reads issued after the write slot

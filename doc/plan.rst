@@ -477,6 +477,14 @@ In each service slot ``S`` the arbiter grants one requester:
 The order is activation, register access, sweep. The service slots are counted from 0 after reset, and in every
 fourth one (count ``3 mod 4``) a requesting sweep goes first.
 
+Without a further rule an activation that is always waiting would hold a register access off for good, and the
+host's bus would hang. The arbiter therefore counts, up to 4, the service slots in which a register request is
+present and not granted. The count holds in a slot that grants the request and clears in a service slot without a
+register request. The second request of a rate write is present in the service slot after its first grant, so the
+count runs over the whole write. While the count is 4 the order is register access, activation, sweep, and a
+requesting sweep still goes first in every fourth slot. The sweep keeps its slot in four, so the depth rule's ``T``
+does not change.
+
 A request that reads a state memory at the address that the operation granted in the previous service slot writes is
 not granted in this slot, and the next requester in order takes it. Without this the read of ``S + 1`` would meet the
 write of ``S - 4 + 5`` at one edge. The memories and addresses are:
@@ -486,6 +494,25 @@ write of ``S - 4 + 5`` at one edge. The memories and addresses are:
 * VP step: VP state at the VP (read and write);
 * register read of node state: the state memory of the node (read only);
 * register access to a rate word: rate memories only, which no other operation writes.
+
+Register access latency. A register access to a memory raises its request at edge ``P + 1`` of its perform cycle
+``P`` (see ``interface.rst``). We number the service slots in which it is present from 1; the first is at most
+``P + 4``. The request waits without priority in at most four of them. From the fifth on it loses a slot only to a
+sweep step in a slot reserved for the sweep, at most one in four, or to the address rule, which holds it back for one
+slot after an operation that writes the state it reads. That operation is itself held back in the slot after, so two
+such losses in a row need a reserved sweep slot between them. The bounds, with the block running, are:
+
+==================  ======================  ========================  ===================
+Access              granted by slot         last grant ``S``          ``xack`` rises by
+==================  ======================  ========================  ===================
+rate word read      6                       ``P + 24``                edge ``P + 28``
+rate word write     7 (second grant)        ``P + 28``                edge ``P + 29``
+node state read     8                       ``P + 32``                edge ``P + 36``
+==================  ======================  ========================  ===================
+
+A node state read reaches slot 8 when slot 5 is blocked, slot 6 is reserved for a sweep step that writes the same
+state and slot 7 is blocked again. A rate write whose first grant needed the fifth or sixth slot enters its second
+request with the count at 4. The reg_clk figures are in ``interface.rst``.
 
 Operation stages
 ----------------

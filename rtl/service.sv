@@ -89,11 +89,11 @@ module service (
   // Activation, register access, sweep; every fourth service slot puts a requesting sweep first. A register access
   // that has waited four service slots goes ahead of the activation, so that sustained activations cannot hold it
   // off and hang the register bus.
-  logic       act_may;
-  logic       reg_may;
-  logic       sweep_may;
-  logic       sweep_first;
-  logic       reg_urgent;
+  logic act_may;
+  logic reg_may;
+  logic sweep_may;
+  logic sweep_first;
+  logic reg_urgent;
   logic [2:0] reg_waited;     // service slots with a register request not granted, up to 4
 
   assign act_may = slot_open && act_head_valid && !queue_blocked;
