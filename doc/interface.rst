@@ -165,7 +165,7 @@ node state read        ``clk`` edge P + 36  ``reg_clk`` edge 7
 The perform cycle ``P`` begins at most three ``clk`` cycles after ``xreq`` rises: up to one to the first ``clk`` edge,
 one more in the synchronizer and one for the accept. ``reg_ack`` rises at the third ``reg_clk`` edge after ``xack``
 (two synchronizer flip-flops, then the handshake). The ``reg_clk`` column follows from 850 MHz and 100 MHz, for
-example ``(3 + 36) x 1.176 = 45.9 ns`` for a node state read, sampled at edge 5. A synchronizer that resolves a late
+example ``(3 + 36) x 1.176 = 45.9 ns`` for a node state read, whose ``xack`` is first sampled at edge 5. A synchronizer that resolves a late
 sample adds one cycle of its own clock, which adds at most one ``reg_clk`` cycle to these figures. The requester sees
 ``reg_ack`` at the edge after it rises.
 

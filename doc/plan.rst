@@ -495,12 +495,12 @@ write of ``S - 4 + 5`` at one edge. The memories and addresses are:
 * register read of node state: the state memory of the node (read only);
 * register access to a rate word: rate memories only, which no other operation writes.
 
-Register access latency. A register access to a memory raises its request at edge ``P + 1`` of its perform cycle
-``P`` (see ``interface.rst``). We number the service slots in which it is present from 1; the first is at most
+Register access latency. A register access to a memory raises its request at edge ``P + 1``, where ``P`` is its
+perform cycle (see ``interface.rst``). We number the service slots in which it is present from 1; the first is at most
 ``P + 4``. The request waits without priority in at most four of them. From the fifth on it loses a slot only to a
 sweep step in a slot reserved for the sweep, at most one in four, or to the address rule, which holds it back for one
-slot after an operation that writes the state it reads. That operation is itself held back in the slot after, so two
-such losses in a row need a reserved sweep slot between them. The bounds, with the block running, are:
+slot after an operation that writes the state it reads. That operation is itself held back in the slot after, so a
+second loss to the address rule needs a reserved sweep slot that writes the same state before it. The bounds, with the block running, are:
 
 ==================  ======================  ========================  ===================
 Access              granted by slot         last grant ``S``          ``xack`` rises by
@@ -512,7 +512,7 @@ node state read     8                       ``P + 32``                edge ``P +
 
 A node state read reaches slot 8 when slot 5 is blocked, slot 6 is reserved for a sweep step that writes the same
 state and slot 7 is blocked again. A rate write whose first grant needed the fifth or sixth slot enters its second
-request with the count at 4. The reg_clk figures are in ``interface.rst``.
+request with the count at 4. The ``reg_clk`` figures are in ``interface.rst``.
 
 Operation stages
 ----------------
