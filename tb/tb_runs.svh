@@ -1,13 +1,3 @@
-  // FAST NODES
-  // queue 40 B a cycle, tenant 40 and VP 60 B a cycle, for runs in which no rate may bind
-  function automatic void fast_queue(int q, int weight = 256);
-    set_queue(q, 40.0, 166400, weight);
-    if (!tenant_set[tenant_of(q)])
-      set_tenant(tenant_of(q), 40.0, 63, 0.0, 1, 256);
-    if (!port_set[port_of(q)])
-      set_port(port_of(q), 60.0, 63, 0.0, 1, 256);
-  endfunction
-
   // Delivered bytes a cycle against the configured rate, counted from core cycle 0 when every bucket
   // was empty. A backlogged bucket inside the depth rule ends within about two frames of rate times
   // time, which is under 2% of these runs, so 0.97 to 1.02 of the rate is accepted.
@@ -17,14 +7,6 @@
     $display("MEASURE %s delivers %0.4f of %0.1f B a cycle", what, measured, rate);
     if (measured < 0.97 || measured > 1.02)
       fail($sformatf("%s delivers %0.4f of its rate of %0.1f B a cycle", what, measured, rate));
-  endfunction
-
-  function automatic longint unsigned bytes_of(int first, int last);
-    longint unsigned sum;
-    sum = 0;
-    for (int q = first; q <= last; q++)
-      sum += bytes_since(q);
-    return sum;
   endfunction
 
   // SUSTAINED WORKLOAD

@@ -1,0 +1,476 @@
+  // RATES OF THE WORDS AS WRITTEN
+  function automatic real queue_rate_of(int q);
+    return real'(queue_word0[q][11:0]) * real'(longint'(1) << queue_word0[q][15:12]) / 1048576.0;
+  endfunction
+
+  // committed rate from bits [11:0], excess rate from bits [23:12] of word 0
+  function automatic real node_rate_of(logic [31:0] word0, bit excess);
+    logic [11:0] field;
+    field = excess ? word0[23:12] : word0[11:0];
+    return real'(field[7:0]) * real'(longint'(1) << field[11:8]) / 65536.0;
+  endfunction
+
+  // PHASES
+  // A phase stops its traffic, lets the feedback drain and clears what the port still owes, so that the core reset
+  // of the next phase starts from an idle port.
+  task automatic stop_traffic(int first, int last);
+    for (int q = first; q <= last; q++) begin
+      u_queues.endless[q] = 1'b0;
+      u_queues.backlog[q] = 0;
+    end
+    u_port.returning = 1'b0;
+    cycles(300);
+  endtask
+
+  function automatic void clear_port();
+    u_port.waiting = 0;
+    u_port.returns.delete();
+    u_port.at_block = 0;
+    u_port.stale = 0;
+    u_port.returning = 1'b1;
+  endfunction
+
+  // ACTIVATION STORM
+  // One or two frames at a time to queues that empty again at once, in a rotation over groups, so that an
+  // activation is always waiting at the head of the intake and two in a row never share a group.
+  bit storm_on = 1'b0;
+  int storm_queues [$];
+  int storm_next = 0;
+
+  // A queue is given frames again only once it has emptied and its deactivation has been sent, so that every
+  // burst needs an activation of its own. Only activations are counted against the six words kept waiting, so that
+  // the deactivations of a run of grants are spread between them and never take a service slot's turn at the head.
+  function automatic int waiting_activations();
+    int count;
+    count = 0;
+    foreach (u_queues.commands[i])
+      count += u_queues.commands[i][10];
+    return count;
+  endfunction
+
+  initial forever begin
+    @(negedge clk);
+    if (storm_on && storm_queues.size() > 0 && waiting_activations() < 6) begin
+      for (int tries = 0; tries < storm_queues.size(); tries++) begin
+        int q;
+        q = storm_queues[storm_next];
+        storm_next = (storm_next + 1) % storm_queues.size();
+        if (!u_queues.listed[q] && u_queues.backlog[q] == 0) begin
+          u_queues.add(q, 1 + storm_next % 2);
+          break;
+        end
+      end
+    end
+  end
+
+  // queues 8g and 8g + 2 of tenant g for g = 0 to 31, 64-byte frames
+  function automatic void storm_config();
+    for (int k = 0; k < 2; k++)
+      for (int g = 0; g < 32; g++) begin
+        fast_queue(8 * g + 2 * k);
+        u_queues.set_length(8 * g + 2 * k, 64, 64);
+        storm_queues.push_back(8 * g + 2 * k);
+      end
+  endfunction
+
+  // GRANT LOG
+  int     watched_queue = -1;
+  longint watched_grants [$];          // core cycles of the transfers
+
+  always @(posedge clk)
+    if (gnt_valid === 1'b1 && gnt_ready === 1'b1 && int'(gnt_queue) == watched_queue)
+      watched_grants.push_back(core_cycle(cycle) - 1);
+
+  // REGISTER ACCESS TIMES
+  // reg_clk edges from the edge that raises reg_req to the one at which the requester sees reg_ack, as the
+  // requester counts them. Past the limit the storm is stopped, so that the access can finish.
+  task automatic timed_access(bit write, logic [15:0] address, logic [31:0] data, int unsigned limit,
+                              output logic [31:0] result, output int unsigned edges, output bit timed_out);
+    int unsigned id;
+    int unsigned waited;
+    u_register.slowest = 0;
+    id = u_register.submit(write, address, data);
+    timed_out = 1'b0;
+    waited = 0;
+    while (u_register.finished <= id) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > limit + 2 && !timed_out) begin
+        timed_out = 1'b1;
+        storm_on = 1'b0;
+      end
+    end
+    edges = u_register.slowest;
+    result = u_register.cut[id] ? 32'hdead_dead : u_register.results[id];
+  endtask
+
+  // CASE 1: SIBLINGS THAT RETURN AFTER IDLING
+  // Both siblings send ten frames, B empties, A sends alone until it is the given number of frames ahead, and B
+  // returns. B's share of the next 100 frames is returned. Frames are 1,518 bytes, equal to NOMINAL, so no
+  // correction moves a finish time, and both siblings have an inverse weight of 1,023, so that a frame advances a
+  // finish time by (1,518 * 1,023) >> 8 = 6,066.
+  task automatic sibling_return(int queue_a, int queue_b, int frames_ahead, int credits, output real share_b);
+    longint unsigned base;
+    longint unsigned total;
+    start_clean();
+    clear_port();
+    u_queues.set_length(queue_a, 1518, 1518);
+    u_queues.set_length(queue_b, 1518, 1518);
+    u_queues.keep_full(queue_a);
+    u_queues.add(queue_b, 10);
+    u_port.give(credits);
+    while (u_queues.backlog[queue_b] > 0 || u_queues.listed[queue_b])
+      @(negedge clk);
+
+    base = u_queues.grants[queue_a];
+    while (u_queues.grants[queue_a] - base < frames_ahead)
+      @(negedge clk);
+    note($sformatf("queue %0d returns with queue %0d %0d frames ahead", queue_b, queue_a, frames_ahead));
+
+    window_start();
+    u_queues.keep_full(queue_b);
+    do begin
+      @(negedge clk);
+      total = grants_since(queue_a) + grants_since(queue_b);
+    end while (total < 100);
+    share_b = share(grants_since(queue_b), total);
+    $display("MEASURE queue %0d gets %0d and queue %0d %0d of the first %0d frames after its return", queue_b,
+             grants_since(queue_b), queue_a, grants_since(queue_a), total);
+    stop_traffic(queue_a, queue_a);
+    stop_traffic(queue_b, queue_b);
+  endtask
+
+  // Tenant level: tenants 0 and 1 of VP 0, and 4 and 5 of VP 1, under a VP held to 60 B a cycle, which is what
+  // the two share. The tenants and queues could each take twice that. The tenant finish time is 20 bits wide, so
+  // the compare turns round when A leads by more than 2^19 = 524,288: 66 frames (400,362) stay inside, 99 frames
+  // (600,534) go past.
+  // VP level: VPs 2 and 3, and 4 and 5, each able to send 120 B a cycle, with two credits between them. A credit
+  // comes back about 34 cycles after its grant, so the root has about 89 B a cycle to share. The VP finish time is
+  // 22 bits wide: 248 frames (1,504,368) stay inside 2^21 = 2,097,152, 396 frames (2,402,136) go past.
+  // Once the finish times meet, the siblings alternate frame for frame. The counts of the window then differ by
+  // the picks already charged but not yet granted at its two ends and by the first pick of B, a few frames, so a
+  // share of 0.5 +- 0.05 (five frames of 100) is required.
+  task automatic run_restamp();
+    real shares [4];
+    bit passed;
+    for (int v = 0; v < 2; v++) begin
+      set_port(v, 60.0, 63, 0.0, 1, 256);
+      for (int i = 0; i < 2; i++) begin
+        set_tenant(4 * v + i, 120.0, 63, 0.0, 1, 1023);
+        set_queue(8 * (4 * v + i), 100.0, 262080, 256);
+      end
+    end
+    for (int v = 2; v < 6; v++) begin
+      set_port(v, 120.0, 63, 0.0, 1, 1023);
+      set_tenant(4 * v, 120.0, 63, 0.0, 1, 256);
+      set_queue(32 * v, 100.0, 262080, 256);
+    end
+    program_rates();
+
+    sibling_return(0, 8, 66, 32, shares[0]);
+    sibling_return(32, 40, 99, 32, shares[1]);
+    sibling_return(64, 96, 248, 2, shares[2]);
+    sibling_return(128, 160, 396, 2, shares[3]);
+
+    passed = 1'b1;
+    foreach (shares[i])
+      passed &= shares[i] >= 0.45 && shares[i] <= 0.55;
+    report_case(passed, $sformatf(
+        "share of the returning sibling (0.45 to 0.55): tenant %0.3f, tenant past 2^19 %0.3f, VP %0.3f, VP past 2^21 %0.3f",
+        shares[0], shares[1], shares[2], shares[3]));
+  endtask
+
+  // CASE 2: SLOW BUCKETS REFILLED WHILE OTHERS ARE BUSY
+  // Tenant 1 (B) commits 0.1465 B a cycle, 1 Gb/s, with a CBS of 4,096 bytes (the depth rule asks for 600 + 1,518).
+  // Its sibling tenant 0 (A) commits 40 B a cycle over 1,518-byte frames and runs short all the time, so the
+  // tenant group of VP 0 is stepped every few tens of cycles. VP 0 sends in its excess class alone.
+  // VP 1 (C) commits 0.1465 B a cycle and allows 0.586 in excess, four times as much, each with a bucket of
+  // 4,096 bytes. Its excess runs short after every frame, so C is refilled every few tens of cycles.
+  // B and C send 64-byte frames and are backlogged from cycle 0, when every bucket is empty, so what they send
+  // trails rate * time by the refill still owed (a few hundred cycles at most, under 60 bytes) and what the bucket
+  // holds (under one frame), and leads it by at most one frame: 0.96 to 1.02 of the rate over 60,000 cycles for B
+  // (8,789 bytes), 0.97 to 1.02 for C (43,945 bytes), whose committed share of 0.2 must show.
+  // A's inverse weight of 16 and VP 0's of 64 keep the finish-time gaps to B and C inside the compare windows.
+  task automatic run_slow_refill();
+    longint end_cycle;
+    real rate_b;
+    real rate_c;
+    real ratio_b;
+    real ratio_c;
+    set_port(0, 0.0, 1, 60.0, 63, 64);
+    set_tenant(0, 40.0, 63, 0.0, 1, 16);
+    set_queue(0, 100.0, 262080, 256);
+    set_tenant(1, 0.1465, 2, 0.0, 1, 256);
+    set_queue(8, 8.0, 72000, 256);
+    set_port(1, 0.1465, 1, 0.586, 1, 256);
+    set_tenant(4, 40.0, 63, 0.0, 1, 256);
+    set_queue(32, 8.0, 72000, 256);
+    program_rates();
+    start_clean();
+    keep_queues_full(0, 0, 1518, 1518);
+    keep_queues_full(8, 8, 64, 64);
+    keep_queues_full(32, 32, 64, 64);
+    u_port.give(32);
+    window_start();
+    end_cycle = 60000;
+    until_core_cycle(end_cycle);
+
+    rate_b = node_rate_of(tenant_word0[1], 1'b0);
+    rate_c = node_rate_of(port_word0[1], 1'b0) + node_rate_of(port_word0[1], 1'b1);
+    ratio_b = real'(bytes_since(8)) / real'(end_cycle) / rate_b;
+    ratio_c = real'(bytes_since(32)) / real'(end_cycle) / rate_c;
+    $display("MEASURE tenant 0 sends %0d bytes, tenant 1 %0d of %0.0f, VP 1 %0d of %0.0f", bytes_since(0),
+             bytes_since(8), rate_b * end_cycle, bytes_since(32), rate_c * end_cycle);
+    report_case(ratio_b >= 0.96 && ratio_b <= 1.02 && ratio_c >= 0.97 && ratio_c <= 1.02, $sformatf(
+        "tenant at %0.4f B a cycle beside a busy sibling delivers %0.3f of its rate (0.96 to 1.02), VP at %0.4f + %0.4f delivers %0.3f (0.97 to 1.02)",
+        rate_b, ratio_b, node_rate_of(port_word0[1], 1'b0), node_rate_of(port_word0[1], 1'b1), ratio_c));
+  endtask
+
+  // CASE 3: LONG FRAMES WHOSE CORRECTION MEETS A PASS OF THE SAME GROUP
+  // Queue 0 (X), tenant 4 (Y) and VP 2 (Z) are each held to 8 B a cycle and send 9,018-byte frames, 7,500 bytes
+  // over NOMINAL, while 64-byte traffic on their siblings keeps passes on the same queue group and VP running in
+  // almost every cycle, so that corrections land between the read and the compare of later passes. Each has a high
+  // weight, so that only its rate holds it back. All buckets are empty at cycle 0 and every node is backlogged, so a
+  // node picks only while its tokens are positive, and one pick then drives them below zero until the 7,500-byte
+  // correction lands. What it sends by cycle t is therefore at most rate * t plus the frame picked on the last
+  // positive tokens; two frames (18,036 bytes) are allowed. A lost correction gives 7,500 bytes more.
+  task automatic run_long_correction();
+    longint end_cycle;
+    longint unsigned sent [3];
+    real limits [3];
+    real rates [3];
+    bit passed;
+    set_port(0, 120.0, 63, 0.0, 1, 256);
+    set_tenant(0, 120.0, 63, 0.0, 1, 256);
+    set_queue(0, 8.0, 72000, 16);
+    for (int q = 1; q < 8; q++)
+      set_queue(q, 40.0, 166400, 256);
+    set_port(1, 120.0, 63, 0.0, 1, 256);
+    set_tenant(4, 8.0, 17, 0.0, 1, 16);
+    set_queue(32, 40.0, 166400, 256);
+    for (int t = 5; t < 8; t++) begin
+      set_tenant(t, 120.0, 63, 0.0, 1, 128);
+      set_queue(8 * t, 40.0, 166400, 256);
+    end
+    set_port(2, 8.0, 9, 0.0, 1, 16);
+    set_tenant(8, 120.0, 63, 0.0, 1, 256);
+    set_queue(64, 40.0, 166400, 256);
+    program_rates();
+    start_clean();
+    keep_queues_full(0, 0, 9018, 9018);
+    keep_queues_full(1, 7, 64, 64);
+    keep_queues_full(32, 32, 9018, 9018);
+    for (int t = 5; t < 8; t++)
+      keep_queues_full(8 * t, 8 * t, 64, 64);
+    keep_queues_full(64, 64, 9018, 9018);
+    u_port.give(48);
+    window_start();
+    end_cycle = 40000;
+    until_core_cycle(end_cycle);
+
+    sent[0] = bytes_since(0);
+    sent[1] = bytes_since(32);
+    sent[2] = bytes_since(64);
+    rates[0] = queue_rate_of(0);
+    rates[1] = node_rate_of(tenant_word0[4], 1'b0);
+    rates[2] = node_rate_of(port_word0[2], 1'b0);
+    passed = 1'b1;
+    foreach (sent[i]) begin
+      limits[i] = rates[i] * real'(end_cycle) + 2.0 * 9018.0;
+      passed &= real'(sent[i]) <= limits[i];
+      if (real'(sent[i]) < 0.9 * rates[i] * real'(end_cycle))
+        note($sformatf("node %0d of the three sends only %0d bytes, under 0.9 of its rate", i, sent[i]));
+    end
+    $display("MEASURE siblings send %0d bytes beside queue 0 and %0d beside tenant 4", bytes_of(1, 7),
+             bytes_since(40) + bytes_since(48) + bytes_since(56));
+    report_case(passed, $sformatf(
+        "bytes sent in %0d cycles against rate * t + 18,036: queue %0d of %0.0f, tenant %0d of %0.0f, VP %0d of %0.0f",
+        end_cycle, sent[0], limits[0], sent[1], limits[1], sent[2], limits[2]));
+  endtask
+
+  // CASE 4: AN ACCESS RAISED RIGHT AFTER A REGISTER-DOMAIN RESET
+  // Read A of a queue rate word waits for a service slot behind the activation storm. Once the core has copied it
+  // (two reg_clk cycles after the request rose), reg_rst_n is pulsed for five reg_clk cycles and access B is
+  // submitted at once, so that its request rises as soon as the port leaves reset. The storm stops 200 core cycles
+  // later, which lets A finish after B's request is up. B must be performed and acknowledged as itself: a write is
+  // read back, and a read returns its own data.
+  task automatic run_reset_between_accesses();
+    logic [31:0] word;
+    logic [31:0] expected [3];
+    logic [31:0] found [3];
+    int unsigned edges;
+    int unsigned storm_read;
+    bit timed_out;
+    bit passed;
+    storm_config();
+    program_rates();
+    start_clean();
+    u_port.give(48);
+    storm_on = 1'b1;
+    cycles(2000);
+    timed_access(1'b0, 16'h4000 + 16'(8 * 8), 32'd0, 400, word, storm_read, timed_out);
+    $display("MEASURE a rate read under the storm takes %0d reg_clk cycles%s", storm_read,
+             timed_out ? ", after the storm was stopped" : "");
+    storm_on = 1'b1;
+    cycles(1000);
+
+    expected[0] = 32'd5;
+    expected[1] = 32'h4F47_0001;
+    expected[2] = 32'h0000_0123;
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] data_a;
+      fork
+        read_reg(16'h4000 + 16'(8 * 8), data_a);
+      join_none
+      while (!u_register.requesting())
+        @(negedge clk);
+      repeat (2) @(posedge reg_clk);
+      register_reset();
+      fork
+        begin
+          cycles(200);
+          storm_on = 1'b0;
+        end
+      join_none
+      case (round)
+        0: begin
+          write_reg(SWEEP_INTERVAL, expected[0]);
+          while (storm_on)
+            @(negedge clk);
+          read_reg(SWEEP_INTERVAL, found[0]);
+          write_reg(SWEEP_INTERVAL, 32'd0);
+        end
+        1: begin
+          read_reg(ID, found[1]);
+          while (storm_on)
+            @(negedge clk);
+        end
+        default: begin
+          write_reg(16'h4004 + 16'(8 * 16), expected[2]);
+          while (storm_on)
+            @(negedge clk);
+          read_reg(16'h4004 + 16'(8 * 16), found[2]);
+        end
+      endcase
+      if (found[round] !== expected[round])
+        fail($sformatf("access B of round %0d after the register-domain reset gives %h, expected %h", round,
+                       found[round], expected[round]));
+      storm_on = 1'b1;
+      cycles(1000);
+    end
+    storm_on = 1'b0;
+    report_case(found[0] === expected[0] && found[1] === expected[1] && found[2] === expected[2], $sformatf(
+        "write SWEEP_INTERVAL reads back %h (%h), read ID gives %h (%h), rate write reads back %h (%h)",
+        found[0], expected[0], found[1], expected[1], found[2], expected[2]));
+  endtask
+
+  // CASE 5: A SLOW QUEUE WITH SMALL FRAMES
+  // Queue 800 (group 100) at 0.147 B a cycle, 1 Gb/s, with a depth of 31 units (1,984 bytes), is the only active
+  // queue of its tenant and is backlogged with 64-byte frames. The activation storm fills the service slots, and
+  // queue 8g + 1 of each of its 32 groups is held to 0.5 B a cycle with 1,518-byte frames, so that those groups
+  // are flagged nearly all the time and the sweep reaches group 100 only every several hundred cycles.
+  // After each refill the queue sends what it was given in 64-byte frames, each charged 1,518 bytes and refunded
+  // 1,454, and stops within 64 bytes of zero tokens. The bytes granted from the start of one burst to the start of
+  // a later one therefore equal the refills in between to within 64 bytes and the rate of a few cycles of pick
+  // delay, under 2% over ten bursts. At least 0.97 of the rate is required.
+  task automatic run_refund_ready();
+    longint starts [$];
+    longint unsigned bytes_between;
+    longint first;
+    longint last;
+    real rate;
+    real ratio;
+    storm_config();
+    for (int g = 0; g < 32; g++) begin
+      set_queue(8 * g + 1, 0.5, 5632, 256);
+      u_queues.set_length(8 * g + 1, 1518, 1518);
+    end
+    set_queue(800, 0.147, 1970, 256);
+    set_tenant(100, 40.0, 63, 0.0, 1, 256);
+    set_port(25, 60.0, 63, 0.0, 1, 256);
+    program_rates();
+    start_clean();
+    for (int g = 0; g < 32; g++)
+      u_queues.keep_full(8 * g + 1);
+    keep_queues_full(800, 800, 64, 64);
+    watched_queue = 800;
+    u_port.give(48);
+    storm_on = 1'b1;
+    until_core_cycle(40000);
+    storm_on = 1'b0;
+
+    // a grant more than 150 cycles after the one before starts a burst
+    for (int i = 0; i < watched_grants.size(); i++)
+      if (i == 0 || watched_grants[i] - watched_grants[i - 1] > 150)
+        starts.push_back(watched_grants[i]);
+    rate = queue_rate_of(800);
+    if (starts.size() < 12) begin
+      report_case(1'b0, $sformatf("only %0d bursts of queue 800 in 40,000 cycles, %0d grants", starts.size(),
+                                  watched_grants.size()));
+      return;
+    end
+    first = starts[1];
+    last = starts[starts.size() - 1];
+    bytes_between = 0;
+    foreach (watched_grants[i])
+      if (watched_grants[i] >= first && watched_grants[i] < last)
+        bytes_between += 64;
+    ratio = real'(bytes_between) / (real'(last - first) * rate);
+    $display("MEASURE queue 800: %0d grants in %0d bursts, %0d bytes from cycle %0d to %0d", watched_grants.size(),
+             starts.size(), bytes_between, first, last);
+    report_case(ratio >= 0.97, $sformatf(
+        "queue at %0.4f B a cycle with 64-byte frames delivers %0.3f of its rate (at least 0.97) over %0d refills",
+        rate, ratio, starts.size() - 2));
+  endtask
+
+  // CASE 6: REGISTER WRITES UNDER SUSTAINED ACTIVATIONS
+  // Eight writes to a queue rate word, each two service slots, while the activation storm keeps an activation
+  // waiting in every service slot. The bound, counted from the reg_clk edge that raises reg_req to the edge at
+  // which the requester sees reg_ack, follows from a register access that has waited four service slots taking
+  // the next slot not reserved for the sweep, so that it is granted in its fifth or sixth service slot:
+  // * reg_req is sampled at the next edge, which raises the request into the core: 1 reg_clk cycle;
+  // * two clk flip-flops see it in at most 3 core cycles, it is accepted, the next cycle performs it and the
+  //   service request rises at the edge after that: 2 cycles;
+  // * the first slot comes within 3 cycles and the sixth 20 cycles later, for the read and again for the write,
+  //   whose request rises 4 cycles after the first slot: 23 + 4 + 23 cycles;
+  // * reg_ack's source rises at the edge after the write slot: 1 cycle;
+  // so 56 core cycles (65.9 ns) after the request rose into the core. Two reg_clk flip-flops then take up to
+  // 20 ns, reg_ack rises at the next edge and the requester sees it at the one after: 1 + 9 + 1 = 11 reg_clk
+  // cycles, and 12 are allowed. A write with no activation waiting takes 7.
+  task automatic run_register_starvation();
+    logic [31:0] word;
+    int unsigned edges;
+    int unsigned slowest;
+    int unsigned total;
+    int unsigned done;
+    bit timed_out;
+    bit passed;
+    storm_config();
+    program_rates();
+    start_clean();
+    u_port.give(48);
+    timed_access(1'b1, 16'h4000 + 16'(8 * 8), queue_word0[8], 2000, word, edges, timed_out);
+    $display("MEASURE a rate write with no activation waiting takes %0d reg_clk cycles", edges);
+
+    storm_on = 1'b1;
+    cycles(2000);
+    slowest = 0;
+    total = 0;
+    done = 0;
+    timed_out = 1'b0;
+    for (int i = 0; i < 8 && !timed_out; i++) begin
+      timed_access(1'b1, 16'h4000 + 16'(8 * 8), queue_word0[8], 300, word, edges, timed_out);
+      $display("MEASURE rate write %0d under the storm: %0d reg_clk cycles%s", i, edges,
+               timed_out ? ", after the storm was stopped at 300" : "");
+      if (edges > slowest)
+        slowest = edges;
+      total += edges;
+      done++;
+      cycles(100);
+    end
+    storm_on = 1'b0;
+    passed = !timed_out && slowest <= 12;
+    report_case(passed, $sformatf("%0d rate writes under sustained activations: slowest %0d reg_clk cycles, mean %0.1f (at most 12)%s",
+                                  done, slowest, real'(total) / real'(done),
+                                  timed_out ? ", one not acknowledged within 300" : ""));
+  endtask
