@@ -81,6 +81,13 @@
     if (gnt_valid === 1'b1 && gnt_ready === 1'b1 && int'(gnt_queue) == watched_queue)
       watched_grants.push_back(core_cycle(cycle) - 1);
 
+  // A conditional string of its own, because the simulator pads both arms of ?: to one width.
+  function automatic string suffix(bit condition, string text);
+    if (condition)
+      return text;
+    return "";
+  endfunction
+
   // REGISTER ACCESS TIMES
   // reg_clk edges from the edge that raises reg_req to the one at which the requester sees reg_ack, as the
   // requester counts them. Past the limit the storm is stopped, so that the access can finish.
@@ -309,8 +316,8 @@
     storm_on = 1'b1;
     cycles(2000);
     timed_access(1'b0, 16'h4000 + 16'(8 * 8), 32'd0, 400, word, storm_read, timed_out);
-    $display("MEASURE a rate read under the storm takes %0d reg_clk cycles%s", storm_read,
-             timed_out ? ", after the storm was stopped" : "");
+    $display("MEASURE a rate read under the storm takes %0d reg_clk cycles%s", storm_read, suffix(timed_out,
+             ", after the storm was stopped"));
     storm_on = 1'b1;
     cycles(1000);
 
@@ -460,8 +467,8 @@
     timed_out = 1'b0;
     for (int i = 0; i < 8 && !timed_out; i++) begin
       timed_access(1'b1, 16'h4000 + 16'(8 * 8), queue_word0[8], 300, word, edges, timed_out);
-      $display("MEASURE rate write %0d under the storm: %0d reg_clk cycles%s", i, edges,
-               timed_out ? ", after the storm was stopped at 300" : "");
+      $display("MEASURE rate write %0d under the storm: %0d reg_clk cycles%s", i, edges, suffix(timed_out,
+               ", after the storm was stopped at 300"));
       if (edges > slowest)
         slowest = edges;
       total += edges;
@@ -472,5 +479,5 @@
     passed = !timed_out && slowest <= 12;
     report_case(passed, $sformatf("%0d rate writes under sustained activations: slowest %0d reg_clk cycles, mean %0.1f (at most 12)%s",
                                   done, slowest, real'(total) / real'(done),
-                                  timed_out ? ", one not acknowledged within 300" : ""));
+                                  suffix(timed_out, ", one not acknowledged within 300")));
   endtask
