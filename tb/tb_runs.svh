@@ -10,9 +10,17 @@
   endfunction
 
   // SUSTAINED WORKLOAD
+  // The full-load window is the 1,000 cycles that give the grant figure. The idle window follows with the link
+  // up and every queue empty: each queue is deactivated, the frames still owed are dropped, and the port keeps
+  // returning the credits of the frames that were sent. It starts 2,000 cycles after the last deactivation, when
+  // the refills of the short buckets are done and the sweep walks its round-robin steps alone.
   task automatic run_workload();
     longint unsigned counted;
     longint unsigned figure;
+    realtime full_load_from;
+    realtime full_load_to;
+    realtime idle_from;
+    realtime idle_to;
     for (int q = 0; q < QUEUES; q++)
       open_queue(q);
     program_rates();
@@ -23,13 +31,38 @@
       @(negedge clk);
     cycles(1000);
     counted = grants;
+    full_load_from = $realtime;
     cycles(1000);
+    full_load_to = $realtime;
     figure = grants - counted;
     $display("FIGURE grants_per_kcycle %0d", figure);
     if (figure < 750)
       fail($sformatf("sustained workload gives %0d grants in 1,000 cycles, the specification states 750", figure));
     if (u_fetch.late > 0)
       fail("feedback later than 16 cycles in the sustained workload");
+
+    // idle window
+    for (int q = 0; q < QUEUES; q++) begin
+      u_queues.endless[q] = 1'b0;
+      u_queues.backlog[q] = 0;
+      u_queues.listed[q] = 1'b0;
+      u_queues.send_raw(activation_word(q, 1'b0));
+    end
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(2000);
+    counted = grants;
+    idle_from = $realtime;
+    cycles(1000);
+    idle_to = $realtime;
+    if (grants != counted || gnt_valid !== 1'b0)
+      fail($sformatf("%0d grants in the idle window, where every queue is inactive", grants - counted));
+    if (u_fetch.pending() > 0 || !u_port.idle())
+      fail("feedback or credits still due in the idle window");
+    $display("FIGURE full_load_from_ns %0.3f", full_load_from);
+    $display("FIGURE full_load_to_ns %0.3f", full_load_to);
+    $display("FIGURE idle_from_ns %0.3f", idle_from);
+    $display("FIGURE idle_to_ns %0.3f", idle_to);
   endtask
 
   // CREDIT TO GRANT LATENCY
