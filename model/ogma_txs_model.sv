@@ -88,8 +88,19 @@ module ogma_txs_model #(
     return sum > depth ? depth : int'(sum);
   endfunction
 
-  function automatic int refill_increase(int mantissa, int exponent, int elapsed, int shift);
-    return int'(((longint'(mantissa) * longint'(elapsed)) << exponent) >>> shift);
+  // Tenant and VP refills carry the fraction below one token unit: the increase is
+  // floor(r * (stamp + elapsed)) - floor(r * stamp), with the old stamp taken as it is stored.
+  function automatic int carried_increase(int mantissa, int exponent, int stamp, int elapsed, int shift);
+    longint rate;
+    rate = longint'(mantissa) << exponent;
+    return int'(((rate * (longint'(stamp) + elapsed)) >>> shift) - ((rate * longint'(stamp)) >>> shift));
+  endfunction
+
+  function automatic int carried_refill(int tokens, int mantissa, int exponent, int stamp, int elapsed, int shift,
+                                        int depth);
+    longint sum;
+    sum = longint'(tokens) + carried_increase(mantissa, exponent, stamp, elapsed, shift);
+    return sum > depth ? depth : int'(sum);
   endfunction
 
   function automatic int elapsed_since(longint now, int stamp);
@@ -995,8 +1006,8 @@ module ogma_txs_model #(
         v = p_port[i];
         field = p_vrate[i];
         elapsed = elapsed_since(p_root[i] + 1, p_vs[i]);
-        p_vc[i] = refill(p_vc[i], n_cmant(field), n_cexp(field), elapsed, 16, n_cbs(field) * 4096);
-        p_ve[i] = refill(p_ve[i], n_emant(field), n_eexp(field), elapsed, 16, n_ebs(field) * 4096);
+        p_vc[i] = carried_refill(p_vc[i], n_cmant(field), n_cexp(field), p_vs[i], elapsed, 16, n_cbs(field) * 4096);
+        p_ve[i] = carried_refill(p_ve[i], n_emant(field), n_eexp(field), p_vs[i], elapsed, 16, n_ebs(field) * 4096);
         p_vs[i] = wrap(p_root[i] + 1, 16);
 
         // a tenant-group step on this VP that read before this pass and writes after it
@@ -1079,8 +1090,10 @@ module ogma_txs_model #(
         int elapsed;
         elapsed = elapsed_since(o_slot[o] + 1, vmem_tgstamp_read[o]);
         for (int s = 0; s < 4; s++) begin
-          o_tinc_c[o][s] = refill_increase(n_cmant(o_trate[o][s]), n_cexp(o_trate[o][s]), elapsed, 21);
-          o_tinc_e[o][s] = refill_increase(n_emant(o_trate[o][s]), n_eexp(o_trate[o][s]), elapsed, 21);
+          o_tinc_c[o][s] = carried_increase(n_cmant(o_trate[o][s]), n_cexp(o_trate[o][s]), vmem_tgstamp_read[o],
+                                            elapsed, 21);
+          o_tinc_e[o][s] = carried_increase(n_emant(o_trate[o][s]), n_eexp(o_trate[o][s]), vmem_tgstamp_read[o],
+                                            elapsed, 21);
         end
       end
     end
@@ -1693,8 +1706,8 @@ module ogma_txs_model #(
         if (!vc_valid[g]) begin
           int elapsed;
           elapsed = elapsed_since(stamp_cycle, o_vs[o]);
-          c = refill(o_vc[o], n_cmant(field), n_cexp(field), elapsed, 16, n_cbs(field) * 4096);
-          e = refill(o_ve[o], n_emant(field), n_eexp(field), elapsed, 16, n_ebs(field) * 4096);
+          c = carried_refill(o_vc[o], n_cmant(field), n_cexp(field), o_vs[o], elapsed, 16, n_cbs(field) * 4096);
+          e = carried_refill(o_ve[o], n_emant(field), n_eexp(field), o_vs[o], elapsed, 16, n_ebs(field) * 4096);
           f = o_vf[o];
           vmem_c[g] = c;
           vmem_e[g] = e;

@@ -225,6 +225,8 @@ module tenant_pass (
   logic             t3_step;
   logic [4:0]       t3_vp;
   logic [15:0]      t3_elapsed;
+  logic [3:0][1:0][20:0] fraction;      // of tgstamp, from the read data
+  logic [3:0][1:0][20:0] t3_fraction;
   logic [3:0][45:0] t3_state;
   logic [3:0][45:0] t3_rate;
   logic             t3_clk;
@@ -248,6 +250,7 @@ module tenant_pass (
     t3_step <= t2_step;
     t3_vp <= t2_vp;
     t3_elapsed <= t2_stamp - tgstamp;
+    t3_fraction <= fraction;
     t3_state <= tstate_read_data;
     t3_rate <= trate_read_data;
   end
@@ -267,10 +270,16 @@ module tenant_pass (
       refill #(
         .MANTISSA (8),
         .SHIFT    (21),
-        .TOKENS   (13)
+        .TOKENS   (13),
+        .CARRY    (1'b1)
       ) u_refill (
         .mantissa     (t3_rate[j][12*b +: 8]),
         .elapsed      (t3_elapsed),
+        .stamp_mantissa (trate_read_data[j][12*b +: 8]),
+        .stamp_exponent (trate_read_data[j][12*b + 8 +: 4]),
+        .stamp          (tgstamp),
+        .fraction       (fraction[j][b]),
+        .fraction_used  (t3_fraction[j][b]),
         .product      (product),
         .product_used (product),
         .exponent     (t3_rate[j][12*b + 8 +: 4]),
