@@ -290,20 +290,49 @@ The pick charges ``len = NOMINAL``. Token counts saturate at their lower limit. 
 Refill
 ======
 
-Refill adds ``rate * elapsed`` to a bucket and clamps it at the bucket depth:
-``tokens' = min(tokens + inc, depth)``, where ``inc`` is computed with a mantissa-by-elapsed product and a shift.
-``elapsed`` is ``(stamp_new - stamp_old) mod 65536`` in cycles.
+Refill adds the rate times the elapsed time to a bucket and clamps it at the bucket depth:
+``tokens' = min(tokens + inc, depth)``. The rate is ``r = m * 2^e``, ``elapsed`` is ``(stamp_new - stamp_old) mod
+65536`` in cycles, ``s`` is ``stamp_old`` as stored (0 to 65,535), and ``k`` (13, 21 or 16) is the shift from rate
+units times cycles to token units.
 
-=========  =============================================  ================================  ======================
-Level      Rate unit                                      ``inc`` in token units            Depth in token units
-=========  =============================================  ================================  ======================
-queue      ``m * 2^e`` in 2^-20 byte per cycle            ``(m * elapsed * 2^e) >> 13``     ``D * 8192``
-tenant     ``m * 2^e`` in 2^-16 byte per cycle            ``(m * elapsed * 2^e) >> 21``     ``B * 64``
-VP         ``m * 2^e`` in 2^-16 byte per cycle            ``(m * elapsed * 2^e) >> 16``     ``B * 4096``
-=========  =============================================  ================================  ======================
+=========  ====================================  ==================================================  ====================
+Level      Rate unit                             ``inc`` in token units                              Depth in token units
+=========  ====================================  ==================================================  ====================
+queue      ``m * 2^e`` in 2^-20 byte per cycle   ``(r * elapsed) >> 13``                             ``D * 8192``
+tenant     ``m * 2^e`` in 2^-16 byte per cycle   ``((r * (s + elapsed)) >> 21) - ((r * s) >> 21)``   ``B * 64``
+VP         ``m * 2^e`` in 2^-16 byte per cycle   ``((r * (s + elapsed)) >> 16) - ((r * s) >> 16)``   ``B * 4096``
+=========  ====================================  ==================================================  ====================
 
-The sum is formed wide enough not to overflow before the clamp. The fraction below one token unit is dropped at every
-refill.
+``s + elapsed`` is not wrapped. The sum is formed wide enough not to overflow before the clamp.
+
+Fraction carry
+--------------
+
+At the tenant and VP level a refill carries the fraction below one token unit on to the next refill of the same bucket
+instead of dropping it. The increments of successive refills telescope, so a bucket refilled from time ``t0`` to
+``t1`` at one rate, within one turn of the time base, receives ``((r * t1) >> k) - ((r * t0) >> k)`` units however
+often it is refilled. A slow bucket can be refilled every few cycles. The sweep steps a flagged group every few
+service slots, and the stamp that the eight buckets of a tenant group share moves whenever a faster sibling recovers.
+Dropping the fraction at every refill gave a 1 Gb/s tenant (0.147 byte a cycle) behind a busy sibling no service at
+all, and the 1 Gb/s committed bucket of a VP whose excess class was busy 0.72 of its rate.
+
+The stamp is 16 bits, so ``s`` restarts from a value 65,536 lower after a wrap of the time base, and a change of
+rate starts from a new fraction. Each of these can move the total by less than one token unit, either way:
+
+* VP: a wrap changes nothing, because ``r * 65536 / 2^16 = m * 2^e`` is a whole number of bytes;
+* tenant: a wrap changes nothing when ``e >= 5``, as for every rate of 0.0625 byte a cycle (425 Mb/s) and above in
+  the customary coding with the smallest exponent. A slower rate can gain or lose less than 32 bytes per 65,536
+  cycles, under 3.4 Mb/s;
+* a rate write moves the total by less than one unit of the level, once.
+
+The fraction of ``r * s`` below one unit, taken before the exponent's shift, is the low ``k - e`` bits of ``m * s``.
+It is formed from the read data in ``R + 2`` (``S + 2``) and registered, and ``R + 3`` (``S + 3``) adds it into the
+product ``m * elapsed`` ahead of the shift. The pass and sweep timing is unchanged.
+
+The queue level keeps dropping the fraction, because its unit of 1/128 byte is small. A refill that is written
+loses less than 1/128 byte. Service operations write a queue's refill at most once per service slot, which bounds
+that loss at 1/512 byte a cycle (13.3 Mb/s at 850 MHz, 1.3% of a 1 Gb/s queue in the worst case and half that on
+average), and a pass writes one at most once per pick, less than 0.013% of a 64-byte frame.
 
 Who refills
 -----------
@@ -531,9 +560,9 @@ The sweep walks 192 groups: queue groups 0 to 127, tenant groups 128 to 159 and 
   would rise above 0, and the elapsed time is below 32,768 cycles. It then writes nothing: no tenant word, no cache
   entry and no ``tgstamp``, so the refill owed keeps growing. ``tpos`` is refreshed from the unchanged buckets, and
   the group's flag is set again at ``W + 1`` because a short bucket remains. Short and positive are judged on the
-  buckets as they stand in ``W`` (cached tenants from their entries, the others from the snapshot). Without this
-  rule a short tenant, whose group the sweep steps every few tens of cycles, lost the fraction below one 32-byte
-  unit at every step and delivered 0.95 of its rate; now it loses at most one unit each time it recovers.
+  buckets as they stand in ``W`` (cached tenants from their entries, the others from the snapshot). Since refills
+  carry their fraction (see `Fraction carry`_), a held step loses nothing, and it saves the writes of a step after
+  which every short bucket would still be short.
 * VP step: refills an uncached VP with ``stamp_new = S + 1`` and writes it, and refreshes its key. A cached VP gets
   no update and its key is refreshed from the entry.
 
