@@ -492,11 +492,7 @@ module queue_pass #(
     ) u_refill (
       .mantissa     (s7_assign_mantissa[i]),
       .elapsed      (s7_assign_elapsed[i]),
-      .stamp_mantissa ('0),
-      .stamp_exponent ('0),
-      .stamp          ('0),
-      .fraction       (),
-      .fraction_used  ('0),
+      .stamp_new    ('0),
       .product      (product),
       .product_used (s8_product[i]),
       .exponent  (unit_exponent[i]),

@@ -8,62 +8,63 @@ module refill #(
 ) (
   input  logic [MANTISSA-1:0]      mantissa,
   input  logic [15:0]              elapsed,
-  input  logic [MANTISSA-1:0]      stamp_mantissa, // rate and old stamp as read, a stage ahead, used with CARRY
-  input  logic [3:0]               stamp_exponent,
-  input  logic [15:0]              stamp,
-  output logic [SHIFT-1:0]         fraction,
-  input  logic [SHIFT-1:0]         fraction_used,  // registered copy of the fraction
+  input  logic [16:0]              stamp_new,     // old stamp plus elapsed time, not wrapped, used with CARRY
   output logic [MANTISSA+15:0]     product,
   input  logic [MANTISSA+15:0]     product_used,  // the product, or its registered copy
   input  logic [3:0]               exponent,
   input  logic signed [TOKENS-1:0] tokens,
   input  logic [TOKENS-2:0]        depth,         // bucket depth in token units
-  output logic [TOKENS:0]          increment,     // saturated at 2^TOKENS
+  output logic [TOKENS:0]          increment,     // at most 2^TOKENS + 1
   output logic signed [TOKENS-1:0] refilled
 );
 
   localparam int PRODUCT = MANTISSA + 16;
-  localparam int WIDE = PRODUCT + 16;
+  localparam int WIDE = PRODUCT + 15;
 
   // PRODUCT
   assign product = PRODUCT'(mantissa) * PRODUCT'(elapsed);
 
-  // FRACTION OF THE OLD STAMP
-  // The increment is floor(r * (stamp + elapsed)) - floor(r * stamp) in token units, so a refill passes the
-  // fraction it drops on to the next one. With r = m * 2^e, the fraction of r * stamp before the exponent's shift
-  // is the low SHIFT - e bits of m * stamp. It is formed from the read data a stage ahead, so the refill stage only
-  // adds it into the elapsed-time product.
-  if (CARRY) begin : g_carry
-    logic [PRODUCT-1:0] stamp_product;
+  // CARRY OF THE FRACTION
+  // The increment is floor(r * stamp_new) - floor(r * stamp_old) in token units, so a refill passes the fraction
+  // it drops on to the next one. With r = m * 2^e and N = 2^(SHIFT - e), that is floor(m * elapsed / N) plus a
+  // carry, which is set when (m * stamp_new) mod N is below (m * elapsed) mod N. Only the low bits of the stamp
+  // product are formed, beside the elapsed-time product, and the carry enters the token sum as a carry in.
+  logic carry;
 
-    assign stamp_product = PRODUCT'(stamp_mantissa) * PRODUCT'(stamp);
-    assign fraction = stamp_product[SHIFT-1:0] & ({SHIFT{1'b1}} >> stamp_exponent);
+  if (CARRY) begin : g_carry
+    logic [SHIFT-1:0] mask;
+    logic [SHIFT-1:0] stamp_low;
+
+    assign mask = {SHIFT{1'b1}} >> exponent;
+    assign stamp_low = SHIFT'(mantissa) * SHIFT'(stamp_new);
+    assign carry = (stamp_low & mask) < (product_used[SHIFT-1:0] & mask);
   end
   else begin : g_drop
-    assign fraction = '0;
+    assign carry = 1'b0;
   end
 
   // SHIFT AND SATURATE
-  // The increment is cut at 2^TOKENS: any larger one already clamps the sum at the depth.
-  logic [PRODUCT:0] carried;
+  // The whole units are cut at 2^TOKENS: any more already clamp the sum at the depth.
   logic [WIDE-1:0]  shifted;
   logic [WIDE-1:0]  scaled;
+  logic [TOKENS:0]  whole;
 
-  assign carried = (PRODUCT+1)'(product_used) + (PRODUCT+1)'(fraction_used);
-  assign shifted = WIDE'(carried) << exponent;
+  assign shifted = WIDE'(product_used) << exponent;
   assign scaled = shifted >> SHIFT;
 
   always_comb begin
     if (scaled >= WIDE'(1) << TOKENS)
-      increment = (TOKENS+1)'(1) << TOKENS;
+      whole = (TOKENS+1)'(1) << TOKENS;
     else
-      increment = scaled[TOKENS:0];
+      whole = scaled[TOKENS:0];
   end
+
+  assign increment = whole + (TOKENS+1)'(carry);
 
   // ADD AND CLAMP
   logic signed [TOKENS+1:0] sum;
 
-  assign sum = (TOKENS+2)'(tokens) + $signed({1'b0, increment});
+  assign sum = (TOKENS+2)'(tokens) + $signed({1'b0, whole}) + $signed((TOKENS+2)'(carry));
 
   always_comb begin
     if (sum > $signed((TOKENS+2)'(depth)))

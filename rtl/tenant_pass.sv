@@ -225,8 +225,7 @@ module tenant_pass (
   logic             t3_step;
   logic [4:0]       t3_vp;
   logic [15:0]      t3_elapsed;
-  logic [3:0][1:0][20:0] fraction;      // of tgstamp, from the read data
-  logic [3:0][1:0][20:0] t3_fraction;
+  logic [16:0]      t3_stamp_new;      // tgstamp plus the elapsed time, not wrapped
   logic [3:0][45:0] t3_state;
   logic [3:0][45:0] t3_rate;
   logic             t3_clk;
@@ -250,7 +249,7 @@ module tenant_pass (
     t3_step <= t2_step;
     t3_vp <= t2_vp;
     t3_elapsed <= t2_stamp - tgstamp;
-    t3_fraction <= fraction;
+    t3_stamp_new <= {t2_stamp < tgstamp, t2_stamp};
     t3_state <= tstate_read_data;
     t3_rate <= trate_read_data;
   end
@@ -275,11 +274,7 @@ module tenant_pass (
       ) u_refill (
         .mantissa     (t3_rate[j][12*b +: 8]),
         .elapsed      (t3_elapsed),
-        .stamp_mantissa (trate_read_data[j][12*b +: 8]),
-        .stamp_exponent (trate_read_data[j][12*b + 8 +: 4]),
-        .stamp          (tgstamp),
-        .fraction       (fraction[j][b]),
-        .fraction_used  (t3_fraction[j][b]),
+        .stamp_new    (t3_stamp_new),
         .product      (product),
         .product_used (product),
         .exponent     (t3_rate[j][12*b + 8 +: 4]),

@@ -225,13 +225,11 @@ module vp_pass (
   logic [4:0]  t3_vp;
   logic [15:0] t3_stamp;
   logic [15:0] t3_elapsed;
-  logic [1:0][15:0] t3_fraction;
   logic [45:0] t3_word_a;
   logic [13:0] t3_finish_high;
   logic [45:0] t3_rate;
   logic        t3_clk;
   logic        t2_forward;
-  logic [1:0][15:0] fraction;           // of the old stamp, from the read data
 
   assign t2_forward = t2_valid && (t2_pass || t2_step || t2_tenant_step);
 
@@ -256,7 +254,6 @@ module vp_pass (
     t3_vp <= t2_vp;
     t3_stamp <= t2_stamp;
     t3_elapsed <= t2_stamp - vstate_read_data[1][29:14];
-    t3_fraction <= fraction;
     t3_word_a <= vstate_read_data[0];
     t3_finish_high <= vstate_read_data[1][13:0];
     t3_rate <= vrate_read_data;
@@ -276,11 +273,7 @@ module vp_pass (
     ) u_refill (
       .mantissa     (t3_rate[12*b +: 8]),
       .elapsed      (t3_elapsed),
-      .stamp_mantissa (vrate_read_data[12*b +: 8]),
-      .stamp_exponent (vrate_read_data[12*b + 8 +: 4]),
-      .stamp          (vstate_read_data[1][29:14]),
-      .fraction       (fraction[b]),
-      .fraction_used  (t3_fraction[b]),
+      .stamp_new    ({1'b0, t3_stamp}),   // the carry needs only the low 16 bits
       .product      (product),
       .product_used (product),
       .exponent     (t3_rate[12*b + 8 +: 4]),
