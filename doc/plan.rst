@@ -325,9 +325,11 @@ rate starts from a new fraction. Each of these can move the total by less than o
   cycles, under 3.4 Mb/s;
 * a rate write moves the total by less than one unit of the level, once.
 
-The fraction of ``r * s`` below one unit, taken before the exponent's shift, is the low ``k - e`` bits of ``m * s``.
-It is formed from the read data in ``R + 2`` (``S + 2``) and registered, and ``R + 3`` (``S + 3``) adds it into the
-product ``m * elapsed`` ahead of the shift. The pass and sweep timing is unchanged.
+With ``N = 2^(k - e)``, the increment equals ``floor(m * elapsed / N)`` plus a carry, which is 1 when
+``(m * (s + elapsed)) mod N`` is below ``(m * elapsed) mod N``. The refill stage (``R + 3``, ``S + 3``) forms only
+the low ``k`` bits of the second product, beside the elapsed-time product. The VP level adds the carry into the token
+sum as a carry in, and the tenant level into the increment that the step records, so the stages are unchanged. The low 16 bits of ``s + elapsed`` are ``stamp_new``, and bit 16 (set when
+``stamp_new`` is below ``s``) matters only at the tenant level.
 
 The queue level keeps dropping the fraction, because its unit of 1/128 byte is small. A refill that is written
 loses less than 1/128 byte. Service operations write a queue's refill at most once per service slot, which bounds
