@@ -492,6 +492,7 @@ module queue_pass #(
     ) u_refill (
       .mantissa     (s7_assign_mantissa[i]),
       .elapsed      (s7_assign_elapsed[i]),
+      .stamp_new    ('0),
       .product      (product),
       .product_used (s8_product[i]),
       .exponent  (unit_exponent[i]),

@@ -268,10 +268,12 @@ module vp_pass (
     refill #(
       .MANTISSA (8),
       .SHIFT    (16),
-      .TOKENS   (19)
+      .TOKENS   (19),
+      .CARRY    (1'b1)
     ) u_refill (
       .mantissa     (t3_rate[12*b +: 8]),
       .elapsed      (t3_elapsed),
+      .stamp_new    ({1'b0, t3_stamp}),   // the carry needs only the low 16 bits
       .product      (product),
       .product_used (product),
       .exponent     (t3_rate[12*b + 8 +: 4]),
