@@ -81,12 +81,6 @@ modes = ["func"]
 reason = "asynchronous resets, each synchronized by two plain flops in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are links of the chains and take scan data through their muxes"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.xreq*", "u_reg_file.xack*"]
 reason = "four-phase request and acknowledge, each through a sync_bits of the receiving domain"
