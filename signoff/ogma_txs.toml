@@ -1,5 +1,7 @@
 include = "signoff/ogma_txs.limits.toml"
 design = "design.json"
+# Timing of the routed block at the slow corner takes over an hour on this machine.
+patience = 3
 
 [files]
 synth = "build/synth/ogma_txs.v"
