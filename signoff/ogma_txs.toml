@@ -1,5 +1,7 @@
 include = "signoff/ogma_txs.limits.toml"
 design = "design.json"
+# Timing of the routed block at the slow corner takes over an hour on this machine.
+patience = 3
 
 [files]
 synth = "build/synth/ogma_txs.v"
@@ -89,12 +91,6 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronized by two plain flops in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are links of the chains and take scan data through their muxes"
 
 [[crossing]]
 scheme = "synchroniser"
