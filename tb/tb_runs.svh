@@ -741,3 +741,70 @@
     end
   endtask
 
+
+  // RETURN AFTER IDLING
+  // A tenant and then a VP idle while their sibling is served, and must share equally with it once
+  // back. The second idle of each is long enough for the sibling's finish time to move more than
+  // half the compare range, 2^19 at the tenant level and 2^21 at the VP level.
+  task automatic idle_while(int quiet, int busy, int unsigned busy_grants);
+    longint unsigned start;
+    u_queues.endless[quiet] = 1'b0;
+    u_queues.backlog[quiet] = 1;
+    while (u_queues.backlog[quiet] > 0 || !u_queues.quiet())
+      @(negedge clk);
+    start = u_queues.grants[busy];
+    while (u_queues.grants[busy] < start + busy_grants)
+      @(negedge clk);
+  endtask
+
+  task automatic expect_return(string what, int back, int other, int unsigned window);
+    longint unsigned back_start;
+    longint unsigned other_start;
+    longint unsigned back_grants;
+    back_start = u_queues.grants[back];
+    other_start = u_queues.grants[other];
+    u_queues.keep_full(back);
+    while (u_queues.grants[back] + u_queues.grants[other] < back_start + other_start + window)
+      @(negedge clk);
+    back_grants = u_queues.grants[back] - back_start;
+    expect_share(what, share(back_grants, window), 0.5, 0.1);
+  endtask
+
+  task automatic run_return();
+    // 128-byte frames at an inverse weight of 1,020: finish increments of 510 a frame at every level, and
+    // rates that never bind
+    set_port(0, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(0, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(1, 120.0, 63, 0.0, 1, 1020);
+    set_queue(0, 120.0, 262080, 256);
+    set_queue(8, 120.0, 262080, 256);
+    set_port(1, 120.0, 63, 0.0, 1, 1020);
+    set_port(2, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(4, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(8, 120.0, 63, 0.0, 1, 1020);
+    set_queue(32, 120.0, 262080, 256);
+    set_queue(64, 120.0, 262080, 256);
+    program_rates();
+    start_clean(128);
+    u_port.give(32);
+
+    // tenant 1 idles for 300 and then 1,500 frames of tenant 0
+    keep_queues_full(0, 0, 128, 128);
+    keep_queues_full(8, 8, 128, 128);
+    cycles(500);
+    idle_while(8, 0, 300);
+    expect_return("tenant 1 grant share after 300 frames idle", 8, 0, 200);
+    idle_while(8, 0, 1500);
+    expect_return("tenant 1 grant share after 1,500 frames idle, past the window", 8, 0, 200);
+
+    // VP 2 idles for 1,500 and then 5,000 frames of VP 1
+    idle_while(0, 8, 1);
+    idle_while(8, 0, 0);
+    keep_queues_full(32, 32, 128, 128);
+    keep_queues_full(64, 64, 128, 128);
+    cycles(500);
+    idle_while(64, 32, 1500);
+    expect_return("VP 2 grant share after 1,500 frames idle", 64, 32, 200);
+    idle_while(64, 32, 5000);
+    expect_return("VP 2 grant share after 5,000 frames idle, past the window", 64, 32, 200);
+  endtask
