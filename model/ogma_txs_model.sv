@@ -185,6 +185,28 @@ module ogma_txs_model #(
   longint pick_cycle [4];
   int     pick_port [4];
 
+  // STALE AND PENDING BITS
+  logic [NODES_QUEUE-1:0]  qstale = '0;
+  logic [NODES_TENANT-1:0] tstale = '0;
+  logic [NODES_TENANT-1:0] tpend = '0;
+  logic [NODES_PORT-1:0]   vstale = '0;
+  logic [NODES_PORT-1:0]   vpend = '0;
+  logic [NODES_QUEUE-1:0]  qstale_set;
+  logic [NODES_QUEUE-1:0]  qstale_clear;
+  logic [NODES_TENANT-1:0] tstale_set;
+  logic [NODES_TENANT-1:0] tpend_set;
+  logic [NODES_TENANT-1:0] tenant_clear;
+  logic [NODES_PORT-1:0]   vstale_set;
+  logic [NODES_PORT-1:0]   vpend_set;
+  logic [NODES_PORT-1:0]   port_clear;
+  bit     mark_pick = 1'b0;        // a root pick in the cycle before, whose marks are made now
+  int     mark_port;
+  int     mark_key;
+  logic [NODES_PORT-1:0] mark_candidate;
+  logic [NODES_PORT-1:0] mark_stale;
+  bit     vtime_valid = 1'b0;      // the finish key of the last root winner, before its charge
+  int     vtime;
+
   // TIME BASE
   logic   core_sync_1 = 1'b0;
   logic   core_sync_2 = 1'b0;
@@ -278,6 +300,9 @@ module ogma_txs_model #(
   int          p_qf [16][8];
   int          p_qs [16][8];
   logic [39:0] p_qrate [16][8];
+  bit          p_qstale [16][8];     // stale bits at the queue read stage
+  bit          p_tstale [16][4];     // tenant bits at the VP and tenant read stage
+  bit          p_tpend [16][4];
 
   // SERVICE OPERATIONS, indexed by service slot number modulo 2
   bit          o_live [2];
@@ -303,6 +328,11 @@ module ogma_txs_model #(
   logic [45:0] o_vrate [2];
   int          vmem_tgstamp_read [2];
   bit          o_hold [2];           // tenant-group refill held back in W
+  bit          o_qstale [2][8];      // bits at the read stage S + 1
+  bit          o_tstale [2][4];
+  bit          o_tpend [2][4];
+  bit          o_vstale [2];
+  bit          o_vpend [2];
 
   // START OF CYCLE VIEW OF A TENANT AND VP COMPARE STAGE
   bit          view_vp_cached;
@@ -315,6 +345,7 @@ module ogma_txs_model #(
   int          view_te [4];
   int          view_tf [4];
   bit          view_qany [4];
+  bit          view_tpend [4];
 
   // ARBITER AND SWEEP
   longint service_count = 0;
@@ -390,12 +421,13 @@ module ogma_txs_model #(
   end
 
   // SUMMARY VIEWS
+  // a stale queue and a stale or pending tenant count as not ready until their restamp
   function automatic bit qany(int tenant);
-    return |qready[tenant * 8 +: 8];
+    return |(qready[tenant * 8 +: 8] & ~qstale[tenant * 8 +: 8]);
   endfunction
 
   function automatic bit tready(int tenant);
-    return tpos[tenant] && qany(tenant);
+    return tpos[tenant] && qany(tenant) && !tstale[tenant] && !tpend[tenant];
   endfunction
 
   function automatic bit vready(int port);
@@ -403,6 +435,21 @@ module ogma_txs_model #(
       if (tready(port * 4 + i))
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  function automatic bit tactive(int tenant);
+    return |active[tenant * 8 +: 8];
+  endfunction
+
+  function automatic bit vactive(int port);
+    return |active[port * 32 +: 32];
+  endfunction
+
+  // a finish time that trails the winner's by a quarter of the range or more, and by less than half
+  function automatic bit far_behind(int member, int winner, int width);
+    longint difference;
+    difference = (longint'(winner) - longint'(member)) & ((64'd1 << width) - 1);
+    return difference >= (64'd1 << (width - 2)) && difference < (64'd1 << (width - 1));
   endfunction
 
   function automatic int key_class(int port);
@@ -548,6 +595,13 @@ module ogma_txs_model #(
     active = '0;
     qready = '0;
     tpos = '0;
+    qstale = '0;
+    tstale = '0;
+    tpend = '0;
+    vstale = '0;
+    vpend = '0;
+    mark_pick = 1'b0;
+    vtime_valid = 1'b0;
     q_draining.delete();
     t_draining.delete();
     v_draining.delete();
@@ -909,6 +963,14 @@ module ogma_txs_model #(
     for (int v = 0; v < NODES_PORT; v++)
       key_refreshed[v] = 1'b0;
     flags_set = '0;
+    qstale_set = '0;
+    qstale_clear = '0;
+    tstale_set = '0;
+    tpend_set = '0;
+    tenant_clear = '0;
+    vstale_set = '0;
+    vpend_set = '0;
+    port_clear = '0;
 
     if (!running)
       walk_step(now);
@@ -935,6 +997,17 @@ module ogma_txs_model #(
         prepare_feedback = 1'b1;
     end
 
+    // ROOT MARKS OF THE PICK IN THE CYCLE BEFORE
+    if (mark_pick)
+      for (int v = 0; v < NODES_PORT; v++)
+        if (v != mark_port && !mark_candidate[v] && !mark_stale[v] &&
+            far_behind(kfinish[v], mark_key, 22)) begin
+          vstale_set[v] = 1'b1;
+          if (vactive(v))
+            flags_set[160 + v] = 1'b1;
+        end
+    mark_pick = 1'b0;
+
     // ROOT PICK
     if (running && slot != 3 && ctrl_enable && credits > 0 && inflight < 32) begin
       int best;
@@ -944,7 +1017,8 @@ module ogma_txs_model #(
       for (int v = 0; v < NODES_PORT; v++) begin
         int class_now;
         class_now = key_class(v);
-        if (class_now != 0 && vready(v)) begin
+        mark_stale[v] = vstale[v];
+        if (class_now != 0 && vready(v) && !vstale[v] && !vpend[v]) begin
           if (best < 0 || class_now > best_class ||
               (class_now == best_class && precedes(kfinish[v], kfinish[best], 22))) begin
             best = v;
@@ -952,9 +1026,13 @@ module ogma_txs_model #(
           end
         end
       end
+      // the candidates of the compare are the eligible VPs of the winner's class
+      for (int v = 0; v < NODES_PORT; v++)
+        mark_candidate[v] = best >= 0 && key_class(v) == best_class && vready(v) && !vstale[v] && !vpend[v];
       if (best >= 0) begin
         pick = 1'b1;
         pick_vp = best;
+        mark_key = kfinish[best];
         if (tracing())
           $display("TRACE %0d root picks VP %0d class %0d finish %0d", now, best, best_class, kfinish[best]);
       end
@@ -976,6 +1054,8 @@ module ogma_txs_model #(
         p_vrate[i] = vrate[v];
         p_forward[i] = 1'b0;
         for (int s = 0; s < 4; s++) begin
+          p_tstale[i][s] = tstale[v * 4 + s];
+          p_tpend[i][s] = tpend[v * 4 + s];
           p_tc[i][s] = tmem_c[v][s];
           p_te[i][s] = tmem_e[v][s];
           p_tf[i][s] = tmem_finish[v][s];
@@ -1024,6 +1104,7 @@ module ogma_txs_model #(
         int g;
         g = p_tenant[i];
         for (int j = 0; j < 8; j++) begin
+          p_qstale[i][j] = qstale[g * 8 + j];
           p_qt[i][j] = qmem_tokens[g][j];
           p_qf[i][j] = qmem_finish[g][j];
           p_qs[i][j] = qmem_stamp[g][j];
@@ -1257,6 +1338,7 @@ module ogma_txs_model #(
           view_te[s] = tc_e[v * 4 + s];
           view_tf[s] = tc_finish[v * 4 + s];
           view_qany[s] = qany(v * 4 + s);
+          view_tpend[s] = tpend[v * 4 + s];
         end
       end
     end
@@ -1374,6 +1456,10 @@ module ogma_txs_model #(
       p_root[i] = now;
       p_port[i] = pick_vp;
       p_ok[i] = 1'b0;
+      mark_pick = 1'b1;
+      mark_port = pick_vp;
+      vtime = mark_key;
+      vtime_valid = 1'b1;
     end
 
     // DEACTIVATION, LAST IN THE ORDER OF REFRESH EVENTS
@@ -1386,6 +1472,13 @@ module ogma_txs_model #(
 
     // FLAGS SET AT THE COMING EDGE
     flags |= flags_set;
+
+    // STALE AND PENDING BITS, A RESTAMP LAST
+    qstale = (qstale | qstale_set) & ~qstale_clear;
+    tstale = (tstale | tstale_set) & ~tenant_clear;
+    tpend = (tpend | tpend_set) & ~tenant_clear;
+    vstale = (vstale | vstale_set) & ~port_clear;
+    vpend = (vpend | vpend_set) & ~port_clear;
 
     // DRAIN
     drain_step();
@@ -1475,6 +1568,7 @@ module ogma_txs_model #(
     case (o_kind[o])
       OP_ACTIVATE, OP_QUEUE_GROUP: begin
         for (int j = 0; j < 8; j++) begin
+          o_qstale[o][j] = qstale[g * 8 + j];
           o_qt[o][j] = qmem_tokens[g][j];
           o_qf[o][j] = qmem_finish[g][j];
           o_qs[o][j] = qmem_stamp[g][j];
@@ -1483,6 +1577,8 @@ module ogma_txs_model #(
       end
       OP_TENANT_GROUP: begin
         for (int s = 0; s < 4; s++) begin
+          o_tstale[o][s] = tstale[g * 4 + s];
+          o_tpend[o][s] = tpend[g * 4 + s];
           o_tc[o][s] = tmem_c[g][s];
           o_te[o][s] = tmem_e[g][s];
           o_tf[o][s] = tmem_finish[g][s];
@@ -1491,6 +1587,8 @@ module ogma_txs_model #(
         vmem_tgstamp_read[o] = vmem_tgstamp[g];
       end
       OP_PORT: begin
+        o_vstale[o] = vstale[g];
+        o_vpend[o] = vpend[g];
         o_vc[o] = vmem_c[g];
         o_ve[o] = vmem_e[g];
         o_vf[o] = vmem_finish[g];
@@ -1552,20 +1650,28 @@ module ogma_txs_model #(
           end
         end
 
-        // restamp of the activated queue
-        if (o_kind[o] == OP_ACTIVATE) begin
-          int own;
-          int slot_of;
-          int earliest;
-          bit found;
-          slot_of = o_queue[o] % 8;
+        // An activation restamps its queue, a queue-group step every uncached queue stale at S + 1. The reference
+        // is the earliest finish time among the other queues that were not stale, the active ones if any.
+        begin
+          int  slot_of;
+          int  earliest;
+          bit  found;
+          bit  active_reference;
+          bit  reference [8];
+          slot_of = o_kind[o] == OP_ACTIVATE ? o_queue[o] % 8 : -1;
+          active_reference = 1'b0;
+          for (int j = 0; j < 8; j++) begin
+            reference[j] = j != slot_of && !o_qstale[o][j];
+            if (reference[j] && active[g * 8 + j])
+              active_reference = 1'b1;
+          end
           found = 1'b0;
           earliest = 0;
           for (int j = 0; j < 8; j++) begin
             int q;
             int f;
             q = g * 8 + j;
-            if (j == slot_of || !active[q])
+            if (!reference[j] || (active_reference && !active[q]))
               continue;
             f = qc_valid[q] ? qc_finish[q] : finish[j];
             if (!found || precedes(f, earliest, 22)) begin
@@ -1573,18 +1679,61 @@ module ogma_txs_model #(
               found = 1'b1;
             end
           end
-          own = qc_valid[o_queue[o]] ? qc_finish[o_queue[o]] : finish[slot_of];
-          if (found && precedes(own, earliest, 22))
-            own = earliest;
-          if (qc_valid[o_queue[o]]) begin
-            qc_finish[o_queue[o]] = own;
-            if (qc_refs[o_queue[o]] == 0) begin
-              qmem_tokens[g][slot_of] = qc_tokens[o_queue[o]];
-              qmem_finish[g][slot_of] = qc_finish[o_queue[o]];
-              qmem_stamp[g][slot_of] = qc_stamp[o_queue[o]];
+          for (int j = 0; j < 8; j++) begin
+            int q;
+            int own;
+            q = g * 8 + j;
+            if (o_kind[o] == OP_ACTIVATE ? j != slot_of : !o_qstale[o][j])
+              continue;
+
+            // a step leaves a cached queue stale, and flags the group again while the queue is active
+            if (o_kind[o] == OP_QUEUE_GROUP && qc_valid[q]) begin
+              if (active[q])
+                flags_set[g] = 1'b1;
+              continue;
             end
-          end else begin
-            finish[slot_of] = own;
+            qstale_clear[q] = 1'b1;
+            own = qc_valid[q] ? qc_finish[q] : finish[j];
+            if (found && o_qstale[o][j])
+              own = earliest;
+            else if (active_reference && precedes(own, earliest, 22))
+              own = earliest;
+            else if (o_kind[o] == OP_QUEUE_GROUP)
+              continue;
+            if (qc_valid[q]) begin
+              qc_finish[q] = own;
+              if (qc_refs[q] == 0) begin
+                qmem_tokens[g][j] = qc_tokens[q];
+                qmem_finish[g][j] = qc_finish[q];
+                qmem_stamp[g][j] = qc_stamp[q];
+              end
+            end else begin
+              finish[j] = own;
+            end
+          end
+
+          // the first active queue of a tenant, or of a VP, returns it
+          if (o_kind[o] == OP_ACTIVATE) begin
+            int t;
+            int v;
+            bit others;
+            t = g;
+            v = g / 4;
+            others = 1'b0;
+            for (int j = 0; j < 8; j++)
+              if (j != slot_of && active[g * 8 + j])
+                others = 1'b1;
+            if (!others) begin
+              tpend_set[t] = 1'b1;
+              flags_set[128 + v] = 1'b1;
+              for (int k = 0; k < 4; k++)
+                if (v * 4 + k != t && tactive(v * 4 + k))
+                  others = 1'b1;
+              if (!others) begin
+                vpend_set[v] = 1'b1;
+                flags_set[160 + v] = 1'b1;
+              end
+            end
           end
         end
 
@@ -1637,6 +1786,53 @@ module ogma_txs_model #(
         end
         elapsed = elapsed_since(stamp_cycle, vmem_tgstamp_read[o]);
         o_hold[o] = any_short && !recovers && elapsed < 32768;
+
+        // Restamp of the tenants stale or pending at S + 1, written also when the refill is held back. The
+        // reference is the earliest finish time among the other tenants, the active ones if there are any.
+        begin
+          int  earliest;
+          bit  found;
+          bit  active_reference;
+          active_reference = 1'b0;
+          for (int s = 0; s < 4; s++)
+            if (!o_tstale[o][s] && !o_tpend[o][s] && tactive(g * 4 + s))
+              active_reference = 1'b1;
+          found = 1'b0;
+          earliest = 0;
+          for (int s = 0; s < 4; s++) begin
+            int t;
+            int f;
+            t = g * 4 + s;
+            if (o_tstale[o][s] || o_tpend[o][s] || (active_reference && !tactive(t)))
+              continue;
+            f = tc_valid[t] ? tc_finish[t] : o_tf[o][s];
+            if (!found || precedes(f, earliest, 20)) begin
+              earliest = f;
+              found = 1'b1;
+            end
+          end
+          for (int s = 0; s < 4; s++) begin
+            int t;
+            int own;
+            t = g * 4 + s;
+            if (!o_tstale[o][s] && !o_tpend[o][s])
+              continue;
+            tenant_clear[t] = 1'b1;
+            own = tc_valid[t] ? tc_finish[t] : o_tf[o][s];
+            if (found && o_tstale[o][s])
+              own = earliest;
+            else if (active_reference && precedes(own, earliest, 20))
+              own = earliest;
+            if (tc_valid[t]) begin
+              tc_finish[t] = own;
+              if (tc_refs[t] == 0)
+                tmem_finish[g][s] = own;
+            end else begin
+              o_tf[o][s] = own;
+              tmem_finish[g][s] = own;
+            end
+          end
+        end
         if (tracing())
           $display("TRACE %0d tenant step %0d: tgstamp %0d inc %0d %0d, held %0d", now, g, vmem_tgstamp_read[o],
                    o_tinc_c[o][0], o_tinc_e[o][0], o_hold[o]);
@@ -1688,14 +1884,25 @@ module ogma_txs_model #(
         int c;
         int e;
         int f;
+        bit to_vtime;
         logic [45:0] field;
         field = o_vrate[o];
+
+        // restamp of a VP stale or pending at S + 1, from the last root winner's finish key
+        f = vc_valid[g] ? vc_finish[g] : o_vf[o];
+        to_vtime = 1'b0;
+        if (o_vstale[o] || o_vpend[o]) begin
+          port_clear[g] = 1'b1;
+          if (vtime_valid && (o_vstale[o] || precedes(f, vtime, 22))) begin
+            f = vtime;
+            to_vtime = 1'b1;
+          end
+        end
         if (!vc_valid[g]) begin
           int elapsed;
           elapsed = elapsed_since(stamp_cycle, o_vs[o]);
           c = refill(o_vc[o], n_cmant(field), n_cexp(field), elapsed, 16, n_cbs(field) * 4096);
           e = refill(o_ve[o], n_emant(field), n_eexp(field), elapsed, 16, n_ebs(field) * 4096);
-          f = o_vf[o];
           vmem_c[g] = c;
           vmem_e[g] = e;
           vmem_finish[g] = f;
@@ -1703,7 +1910,13 @@ module ogma_txs_model #(
         end else begin
           c = vc_c[g];
           e = vc_e[g];
-          f = vc_finish[g];
+          vc_finish[g] = f;
+          if (to_vtime && vc_refs[g] == 0) begin
+            vmem_c[g] = c;
+            vmem_e[g] = e;
+            vmem_finish[g] = f;
+            vmem_stamp[g] = vc_stamp[g];
+          end
         end
         if (tracing())
           $display("TRACE %0d VP step %0d cached %0d tokens %0d %0d", now, g, vc_valid[g], c, e);
@@ -1730,6 +1943,7 @@ module ogma_txs_model #(
     int te [4];
     int tf [4];
     bit t_cached [4];
+    bit fresh [4];
     int winner;
     bit wclass;
     int incv;
@@ -1767,19 +1981,31 @@ module ogma_txs_model #(
       te[s] = t_cached[s] ? view_te[s] : p_te[i][s];
       tf[s] = t_cached[s] ? view_tf[s] : p_tf[i][s];
     end
+    // a stale or pending tenant takes no part until its restamp
+    for (int s = 0; s < 4; s++)
+      fresh[s] = !p_tstale[i][s] && !p_tpend[i][s] && !view_tpend[s];
     winner = -1;
     wclass = 1'b1;
     for (int s = 0; s < 4; s++)
-      if (view_qany[s] && tc[s] > 0)
+      if (view_qany[s] && fresh[s] && tc[s] > 0)
         if (winner < 0 || precedes(tf[s], tf[winner], 20))
           winner = s;
     if (winner < 0) begin
       wclass = 1'b0;
       for (int s = 0; s < 4; s++)
-        if (view_qany[s] && te[s] > 0)
+        if (view_qany[s] && fresh[s] && te[s] > 0)
           if (winner < 0 || precedes(tf[s], tf[winner], 20))
             winner = s;
     end
+
+    // a tenant left far behind the winner is marked stale, and flags its group while it is active
+    if (winner >= 0)
+      for (int s = 0; s < 4; s++)
+        if (s != winner && !p_tstale[i][s] && far_behind(tf[s], tf[winner], 20)) begin
+          tstale_set[v * 4 + s] = 1'b1;
+          if (tactive(v * 4 + s))
+            flags_set[128 + v] = 1'b1;
+        end
 
     incv = queue_increase(nominal, n_weight(vfield));
     iwv = n_weight(vfield);
@@ -1877,9 +2103,16 @@ module ogma_txs_model #(
     end
     winner = -1;
     for (int j = 0; j < 8; j++)
-      if (active[g * 8 + j] && tokens[j] > 0)
+      if (active[g * 8 + j] && !p_qstale[i][j] && tokens[j] > 0)
         if (winner < 0 || precedes(finish[j], finish[winner], 22))
           winner = j;
+    if (winner >= 0)
+      for (int j = 0; j < 8; j++)
+        if (j != winner && !p_qstale[i][j] && far_behind(finish[j], finish[winner], 22)) begin
+          qstale_set[g * 8 + j] = 1'b1;
+          if (active[g * 8 + j])
+            flags_set[g] = 1'b1;
+        end
     if (tracing())
       $display("TRACE %0d queue pass of %0d on tenant %0d: tokens %0d %0d %0d %0d %0d %0d %0d %0d active %b winner %0d",
                now, p_root[i], g, tokens[0], tokens[1], tokens[2], tokens[3], tokens[4], tokens[5], tokens[6],

@@ -248,6 +248,21 @@ module ogma_txs #(
   logic [45:0]      vrate_write_data;
   logic [45:0]      vrate_read_data;
 
+  // restamp of returning and stale nodes
+  logic [127:0]     tactive;
+  logic [31:0]      vactive;
+  logic             tenant_return;
+  logic [6:0]       return_tenant;
+  logic             vp_return;
+  logic             restamp_done;
+  logic [4:0]       restamp_vp;
+  logic [31:0]      vp_stale;
+  logic [31:0]      vp_pend;
+  logic             vtime_valid;
+  logic [21:0]      vtime;
+  logic [31:0]      root_flags;
+  logic             root_busy;
+
   // ROOT
   root u_root (
     .clk           (clk),
@@ -281,6 +296,17 @@ module ogma_txs #(
     .key2_inc      (key2_inc),
     .key2_inc_load (key2_inc_load),
     .key_inc_now   (key_inc_now),
+    .vactive       (vactive),
+    .vp_return     (vp_return),
+    .return_vp     (return_tenant[6:2]),
+    .restamp_done  (restamp_done),
+    .restamp_vp    (restamp_vp),
+    .vp_stale      (vp_stale),
+    .vp_pend       (vp_pend),
+    .vtime_valid   (vtime_valid),
+    .vtime         (vtime),
+    .mark_flags    (root_flags),
+    .mark_busy     (root_busy),
     .view_select   (view_select),
     .view_key      (view_key)
   );
@@ -326,6 +352,12 @@ module ogma_txs #(
     .svc_wdata           (svc_wdata),
     .tenant_step_held    (tenant_step_held),
     .reg_read_data       (vp_read_data),
+    .vp_stale            (vp_stale),
+    .vp_pend             (vp_pend),
+    .vtime_valid         (vtime_valid),
+    .vtime               (vtime),
+    .restamp_done        (restamp_done),
+    .restamp_vp          (restamp_vp),
     .corr_valid          (corr_valid),
     .corr_vp             (corr_queue[9:5]),
     .corr_vclass         (corr_vclass),
@@ -379,6 +411,9 @@ module ogma_txs #(
     .corr_dtt          (corr_dtt),
     .corr_dft          (corr_dft),
     .qany              (qany),
+    .tactive           (tactive),
+    .tenant_return     (tenant_return),
+    .return_tenant     (return_tenant),
     .vready            (vready),
     .flag_set          (tenant_flags),
     .busy              (tenant_busy),
@@ -441,6 +476,11 @@ module ogma_txs #(
     .refund_inct       (refund_inct),
     .refund_incv       (refund_incv),
     .qany              (qany),
+    .tactive           (tactive),
+    .vactive           (vactive),
+    .tenant_return     (tenant_return),
+    .return_tenant     (return_tenant),
+    .vp_return         (vp_return),
     .flag_set          (queue_flags),
     .busy              (queue_busy),
     .view_select       (view_select),
@@ -467,8 +507,8 @@ module ogma_txs #(
     .slot           (slot),
     .run            (run),
     .sweep_interval (sweep_interval),
-    .flag_set       ({vp_flags, tenant_flags, queue_flags}),
-    .flag_event     (queue_busy || tenant_busy || vp_busy),
+    .flag_set       ({vp_flags | root_flags, tenant_flags, queue_flags}),
+    .flag_event     (queue_busy || tenant_busy || vp_busy || root_busy),
     .sweep_req      (sweep_req),
     .sweep_group    (sweep_group),
     .sweep_grant    (sweep_grant)

@@ -55,6 +55,11 @@ module queue_pass #(
 
   // SUMMARIES
   output logic [127:0]          qany,
+  output logic [127:0]          tactive,            // a tenant has an active queue
+  output logic [31:0]           vactive,            // a VP has an active queue
+  output logic                  tenant_return,      // the activation in its write stage is the tenant's first
+  output logic [6:0]            return_tenant,
+  output logic                  vp_return,          // and the VP's first
   output logic [127:0]          flag_set,
   output logic                  busy,               // a stage or correction can set a flag this cycle
   input  logic [4:0]            view_select,
@@ -160,6 +165,12 @@ module queue_pass #(
       s5_group = svc_group[9:3];
   end
 
+  // stale bits of the group as they stand in the read cycle
+  logic [1023:0] qstale;
+  logic [7:0]    s5_stale;
+
+  assign s5_stale = qstale[8*s5_group +: 8];
+
   logic s5_refill_op;        // pass, activation or queue-group step
   logic s5_read_state;
   logic s5_read_rate;
@@ -204,6 +215,7 @@ module queue_pass #(
   logic [15:0] s6_stamp;
   logic        s6_read_rate;
   logic        s6_refill_op;
+  logic [7:0]  s6_stale;
   logic        s6_clk;
 
   clock_gate u_gate_s6 (
@@ -229,6 +241,7 @@ module queue_pass #(
     s6_stamp <= s5_stamp;
     s6_read_rate <= s5_read_rate;
     s6_refill_op <= s5_refill_op;
+    s6_stale <= s5_stale;
   end
 
   // fields of the eight members
@@ -347,6 +360,7 @@ module queue_pass #(
   logic [N-1:0][7:0]     s7_assign_slot;
   logic [N-1:0][11:0]    s7_assign_mantissa;
   logic [N-1:0][15:0]    s7_assign_elapsed;
+  logic [7:0]       s7_stale;
   logic             s7_clk;
 
   clock_gate u_gate_s7 (
@@ -380,6 +394,7 @@ module queue_pass #(
     s7_assign_valid <= assign_valid;
     s7_assign_mantissa <= assign_mantissa;
     s7_assign_elapsed <= assign_elapsed;
+    s7_stale <= s6_stale;
   end
 
   // nominal finish increments
@@ -409,6 +424,7 @@ module queue_pass #(
   logic [7:0][15:0] s8_increment;
   logic [N-1:0]          s8_assign_valid;
   logic [N-1:0][7:0]     s8_assign_slot;
+  logic [7:0]       s8_stale;
   logic             s8_clk;
 
   clock_gate u_gate_s8 (
@@ -439,6 +455,7 @@ module queue_pass #(
     s8_rate_on <= s7_rate_on;
     s8_increment <= nominal_increment;
     s8_assign_valid <= s7_assign_valid;
+    s8_stale <= s7_stale;
   end
 
   // With eight multipliers each slot has its own, so the assignment is fixed and needs no registers.
@@ -540,6 +557,7 @@ module queue_pass #(
   logic [7:0][15:0] s9_increment;
   logic [7:0][11:0] s9_iwq;
   logic [7:0]       s9_rate_on;
+  logic [7:0]       s9_stale;          // stale at the read stage
   logic             s9_clk;
 
   clock_gate u_gate_s9 (
@@ -567,6 +585,7 @@ module queue_pass #(
     s9_stamp <= snapshot_stamp;
     s9_positive <= snapshot_positive;
     s9_increment <= s8_increment;
+    s9_stale <= s8_stale;
     for (int j = 0; j < 8; j++) begin
       s9_iwq[j] <= s8_rate[j][39:28];
       s9_rate_on[j] <= s8_rate_on[j];
@@ -600,14 +619,24 @@ module queue_pass #(
     end
   end
 
-  always_ff @(posedge s9_clk)
+  // a pass takes no member that was stale at its read stage
+  logic [7:0] member_live;
+
+  always_ff @(posedge s9_clk) begin
     member_active <= member_active_next;
+    member_live <= member_active_next & ~s8_stale;
+  end
 
   assign act_head_active = active[act_head_queue];
 
+  // a stale queue counts as not ready until its restamp
   always_comb begin
-    for (int t = 0; t < 128; t++)
-      qany[t] = |qready[8*t +: 8];
+    for (int t = 0; t < 128; t++) begin
+      qany[t] = |(qready[8*t +: 8] & ~qstale[8*t +: 8]);
+      tactive[t] = |active[8*t +: 8];
+    end
+    for (int v = 0; v < 32; v++)
+      vactive[v] = |tactive[4*v +: 4];
   end
 
   assign view_active = active[32*view_select +: 32];
@@ -700,21 +729,34 @@ module queue_pass #(
   end
 
   // COMPARE
-  // Every pair is compared at once. The same network finds the earliest other active queue for an activation.
+  // Every pair is compared at once. The same network finds the restamp reference of a service write: the
+  // earliest of the members that were not stale at S + 1, other than the activated one, and the active ones
+  // among them if there are any.
   logic [2:0] activate_slot;
+  logic       step_write;
+  logic [7:0] reference;
+  logic       active_reference;
   logic [7:0] eligible;
   logic [7:0][7:0] beats;
   logic [7:0] winner;
   logic       found;
 
   assign activate_slot = s9_slot;
+  assign step_write = s9_write && s9_kind == SVC_QUEUE_STEP;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      reference[j] = !s9_stale[j] && !(s9_activate && activate_slot == 3'(j));
+  end
+
+  assign active_reference = |(reference & member_active);
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       if (s9_pass)
-        eligible[j] = member_active[j] && state_positive[j];
+        eligible[j] = member_live[j] && state_positive[j];
       else
-        eligible[j] = s9_activate && member_active[j] && activate_slot != 3'(j);
+        eligible[j] = (s9_activate || step_write) && reference[j] && (member_active[j] || !active_reference);
     end
   end
 
@@ -807,17 +849,22 @@ module queue_pass #(
   assign refund_incv = s9_info[15:0];
 
   // SERVICE WRITE
-  // Uncached members are written from the snapshot. The activated queue moves up to the earliest other active
-  // finish time, in its entry when cached, and a draining entry so updated is written to memory as well.
+  // Uncached members are written from the snapshot. The activated queue moves up to the reference if it trails
+  // it, in its entry when cached, and a draining entry so updated is written to memory as well. A stale one
+  // takes the reference outright, and so does every uncached queue that a queue-group step finds stale.
   logic [21:0] own_finish;
   logic [21:0] earliest_finish;
   logic [21:0] restamp_finish;
+  logic        own_trails;
+  logic [7:0]  step_restamp;
   logic [7:0][63:0] service_word;
   logic [7:0]       service_memory;
 
   assign own_finish = state_finish[activate_slot];
   assign earliest_finish = chosen_finish_plain(winner, state_finish);
-  assign restamp_finish = (found && precedes22(own_finish, earliest_finish)) ? earliest_finish : own_finish;
+  assign own_trails = s9_stale[activate_slot] ? found : active_reference && precedes22(own_finish, earliest_finish);
+  assign restamp_finish = own_trails ? earliest_finish : own_finish;
+  assign step_restamp = {8{step_write && found}} & s9_stale & ~member_hit;
 
   function automatic logic [21:0] chosen_finish_plain(input logic [7:0] select, input logic [7:0][21:0] finish);
     logic [21:0] result;
@@ -845,7 +892,12 @@ module queue_pass #(
       end
       else begin
         service_memory[j] = s9_write && (s9_kind == SVC_ACTIVATE || s9_kind == SVC_QUEUE_STEP);
-        service_word[j] = {s9_stamp[j], restamp ? restamp_finish : s9_finish[j], s9_tokens[j]};
+        if (restamp)
+          service_word[j] = {s9_stamp[j], restamp_finish, s9_tokens[j]};
+        else if (step_restamp[j])
+          service_word[j] = {s9_stamp[j], earliest_finish, s9_tokens[j]};
+        else
+          service_word[j] = {s9_stamp[j], s9_finish[j], s9_tokens[j]};
       end
     end
   end
@@ -943,9 +995,65 @@ module queue_pass #(
     service_short = service_short && group_refresh && s9_write;
   end
 
+  // STALE BITS
+  // A pass that grants marks every member that trails the winner by a quarter of the finish range or more and
+  // was not stale at its read stage. A marked active queue flags its group, and so does a queue-group step that
+  // leaves an active queue stale because it is cached.
+  function automatic logic far_behind22(input logic [21:0] winner_finish, input logic [21:0] member_finish);
+    logic [21:0] difference;
+    difference = winner_finish - member_finish;
+    return !difference[21] && difference[20];
+  endfunction
+
+  logic [7:0] mark;
+  logic [7:0] stale_clear;
+  logic       stale_flag;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      mark[j] = 1'b0;
+      for (int k = 0; k < 8; k++)
+        if (k != j && winner[k] && far_behind22(state_finish[k], state_finish[j]))
+          mark[j] = 1'b1;
+      mark[j] = mark[j] && s9_pass && !s9_stale[j];
+      stale_clear[j] = (s9_activate && activate_slot == 3'(j)) || (step_write && s9_stale[j] && !member_hit[j]);
+    end
+  end
+
+  assign stale_flag = (|(mark & member_active)) || (step_write && (|(s9_stale & member_hit & member_active)));
+
+  logic stale_clk;
+
+  clock_gate u_gate_stale (
+    .clk       (clk),
+    .enable    (rst || s9_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stale_clk)
+  );
+
+  always_ff @(posedge stale_clk) begin
+    if (rst)
+      qstale <= '0;
+    else begin
+      for (int q = 0; q < 1024; q++)
+        if (q / 8 == int'(s9_group))
+          qstale[q] <= (qstale[q] || mark[q % 8]) && !stale_clear[q % 8];
+    end
+  end
+
+  // RETURNS
+  // An activation in its write stage returns its tenant when no other queue of the group is active, and its VP
+  // when no other tenant of the VP has an active queue either.
+  logic [3:0] other_tenants;
+
+  assign other_tenants = tactive[4*s9_group[6:2] +: 4] & ~(4'(1) << s9_group[1:0]);
+  assign tenant_return = s9_activate && !(|(member_active & ~(8'(1) << activate_slot)));
+  assign return_tenant = s9_group;
+  assign vp_return = tenant_return && !(|other_tenants);
+
   always_comb begin
     flag_set = '0;
-    if (winner_short || service_short)
+    if (winner_short || service_short || stale_flag)
       flag_set[s9_group] = 1'b1;
     if (corr_short)
       flag_set[corr_queue[9:3]] = 1'b1;

@@ -37,6 +37,19 @@ module root (
   input  logic             key2_inc_load,
   output logic [31:0][15:0] key_inc_now,
 
+  // RESTAMP
+  input  logic [31:0]      vactive,           // a VP has an active queue
+  input  logic             vp_return,         // the VP of the tenant return returns at the coming edge
+  input  logic [4:0]       return_vp,
+  input  logic             restamp_done,      // a VP step restamps its VP at the coming edge
+  input  logic [4:0]       restamp_vp,
+  output logic [31:0]      vp_stale,
+  output logic [31:0]      vp_pend,
+  output logic             vtime_valid,       // a pick has been made since reset
+  output logic [21:0]      vtime,             // finish key of the last winner, before its charge
+  output logic [31:0]      mark_flags,
+  output logic             mark_busy,         // marks may be made this cycle
+
   // READ-BACK
   input  logic [4:0]       view_select,
   output logic [31:0]      view_key
@@ -65,8 +78,12 @@ module root (
   logic [31:0] candidate;
   logic        can_pick;
 
-  assign eligible_committed = class_committed & vready;
-  assign eligible_excess = class_excess & vready;
+  // a stale or pending VP takes no part until its restamp
+  logic [31:0] fresh;
+
+  assign fresh = ~(vp_stale | vp_pend);
+  assign eligible_committed = class_committed & vready & fresh;
+  assign eligible_excess = class_excess & vready & fresh;
   assign candidate = (|eligible_committed) ? eligible_committed : eligible_excess;
   assign can_pick = run && slot != 2'd3 && ctrl_enable && credit_avail && !inflight_full;
 
@@ -200,6 +217,72 @@ module root (
             snape[v] <= class_charged[v];
           kfinish[v] <= kfinish[v] + 22'(kinc[v]);
         end
+      end
+    end
+  end
+
+  // STALE AND PENDING BITS
+  // In the cycle after a pick, every VP that was neither a candidate nor stale in the pick cycle and whose key
+  // trails the winner's by a quarter of the finish range or more is marked stale. A marked active VP flags
+  // itself, as a return does. The restamp of the VP step clears both bits, and goes last.
+  logic              mark_valid;
+  logic [4:0]        mark_vp;
+  logic [31:0]       mark_candidate;
+  logic [31:0]       mark_stale;
+  logic [21:0]       winner_key;
+  logic [31:0]       mark;
+
+  always_comb begin
+    winner_key = '0;
+    for (int v = 0; v < 32; v++)
+      if (winner[v])
+        winner_key = winner_key | kfinish[v];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_valid <= 1'b0;
+      vtime_valid <= 1'b0;
+    end
+    else begin
+      mark_valid <= pick;
+      if (pick)
+        vtime_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge key_clk) begin
+    if (pick) begin
+      mark_vp <= root_vp;
+      mark_candidate <= candidate;
+      mark_stale <= vp_stale;
+      vtime <= winner_key;
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < 32; v++) begin
+      logic [21:0] difference;
+      difference = vtime - kfinish[v];
+      mark[v] = mark_valid && mark_vp != 5'(v) && !mark_candidate[v] && !mark_stale[v]
+                && !difference[21] && difference[20];
+    end
+  end
+
+  assign mark_flags = (mark & vactive) | ({31'd0, vp_return} << return_vp);
+  assign mark_busy = mark_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vp_stale <= '0;
+      vp_pend <= '0;
+    end
+    else begin
+      for (int v = 0; v < 32; v++) begin
+        logic cleared;
+        cleared = restamp_done && restamp_vp == 5'(v);
+        vp_stale[v] <= (vp_stale[v] || mark[v]) && !cleared;
+        vp_pend[v] <= (vp_pend[v] || (vp_return && return_vp == 5'(v))) && !cleared;
       end
     end
   end

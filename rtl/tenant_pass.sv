@@ -43,6 +43,9 @@ module tenant_pass (
 
   // SUMMARIES
   input  logic [127:0]          qany,
+  input  logic [127:0]          tactive,            // a tenant has an active queue
+  input  logic                  tenant_return,      // a tenant returns at the coming edge
+  input  logic [6:0]            return_tenant,
   output logic [31:0]           vready,
   output logic [31:0]           flag_set,
   output logic                  busy,
@@ -176,6 +179,15 @@ module tenant_pass (
 
   assign tstate_read_addr = t1_vp;
   assign trate_addr = t1_vp;
+
+  // stale and pending bits of the four tenants as they stand in the read cycle
+  logic [127:0] tstale;
+  logic [127:0] tpend;
+  logic [3:0]   t1_stale;
+  logic [3:0]   t1_pend;
+
+  assign t1_stale = tstale[4*t1_vp +: 4];
+  assign t1_pend = tpend[4*t1_vp +: 4];
   assign trate_write = t1_valid && t1_rate_write;
   assign trate_write_data = svc_wdata;
 
@@ -187,6 +199,8 @@ module tenant_pass (
   logic [4:0]  t2_vp;
   logic [1:0]  t2_slot;
   logic [15:0] t2_stamp;
+  logic [3:0]  t2_stale;
+  logic [3:0]  t2_pend;
   logic        t2_clk;
 
   clock_gate u_gate_t2 (
@@ -210,6 +224,8 @@ module tenant_pass (
     t2_vp <= t1_vp;
     t2_slot <= t1_slot;
     t2_stamp <= now;
+    t2_stale <= t1_stale;
+    t2_pend <= t1_pend;
   end
 
   always_comb begin
@@ -227,6 +243,8 @@ module tenant_pass (
   logic [15:0]      t3_elapsed;
   logic [3:0][45:0] t3_state;
   logic [3:0][45:0] t3_rate;
+  logic [3:0]       t3_stale;
+  logic [3:0]       t3_pend;
   logic             t3_clk;
 
   clock_gate u_gate_t3 (
@@ -250,6 +268,8 @@ module tenant_pass (
     t3_elapsed <= t2_stamp - tgstamp;
     t3_state <= tstate_read_data;
     t3_rate <= trate_read_data;
+    t3_stale <= t2_stale;
+    t3_pend <= t2_pend;
   end
 
   // step refill of the eight buckets
@@ -292,6 +312,8 @@ module tenant_pass (
   logic [3:0][1:0]       record_rate_on;
   logic                  record_recent;   // elapsed time below 32,768 cycles
   logic                  record_held;
+  logic [3:0]            record_stale;
+  logic [3:0]            record_target;   // stale or pending at S + 1
   logic                  record_clk;
   logic                  record_write;
 
@@ -326,6 +348,8 @@ module tenant_pass (
     record_increment <= step_increment;
     record_depth <= step_depth;
     record_recent <= !t3_elapsed[15];
+    record_stale <= t3_stale;
+    record_target <= t3_stale | t3_pend;
     for (int j = 0; j < 4; j++) begin
       record_word[j] <= t3_state[j];
       record_rate_on[j][0] <= t3_rate[j][7:0] != 8'd0;
@@ -380,6 +404,8 @@ module tenant_pass (
   logic             t4_pending;
   logic [3:0][12:0] t4_raw_committed;  // snapshot without the pending forward
   logic [3:0][12:0] t4_raw_excess;
+  logic [3:0]       t4_stale;          // stale at the read stage
+  logic [3:0]       t4_fresh;          // neither stale nor pending at the read stage, nor pending now
   logic             t4_clk;
 
   clock_gate u_gate_t4 (
@@ -402,6 +428,8 @@ module tenant_pass (
     t4_excess <= pass_excess;
     t4_increment <= pass_increment;
     t4_pending <= forward_pending;
+    t4_stale <= t3_stale;
+    t4_fresh <= ~(t3_stale | t3_pend | pend_next[4*t3_vp +: 4]);
     for (int j = 0; j < 4; j++) begin
       t4_raw_committed[j] <= t3_state[j][12:0];
       t4_raw_excess[j] <= t3_state[j][25:13];
@@ -431,7 +459,7 @@ module tenant_pass (
   logic             retire;
   logic [3:0]       member_draining_unused;
   logic [3:0]       update_valid;
-  logic [3:0][25:0] update_data;       // token fields
+  logic [3:0][45:0] update_data;       // finish and token fields
 
   node_cache #(
     .TAG           (7),
@@ -440,7 +468,7 @@ module tenant_pass (
     .UPDATE_OTHER  (1'b1),
     .UPDATE_SHARED (1'b0),
     .UPDATE_LSB    (0),
-    .UPDATE_WIDTH  (26),
+    .UPDATE_WIDTH  (46),
     .OTHER_AHEAD   (1'b1),
     .MEMBER_WIDTH  (46)
   ) u_cache (
@@ -555,8 +583,8 @@ module tenant_pass (
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      eligible_committed[j] = group_any[j] && positive13(state_committed[j]);
-      eligible_excess[j] = group_any[j] && positive13(state_excess[j]);
+      eligible_committed[j] = group_any[j] && t4_fresh[j] && positive13(state_committed[j]);
+      eligible_excess[j] = group_any[j] && t4_fresh[j] && positive13(state_excess[j]);
     end
   end
 
@@ -653,12 +681,48 @@ module tenant_pass (
       step_source[j] = other_hit[j] ? other_data[j][45:0] : record_word[j];
       step_tokens[j] = {refill13(step_source[j][25:13], record_increment[j][1], record_depth[j][1]),
                         refill13(step_source[j][12:0], record_increment[j][0], record_depth[j][0])};
-      step_word[j] = {step_source[j][45:26], step_tokens[j]};
       for (int b = 0; b < 2; b++) begin
         step_bucket_short[j][b] = record_rate_on[j][b] && !positive13(step_source[j][13*b +: 13]);
         step_bucket_rises[j][b] = refill_positive13(step_source[j][13*b +: 13], record_increment[j][b],
                                                     record_depth[j][b]);
       end
+    end
+  end
+
+  // RESTAMP
+  // The step moves every tenant that was stale or pending at S + 1 to the reference: the earliest finish time among
+  // the other tenants, the active ones if there are any, scanned as the compare does. A stale tenant takes it
+  // outright, a pending one only if it trails it. The restamp is written even when the refill is held back.
+  logic [3:0]       restamp_reference;
+  logic [3:0]       restamp_active;
+  logic             active_reference;
+  logic [3:0]       restamp_eligible;
+  logic [3:0]       restamp_winner;
+  logic             restamp_found;
+  logic [19:0]      restamp_earliest;
+  logic [3:0][19:0] restamp_finish;
+
+  assign restamp_reference = ~record_target;
+  assign restamp_active = tactive[4*record_vp +: 4];
+  assign active_reference = |(restamp_reference & restamp_active);
+  assign restamp_eligible = restamp_reference & (restamp_active | {4{!active_reference}});
+  assign restamp_found = |restamp_eligible;
+
+  always_comb begin
+    restamp_winner = '0;
+    restamp_earliest = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (restamp_eligible[j] && (restamp_winner == '0 || precedes20(step_source[j][45:26], restamp_earliest))) begin
+        restamp_winner = 4'(1) << j;
+        restamp_earliest = step_source[j][45:26];
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (record_target[j] && ((restamp_found && record_stale[j])
+                               || (active_reference && precedes20(step_source[j][45:26], restamp_earliest))))
+        restamp_finish[j] = restamp_earliest;
+      else
+        restamp_finish[j] = step_source[j][45:26];
     end
   end
 
@@ -668,12 +732,13 @@ module tenant_pass (
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      update_valid[j] = record_write && !step_held && other_hit[j];
-      update_data[j] = step_tokens[j];
+      step_word[j] = {restamp_finish[j], step_held ? step_source[j][25:0] : step_tokens[j]};
+      update_valid[j] = record_write && (!step_held || record_target[j]) && other_hit[j];
+      update_data[j] = step_word[j];
       if (other_hit[j])
-        step_memory[j] = record_write && !step_held && other_draining[j];
+        step_memory[j] = record_write && (!step_held || record_target[j]) && other_draining[j];
       else
-        step_memory[j] = record_write && !step_held;
+        step_memory[j] = record_write && (!step_held || record_target[j]);
     end
   end
 
@@ -744,7 +809,7 @@ module tenant_pass (
 
   logic [127:0] tready;
 
-  assign tready = tpos & qany;
+  assign tready = tpos & qany & ~tstale & ~tpend;
 
   always_comb begin
     for (int v = 0; v < 32; v++)
@@ -777,14 +842,74 @@ module tenant_pass (
     step_short = record_write && (|(record_rate_on & ~step_bucket_rises));
   end
 
+  // STALE AND PENDING BITS
+  // A compare that finds a tenant marks every member that trails the winner by a quarter of the finish range or
+  // more and was not stale at its read stage. A marked active tenant flags its group, as a return does. The
+  // step's restamp clears both bits, and goes last.
+  function automatic logic far_behind20(input logic [19:0] winner_finish, input logic [19:0] member_finish);
+    logic [19:0] difference;
+    difference = winner_finish - member_finish;
+    return !difference[19] && difference[18];
+  endfunction
+
+  logic [3:0]   mark;
+  logic         mark_flag;
+  logic [127:0] pend_next;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      mark[j] = 1'b0;
+      for (int k = 0; k < 4; k++)
+        if (k != j && winner[k] && far_behind20(state_finish[k], state_finish[j]))
+          mark[j] = 1'b1;
+      mark[j] = mark[j] && tenant_found && !t4_stale[j];
+    end
+  end
+
+  assign mark_flag = |(mark & tactive[4*t4_vp +: 4]);
+
+  always_comb begin
+    pend_next = tpend;
+    if (tenant_return)
+      pend_next[return_tenant] = 1'b1;
+  end
+
+  logic bits_clk;
+
+  clock_gate u_gate_bits (
+    .clk       (clk),
+    .enable    (rst || t4_valid || record_write || tenant_return),
+    .scan_en   (scan_en),
+    .gated_clk (bits_clk)
+  );
+
+  always_ff @(posedge bits_clk) begin
+    if (rst) begin
+      tstale <= '0;
+      tpend <= '0;
+    end
+    else begin
+      for (int t = 0; t < 128; t++) begin
+        logic marked;
+        logic cleared;
+        marked = t4_valid && t / 4 == int'(t4_vp) && mark[t % 4];
+        cleared = record_write && t / 4 == int'(record_vp) && record_target[t % 4];
+        tstale[t] <= (tstale[t] || marked) && !cleared;
+        tpend[t] <= pend_next[t] && !cleared;
+      end
+    end
+  end
+
   always_comb begin
     flag_set = '0;
-    if (winner_short)
+    if (winner_short || mark_flag)
       flag_set[t4_vp] = 1'b1;
     if (step_short)
       flag_set[record_vp] = 1'b1;
     if (corr_short)
       flag_set[corr_tenant[6:2]] = 1'b1;
+    if (tenant_return)
+      flag_set[return_tenant[6:2]] = 1'b1;
   end
 
   assign busy = t4_valid || record_write || corr_valid;

@@ -49,6 +49,14 @@ module vp_pass (
   input  logic                  tenant_step_held,   // the tenant-group step in its write stage holds back
   output logic [45:0]           reg_read_data,
 
+  // RESTAMP
+  input  logic [31:0]           vp_stale,
+  input  logic [31:0]           vp_pend,
+  input  logic                  vtime_valid,
+  input  logic [21:0]           vtime,              // finish key of the last root winner
+  output logic                  restamp_done,
+  output logic [4:0]            restamp_vp,
+
   // CORRECTION
   input  logic                  corr_valid,
   input  logic [4:0]            corr_vp,
@@ -114,6 +122,10 @@ module vp_pass (
     return {16'd0, stamp_finish};
   endfunction
 
+  function automatic logic precedes22(input logic [21:0] a, input logic [21:0] b);
+    return |((a - b) & 22'h200000);
+  endfunction
+
   function automatic logic short(input logic [1:0] rate_on, input logic [37:0] tokens);
     return (rate_on[0] && !positive19(tokens[18:0])) || (rate_on[1] && !positive19(tokens[37:19]));
   endfunction
@@ -170,6 +182,13 @@ module vp_pass (
   end
 
   assign vstate_read_addr = t1_vp;
+
+  // stale and pending bits of the VP as they stand in the read cycle
+  logic t1_stale;
+  logic t1_pend;
+
+  assign t1_stale = vp_stale[t1_vp];
+  assign t1_pend = vp_pend[t1_vp];
   assign vrate_enable = t1_valid && (t1_refill_op || ((t1_read || t1_rate_write) && t1_target == TARGET_VP_RATE));
   assign vrate_write = t1_valid && t1_rate_write;
   assign vrate_addr = t1_vp;
@@ -184,6 +203,8 @@ module vp_pass (
   logic        t2_word_b;
   logic [4:0]  t2_vp;
   logic [15:0] t2_stamp;
+  logic        t2_stale;
+  logic        t2_pend;
   logic        t2_clk;
 
   clock_gate u_gate_t2 (
@@ -208,6 +229,8 @@ module vp_pass (
     t2_word_b <= svc_word_b;
     t2_vp <= t1_vp;
     t2_stamp <= t1_stamp;
+    t2_stale <= t1_stale;
+    t2_pend <= t1_pend;
   end
 
   always_comb begin
@@ -228,6 +251,8 @@ module vp_pass (
   logic [45:0] t3_word_a;
   logic [13:0] t3_finish_high;
   logic [45:0] t3_rate;
+  logic        t3_stale;
+  logic        t3_pend;
   logic        t3_clk;
   logic        t2_forward;
 
@@ -257,6 +282,8 @@ module vp_pass (
     t3_word_a <= vstate_read_data[0];
     t3_finish_high <= vstate_read_data[1][13:0];
     t3_rate <= vrate_read_data;
+    t3_stale <= t2_stale;
+    t3_pend <= t2_pend;
   end
 
   logic [1:0][18:0] refilled;
@@ -342,6 +369,9 @@ module vp_pass (
   logic [4:0]  record_vp;
   logic [77:0] record_snapshot;
   logic [15:0] record_increment;
+  logic        record_stale;
+  logic        record_target;      // stale or pending at S + 1
+  logic        record_to_v;        // the restamp moves the VP to vtime
   logic        record_clk;
   logic        record_write;
 
@@ -372,6 +402,8 @@ module vp_pass (
     record_vp <= t3_vp;
     record_snapshot <= snapshot;
     record_increment <= increment;
+    record_stale <= t3_stale;
+    record_target <= t3_stale || t3_pend;
   end
 
   assign record_write = record_valid && record_age;
@@ -470,18 +502,24 @@ module vp_pass (
     logic take;
     logic entry_clk;
 
+    logic restamp;
+
     assign take = success && t4_vp == 5'(v);
+    assign restamp = step_write && step_cached && record_to_v && record_vp == 5'(v);
 
     clock_gate u_gate_data (
       .clk       (clk),
-      .enable    (take || (corr_valid && corr_vp == 5'(v))),
+      .enable    (take || (corr_valid && corr_vp == 5'(v)) || restamp),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
+    // a restamp falls in slot 0, where no correction does, and never on the VP a compare stage takes
     always_ff @(posedge entry_clk) begin
       if (take)
         data[v] <= written;
+      else if (restamp)
+        data[v] <= restamp_entry;
       else
         data[v] <= corrected;
     end
@@ -495,8 +533,53 @@ module vp_pass (
 
   assign step_write = record_write && !record_tenant;
   assign step_cached = valid[record_vp];
-  assign step_state = step_cached ? {data[record_vp][77:76], data[record_vp][59:0]}
-                                  : {record_snapshot[77:76], record_snapshot[59:0]};
+
+  // RESTAMP
+  // A stale VP takes vtime outright, a pending one only if it trails it. The choice is made in S + 4 on the
+  // finish time that the VP will have in the write stage: no pass charges it then, and a correction in S + 4 is
+  // the last change before it.
+  logic        restamp_decide;
+  logic [21:0] restamp_own;
+  logic        restamp_to_v;
+  logic [77:0] restamp_entry;      // the cached VP with its new finish time
+  logic [77:0] restamp_snapshot;
+  logic        restamp_memory;     // a draining entry is written to memory as well
+
+  assign restamp_decide = record_valid && !record_age && !record_tenant;
+
+  always_comb begin
+    if (!valid[record_vp])
+      restamp_own = record_snapshot[59:38];
+    else if (corr_valid && corr_vp == record_vp)
+      restamp_own = corrected[59:38];
+    else
+      restamp_own = data[record_vp][59:38];
+  end
+
+  assign restamp_to_v = record_target && vtime_valid && (record_stale || precedes22(restamp_own, vtime));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      record_to_v <= 1'b0;
+    else if (restamp_decide)
+      record_to_v <= restamp_to_v;
+  end
+
+  always_comb begin
+    restamp_entry = data[record_vp];
+    restamp_snapshot = record_snapshot;
+    if (record_to_v) begin
+      restamp_entry[59:38] = vtime;
+      restamp_snapshot[59:38] = vtime;
+    end
+  end
+
+  assign restamp_memory = step_write && step_cached && record_to_v && draining[record_vp];
+  assign restamp_done = step_write && record_target;
+  assign restamp_vp = record_vp;
+
+  assign step_state = step_cached ? {restamp_entry[77:76], restamp_entry[59:0]}
+                                  : {restamp_snapshot[77:76], restamp_snapshot[59:0]};
 
   // Step writes fall in slot 0 and corrections never do, so only the enable waits for the late retire.
   always_comb begin
@@ -512,11 +595,17 @@ module vp_pass (
       vstate_write_data[0] = record_snapshot[45:0];
       vstate_write_data[1] = {record_snapshot[75:60], 30'd0};
     end
+    else if (restamp_memory) begin
+      vstate_write_en = 2'b11;
+      vstate_write_addr = record_vp;
+      vstate_write_data[0] = restamp_entry[45:0];
+      vstate_write_data[1] = word_b(restamp_entry[75:46]);
+    end
     else begin
       vstate_write_en = {2{step_write && !step_cached}};
       vstate_write_addr = record_vp;
-      vstate_write_data[0] = record_snapshot[45:0];
-      vstate_write_data[1] = word_b(record_snapshot[75:46]);
+      vstate_write_data[0] = restamp_snapshot[45:0];
+      vstate_write_data[1] = word_b(restamp_snapshot[75:46]);
     end
   end
 
