@@ -78,7 +78,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=register_reset",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=return"
     ]
   },
   "spec": "doc/plan.rst",

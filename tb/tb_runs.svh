@@ -325,8 +325,11 @@
     longint unsigned got;
     logic [31:0] status;
     real wanted;
-    // two queues in one tenant of each of 16 VPs, so that no VP rate binds at full rate
+    // Two queues in one tenant of each of 16 VPs, so that no VP rate binds at full rate. Each VP then takes about
+    // 37 B a cycle, so its tenant is given 60 B a cycle: at the 40 of a fast queue's tenant, whether the bucket ran
+    // dry in the measured window depended on when the sweep first refilled it.
     for (int v = 0; v < 16; v++) begin
+      set_tenant(8 * v, 60.0, 63, 0.0, 1, 256);
       fast_queue(64 * v);
       fast_queue(64 * v + 1);
     end
@@ -784,27 +787,42 @@
     set_tenant(8, 120.0, 63, 0.0, 1, 1020);
     set_queue(32, 120.0, 262080, 256);
     set_queue(64, 120.0, 262080, 256);
+    // queue 16 shaped to 2 B a cycle beside queue 17, at an inverse weight of 4,095: 2,047 a frame
+    set_tenant(2, 120.0, 63, 0.0, 1, 1020);
+    set_queue(16, 2.0, 65536, 4095);
+    set_queue(17, 120.0, 262080, 4095);
     program_rates();
     start_clean(128);
     u_port.give(32);
 
-    // tenant 1 idles for 300 and then 1,500 frames of tenant 0
+    // tenant 1 idles for 200 and then 1,200 frames of tenant 0
     keep_queues_full(0, 0, 128, 128);
     keep_queues_full(8, 8, 128, 128);
     cycles(500);
-    idle_while(8, 0, 300);
-    expect_return("tenant 1 grant share after 300 frames idle", 8, 0, 200);
-    idle_while(8, 0, 1500);
-    expect_return("tenant 1 grant share after 1,500 frames idle, past the window", 8, 0, 200);
+    idle_while(8, 0, 200);
+    expect_return("tenant 1 grant share after 200 frames idle", 8, 0, 200);
+    idle_while(8, 0, 1200);
+    expect_return("tenant 1 grant share after 1,200 frames idle, past the window", 8, 0, 200);
 
-    // VP 2 idles for 1,500 and then 5,000 frames of VP 1
+    // VP 2 idles for 400 and then 4,400 frames of VP 1
     idle_while(0, 8, 1);
     idle_while(8, 0, 0);
     keep_queues_full(32, 32, 128, 128);
     keep_queues_full(64, 64, 128, 128);
     cycles(500);
-    idle_while(64, 32, 1500);
-    expect_return("VP 2 grant share after 1,500 frames idle", 64, 32, 200);
-    idle_while(64, 32, 5000);
-    expect_return("VP 2 grant share after 5,000 frames idle, past the window", 64, 32, 200);
+    idle_while(64, 32, 400);
+    expect_return("VP 2 grant share after 400 frames idle", 64, 32, 200);
+    idle_while(64, 32, 4400);
+    expect_return("VP 2 grant share after 4,400 frames idle, past the window", 64, 32, 200);
+
+    // Queue 16, held to its rate, falls behind queue 17 by about 1,500 a cycle, past the queue compare window of
+    // 2^21 within 1,400 cycles. It must still get its rate.
+    idle_while(32, 64, 1);
+    idle_while(64, 32, 0);
+    keep_queues_full(16, 17, 128, 128);
+    cycles(1000);
+    window_start();
+    cycles(5000);
+    expect_share("queue 16 at 2 B a cycle beside a busy sibling, past the window", real'(bytes_since(16)) / 10000.0,
+                 1.0, 0.05);
   endtask
