@@ -78,8 +78,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=register_reset",
-      "+test=random +seed=7",
-      "+test=return"
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -624,7 +624,6 @@ module tb;
       "core_reset":     run_core_reset();
       "register_reset": run_register_reset();
       "random":         run_random();
-      "return":         run_return();
       default:          fail($sformatf("no run named %s", test));
     endcase
     finish_run();

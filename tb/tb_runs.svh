@@ -56,8 +56,9 @@
     open_queue(0);
     open_queue(8);
     open_queue(100);
+    return_nodes();
     program_rates();
-    start_clean();
+    start_clean(128);
     u_port.returning = 1'b0;
     keep_queues_full(0, 0, 200, 200);
     keep_queues_full(8, 8, 200, 200);
@@ -94,6 +95,15 @@
         cycles(60);
       end
     end
+
+    // Returns after idling, on a block that gets its credits back again. NOMINAL is 128 in this run, the length
+    // of the frames of the returns, so that the finish times of picks in flight need no correction.
+    u_port.returning = 1'b1;
+    u_port.give(32);
+    idle_while(0, 0, 0);
+    idle_while(8, 8, 0);
+    idle_while(100, 100, 0);
+    returns_after_idle();
   endtask
 
   // BYTE FAIRNESS
@@ -773,56 +783,55 @@
     expect_share(what, share(back_grants, window), 0.5, 0.1);
   endtask
 
-  task automatic run_return();
-    // 128-byte frames at an inverse weight of 1,020: finish increments of 510 a frame at every level, and
-    // rates that never bind
-    set_port(0, 120.0, 63, 0.0, 1, 1020);
-    set_tenant(0, 120.0, 63, 0.0, 1, 1020);
-    set_tenant(1, 120.0, 63, 0.0, 1, 1020);
-    set_queue(0, 120.0, 262080, 256);
-    set_queue(8, 120.0, 262080, 256);
-    set_port(1, 120.0, 63, 0.0, 1, 1020);
-    set_port(2, 120.0, 63, 0.0, 1, 1020);
-    set_tenant(4, 120.0, 63, 0.0, 1, 1020);
-    set_tenant(8, 120.0, 63, 0.0, 1, 1020);
-    set_queue(32, 120.0, 262080, 256);
-    set_queue(64, 120.0, 262080, 256);
-    // queue 16 shaped to 2 B a cycle beside queue 17, at an inverse weight of 4,095: 2,047 a frame
-    set_tenant(2, 120.0, 63, 0.0, 1, 1020);
-    set_queue(16, 2.0, 65536, 4095);
-    set_queue(17, 120.0, 262080, 4095);
-    program_rates();
-    start_clean(128);
-    u_port.give(32);
+  // Nodes of the returns, on VPs 10 to 12 that the latency run leaves free: 128-byte frames at an inverse
+  // weight of 1,020 give finish increments of 510 a frame at every level, with rates that never bind. Queue 336
+  // is shaped to 2 B a cycle beside queue 337, at an inverse weight of 4,095: 2,047 a frame.
+  function automatic void return_nodes();
+    set_port(10, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(40, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(41, 120.0, 63, 0.0, 1, 1020);
+    set_queue(320, 120.0, 262080, 256);
+    set_queue(328, 120.0, 262080, 256);
+    set_port(11, 120.0, 63, 0.0, 1, 1020);
+    set_port(12, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(44, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(48, 120.0, 63, 0.0, 1, 1020);
+    set_queue(352, 120.0, 262080, 256);
+    set_queue(384, 120.0, 262080, 256);
+    set_tenant(42, 120.0, 63, 0.0, 1, 1020);
+    set_queue(336, 2.0, 20000, 4095);
+    set_queue(337, 120.0, 262080, 4095);
+  endfunction
 
-    // tenant 1 idles for 200 and then 1,200 frames of tenant 0
-    keep_queues_full(0, 0, 128, 128);
-    keep_queues_full(8, 8, 128, 128);
+  task automatic returns_after_idle();
+    // tenant 41 idles for 200 and then 1,200 frames of tenant 40
+    keep_queues_full(320, 320, 128, 128);
+    keep_queues_full(328, 328, 128, 128);
     cycles(500);
-    idle_while(8, 0, 200);
-    expect_return("tenant 1 grant share after 200 frames idle", 8, 0, 200);
-    idle_while(8, 0, 1200);
-    expect_return("tenant 1 grant share after 1,200 frames idle, past the window", 8, 0, 200);
+    idle_while(328, 320, 200);
+    expect_return("tenant 41 grant share after 200 frames idle", 328, 320, 200);
+    idle_while(328, 320, 1200);
+    expect_return("tenant 41 grant share after 1,200 frames idle, past the window", 328, 320, 200);
 
-    // VP 2 idles for 400 and then 4,400 frames of VP 1
-    idle_while(0, 8, 1);
-    idle_while(8, 0, 0);
-    keep_queues_full(32, 32, 128, 128);
-    keep_queues_full(64, 64, 128, 128);
+    // VP 12 idles for 400 and then 4,400 frames of VP 11
+    idle_while(320, 328, 1);
+    idle_while(328, 320, 0);
+    keep_queues_full(352, 352, 128, 128);
+    keep_queues_full(384, 384, 128, 128);
     cycles(500);
-    idle_while(64, 32, 400);
-    expect_return("VP 2 grant share after 400 frames idle", 64, 32, 200);
-    idle_while(64, 32, 4400);
-    expect_return("VP 2 grant share after 4,400 frames idle, past the window", 64, 32, 200);
+    idle_while(384, 352, 400);
+    expect_return("VP 12 grant share after 400 frames idle", 384, 352, 200);
+    idle_while(384, 352, 4400);
+    expect_return("VP 12 grant share after 4,400 frames idle, past the window", 384, 352, 200);
 
-    // Queue 16, held to its rate, falls behind queue 17 by about 1,500 a cycle, past the queue compare window of
-    // 2^21 within 1,400 cycles. It must still get its rate.
-    idle_while(32, 64, 1);
-    idle_while(64, 32, 0);
-    keep_queues_full(16, 17, 128, 128);
+    // Queue 336, held to its rate, falls behind queue 337 by about 1,500 a cycle, past the queue compare window
+    // of 2^21 within 1,400 cycles. It must still get its rate.
+    idle_while(352, 384, 1);
+    idle_while(384, 352, 0);
+    keep_queues_full(336, 337, 128, 128);
     cycles(1000);
     window_start();
     cycles(5000);
-    expect_share("queue 16 at 2 B a cycle beside a busy sibling, past the window", real'(bytes_since(16)) / 10000.0,
-                 1.0, 0.05);
+    expect_share("queue 336 at 2 B a cycle beside a busy sibling, past the window",
+                 real'(bytes_since(336)) / 10000.0, 1.0, 0.05);
   endtask
