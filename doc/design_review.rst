@@ -180,8 +180,12 @@ RTL. They get the same treatment as the plan findings.
        compare orders it after them, so it is served last instead of first. Only an activation restamps a queue, and
        tenant and VP finish times are never restamped.
      - medium
-     - Open, with no fix. ``+test=committed`` runs 18,000 cycles because at 24,000 the finish time of its tenant 0,
-       held to 8 B a cycle by its one queue, lags tenant 1's by more than 2^19.
+     - Fixed. A compare marks every member that trails its winner by a quarter of the finish range or more as
+       stale, and a tenant or VP whose first queue activates as pending. Such a node takes no part in a compare
+       until its group step, which its flag brings within ``T``, restamps it from its group's earliest finish time
+       (the last root winner's key for a VP): outright when stale, as the later of the two when pending. An
+       activated queue takes the later of its own and that reference. The choice is exact while the winner of a
+       group moves by less than a quarter of the range between two of its compares (16 of the largest increments).
      - None. Past the window the model and the RTL may order the tenants differently, both legally, so no run shows
        it. It needs a run that holds a node below its share past the window and checks its service.
    * - R17

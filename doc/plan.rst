@@ -223,6 +223,87 @@ Finish times are compared modulo their width ``F``. For two finish times ``a`` a
 ``(a - b) mod 2^F`` is at least ``2^(F-1)``. The order is exact while the two lie within ``2^(F-1)`` of each other.
 Equal finish times go to the lower slot (queue, tenant) or the lower VP number (root).
 
+Stale and pending nodes
+-----------------------
+
+A node that takes no part in the compares of its group, because it is idle or held below its share by its own
+shaping, keeps its finish time while its siblings advance. Back in the compare it would win every pick until it
+caught up, and once it trails by more than half the range the modulo order puts it after them, so it would get
+nothing until they came round. We therefore restamp such a node before it competes again, from the group's
+virtual time ``V``, and two bits per node make that decision exact:
+
+* ``stale``: the node trails its group by a quarter of the range or more, so ``V`` replaces its finish time
+  outright. Every queue, tenant and VP has one.
+* ``pending``: the tenant or VP has just become active again, so it takes the later of its own finish time and
+  ``V``. Every tenant and VP has one.
+
+A node with either bit set takes no part in any compare. A stale queue does not count in ``qany``, a stale or
+pending tenant does not count in ``tready``, and a stale or pending VP is not eligible at the root. All bits are 0
+after reset.
+
+Marks. A compare that finds a winner marks as stale every member, eligible or not, whose finish time ``f`` trails
+the winner's finish time ``w`` (before its charge) by a quarter of the range or more, that is
+``2^(F-2) <= (w - f) mod 2^F < 2^(F-1)``, and that was not stale at the pass's read stage. The bit is set at the
+edge after the compare.
+
+* Queue: the compare stage ``R + 9`` of a pass that grants, read stage ``R + 5``.
+* Tenant: the compare stage ``R + 4`` of a pass that finds a tenant (whether or not the VP has tokens), read stage
+  ``R + 1``.
+* VP: in cycle ``R + 1`` after a root pick in ``R``, every VP other than the winner that was neither a candidate
+  of the pick (an eligible VP of the winner's class) nor stale in ``R`` is marked if its ``kfinish`` as it stands
+  in ``R + 1`` trails the winner's ``kfinish`` of ``R`` as above. The bit is set at edge ``R + 2``.
+
+Returns. An activation of queue ``q`` in its write stage ``W`` returns tenant ``q / 8`` when no other queue of the
+group is active at the start of ``W``, and then also returns VP ``q / 32`` when no other tenant of that VP has an
+active queue. A return sets the node's pending bit at edge ``W + 1``.
+
+Flags. A mark of a node that is active (a queue, or a tenant or VP with an active queue) and every return set the
+refill-pending flag of the node's group, so that the sweep restamps it within the refill interval ``T`` of the
+depth rule. An idle stale node waits for its return.
+
+Restamps. The activation step restamps its queue and the sweep's group steps restamp the rest (see `Sweep`_ and
+`Activation step`_). A restamp clears the node's bits at the edge after its write stage, after any mark of the
+same cycle.
+
+========  ================================================  ===========================================================
+Level     ``V``                                             Restamped in
+========  ================================================  ===========================================================
+queue     earliest finish time of the other queues of the   the activation step (its own queue, stale or not) and the
+          group that were not stale at ``S + 1``, the       queue-group step (every uncached queue that was stale at
+          active ones if there are any                      ``S + 1``)
+tenant    earliest finish time of the tenants of the VP     the tenant-group step: every tenant that was stale or
+          that were neither stale nor pending at ``S + 1``,  pending at ``S + 1``
+          the active ones if there are any
+VP        ``vtime``: the ``kfinish`` of the last root       the VP step of the VP, if it was stale or pending at
+          winner in its pick cycle, before the charge       ``S + 1``
+========  ================================================  ===========================================================
+
+The earliest finish time is found in slot order, a later member replacing the one found so far only when it
+precedes it, from the states as they stand at the start of ``W``. A stale node takes ``V``. A pending tenant or VP, and
+an activated queue that is not stale, takes ``V`` only if its own finish time precedes ``V`` and, at the queue and
+tenant level, only if ``V`` comes from an active member. Without a ``V`` (no reference member, or no root pick since
+reset) the finish time is kept and the bits are still cleared.
+
+Bound. Each compare of a group checks every member against the winner, so the only lag that a check can misread
+is what builds up between two compares of the group. Between them the winner's finish time grows by one nominal
+increment and the corrections that land meanwhile. A member that trailed by less than ``2^(F-2)`` at one compare
+trails by less than ``2^(F-2)`` plus that growth at the next, which the modulo order reads exactly while the growth
+stays below ``2^(F-2)``: 2^20 at the queue and VP level, 16 increments of 65,535, and 2^18 at the tenant level, 16
+increments of 16,383. A member that is not stale is then within half the range of ``V``, and "the later of the two"
+is exact. Only corrections of more than 15 picks of one group with frames near 65,535 bytes at weight 1 or lighter,
+all landing between two compares of that group, could exceed this, and the plain finish order of the compares
+would then be inexact too. The threshold of a quarter leaves the ordinary lag of a node that loses a few compares alone.
+Checking only in the sweep would not do: a round takes up to 32,256 cycles, while ``V`` can move by a whole
+increment in every pass, up to ``0.75 * 65,535 = 49,151`` a cycle at the queue and VP level and 12,287 at the tenant
+level, which crosses a window of 2^21 or 2^19 in 43 cycles (a tenant at weight 1 with 1,518-byte frames, 1,138 a
+cycle, crosses 2^19 in 461 cycles).
+
+A returning tenant or VP waits for its step, which the flag brings in one or two service slots on a quiet block
+and within ``T`` at worst, and shares equally from there. ``V`` holds the nominal charges of the reference node's
+picks in flight. With frames much shorter than ``NOMINAL`` their corrections later pull the reference back, so the
+restamped node starts that far ahead, up to the picks in flight times ``inc(NOMINAL) - inc(len)``, and waits for the
+reference to use it up.
+
 Root
 ----
 
@@ -233,7 +314,8 @@ Each VP has a root key held in flip-flops:
 * ``kinc``: 16-bit nominal finish increment of the VP.
 
 The key class is *committed* when ``snapc > 0``, else *excess* when ``snape > 0``, else *none*. A VP is eligible at
-the root when its class is not none and its ready bit ``vready[v]`` is 1 (see `Ready bits and keys`_).
+the root when its class is not none, its ready bit ``vready[v]`` is 1 (see `Ready bits and keys`_) and it is neither
+stale nor pending (see `Stale and pending nodes`_).
 
 The root picks, among the eligible VPs of class committed, the one whose ``kfinish`` precedes all others, ties to
 the lowest VP number. If no committed VP is eligible, it picks among the excess ones in the same way. In the pick
@@ -253,8 +335,9 @@ Tenant pass
 
 At ``R + 4`` each of the four tenants ``t`` of VP ``v`` has its state (cached entry or the unrefilled memory
 snapshot). Tenant ``t`` is eligible in class committed if ``qany[t]`` is 1 and its committed tokens are above 0, and
-in class excess if ``qany[t]`` is 1 and its excess tokens are above 0. ``qany[t]`` is the OR of the eight queue ready
-bits of group ``t`` at the start of cycle ``R + 4``.
+in class excess if ``qany[t]`` is 1 and its excess tokens are above 0. ``qany[t]`` is the OR of the ready bits of the
+queues of group ``t`` that are not stale, at the start of cycle ``R + 4``. A tenant that was stale or pending at the
+start of ``R + 1``, or is pending at the start of ``R + 4``, is not eligible.
 
 The pass picks, among tenants eligible in class committed, the smallest finish time, ties to the lower slot. If none
 is eligible in class committed, it picks among the tenants eligible in class excess. The winner's used class is the
@@ -267,7 +350,8 @@ Queue pass
 ----------
 
 At ``R + 9`` each of the eight queues of group ``t`` has its state (cached entry or the prepared snapshot). Queue
-``q`` is eligible if its active bit at the start of ``R + 9`` is 1 and its tokens are above 0. The pass picks the
+``q`` is eligible if its active bit at the start of ``R + 9`` is 1, its stale bit was 0 at the start of ``R + 5`` and
+its tokens are above 0. The pass picks the
 eligible queue with the smallest finish time, ties to the lower slot, and charges it. If no queue is eligible, the
 pass fails.
 
@@ -342,9 +426,9 @@ The block keeps these summaries in flip-flops:
 * ``tpos[t]`` for 128 tenants (some bucket of the tenant is above 0);
 * the VP key of each of 32 VPs.
 
-``qany[t]`` is the OR of ``qready`` over group ``t``. The tenant ready bit is ``tready[t] = tpos[t] AND qany[t]``
-and ``vready[v]`` is the OR of ``tready`` over the four tenants of ``v``. These three are combinational and always
-current.
+``qany[t]`` is the OR of ``qready`` over the queues of group ``t`` that are not stale. The tenant ready bit is
+``tready[t] = tpos[t] AND qany[t]``, and 0 while the tenant is stale or pending, and ``vready[v]`` is the OR of
+``tready`` over the four tenants of ``v``. These three are combinational and always current.
 
 Refresh events
 --------------
@@ -400,7 +484,9 @@ active. The flag of the node's group is set at the edge after:
 * a compare-stage charge that leaves the winner's used bucket short;
 * a correction that leaves a bucket short;
 * a retire write-back of a word with a short bucket;
-* a service write stage that leaves a short bucket in any member of the group it wrote.
+* a service write stage that leaves a short bucket in any member of the group it wrote;
+* a mark of an active node and a return (see `Stale and pending nodes`_), and a queue-group step that leaves an
+  active queue stale because it is cached.
 
 The flag of a group is cleared when a sweep step on it is granted, unless it is set in the same cycle.
 
@@ -536,6 +622,14 @@ The sweep walks 192 groups: queue groups 0 to 127, tenant groups 128 to 159 and 
   unit at every step and delivered 0.95 of its rate; now it loses at most one unit each time it recovers.
 * VP step: refills an uncached VP with ``stamp_new = S + 1`` and writes it, and refreshes its key. A cached VP gets
   no update and its key is refreshed from the entry.
+* Restamps (see `Stale and pending nodes`_). A queue-group step moves every uncached queue that was stale at
+  ``S + 1`` to ``V`` in the word it writes. A cached stale queue keeps its bit and, while active, sets the group's
+  flag again at ``W + 1``. A tenant-group step moves the tenants that were stale or pending at ``S + 1``, cached ones
+  in their entries, and writes them even when it holds its refill back: a held step writes those tenants' words
+  with their unrefilled buckets and no ``tgstamp``. A VP step moves its VP if it was stale or pending at ``S + 1``. The
+  choice is made in ``S + 4`` on the finish time that the VP has in ``W``, since no compare stage charges it in
+  between and a correction in ``S + 4`` is the last change. A cached VP takes the new finish time in its entry,
+  which is also written to memory when the entry is draining, and the key is refreshed from the new finish time.
 
 Step order. The sweep keeps a round-robin pointer ``rr`` over the 192 groups, a flag pointer ``fp`` and a count of
 its granted steps ``sc`` (2 bits). When granted, it takes:
@@ -559,10 +653,13 @@ Activation step
 ---------------
 
 An activation of queue ``q`` granted in service slot ``S`` pops the intake head and sets ``active[q]`` at edge
-``S + 1``. The step then runs as a queue-group step of group ``q / 8`` and, in ``W``, restamps queue ``q``: its finish
-time becomes the later of its own and the earliest finish time among the other active queues of the group (cached
-members from their entries at the start of ``W``, others from the snapshot). With no other active queue the finish
-time is kept. The restamp is the operation's update of ``q``, so a cached ``q`` gets it in its entry.
+``S + 1``. The step then runs as a queue-group step of group ``q / 8``, without the restamps of stale queues, and,
+in ``W``, restamps queue ``q`` from ``V`` (see `Stale and pending nodes`_): its finish time becomes ``V`` if ``q`` was
+stale at ``S + 1``, and otherwise the later of its own and ``V`` when ``V`` comes from an active queue. Cached members
+count with their entries at the start of ``W``, the others with the snapshot. Without an active reference a queue
+that is not stale keeps its finish time. The restamp is the operation's update of ``q``, so a cached ``q`` gets it in
+its entry, and it clears ``q``'s stale bit. The same write stage decides whether the activation returns the tenant
+and the VP.
 
 Register access to a memory
 ---------------------------
@@ -828,7 +925,18 @@ Signal                        Width      From             To                    
 ``key_inc``                   16         vp_pass          root                  refreshed ``kinc``
 ``key_inc_load``              1          vp_pass          root                  ``kinc`` is reloaded (not for a correction)
 ``vready``                    32         tenant_pass      root                  OR of ``tready`` per VP
-``qany``                      128        queue_pass       tenant_pass           OR of ``qready`` per group
+``qany``                      128        queue_pass       tenant_pass           OR of ``qready`` of the queues that are not stale, per group
+``tactive``                   128        queue_pass       tenant_pass           OR of ``active`` per group
+``vactive``                   32         queue_pass       root                  OR of ``active`` per VP
+``tenant_return``             1          queue_pass       tenant_pass, root     the activation in ``W`` returns its tenant
+``return_tenant``             7          queue_pass       tenant_pass, root     that tenant (the VP is its top five bits)
+``vp_return``                 1          queue_pass       root                  and returns its VP
+``vp_stale``, ``vp_pend``     32, 32     root             vp_pass               stale and pending bits of the VPs
+``vtime``                     22         root             vp_pass               ``kfinish`` of the last root winner before its charge
+``vtime_valid``               1          root             vp_pass               a root pick has been made since reset
+``restamp_done``              1          vp_pass          root                  a VP step restamps ``restamp_vp`` at the coming edge
+``restamp_vp``                5          vp_pass          root                  VP of the step
+``mark_flags``                32         root             sweep                 VP flags of the root's marks and of a VP return
 ``vp_ok``                     1          vp_pass          tenant_pass           VP confirmed at ``R + 4``
 ``vp_class``                  1          vp_pass          tenant_pass           VP used class
 ``vp_incv``                   16         vp_pass          tenant_pass           VP nominal finish increment
@@ -893,6 +1001,8 @@ tenant and queue caches         two gates an entry: the field that a service upd
 VP cache                        one gate a VP entry (a write or correction of it); counts and valid bits share
                                 one gate as above
 active and ready bits           a compare stage, service write, correction or intake pop
+queue stale bits                a queue compare stage or service write
+tenant stale and pending bits   a tenant compare stage, tenant-group write stage or tenant return
 in-flight FIFO entries          grant produced or feedback recorded
 correction registers            correction prepared
 sweep and arbiter state         service slot cycle
