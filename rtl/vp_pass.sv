@@ -182,6 +182,10 @@ module vp_pass (
   end
 
   assign vstate_read_addr = t1_vp;
+  assign vrate_enable = t1_valid && (t1_refill_op || ((t1_read || t1_rate_write) && t1_target == TARGET_VP_RATE));
+  assign vrate_write = t1_valid && t1_rate_write;
+  assign vrate_addr = t1_vp;
+  assign vrate_write_data = svc_wdata;
 
   // stale and pending bits of the VP as they stand in the read cycle
   logic t1_stale;
@@ -189,10 +193,6 @@ module vp_pass (
 
   assign t1_stale = vp_stale[t1_vp];
   assign t1_pend = vp_pend[t1_vp];
-  assign vrate_enable = t1_valid && (t1_refill_op || ((t1_read || t1_rate_write) && t1_target == TARGET_VP_RATE));
-  assign vrate_write = t1_valid && t1_rate_write;
-  assign vrate_addr = t1_vp;
-  assign vrate_write_data = svc_wdata;
 
   // STAGE R+2: READ DATA
   logic        t2_valid;
@@ -500,9 +500,8 @@ module vp_pass (
   // Each entry has its own clock gate, so the late take drives a gate enable instead of a hold mux on every bit.
   for (genvar v = 0; v < 32; v++) begin : g_entry
     logic take;
-    logic entry_clk;
-
     logic restamp;
+    logic entry_clk;
 
     assign take = success && t4_vp == 5'(v);
     assign restamp = step_write && step_cached && record_to_v && record_vp == 5'(v);
