@@ -692,14 +692,17 @@ module tenant_pass (
   // RESTAMP
   // The step moves every tenant that was stale or pending at S + 1 to the reference: the earliest finish time among
   // the other tenants, the active ones if there are any, scanned as the compare does. A stale tenant takes it
-  // outright, a pending one only if it trails it. The restamp is written even when the refill is held back.
+  // outright, a pending one only if it trails it. The restamp is written even when the refill is held back. Every
+  // ordered pair is compared at once, so the write stage holds one comparator level.
   logic [3:0]       restamp_reference;
   logic [3:0]       restamp_active;
   logic             active_reference;
   logic [3:0]       restamp_eligible;
+  logic [3:0][3:0]  restamp_precedes;  // [j][k]: member j precedes member k
   logic [3:0]       restamp_winner;
   logic             restamp_found;
   logic [19:0]      restamp_earliest;
+  logic [3:0]       restamp_trails;
   logic [3:0][19:0] restamp_finish;
 
   assign restamp_reference = ~record_target;
@@ -709,17 +712,24 @@ module tenant_pass (
   assign restamp_found = |restamp_eligible;
 
   always_comb begin
+    for (int j = 0; j < 4; j++)
+      for (int k = 0; k < 4; k++)
+        restamp_precedes[j][k] = j != k && precedes20(step_source[j][45:26], step_source[k][45:26]);
+  end
+
+  always_comb begin
     restamp_winner = '0;
+    for (int j = 0; j < 4; j++)
+      if (restamp_eligible[j] && (restamp_winner == '0 || (|(restamp_winner & restamp_precedes[j]))))
+        restamp_winner = 4'(1) << j;
     restamp_earliest = '0;
     for (int j = 0; j < 4; j++) begin
-      if (restamp_eligible[j] && (restamp_winner == '0 || precedes20(step_source[j][45:26], restamp_earliest))) begin
-        restamp_winner = 4'(1) << j;
-        restamp_earliest = step_source[j][45:26];
-      end
+      if (restamp_winner[j])
+        restamp_earliest = restamp_earliest | step_source[j][45:26];
+      restamp_trails[j] = |(restamp_winner & restamp_precedes[j]);
     end
     for (int j = 0; j < 4; j++) begin
-      if (record_target[j] && ((restamp_found && record_stale[j])
-                               || (active_reference && precedes20(step_source[j][45:26], restamp_earliest))))
+      if (record_target[j] && ((restamp_found && record_stale[j]) || (active_reference && restamp_trails[j])))
         restamp_finish[j] = restamp_earliest;
       else
         restamp_finish[j] = step_source[j][45:26];
