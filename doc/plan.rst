@@ -265,18 +265,18 @@ Restamps. The activation step restamps its queue and the sweep's group steps res
 `Activation step`_). A restamp clears the node's bits at the edge after its write stage, after any mark of the
 same cycle.
 
-========  ================================================  ===========================================================
-Level     ``V``                                             Restamped in
-========  ================================================  ===========================================================
-queue     earliest finish time of the other queues of the   the activation step (its own queue, stale or not) and the
-          group that were not stale at ``S + 1``, the       queue-group step (every uncached queue that was stale at
-          active ones if there are any                      ``S + 1``)
-tenant    earliest finish time of the tenants of the VP     the tenant-group step: every tenant that was stale or
-          that were neither stale nor pending at ``S + 1``,  pending at ``S + 1``
-          the active ones if there are any
-VP        ``vtime``: the ``kfinish`` of the last root       the VP step of the VP, if it was stale or pending at
-          winner in its pick cycle, before the charge       ``S + 1``
-========  ================================================  ===========================================================
+========  ====================================================  ======================================================
+Level     ``V``                                                 Restamped in
+========  ====================================================  ======================================================
+queue     earliest finish time of the other queues of the       the activation step (its own queue, stale or not) and
+          group that were not stale at ``S + 1``, the active    the queue-group step (every uncached queue that was
+          ones if there are any                                 stale at ``S + 1``)
+tenant    earliest finish time of the tenants of the VP that    the tenant-group step: every tenant that was stale or
+          were neither stale nor pending at ``S + 1``, the      pending at ``S + 1``
+          active ones if there are any
+VP        ``vtime``: the ``kfinish`` of the last root winner    the VP step of the VP, if it was stale or pending at
+          in its pick cycle, before the charge                  ``S + 1``
+========  ====================================================  ======================================================
 
 The earliest finish time is found in slot order, a later member replacing the one found so far only when it
 precedes it, from the states as they stand at the start of ``W``. A stale node takes ``V``. A pending tenant or VP, and
@@ -290,9 +290,9 @@ increment and the corrections that land meanwhile. A member that trailed by less
 trails by less than ``2^(F-2)`` plus that growth at the next, which the modulo order reads exactly while the growth
 stays below ``2^(F-2)``: 2^20 at the queue and VP level, 16 increments of 65,535, and 2^18 at the tenant level, 16
 increments of 16,383. A member that is not stale is then within half the range of ``V``, and "the later of the two"
-is exact. Only corrections of more than 15 picks of one group with frames near 65,535 bytes at weight 1 or lighter,
-all landing between two compares of that group, could exceed this, and the plain finish order of the compares
-would then be inexact too. The threshold of a quarter leaves the ordinary lag of a node that loses a few compares alone.
+is exact. Only corrections worth more than 15 of the largest increments, all landing between two compares of one
+group, could exceed this, which takes more than 15 picks of that group with frames near 65,535 bytes at weight 1 or
+lighter. The threshold of a quarter leaves the ordinary lag of a node that loses a few compares alone.
 Checking only in the sweep would not do: a round takes up to 32,256 cycles, while ``V`` can move by a whole
 increment in every pass, up to ``0.75 * 65,535 = 49,151`` a cycle at the queue and VP level and 12,287 at the tenant
 level, which crosses a window of 2^21 or 2^19 in 43 cycles (a tenant at weight 1 with 1,518-byte frames, 1,138 a
