@@ -204,8 +204,8 @@ module ogma_txs_model #(
   int     mark_key;
   logic [NODES_PORT-1:0] mark_candidate;
   logic [NODES_PORT-1:0] mark_stale;
-  bit     vtime_valid = 1'b0;      // the finish key of the last root winner, before its charge
-  int     vtime;
+  bit     vtime_valid = 1'b0;      // a root pick has been made since reset
+  int     vtime;                   // the finish key of the last root winner, before its charge
 
   // TIME BASE
   logic   core_sync_1 = 1'b0;
