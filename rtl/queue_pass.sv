@@ -1031,14 +1031,15 @@ module queue_pass #(
     .gated_clk (stale_clk)
   );
 
+  logic [7:0] group_stale;
+
+  assign group_stale = (qstale[8*s9_group +: 8] | mark) & ~stale_clear;
+
   always_ff @(posedge stale_clk) begin
     if (rst)
       qstale <= '0;
-    else begin
-      for (int q = 0; q < 1024; q++)
-        if (q / 8 == int'(s9_group))
-          qstale[q] <= (qstale[q] || mark[q % 8]) && !stale_clear[q % 8];
-    end
+    else
+      qstale[8*s9_group +: 8] <= group_stale;
   end
 
   // RETURNS
