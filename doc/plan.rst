@@ -304,6 +304,10 @@ picks in flight. With frames much shorter than ``NOMINAL`` their corrections lat
 restamped node starts that far ahead, up to the picks in flight times ``inc(NOMINAL) - inc(len)``, and waits for the
 reference to use it up.
 
+The bits take 1,344 flip-flops (1,024 queue, 256 tenant and 64 VP bits) and their copies in the pass stages and
+the root's marks another 172. The new compares are the root's 32 key differences in ``R + 1``, the differences of
+every ordered pair of members beside each compare stage, and the tenant-group step's 12 pairwise compares in ``W``.
+
 Root
 ----
 
