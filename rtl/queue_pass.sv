@@ -1035,11 +1035,15 @@ module queue_pass #(
 
   assign group_stale = (qstale[8*s9_group +: 8] | mark) & ~stale_clear;
 
+  // written by a constant select for each group, as the rate row is merged
   always_ff @(posedge stale_clk) begin
     if (rst)
       qstale <= '0;
-    else
-      qstale[8*s9_group +: 8] <= group_stale;
+    else begin
+      for (int g = 0; g < 128; g++)
+        if (s9_group == 7'(g))
+          qstale[8*g +: 8] <= group_stale;
+    end
   end
 
   // RETURNS
