@@ -71,8 +71,9 @@
     open_queue(0);
     open_queue(8);
     open_queue(100);
+    return_nodes();
     program_rates();
-    start_clean();
+    start_clean(128);
     u_port.returning = 1'b0;
     keep_queues_full(0, 0, 200, 200);
     keep_queues_full(8, 8, 200, 200);
@@ -109,6 +110,15 @@
         cycles(60);
       end
     end
+
+    // Returns after idling, on a block that gets its credits back again. NOMINAL is 128 in this run, the length
+    // of the frames of the returns, so that the finish times of picks in flight need no correction.
+    u_port.returning = 1'b1;
+    u_port.give(32);
+    idle_while(0, 0, 0);
+    idle_while(8, 8, 0);
+    idle_while(100, 100, 0);
+    returns_after_idle();
   endtask
 
   // BYTE FAIRNESS
@@ -340,8 +350,11 @@
     longint unsigned got;
     logic [31:0] status;
     real wanted;
-    // two queues in one tenant of each of 16 VPs, so that no VP rate binds at full rate
+    // Two queues in one tenant of each of 16 VPs, so that no VP rate binds at full rate. Each VP then takes about
+    // 37 B a cycle, so its tenant is given 60 B a cycle: at the 40 of a fast queue's tenant, whether the bucket ran
+    // dry in the measured window depended on when the sweep first refilled it.
     for (int v = 0; v < 16; v++) begin
+      set_tenant(8 * v, 60.0, 63, 0.0, 1, 256);
       fast_queue(64 * v);
       fast_queue(64 * v + 1);
     end
@@ -756,3 +769,84 @@
     end
   endtask
 
+
+  // RETURN AFTER IDLING
+  // A tenant and then a VP idle while their sibling is served, and must share equally with it once
+  // back. The second idle of each is long enough for the sibling's finish time to move more than
+  // half the compare range, 2^19 at the tenant level and 2^21 at the VP level.
+  task automatic idle_while(int quiet, int busy, int unsigned busy_grants);
+    longint unsigned start;
+    u_queues.endless[quiet] = 1'b0;
+    u_queues.backlog[quiet] = 1;
+    while (u_queues.backlog[quiet] > 0 || !u_queues.quiet())
+      @(negedge clk);
+    start = u_queues.grants[busy];
+    while (u_queues.grants[busy] < start + busy_grants)
+      @(negedge clk);
+  endtask
+
+  task automatic expect_return(string what, int back, int other, int unsigned window);
+    longint unsigned back_start;
+    longint unsigned other_start;
+    longint unsigned back_grants;
+    back_start = u_queues.grants[back];
+    other_start = u_queues.grants[other];
+    u_queues.keep_full(back);
+    while (u_queues.grants[back] + u_queues.grants[other] < back_start + other_start + window)
+      @(negedge clk);
+    back_grants = u_queues.grants[back] - back_start;
+    expect_share(what, share(back_grants, window), 0.5, 0.1);
+  endtask
+
+  // Nodes of the returns, on VPs 10 to 12 that the latency run leaves free: 128-byte frames at an inverse
+  // weight of 1,020 give finish increments of 510 a frame at every level, with rates that never bind. Queue 336
+  // is shaped to 2 B a cycle beside queue 337, at an inverse weight of 4,095: 2,047 a frame.
+  function automatic void return_nodes();
+    set_port(10, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(40, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(41, 120.0, 63, 0.0, 1, 1020);
+    set_queue(320, 120.0, 262080, 256);
+    set_queue(328, 120.0, 262080, 256);
+    set_port(11, 120.0, 63, 0.0, 1, 1020);
+    set_port(12, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(44, 120.0, 63, 0.0, 1, 1020);
+    set_tenant(48, 120.0, 63, 0.0, 1, 1020);
+    set_queue(352, 120.0, 262080, 256);
+    set_queue(384, 120.0, 262080, 256);
+    set_tenant(42, 120.0, 63, 0.0, 1, 1020);
+    set_queue(336, 2.0, 20000, 4095);
+    set_queue(337, 120.0, 262080, 4095);
+  endfunction
+
+  task automatic returns_after_idle();
+    // tenant 41 idles for 200 and then 1,200 frames of tenant 40
+    keep_queues_full(320, 320, 128, 128);
+    keep_queues_full(328, 328, 128, 128);
+    cycles(500);
+    idle_while(328, 320, 200);
+    expect_return("tenant 41 grant share after 200 frames idle", 328, 320, 200);
+    idle_while(328, 320, 1200);
+    expect_return("tenant 41 grant share after 1,200 frames idle, past the window", 328, 320, 200);
+
+    // VP 12 idles for 400 and then 4,400 frames of VP 11
+    idle_while(320, 328, 1);
+    idle_while(328, 320, 0);
+    keep_queues_full(352, 352, 128, 128);
+    keep_queues_full(384, 384, 128, 128);
+    cycles(500);
+    idle_while(384, 352, 400);
+    expect_return("VP 12 grant share after 400 frames idle", 384, 352, 200);
+    idle_while(384, 352, 4400);
+    expect_return("VP 12 grant share after 4,400 frames idle, past the window", 384, 352, 200);
+
+    // Queue 336, held to its rate, falls behind queue 337 by about 1,500 a cycle, past the queue compare window
+    // of 2^21 within 1,400 cycles. It must still get its rate.
+    idle_while(352, 384, 1);
+    idle_while(384, 352, 0);
+    keep_queues_full(336, 337, 128, 128);
+    cycles(1000);
+    window_start();
+    cycles(5000);
+    expect_share("queue 336 at 2 B a cycle beside a busy sibling, past the window",
+                 real'(bytes_since(336)) / 10000.0, 1.0, 0.05);
+  endtask
