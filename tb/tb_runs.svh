@@ -63,6 +63,22 @@
     $display("FIGURE full_load_to_ns %0.3f", full_load_to);
     $display("FIGURE idle_from_ns %0.3f", idle_from);
     $display("FIGURE idle_to_ns %0.3f", idle_to);
+
+    // Tenant cache filled after the windows: one frame to queue 8t of each of tenants 0 to 31 while gnt_ready is
+    // low, so that the 32 picks in flight hold about as many tenant entries. Once they are corrected and retired,
+    // the finish times that the write-backs left in memory are read back.
+    u_fetch.stalled = 1'b1;
+    for (int t = 0; t < 32; t++)
+      u_queues.add(8 * t, 1);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+    u_fetch.stalled = 1'b0;
+    cycles(200);
+    for (int t = 0; t < 32; t++) begin
+      logic [31:0] word;
+      read_reg(16'hA004 + 16'(8 * t), word);
+    end
   endtask
 
   // CREDIT TO GRANT LATENCY
@@ -108,6 +124,23 @@
                          latency, wanted));
         cycles(60);
       end
+    end
+
+    // A VP whose inverse weight changes while it idles takes its new finish increment from its next sweep step,
+    // and the root charges that from the VP's first pick on. The VP whose key is first in order (VP 0 or 3, at most
+    // one increment apart) gets four times its weight's increment, and three credits in a row give picks in
+    // consecutive cycles, so the third pick goes to the other VP only with the new increment.
+    begin
+      logic [31:0] key_first;
+      logic [31:0] key_second;
+      int changed;
+      read_reg(16'h0280, key_first);
+      read_reg(16'h0280 + 16'(4 * 3), key_second);
+      changed = key_second[21:0] < key_first[21:0] ? 3 : 0;
+      write_reg(16'h6404 + 16'(8 * changed), {10'd0, 10'd1023, port_word1[changed][11:0]});
+      cycles(1000);
+      u_port.give(3);
+      cycles(200);
     end
   endtask
 
@@ -172,6 +205,10 @@
     set_port(2, 7.0, 8, 0.0, 1, 256);
     open_queue(96);
     set_port(3, 7.0, 1, 0.0, 1, 256);
+    // tenant 94 alone in VP 23 at 2 B a cycle, so that VP 23 is ready exactly while tenant 94 has tokens
+    set_port(23, 48.0, 56, 0.0, 1, 256);
+    set_tenant(94, 2.0, 5, 0.0, 1, 256);
+    set_queue(752, 8.0, 72000, 256);
     program_rates();
     start_clean();
 
@@ -196,6 +233,7 @@
     keep_queues_full(64, 64, 1000, 1000);
     keep_queues_full(72, 72, 1000, 1000);
     keep_queues_full(96, 96, 1000, 1000);
+    keep_queues_full(752, 752, 1518, 1518);
     u_port.give(32);
     window_start();
     end_cycle = 24000;
@@ -340,11 +378,21 @@
     longint unsigned got;
     logic [31:0] status;
     real wanted;
+    int one_frame [$];
     // two queues in one tenant of each of 16 VPs, so that no VP rate binds at full rate
     for (int v = 0; v < 16; v++) begin
       fast_queue(64 * v);
       fast_queue(64 * v + 1);
     end
+    // VP 26: one-frame queues of tenants 105 to 107 with room for one pick each, and queues 852 and 853
+    for (int q = 840; q < 864; q++)
+      if (q < 851 || q > 855) begin
+        fast_queue(q);
+        set_queue(q, 0.001, 64, 256);
+        one_frame.push_back(q);
+      end
+    fast_queue(852, 16);
+    fast_queue(853);
     program_rates();
     start_clean();
     for (int v = 0; v < 16; v++)
@@ -385,6 +433,63 @@
                      wanted));
     u_fetch.latency = 16;
     cycles(200);
+
+    // Caches filled in a set order: with the grant interface stalled, 19 queues of VP 26 that may each send one
+    // frame take queue cache entries 0 to 18, then queue 852 (weight 16) and its sibling 853 take entries 19 and 20
+    // and the remaining picks in flight, so that VP 26 holds all 32. Once the grant interface runs, the corrections
+    // of 852 meet its compare-stage charges in the same cycle. The node state of 852 read in that traffic is the
+    // memory word, which stays as the last retire left it while the queue is cached. Once every pick is corrected,
+    // the state of VP 26 and of the two queues is read back from memory.
+    for (int v = 0; v < 16; v++)
+      for (int k = 0; k < 2; k++) begin
+        u_queues.endless[64 * v + k] = 1'b0;
+        u_queues.backlog[64 * v + k] = 0;
+        u_queues.listed[64 * v + k] = 1'b0;
+        u_queues.send_raw(activation_word(64 * v + k, 1'b0));
+      end
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+    u_fetch.stalled = 1'b1;
+    foreach (one_frame[i])
+      u_queues.add(one_frame[i], 1);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(40);
+    keep_queues_full(852, 852, 64, 1518);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(20);
+    keep_queues_full(853, 853, 64, 1518);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+    read_reg(STATUS, status);
+    if (status[13:8] != 32)
+      fail($sformatf("STATUS shows %0d picks in flight of VP 26, expected 32", status[13:8]));
+    u_fetch.stalled = 1'b0;
+    cycles(150);
+    for (int k = 0; k < 4; k++) begin
+      read_reg(16'h8000 + 16'(8 * 852), status);
+      cycles(40);
+    end
+    cycles(100);
+
+    for (int q = 852; q < 854; q++) begin
+      u_queues.endless[q] = 1'b0;
+      u_queues.backlog[q] = 0;
+      u_queues.listed[q] = 1'b0;
+      u_queues.send_raw(activation_word(q, 1'b0));
+    end
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(100);
+    for (int k = 0; k < 4; k++)
+      read_reg(16'hA400 + 16'(16 * 26 + 4 * k), status);
+    for (int q = 852; q < 854; q++) begin
+      read_reg(16'h8000 + 16'(8 * q), status);
+      read_reg(16'h8004 + 16'(8 * q), status);
+    end
   endtask
 
   // MAXIMUM AND NEAR-MAXIMUM LENGTHS
