@@ -86,13 +86,13 @@
   task automatic run_latency();
     open_queue(0);
     open_queue(8);
-    open_queue(100);
+    open_queue(672);
     program_rates();
     start_clean();
     u_port.returning = 1'b0;
     keep_queues_full(0, 0, 200, 200);
     keep_queues_full(8, 8, 200, 200);
-    keep_queues_full(100, 100, 200, 200);
+    keep_queues_full(672, 672, 200, 200);
     until_core_cycle(2000);
 
     for (int round = 0; round < 2; round++) begin
@@ -127,21 +127,14 @@
     end
 
     // A VP whose inverse weight changes while it idles takes its new finish increment from its next sweep step,
-    // and the root charges that from the VP's first pick on. The VP whose key is first in order (VP 0 or 3, at most
-    // one increment apart) gets four times its weight's increment, and three credits in a row give picks in
-    // consecutive cycles, so the third pick goes to the other VP only with the new increment.
-    begin
-      logic [31:0] key_first;
-      logic [31:0] key_second;
-      int changed;
-      read_reg(16'h0280, key_first);
-      read_reg(16'h0280 + 16'(4 * 3), key_second);
-      changed = key_second[21:0] < key_first[21:0] ? 3 : 0;
-      write_reg(16'h6404 + 16'(8 * changed), {10'd0, 10'd1023, port_word1[changed][11:0]});
-      cycles(1000);
-      u_port.give(3);
-      cycles(200);
-    end
+    // and the root charges that from the VP's first pick on. VPs 0 and 21, whose keys are at most one corrected
+    // frame apart, both get four times their weight's increment, and four credits in a row give picks in
+    // consecutive cycles, whose order holds only with the new increments.
+    for (int v = 0; v < 32; v += 21)
+      write_reg(16'h6404 + 16'(8 * v), {10'd0, 10'd1023, port_word1[v][11:0]});
+    cycles(1000);
+    u_port.give(4);
+    cycles(200);
   endtask
 
   // BYTE FAIRNESS
@@ -378,21 +371,19 @@
     longint unsigned got;
     logic [31:0] status;
     real wanted;
-    int one_frame [$];
     // two queues in one tenant of each of 16 VPs, so that no VP rate binds at full rate
     for (int v = 0; v < 16; v++) begin
       fast_queue(64 * v);
       fast_queue(64 * v + 1);
     end
-    // VP 26: one-frame queues of tenants 105 to 107 with room for one pick each, and queues 852 and 853
-    for (int q = 840; q < 864; q++)
-      if (q < 851 || q > 855) begin
+    // one-frame queues of VPs 26 and 30 with room for one pick each, and queues 780 and 781 of VP 24
+    for (int q = 840; q < 992; q++)
+      if (q < 864 || q >= 968) begin
         fast_queue(q);
-        set_queue(q, 0.001, 64, 256);
-        one_frame.push_back(q);
+        set_queue(q, 0.5, 64, 256);
       end
-    fast_queue(852, 16);
-    fast_queue(853);
+    fast_queue(780, 16);
+    fast_queue(781);
     program_rates();
     start_clean();
     for (int v = 0; v < 16; v++)
@@ -434,12 +425,13 @@
     u_fetch.latency = 16;
     cycles(200);
 
-    // Caches filled in a set order: with the grant interface stalled, 19 queues of VP 26 that may each send one
-    // frame take queue cache entries 0 to 18, then queue 852 (weight 16) and its sibling 853 take entries 19 and 20
-    // and the remaining picks in flight, so that VP 26 holds all 32. Once the grant interface runs, the corrections
-    // of 852 meet its compare-stage charges in the same cycle. The node state of 852 read in that traffic is the
-    // memory word, which stays as the last retire left it while the queue is cached. Once every pick is corrected,
-    // the state of VP 26 and of the two queues is read back from memory.
+    // Caches filled in a set order. The one-frame queues below may each take one pick, and their tokens come back
+    // within a few hundred cycles. With the grant interface stalled, 16 picks of VP 30 are parked first, so that VP
+    // 26 takes exactly the other 16 from 24 ready queues and then has nothing in flight but those. Next, 19
+    // parked picks take queue cache entries 0 to 18, so that queue 780 (slot 4, weight 16) takes entry 19, and
+    // once the grant interface runs its corrections meet its compare-stage charges in the same cycle. The node
+    // state of 780 read in that traffic is the memory word, which stays as the last retire left it while the queue
+    // is cached. Once every pick is corrected, the state of VP 26 and of queues 780 and 781 is read back.
     for (int v = 0; v < 16; v++)
       for (int k = 0; k < 2; k++) begin
         u_queues.endless[64 * v + k] = 1'b0;
@@ -450,32 +442,50 @@
     while (!u_queues.quiet())
       @(negedge clk);
     cycles(60);
+
     u_fetch.stalled = 1'b1;
-    foreach (one_frame[i])
-      u_queues.add(one_frame[i], 1);
+    for (int q = 968; q < 984; q++)
+      u_queues.add(q, 1);
     while (!u_queues.quiet())
       @(negedge clk);
-    cycles(40);
-    keep_queues_full(852, 852, 64, 1518);
-    while (!u_queues.quiet())
-      @(negedge clk);
-    cycles(20);
-    keep_queues_full(853, 853, 64, 1518);
+    cycles(60);
+    for (int q = 840; q < 864; q++)
+      u_queues.add(q, 1);
     while (!u_queues.quiet())
       @(negedge clk);
     cycles(60);
     read_reg(STATUS, status);
     if (status[13:8] != 32)
-      fail($sformatf("STATUS shows %0d picks in flight of VP 26, expected 32", status[13:8]));
+      fail($sformatf("STATUS shows %0d picks in flight of VPs 26 and 30, expected 32", status[13:8]));
+    u_fetch.stalled = 1'b0;
+    cycles(300);
+
+    u_fetch.stalled = 1'b1;
+    for (int q = 968; q < 987; q++)
+      u_queues.add(q, 1);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(40);
+    keep_queues_full(780, 780, 64, 1518);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(20);
+    keep_queues_full(781, 781, 64, 1518);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+    read_reg(STATUS, status);
+    if (status[13:8] != 32)
+      fail($sformatf("STATUS shows %0d picks in flight before queue 780 runs, expected 32", status[13:8]));
     u_fetch.stalled = 1'b0;
     cycles(150);
     for (int k = 0; k < 4; k++) begin
-      read_reg(16'h8000 + 16'(8 * 852), status);
+      read_reg(16'h8000 + 16'(8 * 780), status);
       cycles(40);
     end
     cycles(100);
 
-    for (int q = 852; q < 854; q++) begin
+    for (int q = 780; q < 782; q++) begin
       u_queues.endless[q] = 1'b0;
       u_queues.backlog[q] = 0;
       u_queues.listed[q] = 1'b0;
@@ -486,7 +496,7 @@
     cycles(100);
     for (int k = 0; k < 4; k++)
       read_reg(16'hA400 + 16'(16 * 26 + 4 * k), status);
-    for (int q = 852; q < 854; q++) begin
+    for (int q = 780; q < 782; q++) begin
       read_reg(16'h8000 + 16'(8 * q), status);
       read_reg(16'h8004 + 16'(8 * q), status);
     end
