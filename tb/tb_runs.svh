@@ -63,6 +63,22 @@
     $display("FIGURE full_load_to_ns %0.3f", full_load_to);
     $display("FIGURE idle_from_ns %0.3f", idle_from);
     $display("FIGURE idle_to_ns %0.3f", idle_to);
+
+    // Tenant cache filled after the windows: one frame to queue 8t of each of tenants 0 to 31 while gnt_ready is
+    // low, so that the 32 picks in flight hold about as many tenant entries. Once they are corrected and retired,
+    // the finish times that the write-backs left in memory are read back.
+    u_fetch.stalled = 1'b1;
+    for (int t = 0; t < 32; t++)
+      u_queues.add(8 * t, 1);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+    u_fetch.stalled = 1'b0;
+    cycles(200);
+    for (int t = 0; t < 32; t++) begin
+      logic [31:0] word;
+      read_reg(16'hA004 + 16'(8 * t), word);
+    end
   endtask
 
   // CREDIT TO GRANT LATENCY
@@ -70,14 +86,14 @@
   task automatic run_latency();
     open_queue(0);
     open_queue(8);
-    open_queue(100);
+    open_queue(672);
     return_nodes();
     program_rates();
     start_clean(128);
     u_port.returning = 1'b0;
     keep_queues_full(0, 0, 200, 200);
     keep_queues_full(8, 8, 200, 200);
-    keep_queues_full(100, 100, 200, 200);
+    keep_queues_full(672, 672, 200, 200);
     until_core_cycle(2000);
 
     for (int round = 0; round < 2; round++) begin
@@ -111,13 +127,23 @@
       end
     end
 
+    // A VP whose inverse weight changes while it idles takes its new finish increment from its next sweep step,
+    // and the root charges that from the VP's first pick on. VPs 0 and 21, whose keys are at most one corrected
+    // frame apart, both get four times their weight's increment, and four credits in a row give picks in
+    // consecutive cycles, whose order holds only with the new increments.
+    for (int v = 0; v < 32; v += 21)
+      write_reg(16'h6404 + 16'(8 * v), {10'd0, 10'd1023, port_word1[v][11:0]});
+    cycles(1000);
+    u_port.give(4);
+    cycles(200);
+
     // Returns after idling, on a block that gets its credits back again. NOMINAL is 128 in this run, the length
     // of the frames of the returns, so that the finish times of picks in flight need no correction.
     u_port.returning = 1'b1;
     u_port.give(32);
     idle_while(0, 0, 0);
     idle_while(8, 8, 0);
-    idle_while(100, 100, 0);
+    idle_while(672, 672, 0);
     returns_after_idle();
   endtask
 
@@ -182,6 +208,10 @@
     set_port(2, 7.0, 8, 0.0, 1, 256);
     open_queue(96);
     set_port(3, 7.0, 1, 0.0, 1, 256);
+    // tenant 94 alone in VP 23 at 2 B a cycle, so that VP 23 is ready exactly while tenant 94 has tokens
+    set_port(23, 48.0, 56, 0.0, 1, 256);
+    set_tenant(94, 2.0, 5, 0.0, 1, 256);
+    set_queue(752, 8.0, 72000, 256);
     program_rates();
     start_clean();
 
@@ -206,6 +236,7 @@
     keep_queues_full(64, 64, 1000, 1000);
     keep_queues_full(72, 72, 1000, 1000);
     keep_queues_full(96, 96, 1000, 1000);
+    keep_queues_full(752, 752, 1518, 1518);
     u_port.give(32);
     window_start();
     end_cycle = 24000;
@@ -358,6 +389,14 @@
       fast_queue(64 * v);
       fast_queue(64 * v + 1);
     end
+    // one-frame queues of VPs 26 and 30 with room for one pick each, and queues 780 and 781 of VP 24
+    for (int q = 840; q < 992; q++)
+      if (q < 864 || q >= 968) begin
+        fast_queue(q);
+        set_queue(q, 0.5, 64, 256);
+      end
+    fast_queue(780, 16);
+    fast_queue(781);
     program_rates();
     start_clean();
     for (int v = 0; v < 16; v++)
@@ -398,6 +437,82 @@
                      wanted));
     u_fetch.latency = 16;
     cycles(200);
+
+    // Caches filled in a set order. The one-frame queues below may each take one pick, and their tokens come back
+    // within a few hundred cycles. With the grant interface stalled, 16 picks of VP 30 are parked first, so that VP
+    // 26 takes exactly the other 16 from 24 ready queues and then has nothing in flight but those. Next, 19
+    // parked picks take queue cache entries 0 to 18, so that queue 780 (slot 4, weight 16) takes entry 19, and
+    // once the grant interface runs its corrections meet its compare-stage charges in the same cycle. The node
+    // state of 780 read in that traffic is the memory word, which stays as the last retire left it while the queue
+    // is cached. Once every pick is corrected, the state of VP 26 and of queues 780 and 781 is read back.
+    for (int v = 0; v < 16; v++)
+      for (int k = 0; k < 2; k++) begin
+        u_queues.endless[64 * v + k] = 1'b0;
+        u_queues.backlog[64 * v + k] = 0;
+        u_queues.listed[64 * v + k] = 1'b0;
+        u_queues.send_raw(activation_word(64 * v + k, 1'b0));
+      end
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+
+    u_fetch.stalled = 1'b1;
+    for (int q = 968; q < 984; q++)
+      u_queues.add(q, 1);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+    for (int q = 840; q < 864; q++)
+      u_queues.add(q, 1);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+    read_reg(STATUS, status);
+    if (status[13:8] != 32)
+      fail($sformatf("STATUS shows %0d picks in flight of VPs 26 and 30, expected 32", status[13:8]));
+    u_fetch.stalled = 1'b0;
+    cycles(300);
+
+    u_fetch.stalled = 1'b1;
+    for (int q = 968; q < 987; q++)
+      u_queues.add(q, 1);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(40);
+    keep_queues_full(780, 780, 64, 1518);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(20);
+    keep_queues_full(781, 781, 64, 1518);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+    read_reg(STATUS, status);
+    if (status[13:8] != 32)
+      fail($sformatf("STATUS shows %0d picks in flight before queue 780 runs, expected 32", status[13:8]));
+    u_fetch.stalled = 1'b0;
+    cycles(150);
+    for (int k = 0; k < 4; k++) begin
+      read_reg(16'h8000 + 16'(8 * 780), status);
+      cycles(40);
+    end
+    cycles(100);
+
+    for (int q = 780; q < 782; q++) begin
+      u_queues.endless[q] = 1'b0;
+      u_queues.backlog[q] = 0;
+      u_queues.listed[q] = 1'b0;
+      u_queues.send_raw(activation_word(q, 1'b0));
+    end
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(100);
+    for (int k = 0; k < 4; k++)
+      read_reg(16'hA400 + 16'(16 * 26 + 4 * k), status);
+    for (int q = 780; q < 782; q++) begin
+      read_reg(16'h8000 + 16'(8 * q), status);
+      read_reg(16'h8004 + 16'(8 * q), status);
+    end
   endtask
 
   // MAXIMUM AND NEAR-MAXIMUM LENGTHS
