@@ -104,8 +104,13 @@ puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 
 # CLOCK TREE
 set_cts_config -skip_nets [lmap net $gated_nets {$net getName}]
+# Without a bound the tree builder and the later repairs spend skew on timing,
+# which took the routed tree past the limit. The bound covers the tree's own
+# skew and its reserve for routing, and leaves room for the macro pins.
+set tree_skew_bound 50
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size -balance_levels
+  -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size -balance_levels \
+  -max_skew $tree_skew_bound
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each macro gets a buffer of its own beside its clock pins. The buffer is

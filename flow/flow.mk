@@ -53,7 +53,7 @@ $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha
 	$(call layout_stage,5_cts,cts)
 
 $(LAYOUT_DIR)/6_route.sha: $(LAYOUT_DIR)/5_cts.odb FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMON)
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/5_cts.odb flow/route.tcl flow/balance.tcl flow/trace.tcl $(LAYOUT_COMMON)
 
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.sha
 	$(call layout_stage,6_route,route)

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] trace.tcl]
+source [file join [file dirname [info script]] balance.tcl]
 
 set ::clock_tree_built 1
 open_stage 5_cts
@@ -21,18 +23,25 @@ global_route -end_incremental
 detailed_route -output_drc $results_dir/6_route_drc.rpt \
   -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
 
-# HOLD ON EXTRACTED WIRES
-# The estimates load the clock nets more than extraction finds, and the
-# router moves clock wires to make way, so hold is repaired in rounds on
-# extracted wires until it holds.
+# CLOCK BALANCE AND HOLD ON EXTRACTED WIRES
+# The tree builder and the placement estimates misjudge a few leaves, and on
+# the routed tree these set the skew. Each leaf driver whose sinks come too
+# early gets a delay buffer ahead of it. Moving early or late leaves to other
+# levels of the tree before routing loaded the trunk and spread the arrivals
+# further. The estimates also load the clock nets more than extraction finds,
+# and the router moves clock wires to make way, so skew and hold are repaired
+# in rounds on extracted wires until both hold.
+set balance_span 70                         ;# ps, under the skew limit
 for {set round 1} {$round <= $route_hold_rounds} {incr round} {
   time_extracted 6_route
   set hold_slack [sta::worst_slack -min]
   puts [format "route: hold slack %.1f ps on extracted wires, round %d" $hold_slack $round]
-  if {$hold_slack >= 0} {
+  set early [early_leaf_drivers $balance_span]
+  if {$hold_slack >= 0 && [llength $early] == 0} {
     break
   }
   global_route -start_incremental
+  delay_leaf_drivers $early
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
