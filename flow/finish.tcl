@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-open_stage 6_route
+open_stage 6_eco
 
 # The database and DEF go out ahead of extraction, which drops the router's patches.
 save_stage 7_final

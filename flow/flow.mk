@@ -58,8 +58,15 @@ $(LAYOUT_DIR)/6_route.sha: $(LAYOUT_DIR)/5_cts.odb FORCE
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.sha
 	$(call layout_stage,6_route,route)
 
-$(LAYOUT_DIR)/7_final.sha: $(LAYOUT_DIR)/6_route.odb FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/6_route.odb flow/finish.tcl $(LAYOUT_COMMON)
+# Timing repair on the routed database, with the touched nets routed again
+$(LAYOUT_DIR)/6_eco.sha: $(LAYOUT_DIR)/6_route.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/6_route.odb flow/eco.tcl flow/balance.tcl flow/trace.tcl $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.sha
+	$(call layout_stage,6_eco,eco)
+
+$(LAYOUT_DIR)/7_final.sha: $(LAYOUT_DIR)/6_eco.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_THREADS)" $(LAYOUT_DIR)/6_eco.odb flow/finish.tcl $(LAYOUT_COMMON)
 
 $(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/7_final.sha
 	$(call layout_stage,7_final,finish)
