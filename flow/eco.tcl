@@ -37,7 +37,9 @@ if {[llength $early] > 0} {
 # which keeps the SLVT share and the routing changes small. The scan flops are
 # barred from the earlier repairs so that no new ones come in, and the worst
 # paths left after them started at x1 flops of 98 ps to their output, so both
-# repairs here may give a scan flop another size.
+# repairs here may give a scan flop another size. The second repair takes any
+# gain, which at the end of a narrow miss also delays the clocks of a few late
+# registers. The clock report of the final stage holds the skew to its limit.
 set setup_margin 2
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 unset_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_L}
@@ -47,7 +49,7 @@ if {[sta::worst_slack -max] < 0} {
   unset_dont_use $data_dont_use
   set_dont_use $DONT_USE_CELLS
   unset_dont_use {SDFH*}
-  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_routed_timing -rounds 3 -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args $extract_args -repair_args {-skip_buffering} -route_args $route_args
 }
 set_cell_bars
