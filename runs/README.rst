@@ -18,10 +18,12 @@ margin trial       77b21e9  placement             -3.7             ..        .. 
 leakage trial      77b21e9  route                 +28.8            0         +7.5             ..             ..   29,798      ..
 frozen RTL         225797f  route                 -53.4            ..        +8.1             ..             ..   29,491      ..
 frozen RTL, final  82292b7  GDS                   -73.1            -49.1     +9.1             18, rerouted   0    29,659      175,138
+bounded tree       ecb8572  route                 -58.2            -33.0     +5.9             6, rerouted    0    ..          ..
+routed repair      da3e0b1  GDS                   -11.9            -0.47     +11.9            6, rerouted    0    29,797      176,195
 =================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
 
 Area is the design area with macros, by the flow's report; cells are the placed or routed standard cells without
 fill and taps. ``..`` marks a figure the run did not report. The first layout's WNS, TNS and hold are sign-off's own
 (``--only slack,electrical``); the others are the flow's timer. Records: ``first_synthesis.rst``,
-``first_layout.rst``, ``closing_the_clock.rst``.
+``first_layout.rst``, ``closing_the_clock.rst``, ``closing_the_routed_design.rst``.
 
