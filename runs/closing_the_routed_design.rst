@@ -5,7 +5,7 @@ Closing skew on the routed design
 The routed run of the frozen RTL (``82292b7``) missed setup by 73 ps at the slow corner, and its clock tree missed
 the skew limit on ``clk`` (84.9 ps against 80, macro clock pins counted). We worked from the stages of that run,
 with placement unchanged, and took the clock tree, routing and a new repair stage on the routed database through
-three runs.
+several runs.
 
 Cause
 =====
@@ -44,8 +44,8 @@ Fix
 * A new stage, ``6_eco``, repairs the routed database: setup and hold on extracted wires in rounds that reroute
   the touched nets and are undone when they lose, first with the cells of the earlier stages and SLVT barred, then
   by resizing alone, SLVT and other scan flop sizes allowed. The scan flops are barred from the earlier repairs,
-  and after a first form of this stage that only resized, the worst paths started at x1 RVT scan flops with 98 ps
-  from clock to output. The stage checks the router's report, the antenna rules and the wiring, and fails on any fault.
+  and with them barred here too the worst paths (-30.4 ps) started at x1 RVT scan flops with 98 ps from clock to
+  output. The stage checks the router's report, the antenna rules and the wiring, and fails on any fault.
   ``7_final`` takes its database.
 
 Before and after
@@ -61,12 +61,13 @@ Run                               WNS (ps)   TNS (ns)  Hold (ps)  Skew      Inse
 skew bound only, routed           -76.9      -35.8     +4.4       87.9      290.1      ..     ..     0
 same, with the repair stage       -37.0      -20.6     +7.9       ..        ..         ..     ..     0
 bound and delay buffers, routed   -58.2      -33.0     +5.9       70.1      289.4      ..     ..     0
+same, repair without flop sizes   -30.4      -11.6     +5.9       ..        ..         ..     ..     0
 same, with the repair stage       -11.9      -0.47     +11.9      69.5      289.0      23.2%  51.2%  0
 ================================  =========  ========  =========  ========  =========  =====  =====  ===
 
 Skew and insertion are in ps. The second and fourth rows were measured on the routing stage's database, the last
 on ``7_final``; ``..`` marks a figure that was not taken. The third row is the repair stage's first form, which
-resized only.
+only resized, and the fifth its form before scan flops could change size.
 
 From the last run, whose ``make layout`` (GDS, picture, floorplan check and clock report) passed and whose final
 netlist holds 23.2% SLVT (``check-slvt`` passes):
