@@ -324,11 +324,12 @@ module tb;
       last_address = reg_addr;
     end
 
-    if (reg_ack === 1'b1 && seen_reg_ack !== 1'b1) begin
+    // A netlist starts reg_ack from a random value, so accesses are counted only once both resets have acted.
+    if (comparing && reg_ack === 1'b1 && seen_reg_ack !== 1'b1) begin
       design_reads.push_back(reg_we ? 32'h0 : reg_rdata);
       read_addresses.push_back(reg_addr);
     end
-    if (expected_reg_ack === 1'b1 && seen_expected_ack !== 1'b1)
+    if (comparing && expected_reg_ack === 1'b1 && seen_expected_ack !== 1'b1)
       model_reads.push_back(expected_reg_rdata);
     seen_reg_ack = reg_ack;
     seen_expected_ack = expected_reg_ack;
