@@ -371,19 +371,12 @@
     longint unsigned got;
     logic [31:0] status;
     real wanted;
+    int phase_tenants [] = '{97, 105, 106, 107, 121, 122, 123};
     // two queues in one tenant of each of 16 VPs, so that no VP rate binds at full rate
     for (int v = 0; v < 16; v++) begin
       fast_queue(64 * v);
       fast_queue(64 * v + 1);
     end
-    // one-frame queues of VPs 26 and 30 with room for one pick each, and queues 780 and 781 of VP 24
-    for (int q = 840; q < 992; q++)
-      if (q < 864 || q >= 968) begin
-        fast_queue(q);
-        set_queue(q, 0.5, 64, 256);
-      end
-    fast_queue(780, 16);
-    fast_queue(781);
     program_rates();
     start_clean();
     for (int v = 0; v < 16; v++)
@@ -424,6 +417,29 @@
                      wanted));
     u_fetch.latency = 16;
     cycles(200);
+
+    // The rate words of the nodes below are written only now, so that the phases above run as they did without
+    // them: one-frame queues of VPs 26 and 30 with room for one pick each, and queues 780 and 781 of VP 24. The
+    // sweep's round then gives their tenants tokens.
+    for (int q = 840; q < 992; q++)
+      if (q < 864 || q >= 968) begin
+        fast_queue(q);
+        set_queue(q, 0.5, 64, 256);
+      end
+    fast_queue(780, 16);
+    fast_queue(781);
+    foreach (phase_tenants[i]) begin
+      int t;
+      t = phase_tenants[i];
+      write_reg(16'h6000 + 16'(8 * t), tenant_word0[t]);
+      write_reg(16'h6004 + 16'(8 * t), tenant_word1[t]);
+      for (int q = 8 * t; q < 8 * t + 8; q++) begin
+        write_reg(16'h4000 + 16'(8 * q), queue_set[q] ? queue_word0[q] : 32'd0);
+        if (queue_set[q])
+          write_reg(16'h4004 + 16'(8 * q), queue_word1[q]);
+      end
+    end
+    cycles(1000);
 
     // Caches filled in a set order. The one-frame queues below may each take one pick, and their tokens come back
     // within a few hundred cycles. With the grant interface stalled, 16 picks of VP 30 are parked first, so that VP
