@@ -186,8 +186,9 @@ RTL. They get the same treatment as the plan findings.
        (the last root winner's key for a VP): outright when stale, as the later of the two when pending. An
        activated queue takes the later of its own and that reference. The choice is exact while the winner of a
        group moves by less than a quarter of the range between two of its compares (16 of the largest increments).
-     - None. Past the window the model and the RTL may order the tenants differently, both legally, so no run shows
-       it. It needs a run that holds a node below its share past the window and checks its service.
+     - ``+test=latency``: a tenant and a VP return after idling, short of and past the window, and a queue is held
+       to 2 B a cycle beside a busy sibling. Before the fix they got 0.94 and 0, 0.925 and 0 of the next 200 grants
+       and 0.83 of the rate, and now 0.45 to 0.46, 0.43 to 0.455 and 1.01. ``cases_tb`` case 1 passes too.
    * - R17
      - Tenant tokens count 32-byte units, and each length is rounded to the nearest unit, ties up. A frame is charged
        up to 16 bytes more or less than its length, so a stream of 80-byte frames is charged 96 bytes a frame.
@@ -252,3 +253,79 @@ RTL. They get the same treatment as the plan findings.
      - Fixed (0cf4be9, and 8f1e5eb in the model). A slot counts as uncached when it has no valid cache entry at the
        start of ``S + 2``, the cycle in which the read data arrives.
      - Every run, at four multipliers, compares the grants with the model. No run aims at this case alone.
+
+Second review of the plan
+=========================
+
+A second reading of the plan against the requirements gave six more cases. Each has a directed test in the extra
+bench ``tb/cases_tb.sv`` (one run per case, ``+case=N``), which checks the behaviour at the ports with no reference
+model. Cases 1, 2 and 6 failed on the RTL frozen at ``225797f``, and cases 3, 4 and 5 passed there and were each seen
+to fail on a copy of the RTL with one planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 36 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix and status
+     - Covered by
+   * - R25
+     - A tenant or VP that idles while its sibling sends returns with the finish time it left with. It wins every
+       compare until it catches up, and if the sibling moved on by more than half the finish range, the modulo
+       compare puts it last instead. The same happens between VPs at the root.
+     - high
+     - Fixed with R16. A returning tenant or VP is pending until its group step restamps it from the group's
+       earliest finish time, and a node that trails by a quarter of the range is stale and restamped outright.
+     - ``cases_tb`` case 1 (0.83 and 0.13 of the shares at the tenant level, 1.0 and 0.02 at the VP level, before
+       the fix) and ``+test=latency``.
+   * - R26
+     - Every refill drops the fraction below one token unit, and the tenant-group step and the VP pass refill
+       often. A 1 Gb/s tenant behind a busy sibling got 0.015 of its rate, and a VP's 1 Gb/s committed bucket 0.906
+       while its excess class sent.
+     - high
+     - Fixed. Tenant and VP buckets are credited ``floor(r * (s + elapsed) / U) - floor(r * s / U)`` units from
+       their stamp ``s``, so the dropped fraction is picked up by the next refill. The queue level keeps the plain
+       refill and loses at most 1/512 byte a cycle. The earlier hold-back of R20 stays, to save writes.
+     - ``cases_tb`` case 2 (now 0.998 and 1.002 of the rates) and ``+test=shaping`` (tenant 4 now at 1.007).
+   * - R27
+     - A pick's cache entry retires between a later pass's memory read and its compare stage, so the pass would
+       allocate from its stale copy and lose the correction.
+     - high
+     - Already handled. A retiring entry stays valid, draining, through ``X + 4``, and every pass that read memory by
+       ``X`` compares by then and uses the entry (Retire and drain).
+     - ``cases_tb`` case 3 passes, and fails with the drain shortened to one cycle.
+   * - R28
+     - After a register-domain reset, the core finishes an access that it had taken before the reset and raises its
+       acknowledge, which the register side takes for the next request.
+     - high
+     - Already handled. An access whose request falls while the core is busy ends without an acknowledge, and the
+       core takes the next request only from idle (Register-domain reset).
+     - ``cases_tb`` case 4 passes, and fails when such an access ends with an acknowledge.
+   * - R29
+     - A feedback refund that makes a queue's tokens positive leaves its ready bit clear until the next pass or sweep
+       step, so a slow queue of small frames gets a fraction of its rate.
+     - medium
+     - Already handled. A correction or refund refreshes the queue's ``qready``, the tenant's ``tpos`` and the VP's
+       key at the next edge (Refresh events).
+     - ``cases_tb`` case 5 (1.018 of the rate), which fails at 0.777 when a correction may not set the bit.
+   * - R30
+     - Under sustained activations a register access to a memory never gets a service slot, because activations
+       rank first, so ``reg_ack`` does not come and the host's bus hangs.
+     - high
+     - Fixed. A register access that has waited four service slots goes ahead of activations, and the sweep still
+       takes every fourth slot. ``interface.rst`` states the bound on an access in ``reg_clk`` cycles (Access arbiter).
+     - ``cases_tb`` case 6, whose slowest write took 245 ``reg_clk`` cycles before the fix, against a bound of 12.
+
+Weaknesses found while fixing them:
+
+* A retire write-back in cycle ``X`` can meet a pass read of the same group issued in ``X``. The drain makes the
+  read's data unused for the retired node, but the wrappers' models return the old word and the macros'
+  read-during-write behaviour has not been checked against their own views.
+* The virtual time ``V`` of a group still holds the nominal charges of picks in flight. With frames far shorter than
+  ``NOMINAL`` a returning node starts too far ahead: at ``NOMINAL`` 1,518 and 128-byte frames a returning tenant got
+  0.185 of its next 200 grants. The plan states this, and the bench runs those returns at ``NOMINAL`` 128.
+* A returning tenant or VP waits for its group step, up to the refill interval ``T`` of 4,096 cycles when many groups
+  are flagged.
+* A queue-group step does not restamp a stale queue that is cached; it keeps the bit and flags the group again.
