@@ -20,7 +20,8 @@ lassign $m5_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m6_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
-# M6 and M8 both run across, so sparse M7 straps under the M9 mesh join them.
+# M6 and M8 both run across, so M7 straps join them, one pair under each M9
+# pair and one halfway between.
 lassign $m7_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m8_strap width spacing pitch offset
@@ -36,11 +37,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRID
-# The macros' supply pins run across them on M4, and the core's M5 straps
-# pass over them, so a via array at each crossing is all they need.
+# The macros' supply pins are thin M4 bars across the whole macro, which the
+# core's M5 pitch would reach with one via each, far from the middle. So the
+# macros get dense M5 straps of their own, tied to the core's M6.
 define_pdn_grid -name macros -macro -cells [join $macro_masters |] -orient $allowed_macro_orientations \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
+lassign $macro_m5_strap width spacing pitch offset
+add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -53,9 +53,10 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.3}           ;# width, spacing, pitch, offset
 set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 2.656 21.6 2.528}       ;# under the M9 straps
-set m8_strap {1.6 1.6 21.6 2.0}
+set m7_strap {0.544 2.656 10.8 2.528}       ;# under every M9 strap and halfway between
+set m8_strap {1.6 1.6 7.2 2.0}              ;# three pairs to each M9 pair
 set m9_strap {1.6 1.6 21.6 2.0}
+set macro_m5_strap {0.12 0.072 1.08 0.3}    ;# over the macros' M4 supply pins
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set supply_pin_layers {M9}
