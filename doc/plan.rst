@@ -916,6 +916,12 @@ Floorplan and clocking
 * Grant interface in the north-east corner; sweep and arbiter at the centre; register port and crossing at the south
   edge, east of centre.
 * Macros are placed R0 or MY only, with 2 um halos and soft blockages in the channel mouths.
+* Power grid: the supplies enter on M9 straps (1.6 um at 21.6 um pitch), which are the block's pins. M8 straps
+  run across at 7.2 um pitch, and M7 straps at 10.8 um tie them to the M6 and M5 straps (5.4 um pitch) and so to
+  the M1 and M2 rails. Each macro has M5 straps of its own at 1.08 um pitch over its M4 supply bars, tied to the
+  core's M6. The north macro row needs all three: with M7 and M8 at the M9 pitch it sat 17 um above the last M8
+  strap and fed through one via per supply bar, and its static drop was 8.3% on VDD and 5.4% on VSS. M8 and M9
+  carry no signals, so their pitch costs no tracks. The extra M7 straps block about 6% of the M7 tracks.
 * Pins: activation on the west edge; credits, grant and feedback in the upper half of the east edge (north edge after
   the ECO); register port on the south edge east of centre; ``clk`` and ``rst_n`` at the south centre; scan on the
   south edge.
