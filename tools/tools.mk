@@ -20,6 +20,8 @@ EQUIV_SCRIPTS = tools/eqcheck.sh tools/drop_outputs.py
 SIM_VERSION := $(shell poppy --version 2>/dev/null | head -1)
 SIMULATE = poppy sim --threads $(THREADS)
 SIM_CELL_MODELS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify
+# A netlist in two states from a random start, as gate-level runs in sign-off: $(call SIM_RANDOM_START,MODULE)
+SIM_RANDOM_START = --two-state=random:1 --two-state-module $(1)
 # A netlist's cell models as a library, without their timing: $(call SIM_LIBRARY,FILE)
 SIM_LIBRARY = -v $(1) -nospecify
 
