@@ -73,7 +73,9 @@ WORKLOAD_PLUSARGS = $(shell python3 scripts/design_field.py --lines $(DESIGN) be
 POWER_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SPEF=$(LAYOUT_DIR)/7_final.spef \
   SDC_FILE=$(SDC) POWER_SCOPE=$(POWER_SCOPE) IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT)
 
-workload_run = $(SIMULATE) +incdir+tb $(call SIM_LIBRARY,$(CELL_MODELS)) $(BENCH_FILES) \
+# In four states the netlist's unreset data flops keep control outputs unknown long after reset (reg_ack and gnt_valid
+# went unknown in the workload), so the run starts the design from random values, as sign-off's gate-level runs do.
+workload_run = $(SIMULATE) $(call SIM_RANDOM_START,$(TOP)) +incdir+tb $(call SIM_LIBRARY,$(CELL_MODELS)) $(BENCH_FILES) \
   $(FINAL_NETLIST) $(MACRO_MODELS) --top $(BENCH_TOP) $(WORKLOAD_PLUSARGS) +period_ns=$(PERIOD_NS)
 
 window_activity = python3 scripts/window_activity.py $(1) $(2) $(FINAL_NETLIST) $(3) --top $(TOP) \
