@@ -11,7 +11,7 @@ plan's, the row says so.
 Runs are named by their testbench plusargs (``+test=NAME``) and described in ``tb/README.rst``. All twelve runs pass
 on the RTL at commit 98b426a and later, with 99.73% of lines and 98.75% of branches covered, and every run compares
 the grants and register reads with the reference model. The mutants check has not run and is listed in
-``tb/pending``. The project's own checks on the netlist and the hand-off views are in ``tests/README.rst``.
+``signoff/pending``. The project's own checks on the netlist and the hand-off views are in ``tests/README.rst``.
 
 Plan findings
 =============
