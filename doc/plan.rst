@@ -1077,8 +1077,8 @@ side are not gated. The macros' clocks are not gated; their enables are low when
 Floorplan and clocking
 ======================
 
-* The die is 298.08 x 198.72 um (3:2, 59,236 um2), a whole number of 0.054 um sites and 0.27 um rows. The core is
-  inset 1.08 um on every side, 295.92 x 196.56 um (58,166 um2, 728 rows of 5,480 sites). These figures come from
+* The die is 315.09 x 210.06 um (3:2, 66,188 um2), a whole number of 0.054 um sites and 0.27 um rows. The core is
+  inset 1.08 um on every side, 312.93 x 207.90 um (65,058 um2, 770 rows of 5,795 sites). These figures come from
   the floorplan of the RTL at its freeze (see `RTL freeze`_) and are frozen in the flow's settings.
 * Queue cluster, west of centre: the eight queue state macros in a north row and a south row of four, as facing
   pairs (MY, 8 um channel, R0); the five queue rate macros in a column along the west edge, MY; the queue pass
@@ -1139,6 +1139,11 @@ The figures that rest on the macros' typical-only views are estimates.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``225797f``. Its floorplan gives the 298.08 x 198.72 um die (59,236 um2) above, which
-the flow's settings now hold. From here on an RTL change needs a reason from a sign-off report, a review or a
-failing test.
+The RTL was first frozen at commit ``225797f``, in a die of 298.08 x 198.72 um (59,236 um2). A second review of the
+plan then found three faults that the RTL had to fix (R25, R26 and R30 in ``design_review.rst``). Their fixes grew
+the synthesized netlist from 143,743 to 167,028 cells, which would have filled the old core to about 57%, so the
+floorplan sized the die again from the new netlist.
+
+The RTL is now frozen at commit ``3eb29b8``, with the 315.09 x 210.06 um die (66,188 um2) above, which the flow's
+settings hold. The routed design of that RTL fills 50.3% of the core. From here on an RTL change needs a reason from
+a sign-off report, a review or a failing test.
