@@ -20,10 +20,14 @@ frozen RTL         225797f  route                 -53.4            ..        +8.
 frozen RTL, final  82292b7  GDS                   -73.1            -49.1     +9.1             18, rerouted   0    29,659      175,138
 bounded tree       ecb8572  route                 -58.2            -33.0     +5.9             6, rerouted    0    ..          ..
 routed repair      da3e0b1  GDS                   -11.9            -0.47     +11.9            6, rerouted    0    29,797      176,195
+review fixes       082b322  GDS                   -88.4            -257      +4.9             175, free      0    32,708      ..
+new grid           12ee8b9  GDS, sign-off checks  -90.7            -283      +2.8             278, free      0    33,234      207,420
 =================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
 
 Area is the design area with macros, by the flow's report; cells are the placed or routed standard cells without
 fill and taps. ``..`` marks a figure the run did not report. The first layout's WNS, TNS and hold are sign-off's own
-(``--only slack,electrical``); the others are the flow's timer. Records: ``first_synthesis.rst``,
-``first_layout.rst``, ``closing_the_clock.rst``, ``closing_the_routed_design.rst``.
+(``--only slack,electrical``); the others are the flow's timer. The last two rows are the RTL of the second freeze
+(``3eb29b8``) in its own outline; their overflow is the global router's count of gcell edges over the adjusted
+capacity, all with free tracks. Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst``,
+``closing_the_routed_design.rst``, ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``.
 
