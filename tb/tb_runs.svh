@@ -212,6 +212,10 @@
     set_port(23, 48.0, 56, 0.0, 1, 256);
     set_tenant(94, 2.0, 5, 0.0, 1, 256);
     set_queue(752, 8.0, 72000, 256);
+    // tenant 117, member 1 of VP 29, likewise, so that only a tenant-group step makes it ready again
+    set_port(29, 48.0, 56, 0.0, 1, 256);
+    set_tenant(117, 2.0, 5, 0.0, 1, 256);
+    set_queue(936, 8.0, 72000, 256);
     program_rates();
     start_clean();
 
@@ -237,6 +241,7 @@
     keep_queues_full(72, 72, 1000, 1000);
     keep_queues_full(96, 96, 1000, 1000);
     keep_queues_full(752, 752, 1518, 1518);
+    keep_queues_full(936, 936, 1518, 1518);
     u_port.give(32);
     window_start();
     end_cycle = 24000;
@@ -283,6 +288,12 @@
     set_port(5, 1.0, 1, 10.0, 63, 256);
     set_tenant(20, 1.0, 1, 30.0, 1, 256);
     set_queue(160, 40.0, 166400, 256);
+    // VP 6: tenant 25 (member 1) committed 1 and excess 6 with a 2 KB excess bucket, which binds
+    set_port(6, 48.0, 56, 0.0, 1, 256);
+    set_tenant(25, 1.0, 1, 6.0, 1, 256);
+    set_queue(200, 40.0, 166400, 256);
+    // queue 761 alone in its group
+    open_queue(761);
     program_rates();
     start_clean();
     keep_queues_full(0, 0, 1000, 1000);
@@ -290,6 +301,8 @@
     keep_queues_full(16, 16, 1000, 1000);
     keep_queues_full(32, 32, 1000, 1000);
     keep_queues_full(64, 64, 1000, 1000);
+    keep_queues_full(200, 200, 1000, 1000);
+    keep_queues_full(761, 761, 1000, 1000);
     u_port.give(48);
     window_start();
     // Tenant 0's finish time falls behind tenant 1's by 24 bytes a cycle, so the run ends before the
