@@ -31,3 +31,30 @@ fill and taps. ``..`` marks a figure the run did not report. The first layout's 
 capacity, all with free tracks. Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst``,
 ``closing_the_routed_design.rst``, ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``.
 
+Sign-off checks on the layout of the second freeze
+==================================================
+
+On the ``new grid`` run we ran ``signoff run signoff/ogma_txs.toml --only parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions,corners,power,ir,structure,crossings,grid,placement,macros,equiv,size,gatesim -j 6``, and
+the same configuration's ``design``, ``bench``, ``coverage`` and ``mutants`` on the RTL of ``3eb29b8``. When this
+landed the run had given:
+
+============  =========================================================================================
+Check         Result
+============  =========================================================================================
+placement     PASS, 4 of 4
+structure     PASS, 7 of 7, with the six unread register inputs listed
+grid          PASS, 7 of 7
+crossings     PASS, 5 of 5
+equiv         PASS, 6 of 6: the repaired final netlist equals the synthesized one
+size          FAIL: 164,780 cells, buffers and ties aside, against at most 150,000
+gatesim       FAIL, 22 of 24: ``inflight`` from the all-ones start, on both netlists
+design        PASS; bench PASS (16 of 16); coverage PASS; mutants PASS (29 of 30, 17 of 20)
+timing        not judged. The slow corner of ``func`` was stopped by the kernel for memory at 17 GB while
+              the other corners and a gate-level run shared the machine. The fast corner of ``func``
+              finished its reports, with a worst hold slack of +2.7 ps and a worst setup slack of
+              +1,055 ps, but the checks report only once every corner has run.
+============  =========================================================================================
+
+Power, IR, DRC, LVS, routing and the RTL proof were not judged on this layout. DRC, LVS and routing passed on the
+first freeze's layout (``full_signoff_frozen_rtl.rst``).
