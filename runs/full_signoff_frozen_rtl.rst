@@ -69,5 +69,6 @@ What was not judged
 ===================
 
 The timing checks (setup, hold, clocks, electrical, constraints, exceptions, parasitics) did not run to the end on
-this layout, so they stand open. The ``mutants``, ``goals``, ``faults``, ``record`` and ``levels`` lines are added
-below once the run ends. The block is flat, so timing across levels does not apply.
+this layout, so they stand open. We stopped the run after its ``drc`` line, to free the machine for the layout of
+the second freeze, so ``mutants``, ``goals``, ``faults``, ``record`` and ``levels`` gave no verdict. The block is
+flat, so timing across levels does not apply.
