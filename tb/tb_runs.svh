@@ -447,6 +447,10 @@
     // The rate words of the nodes below are written only now, so that the phases above run as they did without
     // them: one-frame queues of VPs 26 and 30 with room for one pick each, and queues 780 and 781 of VP 24. The
     // sweep's round then gives their tenants tokens.
+    // Word 1 of these tenants was never written, and the model takes its undefined power-up contents as zero. It is
+    // cleared first, because word 0 turns a tenant's rate on one write before word 1 sets its bucket sizes.
+    foreach (phase_tenants[i])
+      write_reg(16'h6004 + 16'(8 * phase_tenants[i]), 32'd0);
     for (int q = 840; q < 992; q++)
       if (q < 864 || q >= 968) begin
         fast_queue(q);
