@@ -330,3 +330,12 @@ Weaknesses found while fixing them:
 * A returning tenant or VP waits for its group step, up to the refill interval ``T`` of 4,096 cycles when many groups
   are flagged.
 * A queue-group step does not restamp a stale queue that is cached; it keeps the bit and flags the group again.
+* A rate write that turns a node on can land between the read and the write of a tenant-group step of its VP. The RTL
+  then judges which buckets are short on the rate words that the step read, and the model on the rate memory as it
+  stands when the step writes, so the two part: a copy of the bench with ``$urandom`` reseeded to 10 granted queue 704
+  where the model granted 705 at core cycle 14,991 of ``inflight``. The specification says only that a short bucket
+  has a rate mantissa that is not 0, not which copy of the word counts, so neither the RTL nor the model was changed.
+  The committed stimulus does not reach the case.
+* The model starts its rate memories at zero and the macros start from whatever power-up gives, so a run that gives a
+  node a rate before writing its word 1 matches the RTL only from a zero start. The bench writes word 1 first, and
+  sign-off's gate-level starts from all ones found the one phase that did not (``tb/README.rst``).
