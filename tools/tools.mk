@@ -20,10 +20,19 @@ EQUIV_SCRIPTS = tools/eqcheck.sh tools/drop_outputs.py
 SIM_VERSION := $(shell poppy --version 2>/dev/null | head -1)
 SIMULATE = poppy sim --threads $(THREADS)
 SIM_CELL_MODELS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify
-# A netlist in two states from a random start, as gate-level runs in sign-off: $(call SIM_RANDOM_START,MODULE)
-SIM_RANDOM_START = --two-state=random:1 --two-state-module $(1)
 # A netlist's cell models as a library, without their timing: $(call SIM_LIBRARY,FILE)
 SIM_LIBRARY = -v $(1) -nospecify
+
+# Compiled two-state bench with a C++ harness that includes Vbench.h: $(call SIM_COMPILE,DIR,TOP,FILES) builds
+# $(call SIM_COMPILED,DIR). Nets whose names start with an underscore are traced too, since the netlist's are.
+SIM_COMPILE = poppy verilate --exe --build --timing --trace --trace-underscore -Wno-fatal \
+  -j $(THREADS) --build-jobs $(THREADS) --x-initial unique --x-assign unique \
+  --top-module $(2) --prefix Vbench -Mdir $(1) $(3)
+SIM_COMPILED = $(1)/Vbench
+# A compiled netlist's cell models as a library: $(call SIM_COMPILE_LIBRARY,FILE)
+SIM_COMPILE_LIBRARY = -v $(1)
+# Start values of a compiled run drawn from seed N, as gate-level runs in sign-off: $(call SIM_RANDOM_START,N)
+SIM_RANDOM_START = +verilator+rand+reset+2 +verilator+seed+$(1)
 
 # LAYOUT
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
