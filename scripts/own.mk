@@ -60,23 +60,29 @@ reset-x-case: $(RTL_FILES) tests/reset_x_tb.sv tests/cases/grant_valid_no_reset.
 	@echo "reset-x: the RTL without the gnt_valid reset fails"
 
 # IDLE POWER
-# Standard-cell power of the workload's idle window against its full-load window, at the typical corner. The
-# workload runs twice on the final netlist: first for its window times, then to dump the design's nets across
-# them. POWER_LOG, POWER_VCD and POWER_SCOPE can name another run's log, activity and design instance instead.
+# Standard-cell power of the workload's idle window against its full-load window, at the typical corner. The bench
+# is compiled once with the final netlist and runs twice in two states from the same random start, as sign-off's
+# gate-level runs do: first for its window times, then to dump the design's nets inside the two windows alone.
+# POWER_LOG, POWER_VCD and POWER_SCOPE can name another run's log, activity and design instance instead.
 IDLE_LIMIT_PCT = 15
 POWER_DIR = $(OWN_DIR)/power
 POWER_LOG ?= $(POWER_DIR)/workload.log
 POWER_VCD ?= $(POWER_DIR)/workload.vcd
-POWER_SCOPE ?= $(BENCH_TOP)/dut
+POWER_SCOPE ?= TOP/$(BENCH_TOP)/dut
 POWER_WINDOWS = full_load idle
+POWER_SEED = 1
+POWER_BENCH_DIR = $(POWER_DIR)/bench
+POWER_BENCH = $(call SIM_COMPILED,$(POWER_BENCH_DIR))
 WORKLOAD_PLUSARGS = $(shell python3 scripts/design_field.py --lines $(DESIGN) bench.plusargs | grep -m 1 workload)
 POWER_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SPEF=$(LAYOUT_DIR)/7_final.spef \
   SDC_FILE=$(SDC) POWER_SCOPE=$(POWER_SCOPE) IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT)
 
-# In four states the netlist's unreset data flops keep control outputs unknown long after reset (reg_ack and gnt_valid
-# went unknown in the workload), so the run starts the design from random values, as sign-off's gate-level runs do.
-workload_run = $(SIMULATE) $(call SIM_RANDOM_START,$(TOP)) +incdir+tb $(call SIM_LIBRARY,$(CELL_MODELS)) $(BENCH_FILES) \
-  $(FINAL_NETLIST) $(MACRO_MODELS) --top $(BENCH_TOP) $(WORKLOAD_PLUSARGS) +period_ns=$(PERIOD_NS)
+# In four states the netlist's unreset data flops keep control outputs unknown long after reset (reg_ack and
+# gnt_valid went unknown in the workload), and the interpreted two-state run of the final netlist had not reached
+# the windows after 38 minutes. The compiled bench runs it in about 7 minutes, and the run that dumps in 12.
+POWER_BENCH_FILES = +incdir+tb $(call SIM_COMPILE_LIBRARY,$(CELL_MODELS)) $(BENCH_FILES) $(FINAL_NETLIST) \
+  $(MACRO_MODELS) tests/activity_dump.cpp
+workload_run = $(POWER_BENCH) $(call SIM_RANDOM_START,$(POWER_SEED)) $(WORKLOAD_PLUSARGS) +period_ns=$(PERIOD_NS)
 
 window_activity = python3 scripts/window_activity.py $(1) $(2) $(FINAL_NETLIST) $(3) --top $(TOP) \
   --scope $(POWER_SCOPE) $(addprefix --window ,$(POWER_WINDOWS))
@@ -84,22 +90,38 @@ window_activity = python3 scripts/window_activity.py $(1) $(2) $(FINAL_NETLIST) 
 window_power = env $(POWER_ENV) POWER_WINDOW_DIR=$(1) $(LAYOUT_EXE) -threads $(THREADS) -exit \
   scripts/window_power.tcl > $(2) 2>&1
 
-$(POWER_DIR)/workload.log: $(FINAL_NETLIST) $(CELL_MODELS) $(BENCH_FILES) $(MACRO_MODELS)
-	@mkdir -p $(POWER_DIR)
+# A run passes with BENCH PASS and no BENCH FAIL: $(call workload_passed,LOG)
+workload_passed = { ! grep -q "^BENCH FAIL" $(1) && grep -q "^BENCH PASS" $(1); }
+
+$(POWER_BENCH): $(FINAL_NETLIST) $(CELL_MODELS) $(BENCH_FILES) $(MACRO_MODELS) tests/activity_dump.cpp
+	@rm -rf $(POWER_BENCH_DIR)
+	@mkdir -p $(POWER_BENCH_DIR)
+	$(call SIM_COMPILE,$(POWER_BENCH_DIR),$(BENCH_TOP),$(POWER_BENCH_FILES)) < /dev/null \
+	  > $(POWER_DIR)/bench.log 2>&1 || { grep -v warning $(POWER_DIR)/bench.log | tail -20; exit 1; }
+
+$(POWER_DIR)/workload.log: $(POWER_BENCH)
 	$(workload_run) < /dev/null > $@.run 2>&1 || { grep -v warning $@.run | tail -20; exit 1; }
-	@if grep -q "^BENCH FAIL" $@.run || ! grep -q "^BENCH PASS" $@.run; then \
+	@if ! $(call workload_passed,$@.run); then \
 	  grep -v warning $@.run | tail -20; echo "idle-power: the workload fails on the final netlist"; exit 1; fi
 	@mv $@.run $@
 
-# The dump starts 10 ns early and ends 10 ns late, so each window opens on dumped values.
-$(POWER_DIR)/workload.vcd: $(POWER_DIR)/workload.log tests/activity_dump.sv
-	@from=$$(sed -n 's/^FIGURE full_load_from_ns \([0-9.]*\).*/\1/p' $<); \
-	to=$$(sed -n 's/^FIGURE idle_to_ns \([0-9.]*\).*/\1/p' $<); \
-	if [ -z "$$from" ] || [ -z "$$to" ]; then \
-	  echo "idle-power: the workload run prints no FIGURE full_load_from_ns and idle_to_ns"; exit 1; fi; \
-	$(workload_run) tests/activity_dump.sv --top activity_dump +dump_file=$(abspath $@) \
-	  +dump_from_ns=$$(python3 -c "print(max(0.0, $$from - 10))") +dump_to_ns=$$(python3 -c "print($$to + 10)") \
+# Each window is dumped from 10 ns before it opens to 10 ns after it closes, so it opens on dumped values. The
+# second run must print the same window times as the first.
+$(POWER_DIR)/workload.vcd: $(POWER_DIR)/workload.log
+	@spans=; for window in $(POWER_WINDOWS); do \
+	  from=$$(sed -n "s/^FIGURE $${window}_from_ns \([0-9.]*\).*/\1/p" $<); \
+	  to=$$(sed -n "s/^FIGURE $${window}_to_ns \([0-9.]*\).*/\1/p" $<); \
+	  if [ -z "$$from" ] || [ -z "$$to" ]; then \
+	    echo "idle-power: the workload run prints no FIGURE $${window}_from_ns and $${window}_to_ns"; exit 1; fi; \
+	  spans=$$spans$${spans:+,}$$(awk "BEGIN { printf \"%.3f:%.3f\", $$from - 10, $$to + 10 }"); \
+	done; \
+	echo "idle-power: dumping $(BENCH_TOP).dut in $$spans ns"; \
+	$(workload_run) +dump_file=$(abspath $@) +dump_scope=$(BENCH_TOP).dut +dump_windows_ns=$$spans \
 	  < /dev/null > $(POWER_DIR)/dump.log 2>&1 || { grep -v warning $(POWER_DIR)/dump.log | tail -20; rm -f $@; exit 1; }
+	@if ! $(call workload_passed,$(POWER_DIR)/dump.log); then \
+	  echo "idle-power: the workload fails in the run that dumps"; rm -f $@; exit 1; fi
+	@if [ "$$(grep "^FIGURE" $<)" != "$$(grep "^FIGURE" $(POWER_DIR)/dump.log)" ]; then \
+	  echo "idle-power: the run that dumps prints other figures than the first"; rm -f $@; exit 1; fi
 
 $(POWER_DIR)/windows/full_load.saif $(POWER_DIR)/windows/idle.saif &: $(POWER_LOG) $(POWER_VCD) \
   $(FINAL_NETLIST) scripts/window_activity.py

@@ -117,6 +117,13 @@ def main():
             numbered.append(list(range(len(nets), len(nets) + len(names))))
             nets.extend(names)
         bits[identifier] = numbered
+
+    # A net left out of the dump would leave its pins to default activities, a clock's on a gated clock net.
+    dumped = set(nets)
+    missing = sorted(net for net in pins if net not in dumped and not re.match(r"\d*'[bdhBDH]", net))
+    if missing:
+        sys.exit(f"window_activity: {len(missing)} nets on cell pins are not in {args.vcd}, such as "
+                 f"{', '.join(missing[:3])}")
     values = ["x"] * len(nets)
     since = [0] * len(nets)
     spans = [(round(start * 1000 / unit_ps), round(end * 1000 / unit_ps), name) for name, start, end in windows]
