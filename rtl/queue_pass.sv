@@ -316,24 +316,43 @@ module queue_pass #(
   else begin : g_ranked
     // the largest elapsed times first, ties to the lower slot
     logic [7:0][2:0] rank;
+    logic [7:0]      stamp_ahead;          // stamp above the read time, so its elapsed time wrapped
+    logic [7:0][7:0] elapsed_above;        // [k][j]: member k has waited longer than member j
+    logic [3:0]      wanted_count;
+
+    // The order of two elapsed times is taken from the stamps and the wrap bits, which the memory outputs reach
+    // without the subtraction that forms the elapsed times themselves.
+    always_comb begin
+      for (int j = 0; j < 8; j++)
+        stamp_ahead[j] = read_stamp[j] > s6_stamp;
+      for (int k = 0; k < 8; k++)
+        for (int j = 0; j < 8; j++)
+          elapsed_above[k][j] = stamp_ahead[k] == stamp_ahead[j] ? read_stamp[j] > read_stamp[k]
+                                                                  : stamp_ahead[k];
+    end
 
     always_comb begin
       for (int j = 0; j < 8; j++) begin
         rank[j] = '0;
         for (int k = 0; k < 8; k++) begin
           if (k != j && refill_wanted[k]
-              && (read_elapsed[k] > read_elapsed[j] || (read_elapsed[k] == read_elapsed[j] && k < j)))
+              && (elapsed_above[k][j] || (read_stamp[k] == read_stamp[j] && k < j)))
             rank[j] = rank[j] + 3'd1;
         end
       end
+
+      // the ranks of the wanted members are distinct and start at 0
+      wanted_count = '0;
+      for (int j = 0; j < 8; j++)
+        wanted_count = wanted_count + 4'(refill_wanted[j]);
+
       for (int i = 0; i < N; i++) begin
-        assign_valid[i] = 1'b0;
+        assign_valid[i] = wanted_count > 4'(i);
         assign_slot[i] = '0;
         assign_mantissa[i] = '0;
         assign_elapsed[i] = '0;
         for (int j = 0; j < 8; j++) begin
           if (refill_wanted[j] && rank[j] == 3'(i)) begin
-            assign_valid[i] = 1'b1;
             assign_slot[i][j] = 1'b1;
             assign_mantissa[i] = assign_mantissa[i] | read_rate[j][11:0];
             assign_elapsed[i] = assign_elapsed[i] | read_elapsed[j];
