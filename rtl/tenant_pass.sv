@@ -105,6 +105,27 @@ module tenant_pass (
     return sum > 16'sd0 && depth != 12'd0;
   endfunction
 
+  // charge13(refill13(...), amount) with the two sums formed side by side: the clamp commutes with the charge
+  function automatic logic [12:0] refill_charge13(input logic [12:0] tokens, input logic [13:0] increment,
+                                                  input logic [11:0] depth, input logic [11:0] amount);
+    logic signed [15:0] sum;
+    logic signed [15:0] charged;
+    sum = 16'(signed'(tokens)) + $signed({2'b0, increment});
+    charged = 16'(signed'(tokens)) + $signed({2'b0, increment}) - $signed({4'd0, amount});
+    if (sum > $signed({4'd0, depth}))
+      return 13'(depth) - 13'(amount);
+    else
+      return saturate13(charged);
+  endfunction
+
+  // positive13(refill13(...) charged by amount), as two compares
+  function automatic logic refill_charge_positive13(input logic [12:0] tokens, input logic [13:0] increment,
+                                                    input logic [11:0] depth, input logic [11:0] amount);
+    logic signed [15:0] sum;
+    sum = 16'(signed'(tokens)) + $signed({2'b0, increment});
+    return sum > $signed({4'd0, amount}) && depth > amount;
+  endfunction
+
   function automatic logic precedes20(input logic [19:0] a, input logic [19:0] b);
     return |((a - b) & 20'h80000);
   endfunction
@@ -117,6 +138,11 @@ module tenant_pass (
 
   function automatic logic [12:0] charge13(input logic [12:0] tokens, input logic [11:0] amount);
     return saturate13(16'(signed'(tokens)) - $signed({4'd0, amount}));
+  endfunction
+
+  // positive13(charge13(tokens, amount)), since the saturation keeps the sign
+  function automatic logic charge_positive13(input logic [12:0] tokens, input logic [11:0] amount);
+    return $signed(tokens) > $signed({1'b0, amount});
   endfunction
 
   // STAGE R+1: READ ISSUE
@@ -511,6 +537,8 @@ module tenant_pass (
   logic             same_step;
   logic [3:0][45:0] step_source;       // member word that the step refills
   logic [3:0][25:0] step_tokens;       // its buckets after the refill
+  logic [3:0][1:0]  step_bucket_short;
+  logic [3:0][1:0]  step_bucket_rises;
   logic [3:0][12:0] state_committed;
   logic [3:0][12:0] state_excess;
   logic [3:0][19:0] state_finish;
@@ -520,6 +548,8 @@ module tenant_pass (
   logic [3:0][12:0] charged_excess;
   logic [3:0][19:0] charged_finish;
   logic [3:0][1:0]  state_rate_on;
+  logic [3:0][1:0]  after_positive;    // committed and excess buckets above 0, left without a charge
+  logic [3:0][1:0]  charged_positive;  // and charged
 
   // The hold decision comes late in the write stage, so it only selects between results formed both ways. Eligibility
   // stays on the forwarded snapshot, whose buckets are above 0 exactly where the unrefilled ones are when the step
@@ -540,12 +570,23 @@ module tenant_pass (
         if (step_applies) begin
           after_committed[j] = step_tokens[j][12:0];
           after_excess[j] = step_tokens[j][25:13];
-          charged_committed[j] = charge13(step_tokens[j][12:0], charge);
-          charged_excess[j] = charge13(step_tokens[j][25:13], charge);
+          for (int b = 0; b < 2; b++) begin
+            after_positive[j][b] = step_bucket_rises[j][b];
+            charged_positive[j][b] = refill_charge_positive13(step_source[j][13*b +: 13], record_increment[j][b],
+                                                              record_depth[j][b], charge);
+          end
+          charged_committed[j] = refill_charge13(step_source[j][12:0], record_increment[j][0], record_depth[j][0],
+                                                 charge);
+          charged_excess[j] = refill_charge13(step_source[j][25:13], record_increment[j][1], record_depth[j][1],
+                                              charge);
         end
         else begin
           after_committed[j] = member_data[j][12:0];
           after_excess[j] = member_data[j][25:13];
+          for (int b = 0; b < 2; b++) begin
+            after_positive[j][b] = positive13(member_data[j][13*b +: 13]);
+            charged_positive[j][b] = charge_positive13(member_data[j][13*b +: 13], charge);
+          end
           charged_committed[j] = charge13(member_data[j][12:0], charge);
           charged_excess[j] = charge13(member_data[j][25:13], charge);
         end
@@ -558,12 +599,17 @@ module tenant_pass (
         if (pending_held) begin
           after_committed[j] = t4_raw_committed[j];
           after_excess[j] = t4_raw_excess[j];
+          after_positive[j] = {positive13(t4_raw_excess[j]), positive13(t4_raw_committed[j])};
+          charged_positive[j] = {charge_positive13(t4_raw_excess[j], charge),
+                                 charge_positive13(t4_raw_committed[j], charge)};
           charged_committed[j] = charge13(t4_raw_committed[j], charge);
           charged_excess[j] = charge13(t4_raw_excess[j], charge);
         end
         else begin
           after_committed[j] = t4_committed[j];
           after_excess[j] = t4_excess[j];
+          after_positive[j] = {positive13(t4_excess[j]), positive13(t4_committed[j])};
+          charged_positive[j] = {positive13(t4_charged_excess[j]), positive13(t4_charged_committed[j])};
           charged_committed[j] = t4_charged_committed[j];
           charged_excess[j] = t4_charged_excess[j];
         end
@@ -677,8 +723,6 @@ module tenant_pass (
   // written to memory as well.
   logic [3:0][45:0] step_word;
   logic [3:0]       step_memory;
-  logic [3:0][1:0]  step_bucket_short;
-  logic [3:0][1:0]  step_bucket_rises;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -782,9 +826,10 @@ module tenant_pass (
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       if (charge_pass && winner[j])
-        group_positive[j] = positive13(winner_word[j][12:0]) || positive13(winner_word[j][25:13]);
+        group_positive[j] = class_committed ? charged_positive[j][0] || after_positive[j][1]
+                                            : after_positive[j][0] || charged_positive[j][1];
       else
-        group_positive[j] = positive13(after_committed[j]) || positive13(after_excess[j]);
+        group_positive[j] = after_positive[j][0] || after_positive[j][1];
       if (step_held)
         step_positive[j] = positive13(step_source[j][12:0]) || positive13(step_source[j][25:13]);
       else
@@ -841,9 +886,9 @@ module tenant_pass (
     winner_short = 1'b0;
     for (int j = 0; j < 4; j++) begin
       if (class_committed)
-        winner_short = winner_short || (winner[j] && state_rate_on[j][0] && !positive13(winner_word[j][12:0]));
+        winner_short = winner_short || (winner[j] && state_rate_on[j][0] && !charged_positive[j][0]);
       else
-        winner_short = winner_short || (winner[j] && state_rate_on[j][1] && !positive13(winner_word[j][25:13]));
+        winner_short = winner_short || (winner[j] && state_rate_on[j][1] && !charged_positive[j][1]);
     end
     winner_short = winner_short && charge_pass;
     if (corr_tclass)
