@@ -112,29 +112,33 @@ module node_cache #(
   );
 
   // STAGE MEMBERS
-  logic [MEMBERS-1:0][ENTRIES-1:0] hit;          // registered one cycle ahead
+  // The members' words are read a cycle ahead into registers of their own, with the writes of that cycle
+  // forwarded, so the compare starts from a register instead of a 32-way select.
+  logic [MEMBERS-1:0][ENTRIES-1:0]      hit;          // registered one cycle ahead
+  logic [MEMBERS-1:0][MEMBER_WIDTH-1:0] member_word;  // registered one cycle ahead
 
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
       member_hit[m] = |hit[m];
       member_draining[m] = |(hit[m] & draining);
       member_data[m] = '0;
-      for (int e = 0; e < ENTRIES; e++)
-        if (hit[m][e])
-          member_data[m][MEMBER_WIDTH-1:0] = member_data[m][MEMBER_WIDTH-1:0] | data[e][MEMBER_WIDTH-1:0];
+      member_data[m][MEMBER_WIDTH-1:0] = member_word[m];
     end
   end
 
+  // the picked member's low bits are its registered word
   always_comb begin
     picked_data = '0;
     for (int e = 0; e < ENTRIES; e++)
       if (hit[picked_slot][e])
         picked_data = picked_data | data[e];
+    picked_data[MEMBER_WIDTH-1:0] = member_word[picked_slot];
   end
 
   // OTHER MEMBERS
   logic [MEMBERS-1:0][ENTRIES-1:0] other;
   logic [MEMBERS-1:0][ENTRIES-1:0] other_ahead;  // registered one cycle ahead, used with OTHER_AHEAD
+  logic [MEMBERS-1:0][DATA-1:0]    other_word;   // registered one cycle ahead, used with OTHER_AHEAD
 
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
@@ -143,9 +147,12 @@ module node_cache #(
       other_hit[m] = |other[m];
       other_draining[m] = |(other[m] & draining);
       other_data[m] = '0;
-      for (int e = 0; e < ENTRIES; e++)
-        if (other[m][e])
-          other_data[m] = other_data[m] | data[e];
+      if (OTHER_AHEAD)
+        other_data[m] = other_word[m];
+      else
+        for (int e = 0; e < ENTRIES; e++)
+          if (other[m][e])
+            other_data[m] = other_data[m] | data[e];
     end
   end
 
@@ -246,6 +253,110 @@ module node_cache #(
       free_pick_next = pick_first;
   end
 
+  // LOOKAHEAD WORDS
+  // A lookahead names at most one entry for each member, since tags are unique among valid entries and an
+  // allocation takes a tag that no valid entry holds. A member's coming word is therefore the write of this cycle
+  // to its entry, if any, in the order the entry registers take them (winner, correction, update), or else the
+  // entry as it stands. Each condition is formed from this cycle's registers and the late winner only enters
+  // through its slot, so the 32-way select stays off the winner's path.
+  function automatic logic [DATA-1:0] coming_word(
+    input logic [TAG-SLOTS-1:0]      group,
+    input logic [SLOTS-1:0]          member,
+    input logic [ENTRIES-1:0]        tag_valid,
+    input logic [ENTRIES-1:0][TAG-1:0] tags,
+    input logic [ENTRIES-1:0]        expiring,
+    input logic [ENTRIES-1:0][DATA-1:0] words,
+    input logic [MEMBERS-1:0][ENTRIES-1:0] stage_hit,
+    input logic [ENTRIES-1:0]        free_entry,
+    input logic [ENTRIES-1:0]        corr_entry,
+    input logic [MEMBERS-1:0][ENTRIES-1:0] update_entry_of,
+    input logic                      winner_valid,
+    input logic [MEMBERS-1:0]        winner_slot,
+    input logic                      winner_allocates,
+    input logic                      group_in_stage,
+    input logic [DATA-1:0]           winner_word,
+    input logic [DATA-1:0]           corrected_word,
+    input logic [MEMBERS-1:0]        update_on,
+    input logic [MEMBERS-1:0][UPDATE_WIDTH-1:0] update_words);
+    logic [ENTRIES-1:0] named;        // tag match, whatever the entry's state
+    logic [ENTRIES-1:0] live;         // and not released at the coming edge unless re-taken
+    logic [DATA-1:0]    standing;
+    logic [DATA-1:0]    kept;
+    logic               on_cached;
+    logic               by_winner;
+    logic               by_corr;
+    logic               by_update;
+    logic [UPDATE_WIDTH-1:0] update_word;
+    logic [DATA-1:0]    result;
+
+    standing = '0;
+    kept = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      named[e] = tag_valid[e] && tags[e] == {group, member};
+      live[e] = named[e] && !expiring[e];
+      if (live[e])
+        standing = standing | words[e];
+      if (named[e])
+        kept = kept | words[e];
+    end
+
+    on_cached = 1'b0;
+    for (int k = 0; k < MEMBERS; k++)
+      if (winner_slot[k] && (|(named & stage_hit[k])))
+        on_cached = 1'b1;
+    by_winner = winner_valid
+                && (winner_allocates ? |(free_entry & (named | {ENTRIES{winner_slot[member] && group_in_stage}}))
+                                     : on_cached);
+    by_corr = |(live & corr_entry);
+    by_update = 1'b0;
+    update_word = UPDATE_SHARED ? update_words[0] : '0;
+    for (int k = 0; k < MEMBERS; k++) begin
+      if (update_on[k] && (|(live & update_entry_of[k]))) begin
+        by_update = 1'b1;
+        if (!UPDATE_SHARED)
+          update_word = update_word | update_words[k];
+      end
+    end
+
+    if (by_winner) begin
+      result = winner_word;
+      for (int b = KEEP_LSB; b < KEEP_LSB + KEEP_WIDTH; b++)
+        if (!winner_allocates)
+          result[b] = kept[b];
+    end
+    else if (by_corr)
+      result = corrected_word;
+    else if (by_update) begin
+      result = standing;
+      result[UPDATE_LSB +: UPDATE_WIDTH] = update_word;
+    end
+    else
+      result = standing;
+    return result;
+  endfunction
+
+  logic [MEMBERS-1:0][ENTRIES-1:0] update_member_entry;  // entries that each member's update names
+  logic [MEMBERS-1:0][DATA-1:0]    member_word_next;
+  logic [MEMBERS-1:0][DATA-1:0]    other_word_next;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      update_member_entry[m] = UPDATE_OTHER ? other[m] : hit[m];
+      member_word_next[m] = '0;
+      other_word_next[m] = '0;
+      if (next_valid)
+        member_word_next[m] = coming_word(next_group, SLOTS'(m), valid, tag, last_cycle, data, hit, free_pick,
+                                          corr_select, update_member_entry, write_valid, write_slot, allocate,
+                                          next_group == stage_group, write_data, corr_new_data, update_valid,
+                                          update_data);
+      if (other_next_valid)
+        other_word_next[m] = coming_word(other_group, SLOTS'(m), valid, tag, last_cycle, data, hit, free_pick,
+                                         corr_select, update_member_entry, write_valid, write_slot, allocate,
+                                         other_group == stage_group, write_data, corr_new_data, update_valid,
+                                         update_data);
+    end
+  end
+
   // ENTRY UPDATE
   always_ff @(posedge cache_clk) begin
     if (rst) begin
@@ -254,9 +365,12 @@ module node_cache #(
       drain <= '0;
       free_pick <= ENTRIES'(1);
       hit <= '0;
+      member_word <= '0;
     end
     else begin
       free_pick <= free_pick_next;
+      for (int m = 0; m < MEMBERS; m++)
+        member_word[m] <= member_word_next[m][MEMBER_WIDTH-1:0];
 
       for (int e = 0; e < ENTRIES; e++) begin
         // references
@@ -292,9 +406,12 @@ module node_cache #(
   // lookahead of the other members, in the same way
   if (OTHER_AHEAD) begin : g_other_ahead
     always_ff @(posedge cache_clk) begin
-      if (rst)
+      if (rst) begin
         other_ahead <= '0;
+        other_word <= '0;
+      end
       else begin
+        other_word <= other_word_next;
         for (int m = 0; m < MEMBERS; m++) begin
           for (int e = 0; e < ENTRIES; e++) begin
             other_ahead[m][e] <= other_next_valid
@@ -308,6 +425,7 @@ module node_cache #(
   end
   else begin : g_other_now
     assign other_ahead = '0;
+    assign other_word = '0;
   end
 
   // tag and data need no reset, since every use is qualified by valid
