@@ -443,6 +443,7 @@ module queue_pass #(
   logic [7:0][15:0] s8_increment;
   logic [N-1:0]          s8_assign_valid;
   logic [N-1:0][7:0]     s8_assign_slot;
+  logic [N-1:0][3:0]     s8_unit_exponent;  // exponent of each multiplier's member
   logic [7:0]       s8_stale;
   logic             s8_clk;
 
@@ -477,6 +478,21 @@ module queue_pass #(
     s8_stale <= s7_stale;
   end
 
+  // The exponent opens the refill's shift, so it is selected for each multiplier a stage early.
+  logic [N-1:0][3:0] assign_exponent;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      assign_exponent[i] = '0;
+      for (int j = 0; j < 8; j++)
+        if (s7_assign_slot[i][j])
+          assign_exponent[i] = assign_exponent[i] | s7_rate[j][15:12];
+    end
+  end
+
+  always_ff @(posedge s8_clk)
+    s8_unit_exponent <= assign_exponent;
+
   // With eight multipliers each slot has its own, so the assignment is fixed and needs no registers.
   if (N == 8) begin : g_fixed_slots
     always_comb begin
@@ -499,17 +515,17 @@ module queue_pass #(
   logic [N-1:0][24:0] unit_depth;
   logic [N-1:0][3:0]  unit_exponent;
   logic [N-1:0][25:0] unit_refilled;
+  logic [N-1:0]       unit_positive;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       unit_tokens[i] = '0;
       unit_depth[i] = '0;
-      unit_exponent[i] = '0;
+      unit_exponent[i] = s8_unit_exponent[i];
       for (int j = 0; j < 8; j++) begin
         if (s8_assign_slot[i][j]) begin
           unit_tokens[i] = unit_tokens[i] | s8_tokens[j];
           unit_depth[i] = unit_depth[i] | {s8_rate[j][27:16], 13'd0};
-          unit_exponent[i] = unit_exponent[i] | s8_rate[j][15:12];
         end
       end
     end
@@ -535,7 +551,8 @@ module queue_pass #(
       .tokens    (unit_tokens[i]),
       .depth     (unit_depth[i]),
       .increment (increment_unused),
-      .refilled  (unit_refilled[i])
+      .refilled  (unit_refilled[i]),
+      .refilled_positive (unit_positive[i])
     );
 
     always_ff @(posedge s8_clk)
@@ -552,14 +569,15 @@ module queue_pass #(
     for (int j = 0; j < 8; j++) begin
       refilled_member[j] = 1'b0;
       snapshot_tokens[j] = s8_tokens[j];
+      snapshot_positive[j] = positive26(s8_tokens[j]);
       for (int i = 0; i < N; i++) begin
         if (s8_assign_valid[i] && s8_assign_slot[i][j]) begin
           refilled_member[j] = 1'b1;
           snapshot_tokens[j] = unit_refilled[i];
+          snapshot_positive[j] = unit_positive[i];
         end
       end
       snapshot_stamp[j] = refilled_member[j] ? s8_stamp : s8_old_stamp[j];
-      snapshot_positive[j] = positive26(snapshot_tokens[j]);
     end
   end
 

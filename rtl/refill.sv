@@ -15,7 +15,8 @@ module refill #(
   input  logic signed [TOKENS-1:0] tokens,
   input  logic [TOKENS-2:0]        depth,         // bucket depth in token units
   output logic [TOKENS:0]          increment,     // at most 2^TOKENS + 1
-  output logic signed [TOKENS-1:0] refilled
+  output logic signed [TOKENS-1:0] refilled,
+  output logic                     refilled_positive
 );
 
   localparam int PRODUCT = MANTISSA + 16;
@@ -72,5 +73,8 @@ module refill #(
     else
       refilled = sum[TOKENS-1:0];
   end
+
+  // The clamp keeps a positive sum positive unless the depth is 0, so the sign test skips the clamp.
+  assign refilled_positive = !sum[TOKENS+1] && (|sum) && (|depth);
 
 endmodule

@@ -327,7 +327,8 @@ module tenant_pass (
         .tokens       (t3_state[j][13*b +: 13]),
         .depth        (step_depth[j][b]),
         .increment    (step_increment[j][b]),
-        .refilled     (refilled_unused)
+        .refilled     (refilled_unused),
+        .refilled_positive ()
       );
     end
   end

@@ -307,7 +307,8 @@ module vp_pass (
       .tokens       (t3_word_a[19*b +: 19]),
       .depth        ({t3_rate[24 + 6*b +: 6], 12'd0}),
       .increment    (increment_unused),
-      .refilled     (refilled[b])
+      .refilled     (refilled[b]),
+      .refilled_positive ()
     );
   end
 
