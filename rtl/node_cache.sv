@@ -101,6 +101,19 @@ module node_cache #(
     end
   end
 
+  // TAG MATCHES
+  logic [MEMBERS-1:0][ENTRIES-1:0] next_named;    // tag match of the stage lookahead
+  logic [MEMBERS-1:0][ENTRIES-1:0] other_named;   // and of the other lookup
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        next_named[m][e] = valid[e] && tag[e] == {next_group, SLOTS'(m)};
+        other_named[m][e] = valid[e] && tag[e] == {other_group, SLOTS'(m)};
+      end
+    end
+  end
+
   // CLOCK GATE
   logic cache_clk;
 
@@ -143,7 +156,7 @@ module node_cache #(
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
       for (int e = 0; e < ENTRIES; e++)
-        other[m][e] = OTHER_AHEAD ? other_ahead[m][e] : valid[e] && tag[e] == {other_group, SLOTS'(m)};
+        other[m][e] = OTHER_AHEAD ? other_ahead[m][e] : other_named[m][e];
       other_hit[m] = |other[m];
       other_draining[m] = |(other[m] & draining);
       other_data[m] = '0;
@@ -257,66 +270,52 @@ module node_cache #(
   // A lookahead names at most one entry for each member, since tags are unique among valid entries and an
   // allocation takes a tag that no valid entry holds. A member's coming word is therefore the write of this cycle
   // to its entry, if any, in the order the entry registers take them (winner, correction, update), or else the
-  // entry as it stands. Each condition is formed from this cycle's registers and the late winner only enters
-  // through its slot, so the 32-way select stays off the winner's path.
+  // entry as it stands. Only the selects of these writes wait for the winner, so the 32-way select of the
+  // standing entry stays off the winner's path.
   function automatic logic [DATA-1:0] coming_word(
-    input logic [TAG-SLOTS-1:0]      group,
-    input logic [SLOTS-1:0]          member,
-    input logic [ENTRIES-1:0]        tag_valid,
-    input logic [ENTRIES-1:0][TAG-1:0] tags,
-    input logic [ENTRIES-1:0]        expiring,
+    input logic [ENTRIES-1:0]           named,
+    input logic                         member_won,       // the member is the winner and its group is in stage
     input logic [ENTRIES-1:0][DATA-1:0] words,
-    input logic [MEMBERS-1:0][ENTRIES-1:0] stage_hit,
-    input logic [ENTRIES-1:0]        free_entry,
-    input logic [ENTRIES-1:0]        corr_entry,
+    input logic [ENTRIES-1:0]           expiring,
+    input logic [ENTRIES-1:0]           winner_entry_now,
+    input logic [ENTRIES-1:0]           free_entry,
+    input logic                         winner_valid,
+    input logic                         winner_allocates,
+    input logic [DATA-1:0]              winner_word,
+    input logic [ENTRIES-1:0]           corr_entry,
+    input logic [DATA-1:0]              corrected_word,
+    input logic [ENTRIES-1:0]           update_entry_any,
     input logic [MEMBERS-1:0][ENTRIES-1:0] update_entry_of,
-    input logic                      winner_valid,
-    input logic [MEMBERS-1:0]        winner_slot,
-    input logic                      winner_allocates,
-    input logic                      group_in_stage,
-    input logic [DATA-1:0]           winner_word,
-    input logic [DATA-1:0]           corrected_word,
-    input logic [MEMBERS-1:0]        update_on,
+    input logic [MEMBERS-1:0]           update_on,
     input logic [MEMBERS-1:0][UPDATE_WIDTH-1:0] update_words);
-    logic [ENTRIES-1:0] named;        // tag match, whatever the entry's state
-    logic [ENTRIES-1:0] live;         // and not released at the coming edge unless re-taken
-    logic [DATA-1:0]    standing;
-    logic [DATA-1:0]    kept;
-    logic               on_cached;
-    logic               by_winner;
-    logic               by_corr;
-    logic               by_update;
+    logic [ENTRIES-1:0]      live;       // not released at the coming edge unless re-taken
+    logic [DATA-1:0]         standing;
+    logic [DATA-1:0]         kept;
+    logic                    by_winner;
+    logic                    by_corr;
+    logic                    by_update;
     logic [UPDATE_WIDTH-1:0] update_word;
-    logic [DATA-1:0]    result;
+    logic [DATA-1:0]         result;
 
+    live = named & ~expiring;
     standing = '0;
     kept = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      named[e] = tag_valid[e] && tags[e] == {group, member};
-      live[e] = named[e] && !expiring[e];
       if (live[e])
         standing = standing | words[e];
       if (named[e])
         kept = kept | words[e];
     end
 
-    on_cached = 1'b0;
-    for (int k = 0; k < MEMBERS; k++)
-      if (winner_slot[k] && (|(named & stage_hit[k])))
-        on_cached = 1'b1;
-    by_winner = winner_valid
-                && (winner_allocates ? |(free_entry & (named | {ENTRIES{winner_slot[member] && group_in_stage}}))
-                                     : on_cached);
+    by_winner = winner_valid && (winner_allocates ? |(free_entry & (named | {ENTRIES{member_won}}))
+                                                  : |(named & winner_entry_now));
     by_corr = |(live & corr_entry);
-    by_update = 1'b0;
+    by_update = |(live & update_entry_any);
     update_word = UPDATE_SHARED ? update_words[0] : '0;
-    for (int k = 0; k < MEMBERS; k++) begin
-      if (update_on[k] && (|(live & update_entry_of[k]))) begin
-        by_update = 1'b1;
-        if (!UPDATE_SHARED)
+    if (!UPDATE_SHARED)
+      for (int k = 0; k < MEMBERS; k++)
+        if (update_on[k] && (|(live & update_entry_of[k])))
           update_word = update_word | update_words[k];
-      end
-    end
 
     if (by_winner) begin
       result = winner_word;
@@ -345,15 +344,15 @@ module node_cache #(
       member_word_next[m] = '0;
       other_word_next[m] = '0;
       if (next_valid)
-        member_word_next[m] = coming_word(next_group, SLOTS'(m), valid, tag, last_cycle, data, hit, free_pick,
-                                          corr_select, update_member_entry, write_valid, write_slot, allocate,
-                                          next_group == stage_group, write_data, corr_new_data, update_valid,
-                                          update_data);
+        member_word_next[m] = coming_word(next_named[m], write_slot[m] && next_group == stage_group, data,
+                                          last_cycle, winner_entry, free_pick, write_valid, allocate, write_data,
+                                          corr_select, corr_new_data, update_select, update_member_entry,
+                                          update_valid, update_data);
       if (other_next_valid)
-        other_word_next[m] = coming_word(other_group, SLOTS'(m), valid, tag, last_cycle, data, hit, free_pick,
-                                         corr_select, update_member_entry, write_valid, write_slot, allocate,
-                                         other_group == stage_group, write_data, corr_new_data, update_valid,
-                                         update_data);
+        other_word_next[m] = coming_word(other_named[m], write_slot[m] && other_group == stage_group, data,
+                                         last_cycle, winner_entry, free_pick, write_valid, allocate, write_data,
+                                         corr_select, corr_new_data, update_select, update_member_entry,
+                                         update_valid, update_data);
     end
   end
 
@@ -396,7 +395,7 @@ module node_cache #(
       for (int m = 0; m < MEMBERS; m++) begin
         for (int e = 0; e < ENTRIES; e++) begin
           hit[m][e] <= next_valid
-                       && ((valid[e] && !(last_cycle[e] && !write_select[e]) && tag[e] == {next_group, SLOTS'(m)})
+                       && ((next_named[m][e] && !(last_cycle[e] && !write_select[e]))
                            || (allocate && free_pick[e] && write_slot[m] && next_group == stage_group));
         end
       end
@@ -415,8 +414,7 @@ module node_cache #(
         for (int m = 0; m < MEMBERS; m++) begin
           for (int e = 0; e < ENTRIES; e++) begin
             other_ahead[m][e] <= other_next_valid
-                                 && ((valid[e] && !(last_cycle[e] && !write_select[e])
-                                      && tag[e] == {other_group, SLOTS'(m)})
+                                 && ((other_named[m][e] && !(last_cycle[e] && !write_select[e]))
                                      || (allocate && free_pick[e] && write_slot[m] && other_group == stage_group));
           end
         end
