@@ -271,13 +271,13 @@ module node_cache #(
   // allocation takes a tag that no valid entry holds. A member's coming word is therefore the write of this cycle
   // to its entry, if any, in the order the entry registers take them (winner, correction, update), or else the
   // entry as it stands. Only the selects of these writes wait for the winner, so the 32-way select of the
-  // standing entry stays off the winner's path.
+  // standing entry stays off the winner's path. A cached winner's entry holds the winner's tag, and the free
+  // entry is never a valid one, so a member takes the winner's write when it is the winner in the same group.
   function automatic logic [DATA-1:0] coming_word(
     input logic [ENTRIES-1:0]           named,
     input logic                         member_won,       // the member is the winner and its group is in stage
     input logic [ENTRIES-1:0][DATA-1:0] words,
     input logic [ENTRIES-1:0]           expiring,
-    input logic [ENTRIES-1:0]           winner_entry_now,
     input logic [ENTRIES-1:0]           free_entry,
     input logic                         winner_valid,
     input logic                         winner_allocates,
@@ -307,8 +307,7 @@ module node_cache #(
         kept = kept | words[e];
     end
 
-    by_winner = winner_valid && (winner_allocates ? |(free_entry & (named | {ENTRIES{member_won}}))
-                                                  : |(named & winner_entry_now));
+    by_winner = winner_valid && (winner_allocates ? |(free_entry & (named | {ENTRIES{member_won}})) : member_won);
     by_corr = |(live & corr_entry);
     by_update = |(live & update_entry_any);
     update_word = UPDATE_SHARED ? update_words[0] : '0;
@@ -345,12 +344,12 @@ module node_cache #(
       other_word_next[m] = '0;
       if (next_valid)
         member_word_next[m] = coming_word(next_named[m], write_slot[m] && next_group == stage_group, data,
-                                          last_cycle, winner_entry, free_pick, write_valid, allocate, write_data,
+                                          last_cycle, free_pick, write_valid, allocate, write_data,
                                           corr_select, corr_new_data, update_select, update_member_entry,
                                           update_valid, update_data);
       if (other_next_valid)
         other_word_next[m] = coming_word(other_named[m], write_slot[m] && other_group == stage_group, data,
-                                         last_cycle, winner_entry, free_pick, write_valid, allocate, write_data,
+                                         last_cycle, free_pick, write_valid, allocate, write_data,
                                          corr_select, corr_new_data, update_select, update_member_entry,
                                          update_valid, update_data);
     end
