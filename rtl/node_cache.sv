@@ -129,10 +129,11 @@ module node_cache #(
   // forwarded, so the compare starts from a register instead of a 32-way select.
   logic [MEMBERS-1:0][ENTRIES-1:0]      hit;          // registered one cycle ahead
   logic [MEMBERS-1:0][MEMBER_WIDTH-1:0] member_word;  // registered one cycle ahead
+  logic [MEMBERS-1:0]                   member_found; // any bit of hit, registered one cycle ahead
 
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
-      member_hit[m] = |hit[m];
+      member_hit[m] = member_found[m];
       member_draining[m] = |(hit[m] & draining);
       member_data[m] = '0;
       member_data[m][MEMBER_WIDTH-1:0] = member_word[m];
@@ -152,12 +153,13 @@ module node_cache #(
   logic [MEMBERS-1:0][ENTRIES-1:0] other;
   logic [MEMBERS-1:0][ENTRIES-1:0] other_ahead;  // registered one cycle ahead, used with OTHER_AHEAD
   logic [MEMBERS-1:0][DATA-1:0]    other_word;   // registered one cycle ahead, used with OTHER_AHEAD
+  logic [MEMBERS-1:0]              other_found;  // any bit of other_ahead, registered one cycle ahead
 
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
       for (int e = 0; e < ENTRIES; e++)
         other[m][e] = OTHER_AHEAD ? other_ahead[m][e] : other_named[m][e];
-      other_hit[m] = |other[m];
+      other_hit[m] = OTHER_AHEAD ? other_found[m] : |other[m];
       other_draining[m] = |(other[m] & draining);
       other_data[m] = '0;
       if (OTHER_AHEAD)
@@ -333,6 +335,32 @@ module node_cache #(
     return result;
   endfunction
 
+  // a lookahead names an entry that stays, or the winner's entry
+  function automatic logic coming_hit(
+    input logic [ENTRIES-1:0] named,
+    input logic               member_won,
+    input logic [ENTRIES-1:0] expiring,
+    input logic [ENTRIES-1:0] free_entry,
+    input logic               winner_valid,
+    input logic               winner_allocates);
+    return (|(named & ~expiring))
+           || (winner_valid && (winner_allocates ? |(free_entry & (named | {ENTRIES{member_won}})) : member_won));
+  endfunction
+
+  logic [MEMBERS-1:0] member_found_next;
+  logic [MEMBERS-1:0] other_found_next;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      member_found_next[m] = next_valid
+                             && coming_hit(next_named[m], write_slot[m] && next_group == stage_group, last_cycle,
+                                           free_pick, write_valid, allocate);
+      other_found_next[m] = other_next_valid
+                            && coming_hit(other_named[m], write_slot[m] && other_group == stage_group, last_cycle,
+                                          free_pick, write_valid, allocate);
+    end
+  end
+
   logic [MEMBERS-1:0][ENTRIES-1:0] update_member_entry;  // entries that each member's update names
   logic [MEMBERS-1:0][DATA-1:0]    member_word_next;
   logic [MEMBERS-1:0][DATA-1:0]    other_word_next;
@@ -364,9 +392,11 @@ module node_cache #(
       free_pick <= ENTRIES'(1);
       hit <= '0;
       member_word <= '0;
+      member_found <= '0;
     end
     else begin
       free_pick <= free_pick_next;
+      member_found <= member_found_next;
       for (int m = 0; m < MEMBERS; m++)
         member_word[m] <= member_word_next[m][MEMBER_WIDTH-1:0];
 
@@ -407,9 +437,11 @@ module node_cache #(
       if (rst) begin
         other_ahead <= '0;
         other_word <= '0;
+        other_found <= '0;
       end
       else begin
         other_word <= other_word_next;
+        other_found <= other_found_next;
         for (int m = 0; m < MEMBERS; m++) begin
           for (int e = 0; e < ENTRIES; e++) begin
             other_ahead[m][e] <= other_next_valid
@@ -423,6 +455,7 @@ module node_cache #(
   else begin : g_other_now
     assign other_ahead = '0;
     assign other_word = '0;
+    assign other_found = '0;
   end
 
   // tag and data need no reset, since every use is qualified by valid
