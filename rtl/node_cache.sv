@@ -290,7 +290,7 @@ module node_cache #(
     input logic [MEMBERS-1:0][ENTRIES-1:0] update_entry_of,
     input logic [MEMBERS-1:0]           update_on,
     input logic [MEMBERS-1:0][UPDATE_WIDTH-1:0] update_words);
-    logic [ENTRIES-1:0]      live;       // not released at the coming edge unless re-taken
+    logic [ENTRIES-1:0]      live;       // named entries not in their last cycle
     logic [DATA-1:0]         standing;
     logic [DATA-1:0]         kept;
     logic                    by_winner;
