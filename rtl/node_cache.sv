@@ -101,6 +101,19 @@ module node_cache #(
     end
   end
 
+  // TAG MATCHES
+  logic [MEMBERS-1:0][ENTRIES-1:0] next_named;    // tag match of the stage lookahead
+  logic [MEMBERS-1:0][ENTRIES-1:0] other_named;   // and of the other lookup
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        next_named[m][e] = valid[e] && tag[e] == {next_group, SLOTS'(m)};
+        other_named[m][e] = valid[e] && tag[e] == {other_group, SLOTS'(m)};
+      end
+    end
+  end
+
   // CLOCK GATE
   logic cache_clk;
 
@@ -112,40 +125,49 @@ module node_cache #(
   );
 
   // STAGE MEMBERS
-  logic [MEMBERS-1:0][ENTRIES-1:0] hit;          // registered one cycle ahead
+  // The members' words are read a cycle ahead into registers of their own, with the writes of that cycle
+  // forwarded, so the compare starts from a register instead of a 32-way select.
+  logic [MEMBERS-1:0][ENTRIES-1:0]      hit;          // registered one cycle ahead
+  logic [MEMBERS-1:0][MEMBER_WIDTH-1:0] member_word;  // registered one cycle ahead
+  logic [MEMBERS-1:0]                   member_found; // any bit of hit, registered one cycle ahead
 
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
-      member_hit[m] = |hit[m];
+      member_hit[m] = member_found[m];
       member_draining[m] = |(hit[m] & draining);
       member_data[m] = '0;
-      for (int e = 0; e < ENTRIES; e++)
-        if (hit[m][e])
-          member_data[m][MEMBER_WIDTH-1:0] = member_data[m][MEMBER_WIDTH-1:0] | data[e][MEMBER_WIDTH-1:0];
+      member_data[m][MEMBER_WIDTH-1:0] = member_word[m];
     end
   end
 
+  // the picked member's low bits are its registered word
   always_comb begin
     picked_data = '0;
     for (int e = 0; e < ENTRIES; e++)
       if (hit[picked_slot][e])
         picked_data = picked_data | data[e];
+    picked_data[MEMBER_WIDTH-1:0] = member_word[picked_slot];
   end
 
   // OTHER MEMBERS
   logic [MEMBERS-1:0][ENTRIES-1:0] other;
   logic [MEMBERS-1:0][ENTRIES-1:0] other_ahead;  // registered one cycle ahead, used with OTHER_AHEAD
+  logic [MEMBERS-1:0][DATA-1:0]    other_word;   // registered one cycle ahead, used with OTHER_AHEAD
+  logic [MEMBERS-1:0]              other_found;  // any bit of other_ahead, registered one cycle ahead
 
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
       for (int e = 0; e < ENTRIES; e++)
-        other[m][e] = OTHER_AHEAD ? other_ahead[m][e] : valid[e] && tag[e] == {other_group, SLOTS'(m)};
-      other_hit[m] = |other[m];
+        other[m][e] = OTHER_AHEAD ? other_ahead[m][e] : other_named[m][e];
+      other_hit[m] = OTHER_AHEAD ? other_found[m] : |other[m];
       other_draining[m] = |(other[m] & draining);
       other_data[m] = '0;
-      for (int e = 0; e < ENTRIES; e++)
-        if (other[m][e])
-          other_data[m] = other_data[m] | data[e];
+      if (OTHER_AHEAD)
+        other_data[m] = other_word[m];
+      else
+        for (int e = 0; e < ENTRIES; e++)
+          if (other[m][e])
+            other_data[m] = other_data[m] | data[e];
     end
   end
 
@@ -246,6 +268,121 @@ module node_cache #(
       free_pick_next = pick_first;
   end
 
+  // LOOKAHEAD WORDS
+  // A lookahead names at most one entry for each member, since tags are unique among valid entries and an
+  // allocation takes a tag that no valid entry holds. A member's coming word is therefore the write of this cycle
+  // to its entry, if any, in the order the entry registers take them (winner, correction, update), or else the
+  // entry as it stands. Only the selects of these writes wait for the winner, so the 32-way select of the
+  // standing entry stays off the winner's path. A cached winner's entry holds the winner's tag, and the free
+  // entry is never a valid one, so a member takes the winner's write when it is the winner in the same group.
+  function automatic logic [DATA-1:0] coming_word(
+    input logic [ENTRIES-1:0]           named,
+    input logic                         member_won,       // the member is the winner and its group is in stage
+    input logic [ENTRIES-1:0][DATA-1:0] words,
+    input logic [ENTRIES-1:0]           expiring,
+    input logic [ENTRIES-1:0]           free_entry,
+    input logic                         winner_valid,
+    input logic                         winner_allocates,
+    input logic [DATA-1:0]              winner_word,
+    input logic [ENTRIES-1:0]           corr_entry,
+    input logic [DATA-1:0]              corrected_word,
+    input logic [ENTRIES-1:0]           update_entry_any,
+    input logic [MEMBERS-1:0][ENTRIES-1:0] update_entry_of,
+    input logic [MEMBERS-1:0]           update_on,
+    input logic [MEMBERS-1:0][UPDATE_WIDTH-1:0] update_words);
+    logic [ENTRIES-1:0]      live;       // named entries not in their last cycle
+    logic [DATA-1:0]         standing;
+    logic [DATA-1:0]         kept;
+    logic                    by_winner;
+    logic                    by_corr;
+    logic                    by_update;
+    logic [UPDATE_WIDTH-1:0] update_word;
+    logic [DATA-1:0]         result;
+
+    live = named & ~expiring;
+    standing = '0;
+    kept = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (live[e])
+        standing = standing | words[e];
+      if (named[e])
+        kept = kept | words[e];
+    end
+
+    by_winner = winner_valid && (winner_allocates ? |(free_entry & (named | {ENTRIES{member_won}})) : member_won);
+    by_corr = |(live & corr_entry);
+    by_update = |(live & update_entry_any);
+    update_word = UPDATE_SHARED ? update_words[0] : '0;
+    if (!UPDATE_SHARED)
+      for (int k = 0; k < MEMBERS; k++)
+        if (update_on[k] && (|(live & update_entry_of[k])))
+          update_word = update_word | update_words[k];
+
+    if (by_winner) begin
+      result = winner_word;
+      for (int b = KEEP_LSB; b < KEEP_LSB + KEEP_WIDTH; b++)
+        if (!winner_allocates)
+          result[b] = kept[b];
+    end
+    else if (by_corr)
+      result = corrected_word;
+    else if (by_update) begin
+      result = standing;
+      result[UPDATE_LSB +: UPDATE_WIDTH] = update_word;
+    end
+    else
+      result = standing;
+    return result;
+  endfunction
+
+  // a lookahead names an entry that stays, or the winner's entry
+  function automatic logic coming_hit(
+    input logic [ENTRIES-1:0] named,
+    input logic               member_won,
+    input logic [ENTRIES-1:0] expiring,
+    input logic [ENTRIES-1:0] free_entry,
+    input logic               winner_valid,
+    input logic               winner_allocates);
+    return (|(named & ~expiring))
+           || (winner_valid && (winner_allocates ? |(free_entry & (named | {ENTRIES{member_won}})) : member_won));
+  endfunction
+
+  logic [MEMBERS-1:0] member_found_next;
+  logic [MEMBERS-1:0] other_found_next;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      member_found_next[m] = next_valid
+                             && coming_hit(next_named[m], write_slot[m] && next_group == stage_group, last_cycle,
+                                           free_pick, write_valid, allocate);
+      other_found_next[m] = other_next_valid
+                            && coming_hit(other_named[m], write_slot[m] && other_group == stage_group, last_cycle,
+                                          free_pick, write_valid, allocate);
+    end
+  end
+
+  logic [MEMBERS-1:0][ENTRIES-1:0] update_member_entry;  // entries that each member's update names
+  logic [MEMBERS-1:0][DATA-1:0]    member_word_next;
+  logic [MEMBERS-1:0][DATA-1:0]    other_word_next;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      update_member_entry[m] = UPDATE_OTHER ? other[m] : hit[m];
+      member_word_next[m] = '0;
+      other_word_next[m] = '0;
+      if (next_valid)
+        member_word_next[m] = coming_word(next_named[m], write_slot[m] && next_group == stage_group, data,
+                                          last_cycle, free_pick, write_valid, allocate, write_data,
+                                          corr_select, corr_new_data, update_select, update_member_entry,
+                                          update_valid, update_data);
+      if (other_next_valid)
+        other_word_next[m] = coming_word(other_named[m], write_slot[m] && other_group == stage_group, data,
+                                         last_cycle, free_pick, write_valid, allocate, write_data,
+                                         corr_select, corr_new_data, update_select, update_member_entry,
+                                         update_valid, update_data);
+    end
+  end
+
   // ENTRY UPDATE
   always_ff @(posedge cache_clk) begin
     if (rst) begin
@@ -254,9 +391,14 @@ module node_cache #(
       drain <= '0;
       free_pick <= ENTRIES'(1);
       hit <= '0;
+      member_word <= '0;
+      member_found <= '0;
     end
     else begin
       free_pick <= free_pick_next;
+      member_found <= member_found_next;
+      for (int m = 0; m < MEMBERS; m++)
+        member_word[m] <= member_word_next[m][MEMBER_WIDTH-1:0];
 
       for (int e = 0; e < ENTRIES; e++) begin
         // references
@@ -282,7 +424,7 @@ module node_cache #(
       for (int m = 0; m < MEMBERS; m++) begin
         for (int e = 0; e < ENTRIES; e++) begin
           hit[m][e] <= next_valid
-                       && ((valid[e] && !(last_cycle[e] && !write_select[e]) && tag[e] == {next_group, SLOTS'(m)})
+                       && ((next_named[m][e] && !(last_cycle[e] && !write_select[e]))
                            || (allocate && free_pick[e] && write_slot[m] && next_group == stage_group));
         end
       end
@@ -292,14 +434,18 @@ module node_cache #(
   // lookahead of the other members, in the same way
   if (OTHER_AHEAD) begin : g_other_ahead
     always_ff @(posedge cache_clk) begin
-      if (rst)
+      if (rst) begin
         other_ahead <= '0;
+        other_word <= '0;
+        other_found <= '0;
+      end
       else begin
+        other_word <= other_word_next;
+        other_found <= other_found_next;
         for (int m = 0; m < MEMBERS; m++) begin
           for (int e = 0; e < ENTRIES; e++) begin
             other_ahead[m][e] <= other_next_valid
-                                 && ((valid[e] && !(last_cycle[e] && !write_select[e])
-                                      && tag[e] == {other_group, SLOTS'(m)})
+                                 && ((other_named[m][e] && !(last_cycle[e] && !write_select[e]))
                                      || (allocate && free_pick[e] && write_slot[m] && other_group == stage_group));
           end
         end
@@ -308,6 +454,8 @@ module node_cache #(
   end
   else begin : g_other_now
     assign other_ahead = '0;
+    assign other_word = '0;
+    assign other_found = '0;
   end
 
   // tag and data need no reset, since every use is qualified by valid

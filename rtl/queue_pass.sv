@@ -316,24 +316,43 @@ module queue_pass #(
   else begin : g_ranked
     // the largest elapsed times first, ties to the lower slot
     logic [7:0][2:0] rank;
+    logic [7:0]      stamp_ahead;          // stamp above the read time, so its elapsed time wrapped
+    logic [7:0][7:0] elapsed_above;        // [k][j]: member k has waited longer than member j
+    logic [3:0]      wanted_count;
+
+    // The order of two elapsed times is taken from the stamps and the wrap bits, which the memory outputs reach
+    // without the subtraction that forms the elapsed times themselves.
+    always_comb begin
+      for (int j = 0; j < 8; j++)
+        stamp_ahead[j] = read_stamp[j] > s6_stamp;
+      for (int k = 0; k < 8; k++)
+        for (int j = 0; j < 8; j++)
+          elapsed_above[k][j] = stamp_ahead[k] == stamp_ahead[j] ? read_stamp[j] > read_stamp[k]
+                                                                  : stamp_ahead[k];
+    end
 
     always_comb begin
       for (int j = 0; j < 8; j++) begin
         rank[j] = '0;
         for (int k = 0; k < 8; k++) begin
           if (k != j && refill_wanted[k]
-              && (read_elapsed[k] > read_elapsed[j] || (read_elapsed[k] == read_elapsed[j] && k < j)))
+              && (elapsed_above[k][j] || (read_stamp[k] == read_stamp[j] && k < j)))
             rank[j] = rank[j] + 3'd1;
         end
       end
+
+      // the ranks of the wanted members are distinct and start at 0
+      wanted_count = '0;
+      for (int j = 0; j < 8; j++)
+        wanted_count = wanted_count + 4'(refill_wanted[j]);
+
       for (int i = 0; i < N; i++) begin
-        assign_valid[i] = 1'b0;
+        assign_valid[i] = wanted_count > 4'(i);
         assign_slot[i] = '0;
         assign_mantissa[i] = '0;
         assign_elapsed[i] = '0;
         for (int j = 0; j < 8; j++) begin
           if (refill_wanted[j] && rank[j] == 3'(i)) begin
-            assign_valid[i] = 1'b1;
             assign_slot[i][j] = 1'b1;
             assign_mantissa[i] = assign_mantissa[i] | read_rate[j][11:0];
             assign_elapsed[i] = assign_elapsed[i] | read_elapsed[j];
@@ -424,6 +443,7 @@ module queue_pass #(
   logic [7:0][15:0] s8_increment;
   logic [N-1:0]          s8_assign_valid;
   logic [N-1:0][7:0]     s8_assign_slot;
+  logic [N-1:0][3:0]     s8_unit_exponent;  // exponent of each multiplier's member
   logic [7:0]       s8_stale;
   logic             s8_clk;
 
@@ -458,6 +478,21 @@ module queue_pass #(
     s8_stale <= s7_stale;
   end
 
+  // The exponent opens the refill's shift, so it is selected for each multiplier a stage early.
+  logic [N-1:0][3:0] assign_exponent;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      assign_exponent[i] = '0;
+      for (int j = 0; j < 8; j++)
+        if (s7_assign_slot[i][j])
+          assign_exponent[i] = assign_exponent[i] | s7_rate[j][15:12];
+    end
+  end
+
+  always_ff @(posedge s8_clk)
+    s8_unit_exponent <= assign_exponent;
+
   // With eight multipliers each slot has its own, so the assignment is fixed and needs no registers.
   if (N == 8) begin : g_fixed_slots
     always_comb begin
@@ -480,17 +515,17 @@ module queue_pass #(
   logic [N-1:0][24:0] unit_depth;
   logic [N-1:0][3:0]  unit_exponent;
   logic [N-1:0][25:0] unit_refilled;
+  logic [N-1:0]       unit_positive;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       unit_tokens[i] = '0;
       unit_depth[i] = '0;
-      unit_exponent[i] = '0;
+      unit_exponent[i] = s8_unit_exponent[i];
       for (int j = 0; j < 8; j++) begin
         if (s8_assign_slot[i][j]) begin
           unit_tokens[i] = unit_tokens[i] | s8_tokens[j];
           unit_depth[i] = unit_depth[i] | {s8_rate[j][27:16], 13'd0};
-          unit_exponent[i] = unit_exponent[i] | s8_rate[j][15:12];
         end
       end
     end
@@ -516,7 +551,8 @@ module queue_pass #(
       .tokens    (unit_tokens[i]),
       .depth     (unit_depth[i]),
       .increment (increment_unused),
-      .refilled  (unit_refilled[i])
+      .refilled  (unit_refilled[i]),
+      .refilled_positive (unit_positive[i])
     );
 
     always_ff @(posedge s8_clk)
@@ -533,14 +569,15 @@ module queue_pass #(
     for (int j = 0; j < 8; j++) begin
       refilled_member[j] = 1'b0;
       snapshot_tokens[j] = s8_tokens[j];
+      snapshot_positive[j] = positive26(s8_tokens[j]);
       for (int i = 0; i < N; i++) begin
         if (s8_assign_valid[i] && s8_assign_slot[i][j]) begin
           refilled_member[j] = 1'b1;
           snapshot_tokens[j] = unit_refilled[i];
+          snapshot_positive[j] = unit_positive[i];
         end
       end
       snapshot_stamp[j] = refilled_member[j] ? s8_stamp : s8_old_stamp[j];
-      snapshot_positive[j] = positive26(snapshot_tokens[j]);
     end
   end
 
