@@ -404,6 +404,12 @@
       fast_queue(64 * v + 1);
     end
     program_rates();
+
+    // The queues of the last phase's groups get a rate of zero ahead of the core reset. Their words are otherwise
+    // undefined until that phase, and the sweep would refill their buckets from them in every round before it.
+    foreach (phase_tenants[i])
+      for (int q = 8 * phase_tenants[i]; q < 8 * phase_tenants[i] + 8; q++)
+        write_reg(16'h4000 + 16'(8 * q), 32'd0);
     start_clean();
     for (int v = 0; v < 16; v++)
       keep_queues_full(64 * v, 64 * v + 1, 64, 1518);
