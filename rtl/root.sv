@@ -269,7 +269,9 @@ module root (
     end
   end
 
-  assign mark_flags = (mark & vactive) | ({31'd0, vp_return} << return_vp);
+  // The return flag masks the decoded VP, so that an unknown VP from the unreset stage 9 group adds no unknown
+  // flags in four-state simulation while no return is signalled.
+  assign mark_flags = (mark & vactive) | ({32{vp_return}} & (32'd1 << return_vp));
   assign mark_busy = mark_valid;
 
   always_ff @(posedge clk) begin
