@@ -147,6 +147,8 @@ module cases_tb;
   endfunction
 
   function automatic void finish_run();
+    errors += cache_violations;
+    $display("RESULT node cache checks in %0d cache cycles, %0d violations", cache_checked_cycles, cache_violations);
     $display("RESULT case %0d cycles %0d errors %0d", case_number, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");

@@ -14,6 +14,11 @@ package ogma_tb_pkg;
   localparam int CREDIT_GRANT_LIMIT = 14;
   localparam longint unsigned LENGTH_MAX = 64'h3ff_ffff;
 
+  // NODE CACHE CHECKS
+  // The checkers bound into the node caches count here, and each bench adds the violations to its errors.
+  int unsigned     cache_violations = 0;
+  longint unsigned cache_checked_cycles = 0;
+
   typedef struct {
     longint unsigned due;
     logic [9:0] queue;

@@ -176,6 +176,8 @@ module tb;
   endfunction
 
   function automatic void finish_run();
+    errors += cache_violations;
+    $display("RESULT node cache checks in %0d cache cycles, %0d violations", cache_checked_cycles, cache_violations);
     if (model.model_faults > 0) begin
       errors++;
       $display("ERROR: the reference model found %0d faults of its own, the first: %s", model.model_faults,
