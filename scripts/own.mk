@@ -5,9 +5,11 @@ OWN_DIR = $(BUILD)/own
 FINAL_NETLIST = $(LAYOUT_DIR)/7_final.v
 CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
 
-.PHONY: own-checks scan-shift scan-shift-case reset-x reset-x-case idle-power idle-power-case
+.PHONY: own-checks scan-shift scan-shift-case reset-x reset-x-case idle-power idle-power-case cache-checks \
+  cache-checks-case
 
-own-checks: scan-shift scan-shift-case reset-x reset-x-case idle-power idle-power-case handoff-check handoff-check-case
+own-checks: scan-shift scan-shift-case reset-x reset-x-case idle-power idle-power-case handoff-check handoff-check-case \
+  cache-checks cache-checks-case
 
 # The final stage writes its netlist with its database
 $(FINAL_NETLIST): $(LAYOUT_DIR)/7_final.odb ;
@@ -58,6 +60,67 @@ reset-x-case: $(RTL_FILES) tests/reset_x_tb.sv tests/cases/grant_valid_no_reset.
 	  echo "reset-x: the RTL without the gnt_valid reset passed"; exit 1; fi
 	@grep -m 1 -E "^RESET FAIL at .* gnt_valid x" $(OWN_DIR)/reset/case.log
 	@echo "reset-x: the RTL without the gnt_valid reset fails"
+
+# NODE CACHE CHECKS
+# Both benches with the checker bound into every node cache, in each of their runs. Sign-off builds its benches
+# without the checker, since it takes a bind into the design for a bench that reaches inside it.
+CACHE_DIR = $(OWN_DIR)/cache
+CACHE_CHECKER = tb/node_cache_checker.sv
+extra_bench_lines = python3 -c "import sys, tomllib; \
+  value = tomllib.load(open(sys.argv[1], 'rb'))['extra_bench'][0][sys.argv[2]]; \
+  print(value if isinstance(value, str) else '\n'.join(value))" $(SIGNOFF_CONFIG) $(1)
+extra_bench_field = $(shell $(call extra_bench_lines,$(1)))
+CASES_TOP := $(call extra_bench_field,top)
+CASES_FILES := $(call extra_bench_field,files)
+
+# $(call cache_run,BENCH FILES,RTL FILES,TOP,PLUSARGS,LOG)
+cache_run = $(SIMULATE) +incdir+tb $(SIM_CELL_MODELS) $(1) $(CACHE_CHECKER) $(2) $(MACRO_MODELS) --top $(3) $(4) \
+  +period_ns=$(PERIOD_NS) < /dev/null > $(5) 2>&1
+
+# A run passes this check when it ends with the checker's count and no violation, whatever its bench verdict.
+cache_run_checked = $(call cache_run,$(1),$(RTL_FILES),$(2),$(3),$(4)) \
+  && grep -E "^RESULT node cache checks in [1-9][0-9]* cache cycles, 0 violations" $(4)
+
+cache-checks: $(RTL_FILES) $(BENCH_FILES) $(CASES_FILES) $(CACHE_CHECKER)
+	@mkdir -p $(CACHE_DIR)
+	@rm -f $(CACHE_DIR)/failed
+	@python3 scripts/design_field.py --lines $(DESIGN) bench.plusargs | while read -r plusargs; do \
+	  log=$(CACHE_DIR)/$$(echo "$${plusargs#+}" | tr -c 'a-z0-9=\n' '_').log; \
+	  echo "cache-checks: $(BENCH_TOP) $$plusargs"; \
+	  $(call cache_run_checked,$(BENCH_FILES),$(BENCH_TOP),$$plusargs,$$log) || echo failed >> $(CACHE_DIR)/failed; \
+	done; \
+	$(call extra_bench_lines,plusargs) | while read -r plusargs; do \
+	  log=$(CACHE_DIR)/cases_$$(echo "$${plusargs#+}" | tr -c 'a-z0-9=\n' '_').log; \
+	  echo "cache-checks: $(CASES_TOP) $$plusargs"; \
+	  $(call cache_run_checked,$(CASES_FILES),$(CASES_TOP),$$plusargs,$$log) || echo failed >> $(CACHE_DIR)/failed; \
+	done; \
+	if [ -e $(CACHE_DIR)/failed ]; then echo "cache-checks: a run has a violation or no checked cycle"; exit 1; fi
+
+# Three copies of the RTL, each with one of the lookahead's assumptions broken, in the random run. The first
+# violation must come from the check of that assumption, and the violations must count in the bench's errors.
+CACHE_CASES = cache_lookahead_no_forward:unique_tags cache_lookahead_keeps_expiring:winner_tag \
+  cache_free_pick_retaken:free_entry
+CACHE_CASE_PLUSARGS = +test=random +seed=7
+
+cache-checks-case: $(RTL_FILES) $(BENCH_FILES) $(CACHE_CHECKER) $(foreach case,$(CACHE_CASES),tests/cases/$(word 1,$(subst :, ,$(case))).patch)
+	@mkdir -p $(CACHE_DIR)
+	@for case in $(CACHE_CASES); do \
+	  name=$${case%%:*}; check=$$(echo $${case#*:} | tr _ ' '); \
+	  rm -rf $(CACHE_DIR)/$$name; mkdir -p $(CACHE_DIR)/$$name; cp -r rtl $(CACHE_DIR)/$$name/; \
+	  patch -s -d $(CACHE_DIR)/$$name -p1 < tests/cases/$$name.patch || exit 1; \
+	  $(call cache_run,$(BENCH_FILES),$(addprefix $(CACHE_DIR)/$$name/,$(RTL_FILES)),$(BENCH_TOP),\
+	    $(CACHE_CASE_PLUSARGS),$(CACHE_DIR)/$$name.log) || { echo "cache-checks: $$name did not run"; exit 1; }; \
+	  first=$$(grep -m 1 "^ERROR node cache check" $(CACHE_DIR)/$$name.log); \
+	  case "$$first" in \
+	    *": $$check: "*) ;; \
+	    *) echo "cache-checks: $$name gave no $$check violation first: $${first:-none}"; exit 1 ;; \
+	  esac; \
+	  grep -qE "^RESULT node cache checks in [0-9]+ cache cycles, [1-9][0-9]* violations" $(CACHE_DIR)/$$name.log \
+	    || { echo "cache-checks: $$name counted no violation"; exit 1; }; \
+	  grep -qx "BENCH FAIL" $(CACHE_DIR)/$$name.log || { echo "cache-checks: $$name passed the bench"; exit 1; }; \
+	  echo "$$first"; \
+	  echo "cache-checks: $$name fails on $$check"; \
+	done
 
 # IDLE POWER
 # Standard-cell power of the workload's idle window against its full-load window, at the typical corner. The bench
