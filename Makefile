@@ -105,7 +105,7 @@ test-scripts:
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_JOBS = 8
 
-ci: ci-function test-scripts place layout-check equivalence-placed early
+ci: ci-function cache-checks cache-checks-case test-scripts place layout-check equivalence-placed early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function

@@ -77,9 +77,9 @@ CASES_FILES := $(call extra_bench_field,files)
 cache_run = $(SIMULATE) +incdir+tb $(SIM_CELL_MODELS) $(1) $(CACHE_CHECKER) $(2) $(MACRO_MODELS) --top $(3) $(4) \
   +period_ns=$(PERIOD_NS) < /dev/null > $(5) 2>&1
 
-# A run passes this check when it ends with the checker's count and no violation, whatever its bench verdict.
+# A run passes this check when the bench passes and the checker counted cycles and no violation.
 cache_run_checked = $(call cache_run,$(1),$(RTL_FILES),$(2),$(3),$(4)) \
-  && grep -E "^RESULT node cache checks in [1-9][0-9]* cache cycles, 0 violations" $(4)
+  && grep -E "^RESULT node cache checks in [1-9][0-9]* cache cycles, 0 violations" $(4) && grep -qx "BENCH PASS" $(4)
 
 cache-checks: $(RTL_FILES) $(BENCH_FILES) $(CASES_FILES) $(CACHE_CHECKER)
 	@mkdir -p $(CACHE_DIR)
