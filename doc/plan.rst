@@ -1077,8 +1077,8 @@ side are not gated. The macros' clocks are not gated; their enables are low when
 Floorplan and clocking
 ======================
 
-* The die is 315.09 x 210.06 um (3:2, 66,188 um2), a whole number of 0.054 um sites and 0.27 um rows. The core is
-  inset 1.08 um on every side, 312.93 x 207.90 um (65,058 um2, 770 rows of 5,795 sites). These figures come from
+* The die is 318.33 x 212.22 um (3:2, 67,556 um2), a whole number of 0.054 um sites and 0.27 um rows. The core is
+  inset 1.08 um on every side, 316.17 x 210.06 um (66,415 um2, 778 rows of 5,855 sites). These figures come from
   the floorplan of the RTL at its freeze (see `RTL freeze`_) and are frozen in the flow's settings.
 * Queue cluster, west of centre: the eight queue state macros in a north row and a south row of four, as facing
   pairs (MY, 8 um channel, R0); the five queue rate macros in a column along the west edge, MY; the queue pass
