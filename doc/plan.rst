@@ -1129,8 +1129,8 @@ register port                            4.5 ns of 10 ns on ``reg_clk``
 credit to grant                          12 or 13 cycles, 14 allowed
 grant rate                               750 per 1,000 cycles; full rate for feedback up to 29 cycles
 picks in flight at 16-cycle feedback     about 22 of 32
-cells                                    about 50,000 placed, about 12,000 flip-flops (estimate); 143,743
-                                         synthesized with 21,150 flip-flops (measured)
+cells                                    about 50,000 placed, about 12,000 flip-flops (estimate); 174,925
+                                         synthesized with 23,438 flip-flops (measured, RTL ``29869c9``)
 macros                                   24, 5,006 um2
 =======================================  ============================================================
 
@@ -1144,6 +1144,12 @@ plan then found three faults that the RTL had to fix (R25, R26 and R30 in ``desi
 the synthesized netlist from 143,743 to 167,028 cells, which would have filled the old core to about 57%, so the
 floorplan sized the die again from the new netlist.
 
-The RTL is now frozen at commit ``3eb29b8``, with the 315.09 x 210.06 um die (66,188 um2) above, which the flow's
-settings hold. The routed design of that RTL fills 50.3% of the core. From here on an RTL change needs a reason from
-a sign-off report, a review or a failing test.
+The RTL was frozen again at commit ``3eb29b8``, in a die of 315.09 x 210.06 um (66,188 um2). Its routed design
+missed setup at the slow corner by 90.7 ps, because synthesis judged the clock out of reach and left every path as
+slow as the worst. The RTL was restructured for timing with its behaviour at the ports unchanged
+(``runs/setup_restructure.rst``), and the root's return flag was rewritten for the four-state simulator. That grew
+the routed design to 52.5% of the old core, over the target, so the die was sized again.
+
+The RTL is now frozen at commit ``29869c9``, with the 318.33 x 212.22 um die (67,556 um2) above, which the flow's
+settings hold. The routed design of that RTL (run of ``30d5533``) fills 51.5% of the core. From here on an RTL change
+needs a reason from a sign-off report, a review or a failing test.

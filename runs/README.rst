@@ -22,17 +22,28 @@ bounded tree       ecb8572  route                 -58.2            -33.0     +5.
 routed repair      da3e0b1  GDS                   -11.9            -0.47     +11.9            6, rerouted    0    29,797      176,195
 review fixes       082b322  GDS                   -88.4            -257      +4.9             175, free      0    32,708      ..
 new grid           12ee8b9  GDS, sign-off checks  -90.7            -283      +2.8             278, free      0    33,234      207,420
+rebuilt            6967aba  GDS, sign-off (part)  -90.7            -283      +2.8             278, free      0    33,234      207,420
+setup restructure  764f76e  GDS                   +13.0            0         +13.2            ..             0    33,856      ..
+third freeze       29869c9  GDS                   +8.1             0         +11.9            354, free      0    34,169      213,285
+third freeze, die  30d5533  GDS                   +7.6             0         +13.0            322, free      0    34,177      213,292
 =================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
 
 Area is the design area with macros, by the flow's report; cells are the placed or routed standard cells without
 fill and taps. ``..`` marks a figure the run did not report. The first layout's WNS, TNS and hold are sign-off's own
-(``--only slack,electrical``); the others are the flow's timer. The last two rows are the RTL of the second freeze
-(``3eb29b8``) in its own outline; their overflow is the global router's count of gcell edges over the adjusted
-capacity, all with free tracks. Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst``,
-``closing_the_routed_design.rst``, ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``.
+(``--only slack,electrical``); the others are the flow's timer. From ``review fixes`` on, the overflow is the
+global router's count of tracks over the adjusted capacity after its repair of the routed estimate, all with free
+tracks. ``review fixes``, ``new grid`` and ``rebuilt`` are the RTL of the second freeze (``3eb29b8``) in its own
+outline. The ``rebuilt`` run is the ``new grid`` run made again from the committed files on another machine, with
+the same figures to the last digit. The whole sign-off command was started on it and had not finished when this
+landed (``full_signoff_second_freeze.rst``). The last three rows are the RTL restructured for setup
+(``setup_restructure.rst``): ``764f76e`` in a build of its own, ``29869c9`` in the old outline, where the routed
+design filled 52.5% of the core and failed the floorplan check, and ``30d5533`` in the die sized again for it.
+Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst``, ``closing_the_routed_design.rst``,
+``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``, ``full_signoff_second_freeze.rst``,
+``setup_restructure.rst``.
 
-Sign-off checks on the layout of the second freeze
-==================================================
+Sign-off checks on the layout of the second freeze, first round
+================================================================
 
 On the ``new grid`` run we ran ``signoff run signoff/ogma_txs.toml --only parasitics,slack,clocks,electrical,sdc,
 constrained,exceptions,corners,power,ir,structure,crossings,grid,placement,macros,equiv,size,gatesim -j 6``, and

@@ -49,16 +49,26 @@ Commit       Synthesis estimate     Cells     Placed WNS / TNS  Final WNS / TNS 
 3eb29b8      -317                   164,780   -126.7 / -188 ns  -90.7 / -283 ns  +2.8
 521d450      -307                   172,110   -22.2 / -4.4 ns   ..              ..
 764f76e      -116                   170,540   +25.8 / 0         +13.0 / 0        +13.2
+29869c9      -171                   173,140   +31.3 / 0         +8.1 / 0         +11.9
+30d5533      -171                   173,140   +12.2 / 0         +7.6 / 0         +13.0
 ===========  =====================  ========  ================  ==============  ==============
 
 The estimate moves with the whole netlist while synthesis judges the clock out of reach, so placement was the judge
 of each change. From one netlist to the next placement moved by about 40 ps. With ``764f76e`` synthesis reaches its
-aim within 116 ps of its margin, that is, within its own estimate of the clock once the margin is taken off.
+aim within 116 ps of its 100 ps margin. The root's rewritten line in ``29869c9`` is the same logic, but the netlist
+shifted: 2,600 more cells and an estimate of -171 ps. Its routed design still met setup, at +8.1 ps, but filled
+52.5% of the old core and failed the floorplan check, so ``30d5533`` sized the die again (318.33 x 212.22 um), which
+gave +7.6 ps at 51.5%. The ``764f76e`` row is from a build of its own; the last two are the main flow.
 
 What failed or went unchecked
 =============================
 
-* The cell count grows by 3.5%, from 164,780 to 170,540, mostly in the registered lookahead words and their bypass
+* The cell count grows by 5.1%, from 164,780 to 173,140, mostly in the registered lookahead words and their bypass
   selects. The size check already failed at 150,000.
-* The three node cache assumptions were argued from how ``free_pick`` is built, not proven.
-* The ``764f76e`` figures come from one routed run. Sign-off's timing has not judged this RTL.
+* The three node cache assumptions are not proven. A checker bound into every node cache tests them on every clock
+  edge of every run of both benches (``make cache-checks``, in CI), with no violation, and each is seen to fail on
+  a copy of the RTL that breaks it (``tests/README.rst``). Sign-off's own bench does not run the checker, since it
+  refuses a bench that binds into the design.
+* The figures come from single routed runs by the flow's timer. Sign-off's timing has not judged this RTL, and the
+  equivalence, gate-level and IR checks of sign-off have not run on its layout. The mutants check passed on it
+  (30 of 30 and 17 of 20).
