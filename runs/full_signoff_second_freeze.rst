@@ -41,9 +41,21 @@ Each of the six timing sessions (``func`` and ``shift`` at SS, TT and FF) grew t
 hour on one core, beside a sign-off process of 11 to 16 GB. Two earlier starts of this run were lost: one with two
 cores, which had reached only its first checks after 45 minutes, and one with twelve, whose own process the kernel
 killed for memory after 48 minutes. This run kept at most two timing sessions going at once, stopping the newer
-ones until an older one ended, and from 14:25 only one, to leave memory for the layout of the restructured RTL. The
-``TT`` session of ``func`` finished its reports (worst hold +9.5 ps). The ``SS`` session of ``func`` was still
-running when this landed, with the other three queued behind it.
+ones until an older one ended, and later only one, to leave memory for the layout of the restructured RTL. The
+``TT`` and ``SS`` sessions of ``func`` finished their reports, and the ``shift`` sessions and ``func`` at FF were
+still running or queued when this landed. The checks give their verdict only once every session has run, but the
+slow corner's setup report of ``func`` already shows the miss that the flow's timer found::
+
+    Startpoint: u_qstate_7.u_macro (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_queue_pass.s7_assign_elapsed[16]$_DFF_P_
+                                            1.4671   data arrival time
+                                 -0.0350    1.3929   clock uncertainty
+                                 -0.0137    1.3886   library setup time
+                                           -0.0785   slack (VIOLATED)
+
+Its worst path is -78.5 ps against the flow's -90.7 ps on a tenant cache path, five paths in the report miss, and
+the worst hold slack is +11.0 ps at SS and +9.5 ps at TT. The two timers part by about 12 ps here, with sign-off's
+the more optimistic.
 
 What was not judged
 ===================
