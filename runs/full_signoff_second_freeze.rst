@@ -53,7 +53,7 @@ slow corner's setup report of ``func`` already shows the miss that the flow's ti
                                  -0.0137    1.3886   library setup time
                                            -0.0785   slack (VIOLATED)
 
-Its worst path is -78.5 ps against the flow's -90.7 ps on a tenant cache path, five paths in the report miss, and
+Its worst path is -78.5 ps against the flow's -90.7 ps on a tenant cache path, five of the paths it lists miss, and
 the worst hold slack is +11.0 ps at SS and +9.5 ps at TT. The two timers part by about 12 ps here, with sign-off's
 the more optimistic.
 
