@@ -69,3 +69,28 @@ timing        not judged. The slow corner of ``func`` was stopped by the kernel 
 
 Power, IR, DRC, LVS, routing and the RTL proof were not judged on this layout. DRC, LVS and routing passed on the
 first freeze's layout (``full_signoff_frozen_rtl.rst``).
+
+Sign-off checks on the layout of the third freeze
+=================================================
+
+On the ``third freeze, die`` run (``30d5533``) we ran ``signoff run signoff/ogma_txs.toml --only equiv,structure,
+placement,grid,crossings,routing,macros,lvs -j 8`` and ``--only size``. The function checks ran in CI's
+``--only lock,design,bench,coverage,mutants``.
+
+============  =========================================================================================
+Check         Result
+============  =========================================================================================
+structure     PASS, 7 of 7, with the six unread register inputs listed
+grid          PASS, 7 of 7
+equiv         PASS, 6 of 6: the repaired final netlist equals the synthesized one
+crossings     PASS, 5 of 5
+placement     PASS, 4 of 4
+macros        PASS, 19 of 19
+lvs           PASS, 7 of 7
+routing       still running when this landed
+size          OPEN: 173,140 cells, buffers and ties aside, against at most 150,000
+design        PASS; bench PASS (16 of 16); coverage PASS; mutants PASS (30 of 30, 17 of 20)
+============  =========================================================================================
+
+Timing, power, IR, DRC and the gate-level and RTL proof checks were not run on this layout.
+

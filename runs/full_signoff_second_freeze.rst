@@ -66,5 +66,4 @@ flat, so timing across levels does not apply. On the first freeze's layout LVS, 
 crossings passed after a configuration fix (``full_signoff_frozen_rtl.rst``).
 
 The RTL has since been restructured for setup and frozen at ``29869c9`` (``setup_restructure.rst``), so this run
-judges the previous freeze. Sign-off has not run on the new layout beyond its size check (173,140 cells against
-150,000) and the function checks of CI.
+judges the previous freeze. On the new layout only the checks listed in ``runs/README.rst`` have run.
