@@ -552,6 +552,35 @@
       read_reg(16'h8000 + 16'(8 * q), status);
       read_reg(16'h8004 + 16'(8 * q), status);
     end
+
+    // VP 26 holding 16 picks for a while. In the fill above, a pass of tenant 106 can come before the activation
+    // of its last queue and be refunded a few cycles after VP 26 reaches 16, so the count does not stand at 16.
+    // Here queue 840 gets a deep bucket and 16 frames, so every pass of VP 26 finds it eligible, and VP 26 takes
+    // exactly the 16 picks that the 16 parked ones of VP 30 leave.
+    set_queue(840, 40.0, 166400, 256);
+    write_reg(16'h4000 + 16'(8 * 840), queue_word0[840]);
+    write_reg(16'h4004 + 16'(8 * 840), queue_word1[840]);
+    cycles(200);
+    u_fetch.stalled = 1'b1;
+    for (int q = 968; q < 984; q++)
+      u_queues.add(q, 1);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+    read_reg(STATUS, status);
+    if (status[13:8] != 16)
+      fail($sformatf("STATUS shows %0d picks in flight of VP 30, expected 16", status[13:8]));
+    u_queues.add(840, 16);
+    while (!u_queues.quiet())
+      @(negedge clk);
+    cycles(60);
+    read_reg(STATUS, status);
+    if (status[13:8] != 32)
+      fail($sformatf("STATUS shows %0d picks in flight with 16 of VP 26, expected 32", status[13:8]));
+    u_fetch.stalled = 1'b0;
+    cycles(300);
+    for (int k = 0; k < 4; k++)
+      read_reg(16'hA400 + 16'(16 * 26 + 4 * k), status);
   endtask
 
   // MAXIMUM AND NEAR-MAXIMUM LENGTHS
