@@ -10,9 +10,9 @@ plan's, the row says so.
 
 Runs are named by their testbench plusargs (``+test=NAME``) and described in ``tb/README.rst``. All twelve runs and
 the six directed cases of ``tb/cases_tb.sv`` pass on the RTL frozen at ``29869c9``, with 99.8% of lines and 98.9%
-of branches covered by the main bench alone, and 30 of 30 and 17 of 20 mutants caught. Every run of the main bench
-compares the grants and register reads with the reference model. Open items are listed in ``signoff/pending``. The
-project's own checks on the netlist and the hand-off views are in ``tests/README.rst``.
+of branches covered by the main bench alone, and 30 of 30 and 18 of 20 mutants caught (bench of ``8d7658e``). Every
+run of the main bench compares the grants and register reads with the reference model. Open items are listed in
+``signoff/pending``. The project's own checks on the netlist and the hand-off views are in ``tests/README.rst``.
 
 Plan findings
 =============

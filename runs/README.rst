@@ -40,7 +40,7 @@ landed (``full_signoff_second_freeze.rst``). The last three rows are the RTL res
 design filled 52.5% of the core and failed the floorplan check, and ``30d5533`` in the die sized again for it.
 Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst``, ``closing_the_routed_design.rst``,
 ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``, ``full_signoff_second_freeze.rst``,
-``setup_restructure.rst``.
+``setup_restructure.rst``, ``full_signoff_third_freeze.rst``.
 
 Sign-off checks on the layout of the second freeze, first round
 ================================================================
@@ -74,23 +74,29 @@ Sign-off checks on the layout of the third freeze
 =================================================
 
 On the ``third freeze, die`` run (``30d5533``) we ran ``signoff run signoff/ogma_txs.toml --only equiv,structure,
-placement,grid,crossings,routing,macros,lvs -j 8`` and ``--only size``. The function checks ran in CI's
-``--only lock,design,bench,coverage,mutants``.
+placement,grid,crossings,routing,macros,lvs -j 8`` and ``--only size``. The whole command then ran on the same
+layout with the configuration of ``beba3b2`` (``full_signoff_third_freeze.rst``) and was stopped for landing before
+its verdict.
 
 ============  =========================================================================================
 Check         Result
 ============  =========================================================================================
-structure     PASS, 7 of 7, with the six unread register inputs listed
-grid          PASS, 7 of 7
-equiv         PASS, 6 of 6: the repaired final netlist equals the synthesized one
-crossings     PASS, 5 of 5
-placement     PASS, 4 of 4
-macros        PASS, 19 of 19
-lvs           PASS, 7 of 7
-routing       still running when this landed
+structure     PASS, 7 of 7, with the six unread register inputs listed (both runs)
+grid          PASS, 7 of 7 (both runs)
+equiv         PASS, 6 of 6: the repaired final netlist equals the synthesized one (both runs)
+placement     PASS, 4 of 4 (both runs)
+crossings     PASS, 5 of 5 (``--only`` run)
+macros        PASS, 19 of 19 (``--only`` run)
+lvs           PASS, 7 of 7 (``--only`` run)
+gatesim       PASS, 24 of 24 (whole run)
+rtl           PASS, 7 of 7; 3,408 of 72,803 compare points rest on random cycles (whole run)
+drc           PASS, 3 of 3, on 141 of the die's 704 windows (whole run)
 size          OPEN: 173,140 cells, buffers and ties aside, against at most 150,000
-design        PASS; bench PASS (16 of 16); coverage PASS; mutants PASS (30 of 30, 17 of 20)
+design        PASS; bench PASS (16 of 16); coverage PASS; mutants PASS (30 of 30, 17 of 20) (whole run)
+timing        not judged. The ``func`` sessions at SS and TT finished their reports with no violated path:
+              setup +11.6 ps and hold +22.5 ps at SS, setup +257.4 ps and hold +20.1 ps at TT. The
+              ``shift`` sessions and ``func`` at FF did not finish.
+routing       not judged: unfinished in the ``--only`` run, queued in the whole run
 ============  =========================================================================================
 
-Timing, power, IR, DRC and the gate-level and RTL proof checks were not run on this layout.
-
+Power and IR were not judged on this layout.
