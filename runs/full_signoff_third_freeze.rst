@@ -83,7 +83,8 @@ memory while two sessions of 16 GB each ran beside it. The machine had no swap t
 for the second start and another of 20 GB during it. They took up to 17 GB of the sessions' cold pages, and the
 sessions stayed bound by their core. Each ``func`` session used
 about 2 h 10 min of one core. Sign-off kept to two sessions at a time, and started the next ones only as the
-first two ended: ``power`` at 20:29 and ``shift`` at FF at 20:52.
+first two ended: the clock session of ``power`` at 20:29 (it ended at 21:21) and ``shift`` at FF at 20:52. The run
+was stopped at 21:31 for landing, with ``shift`` at FF and SS running and the power session of ``power`` queued.
 
 What was not judged
 ===================
