@@ -93,3 +93,7 @@ The timing checks (setup, hold, clocks, electrical, constraints, exceptions, par
 routing, macros and crossings gave no verdict in this run, nor did levels, goals, faults and record. Sign-off's
 timing of ``shift`` and of ``func`` at FF did not run. On this layout, crossings, macros and LVS passed in an
 ``--only`` run (``runs/README.rst``). The block is flat, so timing across levels does not apply.
+
+After the whole run, ``--only power,ir -j 8`` ran alone on the machine from 21:31. Its workload simulation and
+clock session took 56 minutes, and it was stopped at 22:43 for landing, 15 minutes into its power session, with no
+verdict for either check.
