@@ -262,3 +262,19 @@ handoff-check-case: $(HANDOFF_VIEWS) scripts/check_handoff.py tests/cases/drop_l
 	  echo "handoff-check: an abstract without scan_en passed"; exit 1; fi
 	@grep -E "^FAIL .* lacks port scan_en" $(OWN_DIR)/handoff/case.log
 	@echo "handoff-check: an abstract without scan_en fails"
+
+# TIMER COST
+# One slow-corner func session of OpenROAD's timer on one thread, with CRPR off (TIMER_CRPR=0, minutes) or on
+# (TIMER_CRPR=1, about two hours and 19 GB on the routed design), to show where sign-off's timing sessions spend
+# their time.
+TIMER_CRPR ?= 0
+TIMER_COST_LOG = $(OWN_DIR)/timer_cost/crpr_$(TIMER_CRPR).log
+TIMER_COST_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) TIMER_CRPR=$(TIMER_CRPR)
+
+.PHONY: timer-cost
+
+timer-cost: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/timer_cost.tcl
+	@mkdir -p $(dir $(TIMER_COST_LOG))
+	env $(TIMER_COST_ENV) /usr/bin/time -v $(OPENROAD) -threads 1 -exit scripts/timer_cost.tcl > $(TIMER_COST_LOG) 2>&1 \
+	  || { tail -20 $(TIMER_COST_LOG); exit 1; }
+	@grep -E '^timer_cost:|Maximum resident|Elapsed' $(TIMER_COST_LOG)
