@@ -40,7 +40,7 @@ landed (``full_signoff_second_freeze.rst``). The last three rows are the RTL res
 design filled 52.5% of the core and failed the floorplan check, and ``30d5533`` in the die sized again for it.
 Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst``, ``closing_the_routed_design.rst``,
 ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``, ``full_signoff_second_freeze.rst``,
-``setup_restructure.rst``, ``full_signoff_third_freeze.rst``.
+``setup_restructure.rst``, ``full_signoff_third_freeze.rst``, ``full_signoff_third_freeze_rerun.rst``.
 
 Sign-off checks on the layout of the second freeze, first round
 ================================================================
@@ -76,7 +76,8 @@ Sign-off checks on the layout of the third freeze
 On the ``third freeze, die`` run (``30d5533``) we ran ``signoff run signoff/ogma_txs.toml --only equiv,structure,
 placement,grid,crossings,routing,macros,lvs -j 8`` and ``--only size``. The whole command then ran on the same
 layout with the configuration of ``beba3b2`` (``full_signoff_third_freeze.rst``) and was stopped for landing before
-its verdict.
+its verdict. It ran again from the start of the next session (``full_signoff_third_freeze_rerun.rst``, "second
+whole run" below), and was again stopped for landing before its verdict.
 
 ============  =========================================================================================
 Check         Result
@@ -85,18 +86,22 @@ structure     PASS, 7 of 7, with the six unread register inputs listed (both run
 grid          PASS, 7 of 7 (both runs)
 equiv         PASS, 6 of 6: the repaired final netlist equals the synthesized one (both runs)
 placement     PASS, 4 of 4 (both runs)
-crossings     PASS, 5 of 5 (``--only`` run)
+crossings     PASS, 5 of 5 (``--only`` run, second whole run)
 macros        PASS, 19 of 19 (``--only`` run)
-lvs           PASS, 7 of 7 (``--only`` run)
-gatesim       PASS, 24 of 24 (whole run)
-rtl           PASS, 7 of 7; 3,408 of 72,803 compare points rest on random cycles (whole run)
-drc           PASS, 3 of 3, on 141 of the die's 704 windows (whole run)
+lvs           PASS, 7 of 7 (``--only`` run, second whole run)
+gatesim       PASS, 24 of 24 (both whole runs)
+rtl           PASS, 7 of 7; 3,408 of 72,803 compare points rest on random cycles (both whole runs)
+drc           PASS, 3 of 3, on 141 of the die's 704 windows (both whole runs)
 size          OPEN: 173,140 cells, buffers and ties aside, against at most 150,000
-design        PASS; bench PASS (16 of 16); coverage PASS; mutants PASS (30 of 30, 17 of 20) (whole run)
-timing        not judged. The ``func`` sessions at SS and TT finished their reports with no violated path:
-              setup +11.6 ps and hold +22.5 ps at SS, setup +257.4 ps and hold +20.1 ps at TT. The
-              ``shift`` sessions and ``func`` at FF did not finish.
-routing       not judged: unfinished in the ``--only`` run, queued in the whole run
+design        PASS; bench PASS (16 of 16); coverage PASS; mutants PASS (30 of 30, 17 of 20 in the first
+              whole run, 18 of 20 in the second with the bench of ``8d7658e``)
+timing        not judged. The first whole run's ``func`` sessions at SS and TT finished their reports with
+              no violated path: setup +11.6 ps and hold +22.5 ps at SS, setup +257.4 ps and hold +20.1 ps
+              at TT.
+              In the second, the ``shift`` sessions at SS and FF and ``func`` at SS and FF finished
+              with no violated path: setup +11.6 ps at ``func`` SS, hold +12.7 ps at FF in both modes.
+              ``shift`` at TT finished in neither run.
+routing       not judged: unfinished in the ``--only`` run, queued in both whole runs
 ============  =========================================================================================
 
 Power and IR were not judged on this layout.
