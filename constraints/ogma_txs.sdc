@@ -56,8 +56,68 @@ set_load 10.0 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set register_clock [at_mean_arrival reg_clk]
+
+# In a timer with OpenSTA's inner commands, at_mean_arrival reads the clock pins' arrivals after a search of every
+# arrival in the design, and a session searches them all again once its constraints are read. With CRPR under our
+# derates that first search took 24 of the 48 minutes of a slow-corner session on four threads
+# (runs/full_signoff_third_freeze_rerun.rst). The register clock pins' arrivals need only a search up to the deepest
+# of them, so there clock_reference takes the same register, the one nearest the mean arrival at every corner, from
+# that search alone. Synthesis and layout, which lack those commands, use at_mean_arrival itself. Both give
+# '-clock CLOCK' before the tree.
+namespace eval ::clock_reference {}
+proc clock_reference {clock} {
+  if {[info commands ::sta::set_input_delay_cmd] eq "" || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [at_mean_arrival $clock]
+  }
+  set clock [sta::get_clock_error clock $clock]
+  set name [sta::get_name $clock]
+  foreach other [sta::all_clocks] {
+    if {![$other is_virtual] && ![$other is_propagated]} { sta::set_propagated_clock $other }
+  }
+  if {![$clock is_propagated]} { return [list -clock $name] }
+  # The sinks of the tree: register clock pins, macros aside.
+  set macros [::clock_arrival::macros]
+  set sinks {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $macros} continue
+    lappend sinks $pin [lindex [$pin vertices] 0]
+  }
+  if {![llength $sinks]} { error "clock_reference: $name reaches no register" }
+  # Asking for a pin's arrival searches up to the pin's level: once to level the design, then at the deepest sink.
+  get_property [lindex $sinks 0] arrival_max_rise
+  set deepest [lindex $sinks 1]
+  foreach {pin vertex} $sinks { if {[$vertex level] > [$deepest level]} { set deepest $vertex } }
+  get_property [$deepest pin] arrival_max_rise
+  # Each sink's latency of its active edge, midway between early and late, and their mean at each corner.
+  set latencies {}
+  set sums {}
+  foreach {pin vertex} $sinks {
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $found $name]} continue
+    dict set latencies $pin [dict get $found $name]
+    dict for {corner time} [dict get $found $name] { dict lappend sums $corner $time }
+  }
+  if {![dict size $latencies]} { return [list -clock $name] }
+  set means [dict map {corner times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+  # The register whose rising-edge latency lies nearest the mean at every corner, the first by name on a tie.
+  set ranked {}
+  dict for {pin corners} $latencies {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} { error "clock_reference: $name reaches every register inverted" }
+  set ::clock_reference::chosen($name) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  return [list -clock $name -reference_pin [lindex $::clock_reference::chosen($name) 2]]
+}
+set core_clock [clock_reference clk]
+set register_clock [clock_reference reg_clk]
 
 # ACTIVATION
 set activation_inputs [get_ports {act_valid act_data[*]}]

@@ -264,17 +264,43 @@ handoff-check-case: $(HANDOFF_VIEWS) scripts/check_handoff.py tests/cases/drop_l
 	@echo "handoff-check: an abstract without scan_en fails"
 
 # TIMER COST
-# One slow-corner func session of OpenROAD's timer on one thread, with CRPR off (TIMER_CRPR=0, minutes) or on
-# (TIMER_CRPR=1, about two hours and 19 GB on the routed design), to show where sign-off's timing sessions spend
-# their time.
+# One slow-corner func session of OpenROAD's timer on TIMER_THREADS threads (one by default, as in sign-off), with
+# CRPR off (TIMER_CRPR=0, minutes) or on (TIMER_CRPR=1, about two hours and 19 GB on one thread on the routed
+# design), to show where sign-off's timing sessions spend their time. TIMER_FILTERED=1 adds reports with -from and
+# -to.
 TIMER_CRPR ?= 0
-TIMER_COST_LOG = $(OWN_DIR)/timer_cost/crpr_$(TIMER_CRPR).log
-TIMER_COST_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) TIMER_CRPR=$(TIMER_CRPR)
+TIMER_THREADS ?= 1
+TIMER_FILTERED ?= 0
+TIMER_COST_LOG = $(OWN_DIR)/timer_cost/crpr_$(TIMER_CRPR)_t$(TIMER_THREADS)$(if $(filter 1,$(TIMER_FILTERED)),_filtered).log
+TIMER_COST_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) TIMER_CRPR=$(TIMER_CRPR) \
+  TIMER_FILTERED=$(TIMER_FILTERED)
 
 .PHONY: timer-cost
 
 timer-cost: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/timer_cost.tcl
 	@mkdir -p $(dir $(TIMER_COST_LOG))
-	env $(TIMER_COST_ENV) /usr/bin/time -v $(OPENROAD) -threads 1 -exit scripts/timer_cost.tcl > $(TIMER_COST_LOG) 2>&1 \
-	  || { tail -20 $(TIMER_COST_LOG); exit 1; }
+	env $(TIMER_COST_ENV) /usr/bin/time -v $(OPENROAD) -threads $(TIMER_THREADS) -exit scripts/timer_cost.tcl \
+	  > $(TIMER_COST_LOG) 2>&1 || { tail -20 $(TIMER_COST_LOG); exit 1; }
 	@grep -E '^timer_cost:|Maximum resident|Elapsed' $(TIMER_COST_LOG)
+
+# CLOCK REFERENCE
+# The SDC's clock_reference against sign-off's at_mean_arrival on the routed design, at both layout corners: the
+# same reference pin for each clock, and the time that each took. CLOCK_REFERENCE_SPOIL=1 is the bad case.
+CLOCK_REFERENCE_DIR = $(OWN_DIR)/clock_reference
+CLOCK_REFERENCE_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) TIMER_CRPR=$(TIMER_CRPR)
+
+.PHONY: clock-reference-check
+
+clock-reference-check: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/clock_reference_check.tcl
+	@mkdir -p $(CLOCK_REFERENCE_DIR)
+	@for mode in func shift; do \
+	  env $(CLOCK_REFERENCE_ENV) TIMING_MODE=$$mode /usr/bin/time -v $(OPENROAD) -threads 1 -exit \
+	    scripts/clock_reference_check.tcl > $(CLOCK_REFERENCE_DIR)/$$mode.log 2>&1 \
+	    || { tail -8 $(CLOCK_REFERENCE_DIR)/$$mode.log; exit 1; }; \
+	  grep -E '^clock_reference_check:|Maximum resident|Elapsed' $(CLOCK_REFERENCE_DIR)/$$mode.log; \
+	done
+	@if env $(CLOCK_REFERENCE_ENV) TIMING_MODE=func CLOCK_REFERENCE_SPOIL=1 $(OPENROAD) -threads 1 -exit \
+	    scripts/clock_reference_check.tcl > $(CLOCK_REFERENCE_DIR)/spoiled.log 2>&1; then \
+	  echo "clock-reference-check: a spoiled reference passed"; exit 1; fi
+	@grep -E '^clock_reference_check: FAIL clk ours .* at_mean_arrival' $(CLOCK_REFERENCE_DIR)/spoiled.log
+	@echo "clock-reference-check: a spoiled reference fails"

@@ -31,3 +31,32 @@ puts [format "timer_cost: crpr %s searched %s s setup %.1f ps hold %.1f ps" $crp
   [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 puts "timer_cost: clock_infos [sta::clk_info_count] tags [sta::tag_count] tag_groups [sta::tag_group_count]\
   arrivals [sta::path_count]"
+
+# PATHS BETWEEN TWO CLOCKS
+# With TIMER_FILTERED=1, reports of every endpoint's worst path from clk to clk, from clk's register clock pins,
+# from one input and to one output, as a census of what is timed between clocks and at ports asks for. A -from or
+# -to of pins makes the timer search again, with tags of its own, beside the arrivals that it keeps.
+if {[info exists ::env(TIMER_FILTERED)] && $::env(TIMER_FILTERED)} {
+  set mark [elapsed]
+  set ends [sta::find_timing_paths -path_delay max -from [get_clocks clk] -to [get_clocks clk] \
+    -group_path_count 10000000]
+  puts [format "timer_cost: filtered clk to clk %d endpoints in %.1f s, arrivals %s" [llength $ends] \
+    [expr {[elapsed] - $mark}] [sta::path_count]]
+  set mark [elapsed]
+  set starts [all_registers -rise_clock clk -clock_pins]
+  set ends [sta::find_timing_paths -path_delay min -from $starts -to [get_clocks clk] -group_path_count 10000000]
+  puts [format "timer_cost: filtered from clk's register clock pins %d hold endpoints in %.1f s, arrivals %s" \
+    [llength $ends] [expr {[elapsed] - $mark}] [sta::path_count]]
+  set mark [elapsed]
+  set ends [sta::find_timing_paths -path_delay min_max -from [get_ports len_valid] -group_path_count 10000000]
+  puts [format "timer_cost: filtered from one input %d endpoints in %.1f s, arrivals %s" [llength $ends] \
+    [expr {[elapsed] - $mark}] [sta::path_count]]
+  set mark [elapsed]
+  set ends [sta::find_timing_paths -path_delay min_max -to [get_ports gnt_valid] -group_path_count 10000000]
+  puts [format "timer_cost: filtered to one output %d endpoints in %.1f s, arrivals %s" [llength $ends] \
+    [expr {[elapsed] - $mark}] [sta::path_count]]
+  set mark [elapsed]
+  set ends [sta::find_timing_paths -path_delay max -group_path_count 10000000]
+  puts [format "timer_cost: unfiltered %d endpoints in %.1f s, arrivals %s" [llength $ends] \
+    [expr {[elapsed] - $mark}] [sta::path_count]]
+}
