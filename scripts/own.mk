@@ -9,6 +9,7 @@ CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
   cache-checks-case
 
 own-checks: scan-shift scan-shift-case reset-x reset-x-case idle-power idle-power-case handoff-check handoff-check-case \
+  clock-reference-check constraint-check constraint-check-case \
   cache-checks cache-checks-case
 
 # The final stage writes its netlist with its database
@@ -304,3 +305,30 @@ clock-reference-check: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SD
 	  echo "clock-reference-check: a spoiled reference passed"; exit 1; fi
 	@grep -E '^clock_reference_check: FAIL clk ours .* at_mean_arrival' $(CLOCK_REFERENCE_DIR)/spoiled.log
 	@echo "clock-reference-check: a spoiled reference fails"
+
+# CONSTRAINTS
+# What sign-off's timing audit would judge and cannot finish on this design (signoff/pending, timing_audit), in
+# both modes at the slow corner with CRPR off: check_setup clean but for inputs and endpoints bounded by
+# set_max_delay, every path exception matching a path, and the port registers near their clock's mean latency.
+# The bad case adds an exception that matches nothing.
+CONSTRAINT_DIR = $(OWN_DIR)/constraints
+CONSTRAINT_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) CHECK_DIR=$(CONSTRAINT_DIR)
+constraint_check = env $(CONSTRAINT_ENV) TIMING_MODE=$(1) CONSTRAINT_EXTRA=$(2) $(OPENROAD) -threads 1 -exit \
+  scripts/constraint_check.tcl > $(CONSTRAINT_DIR)/$(3).log 2>&1
+
+.PHONY: constraint-check constraint-check-case
+
+constraint-check: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/constraint_check.tcl
+	@mkdir -p $(CONSTRAINT_DIR)
+	@status=0; for mode in func shift; do \
+	  $(call constraint_check,$$mode,,$$mode) || status=1; \
+	  grep -E '^constraint_check:' $(CONSTRAINT_DIR)/$$mode.log || tail -5 $(CONSTRAINT_DIR)/$$mode.log; \
+	done; exit $$status
+
+constraint-check-case: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/constraint_check.tcl \
+  tests/cases/unmatched_exception.sdc
+	@mkdir -p $(CONSTRAINT_DIR)
+	@if $(call constraint_check,func,tests/cases/unmatched_exception.sdc,case); then \
+	  echo "constraint-check: an exception that matches no path passed"; exit 1; fi
+	@grep -E '^constraint_check: FAIL exception .* matches 0 path groups: set_false_path' $(CONSTRAINT_DIR)/case.log
+	@echo "constraint-check: an exception that matches no path fails"
