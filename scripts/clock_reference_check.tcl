@@ -12,7 +12,8 @@ proc elapsed {} { format %.1f [expr {([clock milliseconds] - $::start) / 1000.0}
 
 # DESIGN
 read_layout_lefs
-read_libraries {slow fast}
+source [file join [file dirname [info script]] open_gate_libraries.tcl]
+read_open_gate_libraries {slow fast} $::env(CHECK_DIR)
 read_def $results_dir/7_final.def
 read_spef $results_dir/7_final.spef
 puts "clock_reference_check: read [elapsed] s, crpr $crpr"

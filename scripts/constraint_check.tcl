@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 #   ports     the registers that ports time against (paths not bounded by set_max_delay) have a clock latency
 #             within the larger of 5% of the period and 30 ps of the mean latency of their clock's registers.
 # CRPR is off: the check is about what is timed, not about slack. CONSTRAINT_EXTRA names an SDC file read after the
-# constraints, for the bad case.
+# constraints, for the bad case. An unparsed line of check_setup fails.
 sta::set_crpr_enabled 0
 fconfigure stdout -buffering line
 set start [clock milliseconds]
@@ -21,7 +21,8 @@ proc verdict {ok what} {
 
 # DESIGN
 read_layout_lefs
-read_libraries {slow}
+source [file join [file dirname [info script]] open_gate_libraries.tcl]
+read_open_gate_libraries slow $::env(CHECK_DIR)
 read_def $results_dir/7_final.def
 read_spef $results_dir/7_final.spef
 
@@ -42,11 +43,13 @@ puts "constraint_check: mode $::TIMING_MODE, constrained and searched in [elapse
 # SETUP
 # An input without a delay and an endpoint without a clocked check pass only where set_max_delay bounds every path
 # through them, as the specification asks of asynchronous inputs; every other finding fails.
-proc bounded {option pin} {
-  set ends [sta::find_timing_paths -path_delay max $option $pin -group_path_count 1000 -endpoint_path_count 1]
+proc bounded {option pins} {
+  if {![llength $pins]} { return 0 }
+  set ends [sta::find_timing_paths -path_delay max $option $pins -group_path_count 1000 -endpoint_path_count 1]
   expr {[llength $ends] && [llength [lmap end $ends { if {[$end is_path_delay]} continue; set end }]] == 0}
 }
 with_output_to_variable text { check_setup -verbose }
+puts "constraint_check: check_setup said: [string map {\n { | }} [string trim $text]]"
 set kind ""
 set findings 0
 foreach line [split $text \n] {
@@ -57,7 +60,7 @@ foreach line [split $text \n] {
   if {$kind in {"input port missing set_input_delay" "input ports missing set_input_delay"}} {
     set ok [bounded -from [get_ports $pattern]]
   } elseif {$kind in {"unconstrained endpoint" "unconstrained endpoints"}} {
-    set ok [bounded -to [get_pins $pattern]]
+    set ok [bounded -to [concat [get_ports -quiet $pattern] [get_pins -quiet $pattern]]]
   } else {
     set ok 0
   }

@@ -288,11 +288,13 @@ timer-cost: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/
 # The SDC's clock_reference against sign-off's at_mean_arrival on the routed design, at both layout corners: the
 # same reference pin for each clock, and the time that each took. CLOCK_REFERENCE_SPOIL=1 is the bad case.
 CLOCK_REFERENCE_DIR = $(OWN_DIR)/clock_reference
-CLOCK_REFERENCE_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) TIMER_CRPR=$(TIMER_CRPR)
+CLOCK_REFERENCE_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) TIMER_CRPR=$(TIMER_CRPR) \
+  CHECK_DIR=$(CLOCK_REFERENCE_DIR)
 
 .PHONY: clock-reference-check
 
-clock-reference-check: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/clock_reference_check.tcl
+clock-reference-check: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/clock_reference_check.tcl \
+  scripts/open_gate_libraries.tcl
 	@mkdir -p $(CLOCK_REFERENCE_DIR)
 	@for mode in func shift; do \
 	  env $(CLOCK_REFERENCE_ENV) TIMING_MODE=$$mode /usr/bin/time -v $(OPENROAD) -threads 1 -exit \
@@ -318,7 +320,8 @@ constraint_check = env $(CONSTRAINT_ENV) TIMING_MODE=$(1) CONSTRAINT_EXTRA=$(2) 
 
 .PHONY: constraint-check constraint-check-case
 
-constraint-check: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/constraint_check.tcl
+constraint-check: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/constraint_check.tcl \
+  scripts/open_gate_libraries.tcl
 	@mkdir -p $(CONSTRAINT_DIR)
 	@status=0; for mode in func shift; do \
 	  $(call constraint_check,$$mode,,$$mode) || status=1; \
@@ -326,7 +329,7 @@ constraint-check: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) sc
 	done; exit $$status
 
 constraint-check-case: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SDC) scripts/constraint_check.tcl \
-  tests/cases/unmatched_exception.sdc
+  scripts/open_gate_libraries.tcl tests/cases/unmatched_exception.sdc
 	@mkdir -p $(CONSTRAINT_DIR)
 	@if $(call constraint_check,func,tests/cases/unmatched_exception.sdc,case); then \
 	  echo "constraint-check: an exception that matches no path passed"; exit 1; fi
