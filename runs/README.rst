@@ -26,6 +26,7 @@ rebuilt            6967aba  GDS, sign-off (part)  -90.7            -283      +2.
 setup restructure  764f76e  GDS                   +13.0            0         +13.2            ..             0    33,856      ..
 third freeze       29869c9  GDS                   +8.1             0         +11.9            354, free      0    34,169      213,285
 third freeze, die  30d5533  GDS                   +7.6             0         +13.0            322, free      0    34,177      213,292
+rebuilt again      3c92bdd  GDS                   +7.6             0         +13.0            ..             ..   34,177      ..
 =================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
 
 Area is the design area with macros, by the flow's report; cells are the placed or routed standard cells without
@@ -38,9 +39,13 @@ the same figures to the last digit. The whole sign-off command was started on it
 landed (``full_signoff_second_freeze.rst``). The last three rows are the RTL restructured for setup
 (``setup_restructure.rst``): ``764f76e`` in a build of its own, ``29869c9`` in the old outline, where the routed
 design filled 52.5% of the core and failed the floorplan check, and ``30d5533`` in the die sized again for it.
+``rebuilt again`` is ``make all`` from the committed files of ``3c92bdd`` on a new machine, with the same worst
+slacks (+7.58 and +13.01 ps), the same 174,925 synthesized cells and the same design area; the floorplan check
+passed on it (``timing_session_cost.rst``).
 Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst``, ``closing_the_routed_design.rst``,
 ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``, ``full_signoff_second_freeze.rst``,
-``setup_restructure.rst``, ``full_signoff_third_freeze.rst``, ``full_signoff_third_freeze_rerun.rst``.
+``setup_restructure.rst``, ``full_signoff_third_freeze.rst``, ``full_signoff_third_freeze_rerun.rst``,
+``timing_session_cost.rst``.
 
 Sign-off checks on the layout of the second freeze, first round
 ================================================================
@@ -100,8 +105,15 @@ timing        not judged. The first whole run's ``func`` sessions at SS and TT f
               at TT.
               In the second, the ``shift`` sessions at SS and FF and ``func`` at SS and FF finished
               with no violated path: setup +11.6 ps at ``func`` SS, hold +12.7 ps at FF in both modes.
-              ``shift`` at TT finished in neither run.
-routing       not judged: unfinished in the ``--only`` run, queued in both whole runs
+              ``shift`` at TT finished in neither run. In this session's ``--only`` run
+              (``timing_session_cost.rst``) ``shift`` at TT finished with setup +5,089.7 ps and hold
+              +20.1 ps, and ``shift`` at FF and ``func`` at TT repeated their figures.
+routing       PASS, 5 of 5, in an ``--only routing`` run (``timing_session_cost.rst``): no open, short,
+              rule violation or net above M7; earlier unfinished in an ``--only`` run and queued in both
+              whole runs
+clocks, sdc,  not judged: they need sign-off's audit sessions, which cannot end on this design with CRPR
+constrained,  on (``timing_session_cost.rst``); open as ``tool:`` items, with ``make constraint-check``
+exceptions    and ``make clock-reference-check`` standing in, both passed in both modes
 ============  =========================================================================================
 
 Power and IR were not judged on this layout.
