@@ -116,4 +116,5 @@ constrained,  on (``timing_session_cost.rst``); open as ``tool:`` items, with ``
 exceptions    and ``make clock-reference-check`` standing in, both passed in both modes
 ============  =========================================================================================
 
-Power and IR were not judged on this layout.
+Power passed, 4 of 4, in this session's ``--only`` run (``timing_session_cost.rst``); IR was not judged on this
+layout.

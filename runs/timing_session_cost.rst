@@ -49,7 +49,7 @@ Figure                                 Session 5, CRPR on,   This session, CRPR 
 =====================================  ====================  ====================  ====================
 reading the design and parasitics      2.0 min               2.2 min               2.2 min
 sourcing the SDC                       23.6 min              6.0 min               5.0 min
-searching every arrival                24.2 min              3.2 min               30.3 min
+searching every arrival                24.2 min              3.1 min               30.3 min
 worst setup and hold slack             +7.8 and +26.5 ps     -20.0 and -12.6 ps    +7.8 and +26.5 ps
 clock infos, arrivals kept             46,934, 286,917,489   10, 3,551,848         46,934, 286,917,489
 =====================================  ====================  ====================  ====================
@@ -163,6 +163,18 @@ Routing passed, the first time sign-off judged the routing of this layout::
 Its items: no signal net outside the die, 0 of 219,602 signal nets open, 0 rule violations, 0 shorts, and no net
 above M7.
 
+Power passed too, the first time sign-off judged it on this layout::
+
+    PASS  power        4 of 4 items passed, 13028 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram7_128x64, fakeregfile_128x64, fakeram_32x46, fakeregfile_32x46 is only what
+            Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+Its session took the ``func`` mode at TT with the activity of sign-off's own gate-level run of the bench; the
+instance table that it wrote (``power/instances.tsv``) sums to 102.3 mW, of which 93.3 mW internal, 5.2 mW
+switching and 3.7 mW leakage. That is not our idle-power figure, which compares two windows of the workload
+(``signoff/pending``, ``idle_power``). The check's own figures go into ``report.json`` only when the run ends.
+
 Each timing session writes its reports when it ends. These ended before landing:
 
 ==============  ==================  ===========  ================  ================  ===================
@@ -173,20 +185,28 @@ shift, FF       06:58 to 07:59      1 h 01 min   +5,189.5 ps       +12.7 ps     
 func, TT        07:02 to 08:40      1 h 39 min   +257.4 ps         +20.1 ps          +96.0 ps
 shift, TT       07:59 to 09:31      1 h 32 min   +5,089.7 ps       +20.1 ps          +96.0 ps
 shift, SS       08:40 to 10:03      1 h 23 min   +4,917.9 ps       +22.5 ps          +65.9 ps
+func, FF        09:48 to 10:48      1 h 00 min   +368.4 ps         +12.7 ps          +103.9 ps
 ==============  ==================  ===========  ================  ================  ===================
 
 The worst slacks are sign-off's own figures for each session (``worst`` in its timing facts). ``shift`` at SS and FF
-and ``func`` at TT gave the same figures as in the earlier whole runs, to the last digit, so the SDC's new reference
-procedure changed no timing. ``shift`` at TT had not finished in any run before: its worst setup path keeps 5.1 ns
-of the 10 ns shift period, and its worst hold path has +20.1 ps, the same as ``func`` at TT. Max capacitance is met
-in every session, with 11.4 fF or more to spare.
+and ``func`` at TT and FF gave the same figures as in the earlier whole runs, to the last digit, so the SDC's new
+reference procedure changed no timing. ``shift`` at TT had not finished in any run before: its worst setup path keeps
+5.1 ns of the 10 ns shift period, and its worst hold path has +20.1 ps, the same as ``func`` at TT. Max capacitance is
+met in every session, with 11.4 fF or more to spare.
 
-With these, sign-off's timing has reported every mode and corner on this layout with no violated setup or hold
-path, over three runs. The checks ``corners``, ``parasitics``, ``slack`` and ``electrical`` give their verdict only
-once all six sessions of one run have ended, and power and IR come after; when this landed, ``func`` at FF (from 09:48) and sign-off's
-power session (from 10:03) were running, and ``func`` at SS had not started, so none of these checks gave a
-verdict. The run was stopped for landing. ``macros`` had not reported either; it passed on this layout in an
-earlier ``--only`` run (``README.rst`` of this folder).
+With these, sign-off's timing has reported every mode and corner on this layout with no violated setup or hold path,
+over three runs. The checks ``corners``, ``parasitics``, ``slack`` and ``electrical`` give their verdict only once all
+six sessions of one run have ended, and IR comes after power. When this landed, the session of ``func`` at SS (from
+10:28, +11.6 ps of setup in the earlier runs) was still running and IR was queued behind it and behind this run's own
+routing check, so none of these gave a verdict, and the run was stopped for landing. ``macros`` had not reported
+either; it passed on this layout in an earlier ``--only`` run (``README.rst`` of this folder).
+
+CI
+==
+
+``.ci/run`` passed on clean clones of ``7fcfeb7`` and of ``462ab24`` (the commit before this record), each with
+"ci: 8 passed, 0 failed". Its early sign-off run on the placed design passed ``sdc``, ``constrained`` and
+``exceptions``: with ideal clocks and grouped ports the early audit ends in about 20 minutes.
 
 What was not run
 ================
