@@ -27,6 +27,7 @@ setup restructure  764f76e  GDS                   +13.0            0         +13
 third freeze       29869c9  GDS                   +8.1             0         +11.9            354, free      0    34,169      213,285
 third freeze, die  30d5533  GDS                   +7.6             0         +13.0            322, free      0    34,177      213,292
 rebuilt again      3c92bdd  GDS                   +7.6             0         +13.0            ..             ..   34,177      ..
+rebuilt, third     677a498  GDS, sign-off timing  +7.6             0         +13.0            ..             ..   34,177      ..
 =================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
 
 Area is the design area with macros, by the flow's report; cells are the placed or routed standard cells without
@@ -41,11 +42,13 @@ landed (``full_signoff_second_freeze.rst``). The last three rows are the RTL res
 design filled 52.5% of the core and failed the floorplan check, and ``30d5533`` in the die sized again for it.
 ``rebuilt again`` is ``make all`` from the committed files of ``3c92bdd`` on a new machine, with the same worst
 slacks (+7.58 and +13.01 ps), the same 174,925 synthesized cells and the same design area; the floorplan check
-passed on it (``timing_session_cost.rst``).
+passed on it (``timing_session_cost.rst``). ``rebuilt, third`` is ``make all`` from the committed files of ``677a498``
+on another new machine, with the same figures again, and sign-off's timing checks in an ``--only`` run
+(``signoff_timing_rebuilt.rst``).
 Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst``, ``closing_the_routed_design.rst``,
 ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``, ``full_signoff_second_freeze.rst``,
 ``setup_restructure.rst``, ``full_signoff_third_freeze.rst``, ``full_signoff_third_freeze_rerun.rst``,
-``timing_session_cost.rst``.
+``timing_session_cost.rst``, ``signoff_timing_rebuilt.rst``.
 
 Sign-off checks on the layout of the second freeze, first round
 ================================================================
@@ -100,14 +103,11 @@ drc           PASS, 3 of 3, on 141 of the die's 704 windows (both whole runs)
 size          OPEN: 173,140 cells, buffers and ties aside, against at most 150,000
 design        PASS; bench PASS (16 of 16); coverage PASS; mutants PASS (30 of 30, 17 of 20 in the first
               whole run, 18 of 20 in the second with the bench of ``8d7658e``)
-timing        not judged. The first whole run's ``func`` sessions at SS and TT finished their reports with
-              no violated path: setup +11.6 ps and hold +22.5 ps at SS, setup +257.4 ps and hold +20.1 ps
-              at TT.
-              In the second, the ``shift`` sessions at SS and FF and ``func`` at SS and FF finished
-              with no violated path: setup +11.6 ps at ``func`` SS, hold +12.7 ps at FF in both modes.
-              ``shift`` at TT finished in neither run. In this session's ``--only`` run
-              (``timing_session_cost.rst``) ``shift`` at TT finished with setup +5,089.7 ps and hold
-              +20.1 ps, and ``shift`` at FF and ``func`` at TT repeated their figures.
+timing        corners PASS (11 of 11), parasitics PASS (3 of 3), slack PASS (36 of 36) and electrical
+              PASS (13 of 13) in one ``--only`` run on the layout rebuilt from ``677a498``
+              (``signoff_timing_rebuilt.rst``): setup +11.6 ps and hold +22.5 ps at ``func`` SS, hold
+              +12.7 ps at FF in both modes, no slew or load over its limit. Earlier whole and ``--only``
+              runs gave the same figures session by session but no verdict.
 routing       PASS, 5 of 5, in an ``--only routing`` run (``timing_session_cost.rst``): no open, short,
               rule violation or net above M7; earlier unfinished in an ``--only`` run and queued in both
               whole runs
@@ -116,5 +116,5 @@ constrained,  on (``timing_session_cost.rst``); open as ``tool:`` items, with ``
 exceptions    and ``make clock-reference-check`` standing in, both passed in both modes
 ============  =========================================================================================
 
-Power passed, 4 of 4, in this session's ``--only`` run (``timing_session_cost.rst``); IR was not judged on this
-layout.
+Power passed, 4 of 4, in an ``--only`` run (``timing_session_cost.rst``). IR passed, 2 of 2, in the ``--only`` run
+of ``signoff_timing_rebuilt.rst``: 2.14% on VDD and 2.35% on VSS, against at most 3%.
