@@ -77,8 +77,8 @@ foreach end [sta::find_timing_paths -path_delay max -from [all_inputs -no_clocks
   if {[$end is_check] && ![$end is_path_delay]} { dict set at_ports [[$end target_clk_path] pin] 1 }
 }
 foreach end [sta::find_timing_paths -path_delay max -to [all_outputs] -group_path_count 10000000] {
-  set start [get_property $end startpoint]
-  if {![$end is_path_delay] && ![$start is_top_level_port]} { dict set at_ports $start 1 }
+  set startpoint [get_property $end startpoint]
+  if {![$end is_path_delay] && ![$startpoint is_top_level_port]} { dict set at_ports $startpoint 1 }
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]
