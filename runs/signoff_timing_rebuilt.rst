@@ -108,6 +108,46 @@ This is the first verdict of these five checks on any layout of the frozen RTL. 
 Every timing figure repeats the earlier runs on this layout to the last digit (``timing_session_cost.rst``,
 ``full_signoff_third_freeze_rerun.rst``).
 
+The project's own checks
+========================
+
+With sign-off's run done, we ran the project's own part of ``make signoff`` on the rebuilt layout: ``make -k -j 6
+own-checks layout-check-7_final layout-clock check-slvt SLVT_NETLIST=build/layout/base/7_final.v`` from 16:21.
+
+==========================  ===================================================================================
+Check                       Result
+==========================  ===================================================================================
+floorplan, routed           pass: die 318.33 x 212.22 um (1.500:1), utilization 51.5%, signal layers M1 to
+                            M7, 8 chains holding all 23,438 scan flops
+clock report                pass: ``clk`` at SS 287.4 ps of insertion and 68.5 ps of skew over 23,395 sinks,
+                            macros included; at FF 184.9 and 55.6 ps
+SLVT share                  pass: 16.7% of 213,292 routed cells
+scan shift                  pass on all eight chains of the final netlist; the broken chain fails
+four-state reset            pass; the RTL without the ``gnt_valid`` reset fails
+node cache checker          0 violations in every testbench run and directed case; its three bad cases fail
+hand-off views              pass: 188 ports agree in the netlist, the LEF and both Liberty views; the abstract
+                            without ``scan_en`` fails
+clock reference             pass in both modes: the same register as ``at_mean_arrival`` for both clocks
+idle power                  FAIL, as listed in ``signoff/pending``: 13.147 of 41.834 mW, 31.4% of full load
+                            against at most 15%; the bad case (an idle window as busy as full load) fails
+constraint check            see below
+==========================  ===================================================================================
+
+``make constraint-check`` failed in both modes, and not on a verdict: every item printed PASS (check_setup, port
+registers, 7 of 7 exceptions in ``func`` and 6 of 6 in ``shift``), and then the script stopped with a Tcl error on
+its last line, ``can't use non-numeric string as operand of "-"``. The loop over the output paths set a variable
+``start`` at the top level of the script and so overwrote the start time that the closing time report reads. The
+script has had that fault since it was added in ``2ca5c77``, so the target has never exited 0: the PASS lines that
+``timing_session_cost.rst`` gives are the verdicts that it printed, but ``make constraint-check``, and with it the
+own checks of ``make signoff``, did not pass. Its bad case failed as it must, on its exception, but it would have
+failed on the same crash without one. The loop's variable is now ``startpoint``.
+
+With ``506ed52``, ``make constraint-check constraint-check-case`` ran again from 16:46 and passed: in ``func`` (574
+s) and ``shift`` (547 s) every item passed and the script reached its end, with the same figures as before
+(``clk``'s port registers at most 36.0 ps from the mean of 255.8 ps, 7 of 7 and 6 of 6 exceptions matching paths).
+The bad case now runs to its end and fails on its unmatched exception alone. So of the own checks of ``make
+signoff``, only idle power fails on this layout, as listed.
+
 What was not run
 ================
 
@@ -116,5 +156,7 @@ sessions and the audit's time-out together last about seven hours on this machin
 landing. The checks that passed in earlier whole runs on this layout (lock, design, structure, bench, coverage,
 equivalence, crossings, grid, gate-level simulation, RTL proof, DRC, mutants, placement, LVS) and in ``--only`` runs
 (routing, power, macros) were not run again with version 1.6d, except lock, design, bench, coverage, mutants,
-placement, sdc, constrained and exceptions in CI's early and ``ci-function`` runs. The project's own checks of
-``make signoff`` were not run again this session; the layout is the same to the last digit of the flow's figures.
+in CI's ``ci-function`` run, and placement, sdc, constrained and exceptions in CI's early run on the placed design
+of its own build. The layout is the same to the
+last digit of the flow's figures, but we did not compare the databases byte by byte with the earlier builds, which
+were on other machines. ``make timer-cost`` was not run again.

@@ -132,6 +132,10 @@ path exceptions matching a path                  7 of 7: PASS                   
 
 The bad case failed on its own exception alone ("exception 7 matches 0 path groups"), and passed every other item.
 
+Correction, from ``signoff_timing_rebuilt.rst``: the items above are the verdicts that the check printed, but the
+script then stopped with a Tcl error on its last line in every run, so ``make constraint-check`` itself exited 1 in
+both modes until ``506ed52`` mended the fault.
+
 The first ``shift`` run of the check, on the kit's libraries as they are, found 27,756 endpoints without a check:
 data and scan inputs of registers behind clock gates, macro write data, and the scan outputs. In ``shift`` case
 analysis holds the clock gates' ``SE`` pin high, and the kit's clock gate cells give their clock arc twice, once
