@@ -165,7 +165,8 @@ is:
 * the cache entry's fields as they stand at the start of cycle ``C``, if the node has a valid entry then;
 * otherwise the pass's own snapshot, read from memory at its read stage and prepared in the stages after it.
 
-A cached state is used as it is. It is not refilled again, and its stamp keeps the refill that is still owed.
+A pass uses a cached state as it is. It does not refill it, and the entry's stamp keeps the refill that is still
+owed until a service operation refills the entry (see `Sweep`_) or the entry retires.
 
 Every update made to an entry in cycle ``C`` (a compare-stage charge, a correction, a service update) takes effect at
 edge ``C + 1`` and is seen by every compare stage in ``C + 1`` and later. In particular the pass one cycle behind sees
@@ -222,6 +223,17 @@ Finish-time order
 Finish times are compared modulo their width ``F``. For two finish times ``a`` and ``b``, ``a`` precedes ``b`` when
 ``(a - b) mod 2^F`` is at least ``2^(F-1)``. The order is exact while the two lie within ``2^(F-1)`` of each other.
 Equal finish times go to the lower slot (queue, tenant) or the lower VP number (root).
+
+Among more than two finish times the order need not be total once some lie more than half the range apart (see the
+Bound paragraph of `Stale and pending nodes`_): ``a`` may precede ``b``, ``b`` precede ``c`` and ``c`` precede ``a``.
+Every compare still picks exactly one eligible member:
+
+* the root's and the queue pass's compare pick the eligible member that precedes or equals every other eligible
+  member, ties as above; when no member does, they pick the eligible member with the lowest VP number or slot;
+* the tenant pass's compare and the search for the reference ``V`` of the queue and tenant level scan in slot
+  order: the first eligible member leads, and a later one takes the lead only when it precedes the lead.
+
+Where the order is total the two rules give the same member.
 
 Stale and pending nodes
 -----------------------
@@ -322,7 +334,8 @@ the root when its class is not none, its ready bit ``vready[v]`` is 1 (see `Read
 stale nor pending (see `Stale and pending nodes`_).
 
 The root picks, among the eligible VPs of class committed, the one whose ``kfinish`` precedes all others, ties to
-the lowest VP number. If no committed VP is eligible, it picks among the excess ones in the same way. In the pick
+the lowest VP number, and the lowest-numbered of them when none does (see `Finish-time order`_). If no committed VP
+is eligible, it picks among the excess ones in the same way. In the pick
 cycle it charges the winner's key: the snapshot of its class less ``nom64 = ceil(NOMINAL / 64)``, saturated at
 -4,096, and ``kfinish`` plus ``kinc`` modulo ``2^22``. A key refresh of the same VP in the same cycle replaces this
 charge (the refresh counts the pick, see `VP key refresh`_).
@@ -355,8 +368,9 @@ Queue pass
 
 At ``R + 9`` each of the eight queues of group ``t`` has its state (cached entry or the prepared snapshot). Queue
 ``q`` is eligible if its active bit at the start of ``R + 9`` is 1, its stale bit was 0 at the start of ``R + 5`` and
-its tokens are above 0. The pass picks the
-eligible queue with the smallest finish time, ties to the lower slot, and charges it. If no queue is eligible, the
+its tokens are above 0. The pass picks the eligible queue with the smallest finish time, ties to the lower slot,
+and the eligible queue with the lowest slot when no finish time precedes or equals all others (see
+`Finish-time order`_), and charges it. If no queue is eligible, the
 pass fails.
 
 Charges
@@ -428,11 +442,12 @@ Who refills
 -----------
 
 * Queue: the queue pass refills, at ``R + 7`` and ``R + 8``, the slots it assigns a multiplier to, with
-  ``stamp_new = R + 5``. The sweep and the activation step refill uncached queues with ``stamp_new = S + 1``.
+  ``stamp_new = R + 5``. The sweep's queue-group step and the activation step refill the queues they assign a
+  multiplier to, cached or not, with ``stamp_new = S + 1`` (see `Sweep`_).
 * Tenant: only the tenant-group step of the sweep refills, all eight buckets of the group, with the elapsed time
   ``S + 1 - tgstamp``, and then sets ``tgstamp = S + 1``. The tenant pass tests eligibility on the stored tokens.
-* VP: the VP pass refills its snapshot with ``stamp_new = R + 1``. The VP step of the sweep refills an uncached VP
-  with ``stamp_new = S + 1``.
+* VP: the VP pass refills its snapshot with ``stamp_new = R + 1``. The VP step of the sweep refills the VP, cached
+  or not, with ``stamp_new = S + 1`` (see `Sweep`_).
 
 REFILL_MULTIPLIERS
 ------------------
@@ -444,10 +459,11 @@ setting gives about three times the estimate of 50,000 cells, and 4 comes neares
   elapsed time first, ties to the lower slot, at most ``N`` of them. Slots with positive tokens are never refilled by
   a pass because they are eligible without it. The assignment uses the memory snapshot even for a slot that turns out
   cached.
-* In a queue-group step of the sweep or an activation step, the multipliers go to the uncached slots with the largest
-  elapsed time, ties to the lower slot, at most ``N``. A slot counts as uncached when it has no valid cache entry at
-  the start of ``S + 2``, the cycle in which the read data arrives, because the multiply starts in the next cycle.
-  With ``N = 8`` every uncached slot is refilled.
+* In a queue-group step of the sweep or an activation step, the multipliers go to the slots with the largest
+  elapsed time, ties to the lower slot, at most ``N``. A slot's elapsed time is ``S + 1`` less the stamp of its state
+  at the start of ``S + 2``, the cycle in which the read data arrives, because the multiply starts in the next
+  cycle: the stamp of its cache entry if it has a valid one then, else the stamp of the snapshot. With ``N = 8``
+  every slot is refilled.
 
 A slot without a multiplier keeps its tokens and its stamp. With ``N < 8`` each queue is still refilled at least once
 every ``ceil(8 / N)`` sweep rounds.
@@ -580,7 +596,9 @@ correction names beside the compare, so the loop gains only a select.
 The refund FIFO has four entries. A refund enters at edge ``R + 10``. Refunds enter at most three times a frame and
 leave at up to three a frame with priority, so the FIFO never fills.
 
-Changing ``NOMINAL`` while picks are in flight makes their corrections use the new value. Software changes it only
+Changing ``NOMINAL`` while picks are in flight makes their corrections use the new value: a correction takes
+``NOMINAL`` as it stands in its preparation cycle ``P`` (the value written in ``P - 1`` or earlier), for the token
+charges and the finish increments alike. Software changes it only
 while ``CTRL.ENABLE`` is 0 and no pick is in flight.
 
 Service operations
@@ -595,8 +613,11 @@ In each service slot ``S`` the arbiter grants one requester:
 * a register access that needs a memory;
 * the sweep, if it requests a step.
 
-The order is activation, register access, sweep. The service slots are counted from 0 after reset, and in every
-fourth one (count ``3 mod 4``) a requesting sweep goes first.
+The order is activation, register access, sweep. The service slots are counted from 0 after reset. In every fourth
+one (count ``3 mod 4``, a reserved slot) a requesting sweep goes first, and in the one before it (count ``2 mod 4``)
+no activation is granted. Only a step of the sweep's own can then write state in the slot before a reserved slot, so
+the address rule below holds a requesting sweep back in a reserved slot only right after a step of its own: it takes
+a step in every reserved slot or in the slot before it, whatever the activations do.
 
 Without a further rule an activation that is always waiting would hold a register access off for good, and the
 host's bus would hang. The arbiter therefore counts, up to 4, the service slots in which a register request is
@@ -669,8 +690,13 @@ Sweep
 
 The sweep walks 192 groups: queue groups 0 to 127, tenant groups 128 to 159 and VPs 160 to 191.
 
-* Queue-group step: refills the uncached queues of the group (see `REFILL_MULTIPLIERS`_) and writes them. Cached
-  queues get no update. ``qready`` of all eight is refreshed.
+* Queue-group step: refills the queues of the group that it assigns a multiplier to (see `REFILL_MULTIPLIERS`_),
+  cached or not, from the stamp that the queue's state has at the start of ``S + 2`` to ``S + 1``. In ``W`` the
+  refill is the update of each such queue whose state (see `Operation stages`_) still has that stamp:
+  ``tokens = min(tokens + inc, depth)`` and ``stamp = S + 1``. An uncached queue takes it in the word written, a
+  cached queue in its entry as it stands in ``W``. A queue whose entry a compare stage allocated after ``S + 2``
+  from a refilled snapshot has another stamp and keeps its state, with its own refill. ``qready`` of all eight is
+  refreshed.
 * Tenant-group step: reads the four tenant words and the VP word, refills all eight buckets with the elapsed time
   ``S + 1 - tgstamp``. Its update of a cached tenant is ``min(tokens + inc, depth)`` on both buckets of the entry as
   it stands in ``W``. It writes ``tgstamp = S + 1`` into VP word B with the write mask, whether or not the VP is
@@ -682,8 +708,12 @@ The sweep walks 192 groups: queue groups 0 to 127, tenant groups 128 to 159 and 
   buckets as they stand in ``W`` (cached tenants from their entries, the others from the snapshot). Since refills
   carry their fraction (see `Fraction carry`_), a held step loses nothing, and it saves the writes of a step after
   which every short bucket would still be short.
-* VP step: refills an uncached VP with ``stamp_new = S + 1`` and writes it, and refreshes its key. A cached VP gets
-  no update and its key is refreshed from the entry.
+* VP step: refills the VP, cached or not, from the stamp that its state has at the start of ``S + 2`` to
+  ``S + 1``, both buckets with the fraction carry of that stamp. In ``W`` the refill is the update of the VP if its
+  state still has that stamp: ``tokens = min(tokens + inc, depth)`` on both buckets and ``stamp = S + 1``. An
+  uncached VP is written from the refilled snapshot, a cached VP takes the refill in its entry as it stands in
+  ``W``. A VP whose entry a compare stage allocated after ``S + 2`` has the stamp of its pass and keeps its state.
+  The key is refreshed from the state after the step.
 * Restamps (see `Stale and pending nodes`_). A queue-group step moves every uncached queue that was stale at
   ``S + 1`` to ``V`` in the word it writes. A cached stale queue keeps its bit and, while active, sets the group's
   flag again at ``W + 1``. A tenant-group step moves the tenants that were stale or pending at ``S + 1``, cached ones
@@ -738,7 +768,8 @@ The intake is a 4-entry FIFO. In every cycle from 128 on, its head is handled as
 * reserved bits ``act_data[31:11]`` not zero: popped, counted in ``ERR_ACT_RESERVED``;
 * deactivation: ``active[q]`` and ``qready[q]`` cleared and popped at the next edge;
 * activation of a queue whose active bit is already 1: popped, counted in ``ERR_ACT_ACTIVE``;
-* activation of an inactive queue: waits for a service slot.
+* activation of an inactive queue: waits for a service slot that the arbiter grants it (never one before a
+  reserved slot, see `Access arbiter`_).
 
 A waiting activation blocks the entries behind it, so the order of the queue manager holds.
 
@@ -800,7 +831,8 @@ Depth rule and status
 
 A drained node is refilled by the sweep within ``T`` cycles:
 
-* the sweep wins at least one service slot in four when it requests, so it takes a step at least every 16 cycles;
+* a requesting sweep takes a step in every reserved slot, one service slot in four, or in the service slot before
+  it (see `Access arbiter`_), so its ``n``-th step comes by its ``n``-th reserved slot, within ``16 * n`` cycles;
 * a flagged group waits for at most the 191 other flagged groups and the round-robin steps between them, which are
   one in four: 256 steps, ``T = 256 * 16 = 4,096`` cycles.
 
