@@ -51,6 +51,9 @@ Clock         Frequency                          Notes
 * ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is synchronized by two flip-flops in its own
   domain, and the logic behind them is reset synchronously, so both clocks must run while their resets are asserted.
 * ``rst_n`` must stay low for at least four ``clk`` cycles, and ``reg_rst_n`` for at least four ``reg_clk`` cycles.
+* The synchronizers sample a reset like any input, so the core enters reset at the third ``clk`` edge after
+  ``rst_n`` falls, and words, credits and grants that transfer at the two edges before are lost with the reset. The
+  register side enters reset at the third ``reg_clk`` edge after ``reg_rst_n`` falls.
 * At power-up both resets are asserted, and ``rst_n`` stays low until ``reg_rst_n`` has been low for at least four
   ``reg_clk`` cycles. The register side then holds no request when the core first looks at the crossing.
 * After power-up either reset may be applied alone. Each resets only its own side.
@@ -68,8 +71,11 @@ returns to its reset value on a core reset. We bring an instance up in this orde
 2. Write ``NOMINAL`` if the default of 1,518 bytes does not suit the port, and ``SWEEP_INTERVAL`` if wanted. The depth
    rule below is checked with the ``NOMINAL`` in force when each rate word is written, so ``NOMINAL`` goes first.
 3. Write every rate word: both words of each queue, tenant and VP. A rate mantissa of 0 turns a bucket off.
-4. Read ``DEPTH_STATUS``. A set bit names the level (queue, tenant or VP) of a configuration that breaks the depth
-   rule, and bits [25:16] hold the last such node. Any write clears the register.
+4. Write ``DEPTH_STATUS``, write one word of every tenant and VP again, then read ``DEPTH_STATUS``. Each write is
+   checked with the node's other word as memory holds it at that moment, so the checks of step 3 can report the
+   undefined word after power-up or a word that was about to change. A set bit names the level (queue, tenant or VP)
+   of a configuration that breaks the depth rule, and bits [25:16] hold the last such node. Any write clears the
+   register.
 5. Set ``CTRL.ENABLE``. The root starts picking once credits and active queues are present.
 
 The queue manager may send activations as soon as ``act_ready`` is high, before or after ``CTRL.ENABLE`` is set.
@@ -77,11 +83,16 @@ The queue manager may send activations as soon as ``act_ready`` is high, before 
 ``NOMINAL`` is changed only while the block is disabled and idle, because the corrections of picks in flight use the
 value in force when they are applied. Clear ``CTRL.ENABLE``, wait until ``STATUS[13:8]`` (picks in flight) reads 0,
 write ``NOMINAL``, and set ``CTRL.ENABLE`` again. Passes already started finish after ``ENABLE`` is cleared, and their
-grants still need their feedback before the count reaches 0.
+grants still need their feedback before the count reaches 0. Each VP's root key keeps the finish increment of the old
+value until the VP's next pass or VP step of the sweep, which takes ``NOMINAL`` as it stands in its refill stage, so
+the first root pick of a VP after the change may charge its key with the old increment. The sweep's VP steps go on
+while ``ENABLE`` is 0, and waiting one sweep round (at most 32,256 cycles) before setting ``ENABLE`` again refreshes
+every key.
 
 A rate word can be rewritten while traffic runs. The write takes two service slots (a read of the node's memory row,
 then a write of the whole row), the other nodes of the row keep their fields, and passes that read the row after the
-write slot use the new rate.
+write slot use the new rate. After rewriting both words of a tenant or VP, write ``DEPTH_STATUS``, write one of the
+two words again and read ``DEPTH_STATUS``, as in step 4.
 
 Depth rule
 ==========
@@ -100,7 +111,7 @@ Credits, grants and feedback
 ============================
 
 * The port gives one credit in each cycle that ``crd_valid`` is high. The block holds up to 255 credits, and a credit
-  beyond that is dropped and counted in ``ERR_CREDIT_OVERFLOW``.
+  at the pin beyond that is dropped and counted in ``ERR_CREDIT_OVERFLOW``.
 * On an idle block a grant reaches the pins 12 cycles after its credit, or 13 when the credit meets a service slot.
   The limit is 14.
 * ``gnt_ready`` may stay low for any time. Grants wait in the block, and it stops picking at 32 picks in flight.
@@ -115,7 +126,7 @@ Credits, grants and feedback
 Each grant holds one of 32 picks in flight from its pick until its feedback is applied. With feedback ``λ`` cycles
 after the transfer, the block sustains at most ``32 / (13 + λ)`` grants a cycle. That is the full rate of 0.75 grants
 a cycle (637.5 M grants/s) for ``λ`` up to 29 cycles, so the interface's 16 cycles leave margin. A slower feedback path
-lowers the grant rate to ``32 / (13 + λ)``.
+lowers the grant rate to at most ``32 / (13 + λ)``.
 
 Core reset in traffic
 =====================

@@ -72,8 +72,10 @@ A waiting activation holds back every word behind it, so a deactivation never ov
 Credits
 =======
 
-Each cycle in which ``crd_valid`` is high gives the block one credit. Credits are counted in 8 bits. A credit that
-arrives while 255 are held is dropped and counted in ``ERR_CREDIT_OVERFLOW``. Every grant uses one credit. A grant
+Each cycle in which ``crd_valid`` is high gives the block one credit. Credits are counted in 8 bits. A credit at the
+pin while 255 are held is dropped and counted in ``ERR_CREDIT_OVERFLOW``, also in a cycle in which a pick takes a
+credit. A credit that a refund, a zero length or a failed pass returns while 255 are held is dropped and not
+counted. Every grant uses one credit. A grant
 that comes back with length zero returns its credit, and so does a pick that ends without a grant, so the port does
 not re-issue either. Credits seen while the core is in reset are dropped.
 
@@ -180,7 +182,8 @@ Resets and the register port
   take effect. After the reset the port accepts a request only once the core's acknowledge has fallen, which takes a
   few ``clk`` cycles. The core side, its registers and the scheduling are not affected.
 * Core reset alone (``rst_n`` low): the core-side registers return to their reset values and the core's acknowledge
-  falls. A request that is still high when the core leaves reset is performed once more then, and ``reg_ack`` rises
+  falls. The core's read data is not reset, so an access whose acknowledge reaches the register side completes with
+  its data. A request that is still high when the core leaves reset is performed once more then, and ``reg_ack`` rises
   after it. Because reads have no side effect and writes are idempotent, repeating the access is harmless.
 * A request raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is accepted as soon as the core's
   acknowledge is low. A request that reaches the core in its first cycle after reset is performed then.
@@ -209,7 +212,7 @@ Address  Name                     Access  Reset        Contents
 0x0018   ``ERR_ACT_RESERVED``     RW0     0            [15:0] activation words with reserved bits set
 0x001C   ``ERR_ACT_ACTIVE``       RW0     0            [15:0] activations of an active queue
 0x0020   ``ERR_FB_UNMATCHED``     RW0     0            [15:0] feedback that matched no grant
-0x0024   ``ERR_CREDIT_OVERFLOW``  RW0     0            [15:0] credits dropped with 255 held
+0x0024   ``ERR_CREDIT_OVERFLOW``  RW0     0            [15:0] credits at the pin dropped with 255 held
 =======  =======================  ======  ===========  =====================================================
 
 ``RW0``: any write clears the counter. ``RW1``: any write clears the register. Counters stop at 65,535. When a write
@@ -255,7 +258,8 @@ cycle. A rate mantissa of 0 turns the bucket off: it never refills and is never 
 A register write to a rate word is a read of the node's memory row in one service slot and a write of the whole row,
 with the word's bits replaced, in a later one. The other nodes that share the row (the seven other queues of a group)
 keep their fields. A read of a rate word takes one service slot. Every rate write is checked against the depth rule of
-``plan.rst`` and may set ``DEPTH_STATUS``; the write is performed either way. The rate memories are undefined after
+``plan.rst`` and may set ``DEPTH_STATUS``; the write is performed either way. A write is checked with the node's other
+word as memory then holds it. The rate memories are undefined after
 power-up and keep their contents across both resets, so software writes every rate word once before it sets
 ``CTRL.ENABLE``.
 
@@ -311,7 +315,9 @@ compare stage in one cycle                      then charge
 two service operations on one group in          the second waits one service slot
 consecutive service slots
 credit and root pick in one cycle               both counted: the credit count rises and falls at the same edge
-credit while 255 are held                       dropped and counted
+credit at the pin while 255 are held            dropped and counted, also when a pick takes a credit in that
+                                                cycle; a credit returned by a refund, a zero length or a
+                                                failed pass is dropped and not counted
 feedback in the cycle its grant transfers       accepted
 feedback for a grant not yet transferred        dropped and counted
 register clear of a counter and an event        the counter becomes 1

@@ -463,7 +463,9 @@ setting gives about three times the estimate of 50,000 cells, and 4 comes neares
   elapsed time, ties to the lower slot, at most ``N``. A slot's elapsed time is ``S + 1`` less the stamp of its state
   at the start of ``S + 2``, the cycle in which the read data arrives, because the multiply starts in the next
   cycle: the stamp of its cache entry if it has a valid one then, else the stamp of the snapshot. With ``N = 8``
-  every slot is refilled.
+  every slot is refilled. A slot that was cached at the start of ``S + 2`` and has no entry in ``W`` is written from
+  the snapshot, which then holds the entry's write-back with the same stamp, so it is written refilled when it has
+  a multiplier.
 
 A slot without a multiplier keeps its tokens and its stamp. With ``N < 8`` each queue is still refilled at least once
 every ``ceil(8 / N)`` sweep rounds.
@@ -490,7 +492,10 @@ Each stored summary is written at the edge after the event's cycle, from the sta
 Event (cycle)                           Summaries refreshed
 ======================================  =================================================================
 queue compare stage (``R + 9``)         ``qready`` of all eight members: ``active`` and tokens above 0,
-                                        the winner after its charge; cached members from the entry
+                                        the winner after its charge; the others from the state the
+                                        compare saw, the entry for a cached member and the pass's
+                                        refilled snapshot for an uncached one, although that refill is
+                                        not written
 tenant compare stage (``R + 4``)        ``tpos`` of all four members, the winner after its charge, also
                                         when the pass fails
 VP compare stage (``R + 4``)            key of ``v`` (see `VP key refresh`_), also when the pass fails
@@ -519,8 +524,9 @@ in cycle ``C`` itself):
   simple and is never less safe). The snapshot rounds up, so a bucket holding 1 to 63 bytes still gives its class,
   as the VP pass would; rounding down left such a VP with class none and no refill flag until its round-robin step;
 * ``kfinish = finish + p * kinc`` modulo ``2^22``;
-* ``kinc = min((NOMINAL * iwv) >> 8, 65535)``, from the VP rate word read by that pass or step; a correction leaves
-  ``kinc`` unchanged.
+* ``kinc = min((NOMINAL * iwv) >> 8, 65535)``, from the VP rate word read by that pass or step and ``NOMINAL`` as it
+  stands in its refill stage (``R + 3``, ``S + 3``); a correction leaves ``kinc`` unchanged. A pass or step under way
+  when ``NOMINAL`` is written therefore leaves the old ``kinc`` in the key until the VP's next pass or step.
 
 When the VP pass at ``R + 4`` fails, the state after the event is the state it saw (refilled, uncharged). The key
 after reset has ``snapc = snape = 0``, class none, so a VP first becomes eligible at its first sweep step.
@@ -529,8 +535,9 @@ Refill-pending flags
 --------------------
 
 There are 192 flags: one per queue group (0 to 127), one per tenant group (128 + ``v``) and one per VP (160 + ``v``).
-A bucket is *short* when its tokens are at most 0 and its rate mantissa is not 0. A queue counts only while it is
-active. The flag of the node's group is set at the edge after:
+A bucket is *short* when its tokens are at most 0 and its rate mantissa is not 0, the mantissa of the rate word that
+the pass or operation read, since a rate write can land between its read and its write. A queue counts only while it
+is active. The flag of the node's group is set at the edge after:
 
 * a compare-stage charge that leaves the winner's used bucket short;
 * a correction that leaves a bucket short;
@@ -634,7 +641,8 @@ write of ``S - 4 + 5`` at one edge. The memories and addresses are:
 * activation and queue-group step: queue state at the group (read and write);
 * tenant-group step: tenant state and VP state at the VP (read), tenant state and VP word B (write);
 * VP step: VP state at the VP (read and write);
-* register read of node state: the state memory of the node (read only);
+* register read of node state: the state memory of the node (read only), where both words of a VP count as its
+  state;
 * register access to a rate word: rate memories only, which no other operation writes.
 
 Register access latency. A register access to a memory raises its request at edge ``P + 1``, where ``P`` is its
@@ -854,8 +862,10 @@ Reset and initialization
 Core reset
 ----------
 
-``rst_n`` is synchronized into ``clk`` by two flip-flops; the core reset is synchronous after that. ``rst_n`` must be
-low for at least four ``clk`` cycles. While the core is in reset:
+``rst_n`` is synchronized into ``clk`` by two flip-flops; the core reset is synchronous after that. The synchronizer
+samples ``rst_n`` like any input, so the core enters reset at the third ``clk`` edge after ``rst_n`` falls, and
+words, credits and grants that transfer at the two edges before are lost with the reset. ``rst_n`` must be low for at
+least four ``clk`` cycles. While the core is in reset:
 
 * every core flip-flop takes its reset value: credits, picks in flight, in-flight FIFO, refund FIFO, caches, active
   and ready bits, keys, flags, pointers, counters, ``CTRL``, ``NOMINAL``, ``SWEEP_INTERVAL``, error counters and
@@ -875,7 +885,8 @@ counted.
 Register-domain reset
 ---------------------
 
-``reg_rst_n`` is synchronized into ``reg_clk`` by two flip-flops. It resets only the register side of the crossing:
+``reg_rst_n`` is synchronized into ``reg_clk`` by two flip-flops and takes effect at the third ``reg_clk`` edge after
+it falls, like ``rst_n`` in its own domain. It resets only the register side of the crossing:
 ``reg_ack`` and ``reg_rdata`` go to 0 and the request to the core falls. The core finishes an access that it has
 started and then drops its acknowledge. The register side leaves reset waiting for that acknowledge to be low, and
 only then accepts a request. An access cut short by a register-domain reset may or may not take effect.
