@@ -160,10 +160,12 @@ outline, and the LEF view carries it.
 Pins and the ECO revision
 =========================
 
-Two revisions are delivered with the same ports and the same logic. The base revision ``ogma_txs`` has the grant
+Two revisions are specified with the same ports and the same logic. The base revision ``ogma_txs`` has the grant
 interface on the east edge. The ECO revision ``ogma_txs_eco`` moves it to the north edge, in the pin order of the
-descriptor-fetch engine, and tightens the budgets of the activation and grant interfaces. The ECO revision is
-logically equivalent to the base.
+descriptor-fetch engine, and tightens the budgets of the activation and grant interfaces, as a script on the routed
+base that keeps it logically equivalent. Only the base is delivered now. The ECO revision is not started: it has no
+script, pin order, constraints or sign-off configuration yet, and the base's port paths have not been timed against
+its budgets. The table gives both revisions' budgets.
 
 The delays below are the share of the ``clk`` period (1,176 ps) taken outside the block, given as input and output
 delays. The specification derives the share left inside.
@@ -196,17 +198,18 @@ Scan
 Hand-off views
 ==============
 
-The Makefile builds these views for each revision from its routed database:
+The Makefile builds these views of the base revision from its routed database, in ``build/handoff``:
 
 ==========  ==================================================================
 View        Contents
 ==========  ==================================================================
 GDS         the layout, with the macros merged in
 LEF         the abstract: outline, pins and routing blockages
-Liberty     the timing model of the block at the sign-off corners
+Liberty     the timing model of the block in each mode (``func``, ``shift``) at the slow and fast
+            corners, ``ogma_txs_MODE_CORNER.lib``
 netlist     the routed gate-level netlist, with the scan chains stitched
 SPEF        the extracted parasitics of the routed design
-SDC         the constraints by mode (``func`` and ``shift``)
+SDC         the constraints of each mode, ``ogma_txs_func.sdc`` and ``ogma_txs_shift.sdc``
 ==========  ==================================================================
 
 The ``handoff-check`` target (``tests/README.rst``) checks that every view has the netlist's ports with their

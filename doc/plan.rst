@@ -1177,7 +1177,8 @@ cells                                    about 50,000 placed, about 12,000 flip-
 macros                                   24, 5,006 um2
 =======================================  ============================================================
 
-The figures that rest on the macros' typical-only views are estimates.
+The figures that rest on the macros' typical-only views are estimates. The ECO figures are the budgets of the ECO
+revision, which is not started (see the integration notes, Pins and the ECO revision).
 
 RTL freeze
 ==========

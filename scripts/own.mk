@@ -213,10 +213,12 @@ idle-power-case: $(POWER_LOG) $(POWER_VCD) $(FINAL_NETLIST) scripts/window_activ
 # From the final database: the abstract and the functional SDC in one session, then a timing model for each
 # corner in a session of its own, from constraints without set_driving_cell.
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
-HANDOFF_LIBERTY = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
+HANDOFF_SDCS = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
+HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_$(mode)_%.lib))
 HANDOFF_COPIES = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds
-HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_LIBERTY) $(HANDOFF_COPIES)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDCS) $(HANDOFF_LIBERTY) $(HANDOFF_COPIES)
 HANDOFF_ENV = RESULTS_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_SDC = $(OWN_DIR)/handoff/no_driving_cell.sdc
 
@@ -224,21 +226,33 @@ HANDOFF_SDC = $(OWN_DIR)/handoff/no_driving_cell.sdc
 
 handoff: $(HANDOFF_VIEWS) handoff-check
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc &: $(LAYOUT_DIR)/7_final.odb $(SDC) scripts/handoff_views.tcl
+$(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/7_final.odb scripts/handoff_views.tcl
 	@mkdir -p $(HANDOFF_DIR) $(OWN_DIR)/handoff
-	env $(HANDOFF_ENV) HANDOFF_VIEW=abstract SDC_FILE=$(SDC) $(LAYOUT_EXE) -threads $(THREADS) -exit \
+	env $(HANDOFF_ENV) HANDOFF_VIEW=abstract HANDOFF_MODE=func $(LAYOUT_EXE) -threads $(THREADS) -exit \
 	  scripts/handoff_views.tcl > $(OWN_DIR)/handoff/abstract.log 2>&1 \
 	  || { tail -20 $(OWN_DIR)/handoff/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/7_final.odb $(SDC) scripts/handoff_views.tcl
+	@mkdir -p $(HANDOFF_DIR) $(OWN_DIR)/handoff
+	env $(HANDOFF_ENV) HANDOFF_VIEW=sdc HANDOFF_MODE=$* SDC_FILE=$(SDC) $(LAYOUT_EXE) -threads $(THREADS) -exit \
+	  scripts/handoff_views.tcl > $(OWN_DIR)/handoff/sdc_$*.log 2>&1 \
+	  || { tail -20 $(OWN_DIR)/handoff/sdc_$*.log; exit 1; }
 
 $(HANDOFF_SDC): $(SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/7_final.spef $(HANDOFF_SDC) scripts/handoff_views.tcl
+# One rule a mode and corner, since a pattern rule takes one stem
+define handoff_liberty
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/7_final.spef $(HANDOFF_SDC) \
+  scripts/handoff_views.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	env $(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* SDC_FILE=$(HANDOFF_SDC) $(LAYOUT_EXE) \
-	  -threads $(THREADS) -exit scripts/handoff_views.tcl > $(OWN_DIR)/handoff/liberty_$*.log 2>&1 \
-	  || { tail -20 $(OWN_DIR)/handoff/liberty_$*.log; exit 1; }
+	env $(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) SDC_FILE=$(HANDOFF_SDC) \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit scripts/handoff_views.tcl > $(OWN_DIR)/handoff/liberty_$(1)_$(2).log \
+	  2>&1 || { tail -20 $(OWN_DIR)/handoff/liberty_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_liberty,$(mode),$(corner)))))
 
 $(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
 $(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_DIR)/7_final.spef
@@ -249,7 +263,7 @@ $(HANDOFF_COPIES):
 
 # Every view has the netlist's ports with their directions
 check_handoff = python3 scripts/check_handoff.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v --lef $(1) \
-  $(addprefix --lib ,$(HANDOFF_LIBERTY)) --other $(HANDOFF_DIR)/$(TOP).sdc --other $(HANDOFF_DIR)/$(TOP).spef \
+  $(addprefix --lib ,$(HANDOFF_LIBERTY)) $(addprefix --other ,$(HANDOFF_SDCS)) --other $(HANDOFF_DIR)/$(TOP).spef \
   --other $(HANDOFF_DIR)/$(TOP).gds
 
 handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff.py
