@@ -10,8 +10,9 @@ module node_cache #(
   parameter int UPDATE_WIDTH = DATA,
   parameter bit OTHER_AHEAD = 1'b0,  // the other lookup is registered a cycle ahead
   parameter int MEMBER_WIDTH = DATA, // low bits of each member read by the stage
-  parameter int KEEP_LSB = 0,        // field that only an allocation writes, a re-take keeps it
-  parameter int KEEP_WIDTH = 0
+  parameter int KEEP_LSB = 0,        // field that only an allocation or a refill writes, a re-take keeps it
+  parameter int KEEP_WIDTH = 0,
+  parameter int REFILL_WIDTH = 0     // low field that a refill writes for each member, 0 for none
 ) (
   input  logic                             clk,
   input  logic                             rst,
@@ -49,12 +50,19 @@ module node_cache #(
 
   // SERVICE UPDATE
   input  logic [MEMBERS-1:0]               update_valid,
-  input  logic [MEMBERS-1:0][UPDATE_WIDTH-1:0] update_data
+  input  logic [MEMBERS-1:0][UPDATE_WIDTH-1:0] update_data,
+
+  // SERVICE REFILL OF THE STAGE MEMBERS
+  input  logic [MEMBERS-1:0]               refill_valid,
+  input  logic [MEMBERS-1:0][(REFILL_WIDTH > 0 ? REFILL_WIDTH : 1)-1:0] refill_data,
+  input  logic [(KEEP_WIDTH > 0 ? KEEP_WIDTH : 1)-1:0] refill_stamp     // written to the kept field
 );
 
   localparam int ENTRIES = 32;
   localparam int SLOTS = $clog2(MEMBERS);
   localparam int REST = DATA - UPDATE_WIDTH;
+  localparam int REFILL_BITS = REFILL_WIDTH > 0 ? REFILL_WIDTH : 1;
+  localparam int STAMP_BITS = KEEP_WIDTH > 0 ? KEEP_WIDTH : 1;
 
   // bits of a word outside the update field
   function automatic logic [REST-1:0] rest_of(input logic [DATA-1:0] word);
@@ -241,6 +249,25 @@ module node_cache #(
     end
   end
 
+  // REFILL ENTRY
+  logic [ENTRIES-1:0]                  refill_select;
+  logic [ENTRIES-1:0][REFILL_BITS-1:0] refill_entry;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      refill_select[e] = 1'b0;
+      refill_entry[e] = '0;
+      if (REFILL_WIDTH > 0) begin
+        for (int m = 0; m < MEMBERS; m++) begin
+          if (refill_valid[m] && hit[m][e]) begin
+            refill_select[e] = 1'b1;
+            refill_entry[e] = refill_entry[e] | refill_data[m];
+          end
+        end
+      end
+    end
+  end
+
   // FREE ENTRY
   // The lowest free entry of the coming cycle is chosen now, for the cases that the late winner can still pick:
   // an allocation takes the current pick, and a winner that re-takes the lowest expiring entry keeps it.
@@ -271,10 +298,11 @@ module node_cache #(
   // LOOKAHEAD WORDS
   // A lookahead names at most one entry for each member, since tags are unique among valid entries and an
   // allocation takes a tag that no valid entry holds. A member's coming word is therefore the write of this cycle
-  // to its entry, if any, in the order the entry registers take them (winner, correction, update), or else the
-  // entry as it stands. Only the selects of these writes wait for the winner, so the 32-way select of the
+  // to its entry, if any, in the order the entry registers take them (winner, correction, update and refill), or
+  // else the entry as it stands. Only the selects of these writes wait for the winner, so the 32-way select of the
   // standing entry stays off the winner's path. A cached winner's entry holds the winner's tag, and the free
-  // entry is never a valid one, so a member takes the winner's write when it is the winner in the same group.
+  // entry is never a valid one, so a member takes the winner's write when it is the winner in the same group. A
+  // refill names a stage member's entry, so the refill of a named entry is the named member's own.
   function automatic logic [DATA-1:0] coming_word(
     input logic [ENTRIES-1:0]           named,
     input logic                         member_won,       // the member is the winner and its group is in stage
@@ -289,13 +317,17 @@ module node_cache #(
     input logic [ENTRIES-1:0]           update_entry_any,
     input logic [MEMBERS-1:0][ENTRIES-1:0] update_entry_of,
     input logic [MEMBERS-1:0]           update_on,
-    input logic [MEMBERS-1:0][UPDATE_WIDTH-1:0] update_words);
+    input logic [MEMBERS-1:0][UPDATE_WIDTH-1:0] update_words,
+    input logic [ENTRIES-1:0]           refill_entry_any,
+    input logic [REFILL_BITS-1:0]       refill_word,
+    input logic [STAMP_BITS-1:0]        refill_stamp_word);
     logic [ENTRIES-1:0]      live;       // named entries not in their last cycle
     logic [DATA-1:0]         standing;
     logic [DATA-1:0]         kept;
     logic                    by_winner;
     logic                    by_corr;
     logic                    by_update;
+    logic                    by_refill;
     logic [UPDATE_WIDTH-1:0] update_word;
     logic [DATA-1:0]         result;
 
@@ -312,6 +344,7 @@ module node_cache #(
     by_winner = winner_valid && (winner_allocates ? |(free_entry & (named | {ENTRIES{member_won}})) : member_won);
     by_corr = |(live & corr_entry);
     by_update = |(live & update_entry_any);
+    by_refill = REFILL_WIDTH > 0 && (|(live & refill_entry_any));
     update_word = UPDATE_SHARED ? update_words[0] : '0;
     if (!UPDATE_SHARED)
       for (int k = 0; k < MEMBERS; k++)
@@ -326,9 +359,16 @@ module node_cache #(
     end
     else if (by_corr)
       result = corrected_word;
-    else if (by_update) begin
+    else if (by_update || by_refill) begin
       result = standing;
-      result[UPDATE_LSB +: UPDATE_WIDTH] = update_word;
+      if (by_update)
+        result[UPDATE_LSB +: UPDATE_WIDTH] = update_word;
+      if (by_refill) begin
+        for (int b = 0; b < REFILL_WIDTH; b++)
+          result[b] = refill_word[b];
+        for (int b = 0; b < KEEP_WIDTH; b++)
+          result[KEEP_LSB + b] = refill_stamp_word[b];
+      end
     end
     else
       result = standing;
@@ -374,12 +414,14 @@ module node_cache #(
         member_word_next[m] = coming_word(next_named[m], write_slot[m] && next_group == stage_group, data,
                                           last_cycle, free_pick, write_valid, allocate, write_data,
                                           corr_select, corr_new_data, update_select, update_member_entry,
-                                          update_valid, update_data);
+                                          update_valid, update_data, refill_select, refill_data[m],
+                                          refill_stamp);
       if (other_next_valid)
         other_word_next[m] = coming_word(other_named[m], write_slot[m] && other_group == stage_group, data,
                                          last_cycle, free_pick, write_valid, allocate, write_data,
                                          corr_select, corr_new_data, update_select, update_member_entry,
-                                         update_valid, update_data);
+                                         update_valid, update_data, refill_select, refill_data[m],
+                                         refill_stamp);
     end
   end
 
@@ -468,6 +510,7 @@ module node_cache #(
   // ENTRY DATA
   // A winner that re-takes its entry keeps the entry's own copy of the kept field.
   logic [ENTRIES-1:0][DATA-1:0] retake_data;
+  logic [ENTRIES-1:0][DATA-1:0] refilled_data;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -475,6 +518,11 @@ module node_cache #(
       for (int b = KEEP_LSB; b < KEEP_LSB + KEEP_WIDTH; b++)
         if (!allocate)
           retake_data[e][b] = data[e][b];
+      refilled_data[e] = data[e];
+      for (int b = 0; b < REFILL_WIDTH; b++)
+        refilled_data[e][b] = refill_entry[e][b];
+      for (int b = 0; b < KEEP_WIDTH; b++)
+        refilled_data[e][KEEP_LSB + b] = refill_stamp[b];
     end
   end
 
@@ -493,7 +541,7 @@ module node_cache #(
 
     clock_gate u_gate_rest (
       .clk       (clk),
-      .enable    (write_select[e] | corr_select[e]),
+      .enable    (write_select[e] | corr_select[e] | refill_select[e]),
       .scan_en   (scan_en),
       .gated_clk (rest_clk)
     );
@@ -510,8 +558,10 @@ module node_cache #(
     always_ff @(posedge rest_clk) begin
       if (write_select[e])
         data_rest[e] <= rest_of(retake_data[e]);
-      else
+      else if (REFILL_WIDTH == 0 || corr_select[e])
         data_rest[e] <= rest_of(corr_new_data);
+      else
+        data_rest[e] <= rest_of(refilled_data[e]);
     end
   end
 

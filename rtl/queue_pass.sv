@@ -205,6 +205,13 @@ module queue_pass #(
   assign qrate_addr = s5_group;
   assign qrate_write_data = row_new;
 
+  // ENTRY STAMPS OF A SERVICE OPERATION
+  // The cached members' stamps are looked up in S + 1 and registered for the elapsed times of S + 2. No compare
+  // stage or correction falls in that slot-0 cycle, and the write stage then is another group's, so these are the
+  // entries of the start of S + 2. An entry that drains out at the edge holds the word that memory returns.
+  logic [7:0]       other_hit;
+  logic [7:0][64:0] other_data;
+
   // STAGE R+6: READ DATA
   logic        s6_valid;
   logic        s6_service;
@@ -216,6 +223,8 @@ module queue_pass #(
   logic        s6_read_rate;
   logic        s6_refill_op;
   logic [7:0]  s6_stale;
+  logic [7:0]  s6_cached;                 // member of a service operation with a valid entry
+  logic [7:0][15:0] s6_entry_stamp;
   logic        s6_clk;
 
   clock_gate u_gate_s6 (
@@ -242,6 +251,10 @@ module queue_pass #(
     s6_read_rate <= s5_read_rate;
     s6_refill_op <= s5_refill_op;
     s6_stale <= s5_stale;
+    for (int j = 0; j < 8; j++) begin
+      s6_cached[j] <= s5_service && s5_refill_op && other_hit[j];
+      s6_entry_stamp[j] <= other_data[j][63:48];
+    end
   end
 
   // fields of the eight members
@@ -250,6 +263,9 @@ module queue_pass #(
   logic [7:0][15:0] read_stamp;
   logic [7:0][39:0] read_rate;
   logic [7:0][15:0] read_elapsed;
+  logic [7:0][15:0] memory_elapsed;
+  logic [7:0][15:0] entry_elapsed;
+  logic [7:0][15:0] member_stamp;      // stamp of the entry if cached, else of the memory word
   logic [7:0]       refill_wanted;
   logic [319:0]     read_row;
 
@@ -261,7 +277,16 @@ module queue_pass #(
       read_finish[j] = qstate_read_data[j][47:26];
       read_stamp[j] = qstate_read_data[j][63:48];
       read_rate[j] = read_row[40*j +: 40];
-      read_elapsed[j] = s6_stamp - read_stamp[j];
+      member_stamp[j] = s6_cached[j] ? s6_entry_stamp[j] : read_stamp[j];
+    end
+  end
+
+  // both differences are formed and the registered select comes last, off the memory's path
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      memory_elapsed[j] = s6_stamp - read_stamp[j];
+      entry_elapsed[j] = s6_stamp - s6_entry_stamp[j];
+      read_elapsed[j] = s6_cached[j] ? entry_elapsed[j] : memory_elapsed[j];
     end
   end
 
@@ -286,13 +311,11 @@ module queue_pass #(
     row_hold <= read_row;
 
   // MULTIPLIER ASSIGNMENT
-  // A pass refills the members that are out of tokens, a service operation every member it may write.
-  logic [7:0] other_hit;
-
+  // A pass refills the members that are out of tokens, a service operation every member, cached or not.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       if (s6_service)
-        refill_wanted[j] = (N == 8) || !other_hit[j];
+        refill_wanted[j] = 1'b1;
       else
         refill_wanted[j] = !positive26(read_tokens[j]);
     end
@@ -324,10 +347,10 @@ module queue_pass #(
     // without the subtraction that forms the elapsed times themselves.
     always_comb begin
       for (int j = 0; j < 8; j++)
-        stamp_ahead[j] = read_stamp[j] > s6_stamp;
+        stamp_ahead[j] = member_stamp[j] > s6_stamp;
       for (int k = 0; k < 8; k++)
         for (int j = 0; j < 8; j++)
-          elapsed_above[k][j] = stamp_ahead[k] == stamp_ahead[j] ? read_stamp[j] > read_stamp[k]
+          elapsed_above[k][j] = stamp_ahead[k] == stamp_ahead[j] ? member_stamp[j] > member_stamp[k]
                                                                   : stamp_ahead[k];
     end
 
@@ -336,7 +359,7 @@ module queue_pass #(
         rank[j] = '0;
         for (int k = 0; k < 8; k++) begin
           if (k != j && refill_wanted[k]
-              && (elapsed_above[k][j] || (read_stamp[k] == read_stamp[j] && k < j)))
+              && (elapsed_above[k][j] || (member_stamp[k] == member_stamp[j] && k < j)))
             rank[j] = rank[j] + 3'd1;
         end
       end
@@ -405,7 +428,7 @@ module queue_pass #(
     s7_stamp <= s6_stamp;
     s7_tokens <= read_tokens;
     s7_finish <= read_finish;
-    s7_old_stamp <= read_stamp;
+    s7_old_stamp <= member_stamp;
     for (int j = 0; j < 8; j++) begin
       s7_rate[j] <= read_rate[j][39:12];
       s7_rate_on[j] <= read_rate[j][11:0] != 12'd0;
@@ -444,6 +467,7 @@ module queue_pass #(
   logic [N-1:0]          s8_assign_valid;
   logic [N-1:0][7:0]     s8_assign_slot;
   logic [N-1:0][3:0]     s8_unit_exponent;  // exponent of each multiplier's member
+  logic [N-1:0]          s8_assign_moved;   // elapsed time above 0
   logic [7:0]       s8_stale;
   logic             s8_clk;
 
@@ -476,6 +500,8 @@ module queue_pass #(
     s8_increment <= nominal_increment;
     s8_assign_valid <= s7_assign_valid;
     s8_stale <= s7_stale;
+    for (int i = 0; i < N; i++)
+      s8_assign_moved[i] <= |s7_assign_elapsed[i];
   end
 
   // The exponent opens the refill's shift, so it is selected for each multiplier a stage early.
@@ -516,6 +542,7 @@ module queue_pass #(
   logic [N-1:0][3:0]  unit_exponent;
   logic [N-1:0][25:0] unit_refilled;
   logic [N-1:0]       unit_positive;
+  logic [N-1:0][26:0] unit_increment;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -535,7 +562,6 @@ module queue_pass #(
 
   for (genvar i = 0; i < N; i++) begin : g_refill
     logic [27:0] product;
-    logic [26:0] increment_unused;
 
     refill #(
       .MANTISSA (12),
@@ -550,7 +576,7 @@ module queue_pass #(
       .exponent  (unit_exponent[i]),
       .tokens    (unit_tokens[i]),
       .depth     (unit_depth[i]),
-      .increment (increment_unused),
+      .increment (unit_increment[i]),
       .refilled  (unit_refilled[i]),
       .refilled_positive (unit_positive[i])
     );
@@ -559,22 +585,28 @@ module queue_pass #(
       s8_product[i] <= product;
   end
 
-  // snapshot and charged values of every member
+  // snapshot and charged values of every member, and the increment that a cached member takes
   logic [7:0]       refilled_member;
+  logic [7:0]       moved_member;      // refilled to a new stamp
   logic [7:0][25:0] snapshot_tokens;
   logic [7:0][15:0] snapshot_stamp;
   logic [7:0]       snapshot_positive;
+  logic [7:0][26:0] member_increment;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       refilled_member[j] = 1'b0;
+      moved_member[j] = 1'b0;
       snapshot_tokens[j] = s8_tokens[j];
       snapshot_positive[j] = positive26(s8_tokens[j]);
+      member_increment[j] = '0;
       for (int i = 0; i < N; i++) begin
         if (s8_assign_valid[i] && s8_assign_slot[i][j]) begin
           refilled_member[j] = 1'b1;
+          moved_member[j] = s8_assign_moved[i];
           snapshot_tokens[j] = unit_refilled[i];
           snapshot_positive[j] = unit_positive[i];
+          member_increment[j] = unit_increment[i];
         end
       end
       snapshot_stamp[j] = refilled_member[j] ? s8_stamp : s8_old_stamp[j];
@@ -596,6 +628,11 @@ module queue_pass #(
   logic [7:0][11:0] s9_iwq;
   logic [7:0]       s9_rate_on;
   logic [7:0]       s9_stale;          // stale at the read stage
+  logic [7:0]       s9_refilled;       // member has a multiplier
+  logic [7:0]       s9_moved;          // and its stamp moved
+  logic [7:0][26:0] s9_refill_increment;
+  logic [7:0][11:0] s9_depth;
+  logic [15:0]      s9_read_stamp;     // S + 1 of a service operation
   logic             s9_clk;
 
   clock_gate u_gate_s9 (
@@ -624,9 +661,14 @@ module queue_pass #(
     s9_positive <= snapshot_positive;
     s9_increment <= s8_increment;
     s9_stale <= s8_stale;
+    s9_refilled <= refilled_member;
+    s9_moved <= moved_member;
+    s9_refill_increment <= member_increment;
+    s9_read_stamp <= s8_stamp;
     for (int j = 0; j < 8; j++) begin
       s9_iwq[j] <= s8_rate[j][39:28];
       s9_rate_on[j] <= s8_rate_on[j];
+      s9_depth[j] <= s8_rate[j][27:16];
     end
   end
 
@@ -684,7 +726,6 @@ module queue_pass #(
   logic [7:0]       member_hit;
   logic [7:0]       member_draining;
   logic [7:0][64:0] member_data;       // tokens and finish only
-  logic [64:0]      activated_data;
   logic             write_valid;
   logic [7:0]       write_slot;
   logic [64:0]      write_data;
@@ -692,10 +733,11 @@ module queue_pass #(
   logic [64:0]      corr_data;
   logic [64:0]      corr_new_data;
   logic             retire;
-  logic [7:0][64:0] other_data_unused;
   logic [7:0]       other_draining_unused;
   logic [7:0]       update_valid;
   logic [7:0][21:0] update_data;       // finish field
+  logic [7:0]       cache_refill;      // refill of a cached member in the write stage
+  logic [7:0][25:0] refilled_tokens;
 
   assign corr_here = corr_valid && corr_qlevel;
 
@@ -710,7 +752,8 @@ module queue_pass #(
     .OTHER_AHEAD   (1'b0),
     .MEMBER_WIDTH  (48),
     .KEEP_LSB      (48),
-    .KEEP_WIDTH    (16)
+    .KEEP_WIDTH    (16),
+    .REFILL_WIDTH  (26)
   ) u_cache (
     .clk             (clk),
     .rst             (rst),
@@ -722,13 +765,13 @@ module queue_pass #(
     .member_hit      (member_hit),
     .member_draining (member_draining),
     .member_data     (member_data),
-    .picked_slot     (s9_slot),
-    .picked_data     (activated_data),
+    .picked_slot     (3'd0),
+    .picked_data     (),
     .other_next_valid (1'b0),
-    .other_group     (s6_group),
+    .other_group     (s5_group),
     .other_hit       (other_hit),
     .other_draining  (other_draining_unused),
-    .other_data      (other_data_unused),
+    .other_data      (other_data),
     .write_valid     (write_valid),
     .write_slot      (write_slot),
     .write_data      (write_data),
@@ -738,16 +781,22 @@ module queue_pass #(
     .corr_new_data   (corr_new_data),
     .retire          (retire),
     .update_valid    (update_valid),
-    .update_data     (update_data)
+    .update_data     (update_data),
+    .refill_valid    (cache_refill),
+    .refill_data     (refilled_tokens),
+    .refill_stamp    (s9_read_stamp)
   );
 
   // MEMBER STATE
-  // Each member's charged value is formed beside the compare, from its entry or its snapshot.
+  // Each member's charged value is formed beside the compare, from its entry or its snapshot. In a service write
+  // the same adders add each member's refill increment instead, for the entries as they stand.
   logic [7:0][25:0] state_tokens;
   logic [7:0][21:0] state_finish;
   logic [7:0]       state_positive;
+  logic [7:0][27:0] member_addend;
   logic [7:0][25:0] winner_tokens;     // charged value of each member, should it win
   logic [7:0][21:0] winner_finish;
+  logic [7:0][25:0] depth_tokens;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -761,21 +810,31 @@ module queue_pass #(
         state_finish[j] = s9_finish[j];
         state_positive[j] = s9_positive[j];
       end
-      winner_tokens[j] = saturate26(28'(signed'(state_tokens[j])) - charge);
+      member_addend[j] = s9_service ? 28'(s9_refill_increment[j]) : -charge;
+      winner_tokens[j] = saturate26(28'(signed'(state_tokens[j])) + member_addend[j]);
       winner_finish[j] = state_finish[j] + 22'(s9_increment[j]);
+      depth_tokens[j] = {1'b0, s9_depth[j], 13'd0};
+      if ($signed(winner_tokens[j]) > $signed(depth_tokens[j]))
+        refilled_tokens[j] = depth_tokens[j];
+      else
+        refilled_tokens[j] = winner_tokens[j];
     end
   end
 
   // COMPARE
-  // Every pair is compared at once. The same network finds the restamp reference of a service write: the
-  // earliest of the members that were not stale at S + 1, other than the activated one, and the active ones
-  // among them if there are any.
+  // Every pair is compared at once. Finish times more than half the range apart need not be in a total order,
+  // and then no member precedes or equals all the others. The lowest eligible slot wins in that case, so that a
+  // pass that has an eligible member always grants exactly one. It is found beside the compare and merged last.
   logic [2:0] activate_slot;
   logic       step_write;
   logic [7:0] reference;
   logic       active_reference;
   logic [7:0] eligible;
   logic [7:0][7:0] beats;
+  logic [7:0] loses;
+  logic [7:0] ordered_winner;
+  logic [7:0] lowest_eligible;
+  logic       no_order;
   logic [7:0] winner;
   logic       found;
 
@@ -807,14 +866,54 @@ module queue_pass #(
       end
     end
     for (int j = 0; j < 8; j++) begin
-      winner[j] = eligible[j];
+      loses[j] = 1'b0;
       for (int k = 0; k < 8; k++)
         if (k != j)
-          winner[j] = winner[j] && (!eligible[k] || beats[j][k]);
+          loses[j] = loses[j] || (eligible[k] && !beats[j][k]);
+      ordered_winner[j] = eligible[j] && !loses[j];
     end
   end
 
+  assign lowest_eligible = eligible & (~eligible + 8'd1);
+  assign no_order = &(~eligible | loses);
+  assign winner = ordered_winner | (lowest_eligible & {8{no_order}});
   assign found = |eligible;
+
+  // RESTAMP REFERENCE
+  // The reference of a service write is the earliest finish time of the members that were not stale at S + 1,
+  // other than the activated one, and of the active ones among them if there are any. The members are scanned in
+  // slot order, a later one taking the lead only when it precedes the lead, which gives one member in any order.
+  // The upper half is scanned from each lead that the lower half can hand on, beside the lower half's own scan.
+  function automatic logic [7:0] scan_from(input logic [7:0] start, input logic [7:0] members,
+                                           input logic [7:0][7:0] order);
+    logic [7:0] lead;
+    lead = start;
+    for (int k = 0; k < 8; k++) begin
+      logic takes;
+      takes = members[k] && lead == '0;
+      for (int j = 0; j < k; j++)
+        if (lead[j] && order[k][j])
+          takes = members[k];
+      if (takes)
+        lead = 8'(1) << k;
+    end
+    return lead;
+  endfunction
+
+  logic [7:0]      lower_lead;
+  logic [4:0][7:0] upper_lead;         // from lead 0 to 3 of the lower half, or from none
+  logic [7:0]      reference_lead;
+
+  always_comb begin
+    lower_lead = scan_from('0, eligible & 8'h0f, beats);
+    for (int s = 0; s < 4; s++)
+      upper_lead[s] = scan_from(8'(1) << s, eligible & 8'hf0, beats);
+    upper_lead[4] = scan_from('0, eligible & 8'hf0, beats);
+    reference_lead = lower_lead == '0 ? upper_lead[4] : '0;
+    for (int s = 0; s < 4; s++)
+      if (lower_lead[s])
+        reference_lead = reference_lead | upper_lead[s];
+  end
 
   // WINNER WRITE
   logic [25:0] chosen_tokens;
@@ -887,9 +986,10 @@ module queue_pass #(
   assign refund_incv = s9_info[15:0];
 
   // SERVICE WRITE
-  // Uncached members are written from the snapshot. The activated queue moves up to the reference if it trails
-  // it, in its entry when cached, and a draining entry so updated is written to memory as well. A stale one
-  // takes the reference outright, and so does every uncached queue that a queue-group step finds stale.
+  // Uncached members are written from the snapshot. A cached member with a multiplier takes the refill in its
+  // entry. The activated queue moves up to the reference if it trails it, in its entry when cached. A draining
+  // entry so updated is written to memory as well. A stale queue takes the reference outright, and so does every
+  // uncached queue that a queue-group step finds stale.
   logic [21:0] own_finish;
   logic [21:0] earliest_finish;
   logic [21:0] restamp_finish;
@@ -899,7 +999,7 @@ module queue_pass #(
   logic [7:0]       service_memory;
 
   assign own_finish = state_finish[activate_slot];
-  assign earliest_finish = chosen_finish_plain(winner, state_finish);
+  assign earliest_finish = chosen_finish_plain(reference_lead, state_finish);
   assign own_trails = s9_stale[activate_slot] ? found : active_reference && precedes22(own_finish, earliest_finish);
   assign restamp_finish = own_trails ? earliest_finish : own_finish;
   assign step_restamp = {8{step_write && found}} & s9_stale & ~member_hit;
@@ -913,11 +1013,42 @@ module queue_pass #(
     return result;
   endfunction
 
-  // the activated member's entry is the only one updated, so every member carries the same word
-  logic [64:0] restamp_word;
+  // An entry that a compare stage in S + 2 to S + 4 allocated from a snapshot refilled to a new stamp has a
+  // stamp other than the one the refill was formed from. Such members are recorded and keep their entries.
+  logic       s6_operation;
+  logic       s7_operation;
+  logic       s8_operation;
+  logic [6:0] operation_group;
+  logic [7:0] allocated_moved;
+  logic [7:0] refill_void;
 
-  assign restamp_word = {activated_data[64:48], restamp_finish, activated_data[25:0]};
+  assign s6_operation = s6_valid && s6_service && s6_refill_op;
+  assign s7_operation = s7_valid && s7_service;
+  assign s8_operation = s8_valid && s8_service;
 
+  always_comb begin
+    if (s6_operation)
+      operation_group = s6_group;
+    else if (s7_operation)
+      operation_group = s7_group;
+    else
+      operation_group = s8_group;
+    for (int j = 0; j < 8; j++)
+      allocated_moved[j] = s9_pass && found && winner[j] && !member_hit[j] && s9_moved[j]
+                           && s9_group == operation_group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s6_operation)
+      refill_void <= allocated_moved;
+    else if (s7_operation || s8_operation)
+      refill_void <= refill_void | allocated_moved;
+  end
+
+  assign cache_refill = {8{s9_write}} & s9_refilled & member_hit & ~refill_void;
+
+  // The stamp of a cached member is the new one if it is refilled, else its entry's, since an entry that is
+  // draining in the write stage was held at S + 1.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic restamp;
@@ -925,8 +1056,9 @@ module queue_pass #(
       update_valid[j] = restamp && member_hit[j];
       update_data[j] = restamp_finish;
       if (member_hit[j]) begin
-        service_memory[j] = restamp && member_draining[j];
-        service_word[j] = restamp_word[63:0];
+        service_memory[j] = (restamp || cache_refill[j]) && member_draining[j];
+        service_word[j] = {s9_stamp[j], restamp ? restamp_finish : state_finish[j],
+                           cache_refill[j] ? refilled_tokens[j] : state_tokens[j]};
       end
       else begin
         service_memory[j] = s9_write && (s9_kind == SVC_ACTIVATE || s9_kind == SVC_QUEUE_STEP);
@@ -960,6 +1092,7 @@ module queue_pass #(
   // READY REFRESH
   // Later events of a cycle take precedence: compare or service write, then correction, then deactivation.
   logic [7:0] group_ready;
+  logic [7:0] after_positive;          // tokens above 0 after a service write
   logic       group_refresh;
   logic       corr_ready;
   logic [25:0] corr_final_tokens;
@@ -967,10 +1100,11 @@ module queue_pass #(
   // every member's result is formed before the winner is known, so the select comes last
   always_comb begin
     for (int j = 0; j < 8; j++) begin
+      after_positive[j] = cache_refill[j] ? positive26(refilled_tokens[j]) : state_positive[j];
       if (s9_pass && winner[j])
         group_ready[j] = member_active[j] && positive26(winner_tokens[j]);
       else
-        group_ready[j] = member_active[j] && state_positive[j];
+        group_ready[j] = member_active[j] && after_positive[j];
     end
   end
 
@@ -1028,7 +1162,7 @@ module queue_pass #(
   always_comb begin
     service_short = 1'b0;
     for (int j = 0; j < 8; j++)
-      if (member_active[j] && s9_rate_on[j] && !state_positive[j])
+      if (member_active[j] && s9_rate_on[j] && !after_positive[j])
         service_short = 1'b1;
     service_short = service_short && group_refresh && s9_write;
   end

@@ -529,7 +529,10 @@ module tenant_pass (
     .corr_new_data   (corr_new_data),
     .retire          (retire),
     .update_valid    (update_valid),
-    .update_data     (update_data)
+    .update_data     (update_data),
+    .refill_valid    ('0),
+    .refill_data     ('0),
+    .refill_stamp    ('0)
   );
 
   // MEMBER STATE
