@@ -96,7 +96,8 @@ module service (
   logic reg_urgent;
   logic [2:0] reg_waited;     // service slots with a register request not granted, up to 4
 
-  assign act_may = slot_open && act_head_valid && !queue_blocked;
+  // No activation before a reserved slot, so that only the sweep's own step can block it there.
+  assign act_may = slot_open && act_head_valid && !queue_blocked && frame != 2'd2;
   assign reg_may = slot_open && reg_mem_req && !reg_blocked;
   assign sweep_may = slot_open && sweep_req && !sweep_blocked;
   assign sweep_first = frame == 2'd3;
