@@ -6,6 +6,7 @@ module feedback (
   input  logic        scan_en,
   input  logic [1:0]  slot,
   input  logic [15:0] nominal,
+  input  logic [15:0] nominal_next,   // NOMINAL as it stands after the coming edge
   input  logic        len_valid,
   input  logic [9:0]  len_queue,
   input  logic [25:0] len_bytes,
@@ -206,7 +207,9 @@ module feedback (
   // NOMINAL INCREMENTS
   // The increments of the nominal charge follow the head entry one edge late, from the entry after head when head
   // moves. They are only stale in the cycle after a grant is written at the head, and an entry is never prepared
-  // in that cycle, because its feedback cannot be matched before the second cycle after the grant.
+  // in that cycle, because its feedback cannot be matched before the second cycle after the grant. They are formed
+  // from the value NOMINAL takes at the edge, so that a write just before the preparation cycle reaches the token
+  // and the finish deltas together.
   function automatic logic [15:0] increment(logic [15:0] bytes, logic [11:0] weight, logic [15:0] limit);
     logic [19:0] scaled;
     scaled = 20'((28'(bytes) * 28'(weight)) >> 8);
@@ -227,9 +230,9 @@ module feedback (
   assign source_iwv = head_advance ? after_iwv : head_iwv;
 
   always_ff @(posedge clk) begin
-    nominal_incq <= increment(nominal, source_iwq, 16'hffff);
-    nominal_inct <= 14'(increment(nominal, {2'd0, source_iwt}, 16'h3fff));
-    nominal_incv <= increment(nominal, {2'd0, source_iwv}, 16'hffff);
+    nominal_incq <= increment(nominal_next, source_iwq, 16'hffff);
+    nominal_inct <= 14'(increment(nominal_next, {2'd0, source_iwt}, 16'h3fff));
+    nominal_incv <= increment(nominal_next, {2'd0, source_iwv}, 16'hffff);
   end
 
   // FINISH DELTAS

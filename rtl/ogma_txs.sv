@@ -75,6 +75,7 @@ module ogma_txs #(
   // SIGNALS BETWEEN UNITS
   logic         ctrl_enable;
   logic [15:0]  nominal;
+  logic [15:0]  nominal_next;
   logic [7:0]   sweep_interval;
   logic         credit_avail;
   logic         inflight_full;
@@ -611,6 +612,7 @@ module ogma_txs #(
     .scan_en       (scan_en),
     .slot          (slot),
     .nominal       (nominal),
+    .nominal_next  (nominal_next),
     .len_valid     (len_valid),
     .len_queue     (len_queue),
     .len_bytes     (len_bytes),
@@ -690,6 +692,7 @@ module ogma_txs #(
     .reg_mem_rdata   (reg_mem_rdata),
     .ctrl_enable     (ctrl_enable),
     .nominal         (nominal),
+    .nominal_next    (nominal_next),
     .sweep_interval  (sweep_interval),
     .err_reserved    (err_reserved),
     .err_active      (err_active),

@@ -23,6 +23,7 @@ module reg_file #(
   input  logic [63:0] reg_mem_rdata,
   output logic        ctrl_enable,
   output logic [15:0] nominal,
+  output logic [15:0] nominal_next,   // the value NOMINAL takes at the coming edge
   output logic [7:0]  sweep_interval,
   input  logic        err_reserved,
   input  logic        err_active,
@@ -305,6 +306,8 @@ module reg_file #(
     .scan_en   (scan_en),
     .gated_clk (config_clk)
   );
+
+  assign nominal_next = (config_write && address[7:2] == 6'd2) ? write_data[15:0] : nominal;
 
   always_ff @(posedge config_clk) begin
     if (rst) begin
