@@ -93,11 +93,20 @@ module root (
 
   // COMPARE
   // Eight groups of four are compared pair by pair, then the eight group leaders pair by pair. Ties go to the
-  // lower VP number at both levels.
+  // lower VP number at both levels. Finish times that span more than half the range can beat each other in a
+  // cycle, and a leader that beats every other leader may still lose to another group's member. A leader
+  // therefore wins only if it also beats the last member of every other group (the one that every other member
+  // of that group beats), which makes it the candidate that beats all others; without one the lowest-numbered
+  // candidate is picked. That choice is formed beside the compare and merged in the last gate.
   logic [7:0][3:0]  local_winner;
+  logic [7:0][3:0]  local_last;
   logic [7:0]       group_valid;
+  logic [7:0]       group_whole;       // the group's candidates have a leader and a last member
   logic [7:0][21:0] group_finish;
+  logic [7:0][21:0] last_finish;
   logic [7:0]       group_winner;
+  logic             no_winner;
+  logic [31:0]      lowest;
   logic [31:0]      winner;
 
   always_comb begin
@@ -111,35 +120,62 @@ module root (
         end
       end
       group_finish[g] = '0;
+      last_finish[g] = '0;
       for (int i = 0; i < 4; i++) begin
         local_winner[g][i] = candidate[4*g + i];
-        for (int k = 0; k < 4; k++)
-          if (k != i)
+        local_last[g][i] = candidate[4*g + i];
+        for (int k = 0; k < 4; k++) begin
+          if (k != i) begin
             local_winner[g][i] = local_winner[g][i] && (!candidate[4*g + k] || beats[i][k]);
+            local_last[g][i] = local_last[g][i] && (!candidate[4*g + k] || beats[k][i]);
+          end
+        end
         if (local_winner[g][i])
           group_finish[g] = group_finish[g] | kfinish[4*g + i];
+        if (local_last[g][i])
+          last_finish[g] = last_finish[g] | kfinish[4*g + i];
       end
       group_valid[g] = |candidate[4*g +: 4];
+      group_whole[g] = (|local_winner[g]) && (|local_last[g]);
     end
   end
 
   always_comb begin
     logic [7:0][7:0] beats;
+    logic [7:0][7:0] beats_last;        // [g][k]: leader of g beats the last member of k
     beats = '0;
+    beats_last = '0;
     for (int g = 0; g < 8; g++) begin
       for (int k = g + 1; k < 8; k++) begin
         beats[g][k] = !precedes22(group_finish[k], group_finish[g]);
         beats[k][g] = !beats[g][k];
       end
+      for (int k = 0; k < 8; k++) begin
+        if (k > g)
+          beats_last[g][k] = !precedes22(last_finish[k], group_finish[g]);
+        else if (k < g)
+          beats_last[g][k] = precedes22(group_finish[g], last_finish[k]);
+      end
     end
     for (int g = 0; g < 8; g++) begin
-      group_winner[g] = group_valid[g];
+      group_winner[g] = |local_winner[g];
       for (int k = 0; k < 8; k++)
         if (k != g)
-          group_winner[g] = group_winner[g] && (!group_valid[k] || beats[g][k]);
+          group_winner[g] = group_winner[g]
+                            && (!group_valid[k] || (group_whole[k] && beats[g][k] && beats_last[g][k]));
     end
+  end
+
+  assign no_winner = !(|group_winner);
+
+  always_comb begin
     for (int v = 0; v < 32; v++)
-      winner[v] = group_winner[v / 4] && local_winner[v / 4][v % 4];
+      lowest[v] = candidate[v] && !(|(candidate & ((32'd1 << v) - 32'd1)));
+  end
+
+  always_comb begin
+    for (int v = 0; v < 32; v++)
+      winner[v] = (group_winner[v / 4] && local_winner[v / 4][v % 4]) || (no_winner && lowest[v]);
   end
 
   assign pick = can_pick && (|candidate);
