@@ -118,6 +118,17 @@ module vp_pass (
     return result;
   endfunction
 
+  // min(tokens + increment, depth)
+  function automatic logic [18:0] refill19(input logic [18:0] tokens, input logic [19:0] increment,
+                                           input logic [5:0] depth);
+    logic signed [20:0] sum;
+    sum = 21'(signed'(tokens)) + $signed({1'b0, increment});
+    if (sum > $signed({3'd0, depth, 12'd0}))
+      return {1'b0, depth, 12'd0};
+    else
+      return sum[18:0];
+  endfunction
+
   function automatic logic [45:0] word_b(input logic [29:0] stamp_finish);
     return {16'd0, stamp_finish};
   endfunction
@@ -240,6 +251,17 @@ module vp_pass (
       reg_read_data = vstate_read_data[t2_word_b];
   end
 
+  // A VP step refills from the stamp of the cache entry when the VP is cached now, else from the memory word's.
+  logic [15:0] t2_stamp_old;
+  logic [15:0] step_stamp_old;
+
+  assign t2_stamp_old = (t2_step && valid[record_vp]) ? data[record_vp][75:60] : vstate_read_data[1][29:14];
+
+  always_ff @(posedge clk) begin
+    if (t2_valid && t2_step)
+      step_stamp_old <= t2_stamp_old;
+  end
+
   // STAGE R+3: REFILL AND INCREMENT
   logic        t3_valid;
   logic        t3_pass;
@@ -278,7 +300,7 @@ module vp_pass (
     t3_tenant_step <= t2_tenant_step;
     t3_vp <= t2_vp;
     t3_stamp <= t2_stamp;
-    t3_elapsed <= t2_stamp - vstate_read_data[1][29:14];
+    t3_elapsed <= t2_stamp - t2_stamp_old;
     t3_word_a <= vstate_read_data[0];
     t3_finish_high <= vstate_read_data[1][13:0];
     t3_rate <= vrate_read_data;
@@ -287,10 +309,10 @@ module vp_pass (
   end
 
   logic [1:0][18:0] refilled;
+  logic [1:0][19:0] refill_increment;
 
   for (genvar b = 0; b < 2; b++) begin : g_bucket
     logic [23:0] product;
-    logic [19:0] increment_unused;
 
     refill #(
       .MANTISSA (8),
@@ -306,7 +328,7 @@ module vp_pass (
       .exponent     (t3_rate[12*b + 8 +: 4]),
       .tokens       (t3_word_a[19*b +: 19]),
       .depth        ({t3_rate[24 + 6*b +: 6], 12'd0}),
-      .increment    (increment_unused),
+      .increment    (refill_increment[b]),
       .refilled     (refilled[b]),
       .refilled_positive ()
     );
@@ -357,7 +379,10 @@ module vp_pass (
     end
     else begin
       t4_cached <= valid[t3_vp] && !(draining[t3_vp] && drain[t3_vp] == 3'd1);
-      t4_entry <= (corr_valid && corr_vp == t3_vp) ? corrected : data[t3_vp];
+      if (step_update && record_vp == t3_vp)
+        t4_entry <= step_entry;
+      else
+        t4_entry <= (corr_valid && corr_vp == t3_vp) ? corrected : data[t3_vp];
     end
     t4_vp <= t3_vp;
     t4_snapshot <= snapshot;
@@ -375,6 +400,8 @@ module vp_pass (
   logic        record_stale;
   logic        record_target;      // stale or pending at S + 1
   logic        record_to_v;        // the restamp moves the VP to vtime
+  logic [1:0][19:0] record_refill;  // refill increments of both buckets, for a cached VP
+  logic [1:0][5:0]  record_depth;
   logic        record_clk;
   logic        record_write;
 
@@ -402,14 +429,21 @@ module vp_pass (
 
   always_ff @(posedge record_clk) begin
     record_tenant <= t3_tenant_step;
-    record_vp <= t3_vp;
     record_snapshot <= snapshot;
+    record_refill <= refill_increment;
+    record_depth <= {t3_rate[35:30], t3_rate[29:24]};
     record_increment <= increment;
     record_stale <= t3_stale;
     record_target <= t3_stale || t3_pend;
   end
 
   assign record_write = record_valid && record_age;
+
+  // The VP of a step is known from its read issue, so that its entry can be looked at in S + 2.
+  always_ff @(posedge clk) begin
+    if (t1_step || t1_tenant_step)
+      record_vp <= t1_vp;
+  end
 
   // CACHE, ONE ENTRY PER VP
   logic [31:0]       valid;
@@ -424,8 +458,11 @@ module vp_pass (
   end
 
   // COMPARE STAGE
+  // Eligibility is judged on the state at the start of the cycle. In the write stage of a VP step on a cached VP
+  // the winner is charged after the step's update.
   logic        cached;
   logic [77:0] state;
+  logic [77:0] charge_source;
   logic        class_committed;
   logic        success;
   logic [77:0] charged;
@@ -433,6 +470,7 @@ module vp_pass (
 
   assign cached = t4_cached;
   assign state = cached ? t4_entry : t4_snapshot;
+  assign charge_source = (step_update && record_vp == t4_vp) ? step_entry : state;
   assign class_committed = positive19(state[18:0]);
   assign vp_ok = t4_valid && (class_committed || positive19(state[37:19]));
   assign vp_class = class_committed;
@@ -442,12 +480,12 @@ module vp_pass (
   assign fail_early = t4_valid && !success;
 
   always_comb begin
-    charged = state;
+    charged = charge_source;
     if (class_committed)
-      charged[18:0] = saturate19(21'(signed'(state[18:0])) - 21'(nominal));
+      charged[18:0] = saturate19(21'(signed'(charge_source[18:0])) - 21'(nominal));
     else
-      charged[37:19] = saturate19(21'(signed'(state[37:19])) - 21'(nominal));
-    charged[59:38] = state[59:38] + 22'(t4_increment);
+      charged[37:19] = saturate19(21'(signed'(charge_source[37:19])) - 21'(nominal));
+    charged[59:38] = charge_source[59:38] + 22'(t4_increment);
     charged[77:76] = t4_snapshot[77:76];
   end
 
@@ -503,38 +541,45 @@ module vp_pass (
   // Each entry has its own clock gate, so the late take drives a gate enable instead of a hold mux on every bit.
   for (genvar v = 0; v < 32; v++) begin : g_entry
     logic take;
-    logic restamp;
+    logic update;
     logic entry_clk;
 
     assign take = success && t4_vp == 5'(v);
-    assign restamp = step_write && step_cached && record_to_v && record_vp == 5'(v);
+    assign update = step_update && record_vp == 5'(v);
 
     clock_gate u_gate_data (
       .clk       (clk),
-      .enable    (take || (corr_valid && corr_vp == 5'(v)) || restamp),
+      .enable    (take || (corr_valid && corr_vp == 5'(v)) || update),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
-    // a restamp falls in slot 0, where no correction does, and never on the VP a compare stage takes
+    // a step update falls in slot 0, where no correction does, and a compare stage's charge includes it
     always_ff @(posedge entry_clk) begin
       if (take)
         data[v] <= written;
-      else if (restamp)
-        data[v] <= restamp_entry;
+      else if (update)
+        data[v] <= step_entry;
       else
         data[v] <= corrected;
     end
   end
 
   // STEP WRITE
-  // A VP step writes an uncached VP from its snapshot; a tenant-group step writes tgstamp into word B.
+  // A VP step writes an uncached VP from its refilled snapshot; a tenant-group step writes tgstamp into word B. A
+  // cached VP takes the refill in its entry if the entry still has the stamp that the refill started from, so an
+  // entry allocated since from a pass's own refill keeps it.
   logic        step_write;
   logic        step_cached;
+  logic        step_refills;
+  logic        step_update;        // the entry of a cached VP changes
+  logic [77:0] step_entry;
   logic [61:0] step_state;         // rate on, finish and tokens
 
   assign step_write = record_write && !record_tenant;
   assign step_cached = valid[record_vp];
+  assign step_refills = data[record_vp][75:60] == step_stamp_old;
+  assign step_update = step_write && step_cached && (step_refills || record_to_v);
 
   // RESTAMP
   // A stale VP takes vtime outright, a pending one only if it trails it. The choice is made in S + 4 on the
@@ -543,9 +588,8 @@ module vp_pass (
   logic        restamp_decide;
   logic [21:0] restamp_own;
   logic        restamp_to_v;
-  logic [77:0] restamp_entry;      // the cached VP with its new finish time
   logic [77:0] restamp_snapshot;
-  logic        restamp_memory;     // a draining entry is written to memory as well
+  logic        step_memory;        // a draining entry is written to memory as well
 
   assign restamp_decide = record_valid && !record_age && !record_tenant;
 
@@ -568,19 +612,24 @@ module vp_pass (
   end
 
   always_comb begin
-    restamp_entry = data[record_vp];
+    step_entry = data[record_vp];
     restamp_snapshot = record_snapshot;
+    if (step_refills) begin
+      step_entry[18:0] = refill19(data[record_vp][18:0], record_refill[0], record_depth[0]);
+      step_entry[37:19] = refill19(data[record_vp][37:19], record_refill[1], record_depth[1]);
+      step_entry[75:60] = record_snapshot[75:60];
+    end
     if (record_to_v) begin
-      restamp_entry[59:38] = vtime;
+      step_entry[59:38] = vtime;
       restamp_snapshot[59:38] = vtime;
     end
   end
 
-  assign restamp_memory = step_write && step_cached && record_to_v && draining[record_vp];
+  assign step_memory = step_update && draining[record_vp];
   assign restamp_done = step_write && record_target;
   assign restamp_vp = record_vp;
 
-  assign step_state = step_cached ? {restamp_entry[77:76], restamp_entry[59:0]}
+  assign step_state = step_cached ? {step_entry[77:76], step_entry[59:0]}
                                   : {restamp_snapshot[77:76], restamp_snapshot[59:0]};
 
   // Step writes fall in slot 0 and corrections never do, so only the enable waits for the late retire.
@@ -597,11 +646,11 @@ module vp_pass (
       vstate_write_data[0] = record_snapshot[45:0];
       vstate_write_data[1] = {record_snapshot[75:60], 30'd0};
     end
-    else if (restamp_memory) begin
+    else if (step_memory) begin
       vstate_write_en = 2'b11;
       vstate_write_addr = record_vp;
-      vstate_write_data[0] = restamp_entry[45:0];
-      vstate_write_data[1] = word_b(restamp_entry[75:46]);
+      vstate_write_data[0] = step_entry[45:0];
+      vstate_write_data[1] = word_b(step_entry[75:46]);
     end
     else begin
       vstate_write_en = {2{step_write && !step_cached}};
