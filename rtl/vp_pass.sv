@@ -129,6 +129,19 @@ module vp_pass (
       return sum[18:0];
   endfunction
 
+  // saturate19(refill19(...) - amount), with the two sums side by side: the clamp commutes with the charge
+  function automatic logic [18:0] refill_charge19(input logic [18:0] tokens, input logic [19:0] increment,
+                                                  input logic [5:0] depth, input logic [15:0] amount);
+    logic signed [20:0] sum;
+    logic signed [20:0] charged;
+    sum = 21'(signed'(tokens)) + $signed({1'b0, increment});
+    charged = 21'(signed'(tokens)) + $signed({1'b0, increment}) - $signed({5'd0, amount});
+    if (sum > $signed({3'd0, depth, 12'd0}))
+      return {1'b0, depth, 12'd0} - 19'(amount);
+    else
+      return saturate19(charged);
+  endfunction
+
   function automatic logic [45:0] word_b(input logic [29:0] stamp_finish);
     return {16'd0, stamp_finish};
   endfunction
@@ -462,7 +475,7 @@ module vp_pass (
   // the winner is charged after the step's update.
   logic        cached;
   logic [77:0] state;
-  logic [77:0] charge_source;
+  logic        same_step;          // the step refills the VP of the stage in this cycle
   logic        class_committed;
   logic        success;
   logic [77:0] charged;
@@ -470,7 +483,7 @@ module vp_pass (
 
   assign cached = t4_cached;
   assign state = cached ? t4_entry : t4_snapshot;
-  assign charge_source = (step_update && record_vp == t4_vp) ? step_entry : state;
+  assign same_step = step_write && step_cached && step_refills && record_vp == t4_vp;
   assign class_committed = positive19(state[18:0]);
   assign vp_ok = t4_valid && (class_committed || positive19(state[37:19]));
   assign vp_class = class_committed;
@@ -480,12 +493,18 @@ module vp_pass (
   assign fail_early = t4_valid && !success;
 
   always_comb begin
-    charged = charge_source;
+    charged = state;
+    if (same_step) begin
+      charged[37:0] = step_entry[37:0];
+      charged[75:60] = step_entry[75:60];
+    end
     if (class_committed)
-      charged[18:0] = saturate19(21'(signed'(charge_source[18:0])) - 21'(nominal));
+      charged[18:0] = same_step ? refill_charge19(state[18:0], record_refill[0], record_depth[0], nominal)
+                                : saturate19(21'(signed'(state[18:0])) - 21'(nominal));
     else
-      charged[37:19] = saturate19(21'(signed'(charge_source[37:19])) - 21'(nominal));
-    charged[59:38] = charge_source[59:38] + 22'(t4_increment);
+      charged[37:19] = same_step ? refill_charge19(state[37:19], record_refill[1], record_depth[1], nominal)
+                                 : saturate19(21'(signed'(state[37:19])) - 21'(nominal));
+    charged[59:38] = state[59:38] + 22'(t4_increment);
     charged[77:76] = t4_snapshot[77:76];
   end
 
@@ -578,7 +597,25 @@ module vp_pass (
 
   assign step_write = record_write && !record_tenant;
   assign step_cached = valid[record_vp];
-  assign step_refills = data[record_vp][75:60] == step_stamp_old;
+  assign step_refills = step_base[75:60] == step_stamp_old;
+
+  // The entry of the VP is read a cycle ahead of the write stage, with the writes of that cycle forwarded.
+  logic [77:0] step_base;
+  logic        step_base_clk;
+
+  clock_gate u_gate_step_base (
+    .clk       (clk),
+    .enable    (restamp_decide),
+    .scan_en   (scan_en),
+    .gated_clk (step_base_clk)
+  );
+
+  always_ff @(posedge step_base_clk) begin
+    if (success && t4_vp == record_vp)
+      step_base <= written;
+    else
+      step_base <= (corr_valid && corr_vp == record_vp) ? corrected : data[record_vp];
+  end
   assign step_update = step_write && step_cached && (step_refills || record_to_v);
 
   // RESTAMP
@@ -612,11 +649,11 @@ module vp_pass (
   end
 
   always_comb begin
-    step_entry = data[record_vp];
+    step_entry = step_base;
     restamp_snapshot = record_snapshot;
     if (step_refills) begin
-      step_entry[18:0] = refill19(data[record_vp][18:0], record_refill[0], record_depth[0]);
-      step_entry[37:19] = refill19(data[record_vp][37:19], record_refill[1], record_depth[1]);
+      step_entry[18:0] = refill19(step_base[18:0], record_refill[0], record_depth[0]);
+      step_entry[37:19] = refill19(step_base[37:19], record_refill[1], record_depth[1]);
       step_entry[75:60] = record_snapshot[75:60];
     end
     if (record_to_v) begin
