@@ -81,7 +81,7 @@ returns to its reset value on a core reset. We bring an instance up in this orde
 The queue manager may send activations as soon as ``act_ready`` is high, before or after ``CTRL.ENABLE`` is set.
 
 ``NOMINAL`` is changed only while the block is disabled and idle, because the corrections of picks in flight use the
-value in force when they are applied. Clear ``CTRL.ENABLE``, wait until ``STATUS[13:8]`` (picks in flight) reads 0,
+value in force when they are prepared. Clear ``CTRL.ENABLE``, wait until ``STATUS[13:8]`` (picks in flight) reads 0,
 write ``NOMINAL``, and set ``CTRL.ENABLE`` again. Passes already started finish after ``ENABLE`` is cleared, and their
 grants still need their feedback before the count reaches 0. Each VP's root key keeps the finish increment of the old
 value until the VP's next pass or VP step of the sweep, which takes ``NOMINAL`` as it stands in its refill stage, so

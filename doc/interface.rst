@@ -306,10 +306,10 @@ one burst                                       when it is granted a service slo
 feedback correction and refund in one cycle     the refund is prepared first, the feedback waits a cycle
 correction and compare-stage charge on one      both take effect: the charge, then the correction
 node in one cycle
-sweep step and pass on one group                the pass uses the cached state of members with a pick in flight;
-                                                the sweep does not write them; uncached members are written by
-                                                the sweep and their new state is seen by passes that read
-                                                afterwards
+sweep step and pass on one group                the pass uses the cached state of members with a pick in flight,
+                                                and the sweep refills that state in the cache; uncached members
+                                                are written by the sweep and their new state is seen by passes
+                                                that read afterwards
 sweep or activation write and a tenant or VP    the compare stage's winner includes the service update: update,
 compare stage in one cycle                      then charge
 two service operations on one group in          the second waits one service slot

@@ -222,14 +222,16 @@ Finish-time order
 
 Finish times are compared modulo their width ``F``. For two finish times ``a`` and ``b``, ``a`` precedes ``b`` when
 ``(a - b) mod 2^F`` is at least ``2^(F-1)``. The order is exact while the two lie within ``2^(F-1)`` of each other.
-Equal finish times go to the lower slot (queue, tenant) or the lower VP number (root).
+Equal finish times go to the lower slot (queue, tenant) or the lower VP number (root). Of two members, the lower one
+wins unless the higher one's finish time precedes its own, so two finish times exactly ``2^(F-1)`` apart, each of
+which precedes the other, go to the higher one.
 
 Among more than two finish times the order need not be total once some lie more than half the range apart (see the
 Bound paragraph of `Stale and pending nodes`_): ``a`` may precede ``b``, ``b`` precede ``c`` and ``c`` precede ``a``.
 Every compare still picks exactly one eligible member:
 
-* the root's and the queue pass's compare pick the eligible member that precedes or equals every other eligible
-  member, ties as above; when no member does, they pick the eligible member with the lowest VP number or slot;
+* the root's and the queue pass's compare pick the eligible member that wins against every other eligible member
+  in this sense; when no member does, they pick the eligible member with the lowest VP number or slot;
 * the tenant pass's compare and the search for the reference ``V`` of the queue and tenant level scan in slot
   order: the first eligible member leads, and a later one takes the lead only when it precedes the lead.
 
@@ -544,7 +546,11 @@ is active. The flag of the node's group is set at the edge after:
 * a retire write-back of a word with a short bucket;
 * a service write stage that leaves a short bucket in any member of the group it wrote;
 * a mark of an active node and a return (see `Stale and pending nodes`_), and a queue-group step that leaves an
-  active queue stale because it is cached.
+  active queue stale because it is cached;
+* a VP key refresh (see `VP key refresh`_) that leaves the key's class none while a bucket of the VP has a rate
+  mantissa that is not 0, judged as for a short bucket. With picks pending the key subtracts their charges, so its
+  class can be none while the VP still holds tokens and no bucket is short. A cached VP is refilled only by its VP
+  step, and without this flag it would wait for its round-robin step while the root cannot pick it.
 
 The flag of a group is cleared when a sweep step on it is granted, unless it is set in the same cycle.
 

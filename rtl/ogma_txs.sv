@@ -102,6 +102,8 @@ module ogma_txs #(
   logic [47:0]  key2_picked;
   logic [15:0]  key2_inc;
   logic         key2_inc_load;
+  logic [1:0]   key_rate_on;
+  logic [1:0]   key2_rate_on;
   logic [31:0][15:0] key_inc_now;
 
   logic         vp_ok;
@@ -296,6 +298,8 @@ module ogma_txs #(
     .key2_picked   (key2_picked),
     .key2_inc      (key2_inc),
     .key2_inc_load (key2_inc_load),
+    .key_rate_on   (key_rate_on),
+    .key2_rate_on  (key2_rate_on),
     .key_inc_now   (key_inc_now),
     .vactive       (vactive),
     .vp_return     (vp_return),
@@ -344,6 +348,8 @@ module ogma_txs #(
     .key2_picked         (key2_picked),
     .key2_inc            (key2_inc),
     .key2_inc_load       (key2_inc_load),
+    .key_rate_on         (key_rate_on),
+    .key2_rate_on        (key2_rate_on),
     .key_inc_now         (key_inc_now),
     .svc_valid           (svc_valid),
     .svc_kind            (svc_kind),

@@ -35,6 +35,8 @@ module root (
   input  logic [47:0]      key2_picked,
   input  logic [15:0]      key2_inc,
   input  logic             key2_inc_load,
+  input  logic [1:0]       key_rate_on,
+  input  logic [1:0]       key2_rate_on,
   output logic [31:0][15:0] key_inc_now,
 
   // RESTAMP
@@ -307,7 +309,28 @@ module root (
 
   // The return flag masks the decoded VP, so that an unknown VP from the unreset stage 9 group adds no unknown
   // flags in four-state simulation while no return is signalled.
-  assign mark_flags = (mark & vactive) | ({32{vp_return}} & (32'd1 << return_vp));
+  // KEY FLAGS
+  // A refresh that leaves a key of class none while the VP has a rate flags the VP. The key subtracts the charges
+  // of picks whose VP stage has not run, so a cached VP that still holds tokens can fall to class none with no
+  // bucket short, and only a VP step refills it.
+  logic key_none;
+  logic key2_none;
+  logic key_flag;
+  logic key2_flag;
+
+  function automatic logic class_none(input logic [12:0] excess, input logic [12:0] committed);
+    return (committed[12] || committed == '0) && (excess[12] || excess == '0);
+  endfunction
+
+  assign key_none = (pick && winner[key_vp]) ? class_none(key_picked[25:13], key_picked[12:0])
+                                             : class_none(key_snape, key_snapc);
+  assign key2_none = (pick && winner[key2_vp]) ? class_none(key2_picked[25:13], key2_picked[12:0])
+                                               : class_none(key2_snape, key2_snapc);
+  assign key_flag = key_refresh && key_none && |key_rate_on;
+  assign key2_flag = key2_refresh && !(key_refresh && key_vp == key2_vp) && key2_none && |key2_rate_on;
+
+  assign mark_flags = (mark & vactive) | ({32{vp_return}} & (32'd1 << return_vp))
+                      | ({32{key_flag}} & (32'd1 << key_vp)) | ({32{key2_flag}} & (32'd1 << key2_vp));
   assign mark_busy = mark_valid;
 
   always_ff @(posedge clk) begin

@@ -37,6 +37,8 @@ module vp_pass (
   output logic [47:0]           key2_picked,
   output logic [15:0]           key2_inc,
   output logic                  key2_inc_load,
+  output logic [1:0]            key_rate_on,        // rate bits of the state each key port is refreshed from
+  output logic [1:0]            key2_rate_on,
   input  logic [31:0][15:0]     key_inc_now,        // kinc of every key, kept by a correction
 
   // SERVICE OPERATION, IN ITS READ ISSUE CYCLE
@@ -771,12 +773,18 @@ module vp_pass (
   logic [47:0] key_with;
 
   always_comb begin
-    if (success)
+    if (success) begin
       key_state = written[59:0];
-    else if (corr_same)
+      key_rate_on = written[77:76];
+    end
+    else if (corr_same) begin
       key_state = corrected[59:0];
-    else
+      key_rate_on = corrected[77:76];
+    end
+    else begin
       key_state = state[59:0];
+      key_rate_on = state[77:76];
+    end
   end
   logic [4:0][21:0] key_finish_steps;
 
@@ -808,6 +816,7 @@ module vp_pass (
     if (step_write) begin
       key2_target = record_vp;
       key2_state = step_state[59:0];
+      key2_rate_on = step_state[61:60];
       key2_increment = record_increment;
       key2_refresh = !(t4_valid && record_vp == t4_vp && success);
       key2_inc_load = 1'b1;
@@ -815,6 +824,7 @@ module vp_pass (
     else begin
       key2_target = corr_vp;
       key2_state = corrected[59:0];
+      key2_rate_on = corrected[77:76];
       key2_increment = key_inc_now[corr_vp];
       key2_refresh = corr_valid && !corr_same;
       key2_inc_load = 1'b0;
