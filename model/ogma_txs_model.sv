@@ -80,6 +80,27 @@ module ogma_txs_model #(
     return difference >= (64'd1 << (width - 1));
   endfunction
 
+  // The eligible member whose finish time precedes or equals every other eligible one, the lowest index among
+  // several. Orders that are not total have none, and the lowest eligible index wins then.
+  function automatic int first_ahead(int finish [32], bit eligible [32], int members, int width);
+    int lowest;
+    lowest = -1;
+    for (int j = 0; j < members; j++) begin
+      bit ahead;
+      if (!eligible[j])
+        continue;
+      if (lowest < 0)
+        lowest = j;
+      ahead = 1'b1;
+      for (int k = 0; k < members; k++)
+        if (k != j && eligible[k] && finish[j] != finish[k] && !precedes(finish[j], finish[k], width))
+          ahead = 1'b0;
+      if (ahead)
+        return j;
+    end
+    return lowest;
+  endfunction
+
   function automatic int refill(int tokens, int mantissa, int exponent, int elapsed, int shift, int depth);
     longint increase;
     longint sum;
@@ -324,7 +345,7 @@ module ogma_txs_model #(
   int          o_qt [2][8];
   int          o_qf [2][8];
   int          o_qs [2][8];
-  bit          o_uncached [2][8];    // no valid cache entry at the start of S + 2
+  int          o_qs_start [2][8];    // stamp of each queue's state at the start of S + 2
   logic [39:0] o_qrate [2][8];
   int          o_tc [2][4];
   int          o_te [2][4];
@@ -336,6 +357,7 @@ module ogma_txs_model #(
   int          o_ve [2];
   int          o_vf [2];
   int          o_vs [2];
+  int          o_vs_start [2];       // stamp of the VP's state at the start of S + 2
   logic [45:0] o_vrate [2];
   int          vmem_tgstamp_read [2];
   bit          o_hold [2];           // tenant-group refill held back in W
@@ -1025,20 +1047,17 @@ module ogma_txs_model #(
     if (running && slot != 3 && ctrl_enable && credits > 0 && inflight < 32) begin
       int best;
       int best_class;
-      best = -1;
+      bit eligible [NODES_PORT];
       best_class = 0;
       for (int v = 0; v < NODES_PORT; v++) begin
-        int class_now;
-        class_now = key_class(v);
         mark_stale[v] = vstale[v];
-        if (class_now != 0 && vready(v) && !vstale[v] && !vpend[v]) begin
-          if (best < 0 || class_now > best_class ||
-              (class_now == best_class && precedes(kfinish[v], kfinish[best], 22))) begin
-            best = v;
-            best_class = class_now;
-          end
-        end
+        eligible[v] = key_class(v) != 0 && vready(v) && !vstale[v] && !vpend[v];
+        if (eligible[v] && key_class(v) > best_class)
+          best_class = key_class(v);
       end
+      for (int v = 0; v < NODES_PORT; v++)
+        eligible[v] = eligible[v] && key_class(v) == best_class;
+      best = first_ahead(kfinish, eligible, NODES_PORT, 22);
       // the candidates of the compare are the eligible VPs of the winner's class
       for (int v = 0; v < NODES_PORT; v++)
         mark_candidate[v] = best >= 0 && key_class(v) == best_class && vready(v) && !vstale[v] && !vpend[v];
@@ -1166,9 +1185,11 @@ module ogma_txs_model #(
     for (int o = 0; o < 2; o++) begin
       if (o_live[o] && o_slot[o] + 1 == now)
         service_read(o);
-      if (o_live[o] && o_slot[o] + 2 == now)
+      if (o_live[o] && o_slot[o] + 2 == now && (o_kind[o] == OP_ACTIVATE || o_kind[o] == OP_QUEUE_GROUP))
         for (int j = 0; j < 8; j++)
-          o_uncached[o][j] = !qc_valid[o_group[o] * 8 + j];
+          o_qs_start[o][j] = qc_valid[o_group[o] * 8 + j] ? qc_stamp[o_group[o] * 8 + j] : o_qs[o][j];
+      if (o_live[o] && o_slot[o] + 2 == now && o_kind[o] == OP_PORT)
+        o_vs_start[o] = vc_valid[o_group[o]] ? vc_stamp[o_group[o]] : o_vs[o];
       if (o_live[o] && o_slot[o] + 3 == now && o_kind[o] == OP_TENANT_GROUP) begin
         int elapsed;
         elapsed = elapsed_since(o_slot[o] + 1, vmem_tgstamp_read[o]);
@@ -1238,6 +1259,11 @@ module ogma_txs_model #(
       sweep_request = sweep_group >= 0;
       register_read_target(core_addr, reg_memory, reg_target);
       sweep_first = (service_count % 4) == 3;
+
+      // No activation in the slot before a reserved one, so that only a step of the sweep's own can hold the
+      // sweep back there by the address rule.
+      if ((service_count % 4) == 2)
+        act_request = 1'b0;
 
       // A register access that has waited four service slots goes ahead of the activation.
       for (int turn = 0; turn < 3 && !granted; turn++) begin
@@ -1642,35 +1668,53 @@ module ogma_txs_model #(
         int finish [8];
         int stamp [8];
         bit chosen [8];
+        bit updated [8];
         int given;
         bit short_left;
 
-        // refill of the uncached slots, the oldest stamps first
+        // multipliers to the oldest stamps of S + 2, cached slots included
         for (int j = 0; j < 8; j++) begin
           tokens[j] = o_qt[o][j];
           finish[j] = o_qf[o][j];
           stamp[j] = o_qs[o][j];
           chosen[j] = 1'b0;
+          updated[j] = 1'b0;
         end
         given = 0;
         while (given < REFILL_MULTIPLIERS) begin
           int best;
           best = -1;
           for (int j = 0; j < 8; j++)
-            if (!chosen[j] && o_uncached[o][j])
-              if (best < 0 || elapsed_since(stamp_cycle, stamp[j]) > elapsed_since(stamp_cycle, stamp[best]))
+            if (!chosen[j])
+              if (best < 0 || elapsed_since(stamp_cycle, o_qs_start[o][j]) >
+                              elapsed_since(stamp_cycle, o_qs_start[o][best]))
                 best = j;
           if (best < 0)
             break;
           chosen[best] = 1'b1;
           given++;
         end
+
+        // The refill lands on the state as it stands in W, and only while that state still has the stamp
+        // of S + 2. An entry that a compare stage allocated since then from a refilled snapshot keeps its own.
         for (int j = 0; j < 8; j++) begin
-          if (chosen[j]) begin
-            logic [39:0] field;
-            field = o_qrate[o][j];
-            tokens[j] = refill(tokens[j], q_mantissa(field), q_exponent(field), elapsed_since(stamp_cycle, stamp[j]),
-                               13, q_depth(field));
+          int q;
+          int increase;
+          logic [39:0] field;
+          q = g * 8 + j;
+          if (!chosen[j])
+            continue;
+          field = o_qrate[o][j];
+          increase = refill(0, q_mantissa(field), q_exponent(field), elapsed_since(stamp_cycle, o_qs_start[o][j]),
+                            13, 1 << 30);
+          if (qc_valid[q]) begin
+            if (qc_stamp[q] == o_qs_start[o][j]) begin
+              qc_tokens[q] = clamp(longint'(qc_tokens[q]) + increase, QTOK_MIN, q_depth(field));
+              qc_stamp[q] = wrap(stamp_cycle, 16);
+              updated[j] = 1'b1;
+            end
+          end else if (stamp[j] == o_qs_start[o][j]) begin
+            tokens[j] = clamp(longint'(tokens[j]) + increase, QTOK_MIN, q_depth(field));
             stamp[j] = wrap(stamp_cycle, 16);
           end
         end
@@ -1727,11 +1771,7 @@ module ogma_txs_model #(
               continue;
             if (qc_valid[q]) begin
               qc_finish[q] = own;
-              if (qc_refs[q] == 0) begin
-                qmem_tokens[g][j] = qc_tokens[q];
-                qmem_finish[g][j] = qc_finish[q];
-                qmem_stamp[g][j] = qc_stamp[q];
-              end
+              updated[j] = 1'b1;
             end else begin
               finish[j] = own;
             end
@@ -1772,6 +1812,10 @@ module ogma_txs_model #(
             qmem_tokens[g][j] = tokens[j];
             qmem_finish[g][j] = finish[j];
             qmem_stamp[g][j] = stamp[j];
+          end else if (updated[j] && qc_refs[q] == 0) begin
+            qmem_tokens[g][j] = qc_tokens[q];
+            qmem_finish[g][j] = qc_finish[q];
+            qmem_stamp[g][j] = qc_stamp[q];
           end
           t = qc_valid[q] ? qc_tokens[q] : tokens[j];
           qready[q] = active[q] && t > 0;
@@ -1923,24 +1967,44 @@ module ogma_txs_model #(
             to_vtime = 1'b1;
           end
         end
-        if (!vc_valid[g]) begin
+        // refill from the stamp of S + 2, applied only to a state that still has it
+        begin
           int elapsed;
-          elapsed = elapsed_since(stamp_cycle, o_vs[o]);
-          c = carried_refill(o_vc[o], n_cmant(field), n_cexp(field), o_vs[o], elapsed, 16, n_cbs(field) * 4096);
-          e = carried_refill(o_ve[o], n_emant(field), n_eexp(field), o_vs[o], elapsed, 16, n_ebs(field) * 4096);
-          vmem_c[g] = c;
-          vmem_e[g] = e;
-          vmem_finish[g] = f;
-          vmem_stamp[g] = wrap(stamp_cycle, 16);
-        end else begin
-          c = vc_c[g];
-          e = vc_e[g];
-          vc_finish[g] = f;
-          if (to_vtime && vc_refs[g] == 0) begin
+          int increase_c;
+          int increase_e;
+          elapsed = elapsed_since(stamp_cycle, o_vs_start[o]);
+          increase_c = carried_increase(n_cmant(field), n_cexp(field), o_vs_start[o], elapsed, 16);
+          increase_e = carried_increase(n_emant(field), n_eexp(field), o_vs_start[o], elapsed, 16);
+          if (!vc_valid[g]) begin
+            c = o_vc[o];
+            e = o_ve[o];
+            vmem_stamp[g] = o_vs[o];
+            if (o_vs[o] == o_vs_start[o]) begin
+              c = clamp(longint'(c) + increase_c, VTOK_MIN, n_cbs(field) * 4096);
+              e = clamp(longint'(e) + increase_e, VTOK_MIN, n_ebs(field) * 4096);
+              vmem_stamp[g] = wrap(stamp_cycle, 16);
+            end
             vmem_c[g] = c;
             vmem_e[g] = e;
             vmem_finish[g] = f;
-            vmem_stamp[g] = vc_stamp[g];
+          end else begin
+            bit updated;
+            updated = to_vtime;
+            if (vc_stamp[g] == o_vs_start[o]) begin
+              vc_c[g] = clamp(longint'(vc_c[g]) + increase_c, VTOK_MIN, n_cbs(field) * 4096);
+              vc_e[g] = clamp(longint'(vc_e[g]) + increase_e, VTOK_MIN, n_ebs(field) * 4096);
+              vc_stamp[g] = wrap(stamp_cycle, 16);
+              updated = 1'b1;
+            end
+            c = vc_c[g];
+            e = vc_e[g];
+            vc_finish[g] = f;
+            if (updated && vc_refs[g] == 0) begin
+              vmem_c[g] = c;
+              vmem_e[g] = e;
+              vmem_finish[g] = f;
+              vmem_stamp[g] = vc_stamp[g];
+            end
           end
         end
         if (tracing())
@@ -2116,6 +2180,8 @@ module ogma_txs_model #(
     int finish [8];
     int stamp [8];
     bit cached [8];
+    int member_finish [32];
+    bit eligible [32];
     int winner;
     g = p_tenant[i];
     for (int j = 0; j < 8; j++) begin
@@ -2126,11 +2192,11 @@ module ogma_txs_model #(
       finish[j] = cached[j] ? qc_finish[q] : p_qf[i][j];
       stamp[j] = cached[j] ? qc_stamp[q] : p_qs[i][j];
     end
-    winner = -1;
-    for (int j = 0; j < 8; j++)
-      if (active[g * 8 + j] && !p_qstale[i][j] && tokens[j] > 0)
-        if (winner < 0 || precedes(finish[j], finish[winner], 22))
-          winner = j;
+    for (int j = 0; j < 32; j++) begin
+      member_finish[j] = j < 8 ? finish[j] : 0;
+      eligible[j] = j < 8 && active[g * 8 + j] && !p_qstale[i][j] && tokens[j] > 0;
+    end
+    winner = first_ahead(member_finish, eligible, 8, 22);
     if (winner >= 0)
       for (int j = 0; j < 8; j++)
         if (j != winner && !p_qstale[i][j] && far_behind(finish[j], finish[winner], 22)) begin
