@@ -481,3 +481,321 @@
                                   done, slowest, real'(total) / real'(done),
                                   suffix(timed_out, ", one not acknowledged within 300")));
   endtask
+
+  // NODE STATE READ-BACK
+  // Each half is a read of its own, so the node must have no pick in flight.
+  task automatic read_queue_state(int q, output int tokens, output int finish);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_reg(16'h8000 + 16'(8 * q), low);
+    read_reg(16'h8004 + 16'(8 * q), high);
+    tokens = int'($signed(low[25:0]));
+    finish = int'({high[15:0], low[31:26]});
+  endtask
+
+  task automatic read_tenant_state(int t, output int committed, output int finish);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_reg(16'hA000 + 16'(8 * t), low);
+    read_reg(16'hA004 + 16'(8 * t), high);
+    committed = int'($signed(low[12:0]));
+    finish = int'({high[13:0], low[31:26]});
+  endtask
+
+  task automatic read_port_state(int v, output int committed, output int finish);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] word_b;
+    read_reg(16'hA400 + 16'(16 * v), low);
+    read_reg(16'hA404 + 16'(16 * v), high);
+    read_reg(16'hA408 + 16'(16 * v), word_b);
+    committed = int'($signed(low[18:0]));
+    finish = int'({word_b[13:0], high[13:6]});
+  endtask
+
+  function automatic int increase_of(int length, int weight, int limit);
+    longint product;
+    product = (longint'(length) * weight) >> 8;
+    return product > limit ? limit : int'(product);
+  endfunction
+
+  // CASE 7: BUSY NODES THAT ALWAYS HAVE A PICK IN FLIGHT
+  // VP 3, its tenant 12 and the eight queues of tenant 12 have every bucket at its largest rate (127.5 + 127.5 B a
+  // cycle, 128 B a cycle for a queue) and carry 64-byte frames with up to 250 credits. Full rate needs 0.75 * 64 =
+  // 48 B a cycle and keeps about 22 picks in flight, so the VP and most of the queues are cached all the time and
+  // only the sweep's steps refill them. After 2,000 cycles every one of eight windows of 1,000 cycles must carry
+  // 750 grants. At the report's VP rate of 50 B a cycle the bucket starts empty and gains 2 B a cycle, so windows
+  // stay short of 750 long after 2,000 cycles even with the refill, and the case uses the rates that leave margin.
+  task automatic run_cached_refill();
+    int counts [8];
+    int worst;
+    int total;
+    bit passed;
+    set_port(3, 127.5, 63, 127.5, 63, 256);
+    set_tenant(12, 127.5, 63, 127.5, 63, 256);
+    for (int q = 96; q < 104; q++)
+      set_queue(q, 127.96875, 262080, 256);
+    program_rates();
+    start_clean();
+    keep_queues_full(96, 103, 64, 64);
+    u_port.give(250);
+    cycles(2000);
+    worst = 1000;
+    total = 0;
+    passed = 1'b1;
+    foreach (counts[w]) begin
+      window_start();
+      cycles(1000);
+      counts[w] = 0;
+      for (int q = 96; q < 104; q++)
+        counts[w] += int'(grants_since(q));
+      $display("MEASURE window %0d: %0d grants", w, counts[w]);
+      total += counts[w];
+      if (counts[w] < worst)
+        worst = counts[w];
+      passed &= counts[w] >= 750;
+    end
+    report_case(passed, $sformatf(
+        "grants in eight windows of 1,000 cycles through a VP and queues that stay cached: fewest %0d, mean %0.1f (750 in each)",
+        worst, real'(total) / 8.0));
+  endtask
+
+  // CASE 8: ACTIVATIONS ON ONE GROUP AGAINST THE SWEEP
+  // Queue 320 (group 40) has a rate of 128 B a cycle and a depth of 0, so while it is active its bucket is short
+  // and the flag of group 40 stays set. Tenant 100 (VP 25) commits 20 B a cycle with a CBS of 83,968 bytes, inside
+  // the depth rule, and its eight queues send 1,518-byte frames with 64 credits. From cycle 1,000 the intake is kept
+  // full with activations and deactivations of queues 321 to 327 in turn, all in group 40. Every requesting sweep
+  // takes a step by its reserved slot, so the flagged groups of tenant 100 are stepped within a few hundred cycles,
+  // and the tenant must deliver at least 0.95 of its rate from cycle 2,000 to 12,000, which allows for 2,500 cycles
+  // of refill owed at the end of the window.
+  bit group_storm_on = 1'b0;
+  int group_storm_next = 0;
+
+  initial forever begin
+    @(negedge clk);
+    while (group_storm_on && u_queues.commands.size() < 8) begin
+      u_queues.send_raw(activation_word(321 + group_storm_next / 2, group_storm_next % 2 == 0));
+      group_storm_next = (group_storm_next + 1) % 14;
+    end
+  end
+
+  task automatic run_group_storm();
+    real rate;
+    real ratio;
+    set_queue(320, 127.96875, 0, 256);
+    for (int q = 800; q < 808; q++) begin
+      set_queue(q, 8.0, 72000, 256);
+      u_queues.set_length(q, 1518, 1518);
+    end
+    set_tenant(100, 20.0, 41, 0.0, 1, 256);
+    set_port(25, 60.0, 63, 0.0, 1, 256);
+    program_rates();
+    start_clean();
+    u_queues.add(320, 1);
+    for (int q = 800; q < 808; q++)
+      u_queues.keep_full(q);
+    u_port.give(64);
+    until_core_cycle(1000);
+    group_storm_on = 1'b1;
+    until_core_cycle(2000);
+    window_start();
+    until_core_cycle(12000);
+    group_storm_on = 1'b0;
+    rate = node_rate_of(tenant_word0[100], 1'b0);
+    ratio = real'(bytes_of(800, 807)) / 10000.0 / rate;
+    $display("MEASURE tenant 100 sends %0d bytes in 10,000 cycles, %0d activation words sent", bytes_of(800, 807),
+             u_queues.commands_sent);
+    report_case(ratio >= 0.95, $sformatf(
+        "tenant at %0.1f B a cycle beside an activation storm on one group delivers %0.3f of its rate (at least 0.95)",
+        rate, ratio));
+  endtask
+
+  // CASE 9: A CORRECTION PREPARED IN THE CYCLE AFTER A NOMINAL WRITE
+  // Queue 200 (tenant 25, VP 6) holds one pick with CTRL.ENABLE at 0 and its 1,715-byte feedback held back. NOMINAL
+  // is written from 1,518 to 248, and the feedback is put on the pins in the perform cycle P, which the bench finds
+  // as the interface states it: P begins at the third clk edge after the reg_clk edge at which xreq rises. The
+  // correction is then prepared in P + 1 and must use 248 for the token charges and the finish increments alike.
+  // The rates are switched off before the pick, so the tokens read back change by the pick and the correction only.
+  // A P + 1 that is a service slot delays the correction, and the attempt is repeated from NOMINAL 1,518.
+  localparam int CORRECTED_LENGTH = 1715;
+  localparam int NEW_NOMINAL = 248;
+
+  task automatic timed_nominal_write(output bit aligned);
+    realtime raised;
+    int edges;
+    longint perform;
+    aligned = 1'b0;
+    fork
+      write_reg(NOMINAL, 32'(NEW_NOMINAL));
+      begin
+        @(posedge reg_req);
+        @(posedge reg_clk);
+        raised = $realtime;
+        edges = 0;
+        while (edges < 2) begin
+          @(posedge clk);
+          if ($realtime > raised)
+            edges++;
+        end
+        @(negedge clk);
+        perform = core_now() + 1;
+        if ((perform + 1) % 4 != 3) begin
+          u_fetch.held = 1'b0;
+          aligned = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  task automatic run_nominal_correction();
+    int q_tokens [2];
+    int q_finish [2];
+    int t_tokens [2];
+    int t_finish [2];
+    int v_tokens [2];
+    int v_finish [2];
+    int expected [6];
+    int iwq;
+    int iwt;
+    int iwv;
+    bit aligned;
+    bit passed;
+    iwq = 300;
+    iwt = 200;
+    iwv = 400;
+    set_queue(200, 8.0, 72000, iwq);
+    set_tenant(25, 16.0, 40, 0.0, 1, iwt);
+    set_port(6, 48.0, 56, 0.0, 1, iwv);
+    program_rates();
+    start_clean();
+    u_queues.set_length(200, CORRECTED_LENGTH, CORRECTED_LENGTH);
+    u_queues.keep_full(200);
+    write_reg(CTRL, 32'd0);
+    cycles(3000);
+    write_reg(16'h4000 + 16'(8 * 200), {queue_word0[200][31:12], 12'd0});
+    write_reg(16'h6000 + 16'(8 * 25), 32'd0);
+    write_reg(16'h6400 + 16'(8 * 6), 32'd0);
+    u_port.returning = 1'b0;
+    aligned = 1'b0;
+    for (int attempt = 0; attempt < 6 && !aligned; attempt++) begin
+      write_reg(NOMINAL, 32'd1518);
+      cycles(50 + 7 * attempt);
+      read_queue_state(200, q_tokens[0], q_finish[0]);
+      read_tenant_state(25, t_tokens[0], t_finish[0]);
+      read_port_state(6, v_tokens[0], v_finish[0]);
+      u_fetch.held = 1'b1;
+      write_reg(CTRL, 32'd1);
+      u_port.give(1);
+      while (u_fetch.pending() == 0)
+        @(negedge clk);
+      write_reg(CTRL, 32'd0);
+      cycles(60);
+      timed_nominal_write(aligned);
+      u_fetch.held = 1'b0;
+      if (!aligned)
+        note($sformatf("attempt %0d: the cycle after P is a service slot, so the attempt is repeated", attempt));
+      cycles(100);
+    end
+    read_queue_state(200, q_tokens[1], q_finish[1]);
+    read_tenant_state(25, t_tokens[1], t_finish[1]);
+    read_port_state(6, v_tokens[1], v_finish[1]);
+
+    // the pick charges 1,518 and the correction uses 248
+    expected[0] = q_tokens[0] - 1518 * 128 + (NEW_NOMINAL - CORRECTED_LENGTH) * 128;
+    expected[1] = (q_finish[0] + increase_of(1518, iwq, 65535) + increase_of(CORRECTED_LENGTH, iwq, 65535) -
+                   increase_of(NEW_NOMINAL, iwq, 65535)) & 32'h3F_FFFF;
+    expected[2] = t_tokens[0] - (1518 + 16) / 32 + (NEW_NOMINAL + 16) / 32 - (CORRECTED_LENGTH + 16) / 32;
+    expected[3] = (t_finish[0] + increase_of(1518, iwt, 16383) + increase_of(CORRECTED_LENGTH, iwt, 16383) -
+                   increase_of(NEW_NOMINAL, iwt, 16383)) & 32'hF_FFFF;
+    expected[4] = v_tokens[0] - 1518 + NEW_NOMINAL - CORRECTED_LENGTH;
+    expected[5] = (v_finish[0] + increase_of(1518, iwv, 65535) + increase_of(CORRECTED_LENGTH, iwv, 65535) -
+                   increase_of(NEW_NOMINAL, iwv, 65535)) & 32'h3F_FFFF;
+    $display("MEASURE queue tokens %0d finish %h, tenant tokens %0d finish %h, VP tokens %0d finish %h before",
+             q_tokens[0], q_finish[0], t_tokens[0], t_finish[0], v_tokens[0], v_finish[0]);
+    passed = aligned && q_tokens[1] == expected[0] && q_finish[1] == expected[1] && t_tokens[1] == expected[2] &&
+             t_finish[1] == expected[3] && v_tokens[1] == expected[4] && v_finish[1] == expected[5];
+    report_case(passed, $sformatf(
+        "%scorrection in P + 1: queue tokens %0d (%0d) finish %h (%h), tenant tokens %0d (%0d) finish %h (%h), VP tokens %0d (%0d) finish %h (%h)",
+        suffix(!aligned, "no attempt reached a "), q_tokens[1], expected[0], q_finish[1], expected[1], t_tokens[1],
+        expected[2], t_finish[1], expected[3], v_tokens[1], expected[4], v_finish[1], expected[5]));
+  endtask
+
+  // CASE 10: QUEUE FINISH TIMES WITHOUT A TOTAL ORDER
+  // Queues 217, 218 and 220 (slots 1, 2 and 4 of group 27) are active with inverse weights of 4,095, NOMINAL is 64
+  // and every frame is 4,097 bytes, so a pick adds 1,023 to the finish time at its compare and its correction
+  // 64,512 more, 65,535 (one step) in all. In each round one queue alone has its rate on and tokens, the grant
+  // interface is stalled while k credits make k picks, the rate is switched off and the corrections then land with
+  // no compare between them: queue 220 takes 4 steps, 217 takes 16, and 218 takes 10 and then 32. No compare meets
+  // a member a quarter of the range or more behind its winner, so none is stale, and 217, 218 and 220 end at
+  // 1,048,560, 2,752,470 and 262,140: each precedes the next in a cycle. Queue 219, still at 0, is then activated.
+  // The reference V is the scan in slot order: 217 leads, 218 does not precede it, 220 does, so V is 262,140 and
+  // 219, whose 0 precedes V, takes it. With the rates on again, the first compare has no member that precedes all
+  // others and must grant the lowest eligible slot, queue 217.
+  task automatic pile_picks(int q, int picks);
+    logic [31:0] status;
+    write_reg(16'h4000 + 16'(8 * q), queue_word0[q]);
+    cycles(3000);
+    u_fetch.stalled = 1'b1;
+    u_port.give(picks);
+    cycles(2 * picks + 40);
+    read_reg(STATUS, status);
+    if (status[13:8] != picks)
+      fail($sformatf("%0d picks in flight on queue %0d, expected %0d", status[13:8], q, picks));
+    write_reg(16'h4000 + 16'(8 * q), {queue_word0[q][31:12], 12'd0});
+    u_fetch.stalled = 1'b0;
+    cycles(300);
+  endtask
+
+  task automatic run_cyclic_order();
+    int found [4];
+    int expected [4];
+    int tokens;
+    int first_grant;
+    int queues [4];
+    bit passed;
+    queues = '{217, 218, 220, 219};
+    expected = '{16 * 65535, 42 * 65535, 4 * 65535, 4 * 65535};
+    foreach (queues[i])
+      set_queue(queues[i], 127.96875, 4096, 4095);
+    set_tenant(27, 127.5, 63, 127.5, 63, 256);
+    set_port(6, 127.5, 63, 127.5, 63, 256);
+    program_rates();
+    for (int i = 0; i < 4; i++)
+      write_reg(16'h4000 + 16'(8 * queues[i]), {queue_word0[queues[i]][31:12], 12'd0});
+    start_clean(64);
+    u_port.returning = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      u_queues.set_length(queues[i], 4097, 4097);
+      u_queues.keep_full(queues[i]);
+    end
+    cycles(500);
+    pile_picks(220, 4);
+    pile_picks(217, 16);
+    pile_picks(218, 10);
+    pile_picks(218, 32);
+    for (int i = 0; i < 3; i++)
+      read_queue_state(queues[i], tokens, found[i]);
+    u_queues.add(219, 1);
+    cycles(200);
+    read_queue_state(219, tokens, found[3]);
+    $display("MEASURE finish times of queues 217, 218, 220: %0d %0d %0d, of queue 219 after its activation %0d",
+             found[0], found[1], found[2], found[3]);
+
+    for (int i = 0; i < 3; i++)
+      write_reg(16'h4000 + 16'(8 * queues[i]), queue_word0[queues[i]]);
+    cycles(3000);
+    watched_queue = -1;
+    first_grant = -1;
+    u_port.give(1);
+    for (int wait_cycles = 0; wait_cycles < 100 && first_grant < 0; wait_cycles++) begin
+      @(negedge clk);
+      if (gnt_valid === 1'b1)
+        first_grant = int'(gnt_queue);
+    end
+    passed = first_grant == 217;
+    foreach (found[i])
+      passed &= found[i] == expected[i];
+    report_case(passed, $sformatf(
+        "finish times of queues 217, 218, 220 %0d %0d %0d (%0d %0d %0d), queue 219 restamped to %0d (%0d), first grant queue %0d (217)",
+        found[0], found[1], found[2], expected[0], expected[1], expected[2], found[3], expected[3], first_grant));
+  endtask

@@ -222,6 +222,10 @@ module cases_tb;
       4:       run_reset_between_accesses();
       5:       run_refund_ready();
       6:       run_register_starvation();
+      7:       run_cached_refill();
+      8:       run_group_storm();
+      9:       run_nominal_correction();
+      10:      run_cyclic_order();
       default: fail($sformatf("no case numbered %0d", case_number));
     endcase
     finish_run();

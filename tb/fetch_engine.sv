@@ -19,6 +19,7 @@ module fetch_engine
   int unsigned latency_spread = 0;                // extra random latency on top
   int unsigned ready_percent = 100;
   bit          stalled = 1'b0;
+  bit          held = 1'b0;                       // feedback kept back until released
 
   // STATE
   feedback_t       schedule [$];
@@ -57,7 +58,7 @@ module fetch_engine
       schedule.push_back(entry);
     end
 
-    if (schedule.size() > 0 && schedule[0].due <= cycle) begin
+    if (schedule.size() > 0 && schedule[0].due <= cycle && !held) begin
       feedback_t entry;
       entry = schedule.pop_front();
       len_valid <= 1'b1;
