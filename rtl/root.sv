@@ -310,28 +310,31 @@ module root (
   // The return flag masks the decoded VP, so that an unknown VP from the unreset stage 9 group adds no unknown
   // flags in four-state simulation while no return is signalled.
   // KEY FLAGS
-  // A refresh that leaves a key of class none while the VP has a rate flags the VP. The key subtracts the charges
-  // of picks whose VP stage has not run, so a cached VP that still holds tokens can fall to class none with no
-  // bucket short, and only a VP step refills it.
-  logic key_none;
-  logic key2_none;
-  logic key_flag;
-  logic key2_flag;
+  // A refresh that leaves a key of class none while the VP has a rate flags the VP, from the key as written, one
+  // cycle after the refresh. The key subtracts the charges of picks whose VP stage has not run, so a cached VP that
+  // still holds tokens can fall to class none with no bucket short, and only a VP step refills it.
+  logic [31:0] key_refreshed;
+  logic [31:0] key_none;
+  logic [31:0] key_flags;
 
-  function automatic logic class_none(input logic [12:0] excess, input logic [12:0] committed);
-    return (committed[12] || committed == '0) && (excess[12] || excess == '0);
-  endfunction
+  always_ff @(posedge clk) begin
+    if (rst)
+      key_refreshed <= '0;
+    else
+      key_refreshed <= ({32{key_refresh && |key_rate_on}} & (32'd1 << key_vp))
+                       | ({32{key2_refresh && !(key_refresh && key_vp == key2_vp) && |key2_rate_on}}
+                          & (32'd1 << key2_vp));
+  end
 
-  assign key_none = (pick && winner[key_vp]) ? class_none(key_picked[25:13], key_picked[12:0])
-                                             : class_none(key_snape, key_snapc);
-  assign key2_none = (pick && winner[key2_vp]) ? class_none(key2_picked[25:13], key2_picked[12:0])
-                                               : class_none(key2_snape, key2_snapc);
-  assign key_flag = key_refresh && key_none && |key_rate_on;
-  assign key2_flag = key2_refresh && !(key_refresh && key_vp == key2_vp) && key2_none && |key2_rate_on;
+  always_comb begin
+    for (int v = 0; v < 32; v++)
+      key_none[v] = (snapc[v][12] || snapc[v] == '0) && (snape[v][12] || snape[v] == '0);
+  end
 
-  assign mark_flags = (mark & vactive) | ({32{vp_return}} & (32'd1 << return_vp))
-                      | ({32{key_flag}} & (32'd1 << key_vp)) | ({32{key2_flag}} & (32'd1 << key2_vp));
-  assign mark_busy = mark_valid;
+  assign key_flags = key_refreshed & key_none;
+
+  assign mark_flags = (mark & vactive) | ({32{vp_return}} & (32'd1 << return_vp)) | key_flags;
+  assign mark_busy = mark_valid || |key_refreshed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
