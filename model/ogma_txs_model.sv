@@ -80,8 +80,9 @@ module ogma_txs_model #(
     return difference >= (64'd1 << (width - 1));
   endfunction
 
-  // The eligible member whose finish time precedes or equals every other eligible one, the lowest index among
-  // several. Orders that are not total have none, and the lowest eligible index wins then.
+  // The eligible member that wins against every other eligible one, else the lowest eligible index. Of two
+  // members the lower wins unless the higher one's finish time precedes its own, so a pair exactly half the range
+  // apart goes to the higher one.
   function automatic int first_ahead(int finish [32], bit eligible [32], int members, int width);
     int lowest;
     lowest = -1;
@@ -92,9 +93,12 @@ module ogma_txs_model #(
       if (lowest < 0)
         lowest = j;
       ahead = 1'b1;
-      for (int k = 0; k < members; k++)
-        if (k != j && eligible[k] && finish[j] != finish[k] && !precedes(finish[j], finish[k], width))
+      for (int k = 0; k < members; k++) begin
+        if (k == j || !eligible[k])
+          continue;
+        if (k < j ? !precedes(finish[j], finish[k], width) : precedes(finish[k], finish[j], width))
           ahead = 1'b0;
+      end
       if (ahead)
         return j;
     end
@@ -212,6 +216,7 @@ module ogma_txs_model #(
   int snape [NODES_PORT];
   int kfinish [NODES_PORT];
   int kinc [NODES_PORT];
+  logic [45:0] key_field [NODES_PORT];  // rate word of the last key refresh in a cycle
   logic [GROUPS-1:0] flags = '0;
   logic [GROUPS-1:0] flags_set = '0;
   longint pick_cycle [4];
@@ -522,9 +527,10 @@ module ogma_txs_model #(
   endfunction
 
   function automatic void refresh_key(int port, int ctokens, int etokens, int finish, bit reload, int increase,
-                                      longint now);
+                                      logic [45:0] field, longint now);
     int picks;
     picks = recent_picks(port, now);
+    key_field[port] = field;
     if (reload)
       kinc[port] = increase;
     snapc[port] = clamp(longint'(ceil64(ctokens)) - picks * nominal_units64(), -4096, 4095);
@@ -1521,6 +1527,13 @@ module ogma_txs_model #(
     if (granted && granted_kind == OP_ACTIVATE)
       active[granted_queue] = 1'b1;
 
+    // KEY LEFT IN CLASS NONE
+    // Judged on the key as written at the coming edge, after every refresh of the cycle and with a pick of this
+    // cycle counted. Pending charges can empty the key while the VP holds tokens and no bucket is short.
+    for (int v = 0; v < NODES_PORT; v++)
+      if (key_refreshed[v] && key_class(v) == 0 && (n_cmant(key_field[v]) != 0 || n_emant(key_field[v]) != 0))
+        flags_set[160 + v] = 1'b1;
+
     // FLAGS SET AT THE COMING EDGE
     flags |= flags_set;
 
@@ -2009,7 +2022,7 @@ module ogma_txs_model #(
         end
         if (tracing())
           $display("TRACE %0d VP step %0d cached %0d tokens %0d %0d", now, g, vc_valid[g], c, e);
-        refresh_key(g, c, e, f, 1'b1, queue_increase(nominal, n_weight(field)), now);
+        refresh_key(g, c, e, f, 1'b1, queue_increase(nominal, n_weight(field)), field, now);
         key_refreshed[g] = 1'b1;
         if (port_short(g, c, e))
           flags_set[160 + g] = 1'b1;
@@ -2166,9 +2179,9 @@ module ogma_txs_model #(
         tpos[t] = tc[s] > 0 || te[s] > 0;
     end
     if (vc_valid[v])
-      refresh_key(v, vc_c[v], vc_e[v], vc_finish[v], 1'b1, incv, now);
+      refresh_key(v, vc_c[v], vc_e[v], vc_finish[v], 1'b1, incv, vfield, now);
     else if (!key_refreshed[v])
-      refresh_key(v, vc, ve, vf, 1'b1, incv, now);
+      refresh_key(v, vc, ve, vf, 1'b1, incv, vfield, now);
     key_refreshed[v] = 1'b1;
   endfunction
 
@@ -2301,7 +2314,7 @@ module ogma_txs_model #(
       vc_e[v] = clamp(longint'(vc_e[v]) + corr_dtv, VTOK_MIN, VTOK_MAX);
     vc_finish[v] = wrap(longint'(vc_finish[v]) + corr_dfv, 22);
     vc_refs[v]--;
-    refresh_key(v, vc_c[v], vc_e[v], vc_finish[v], 1'b0, 0, now);
+    refresh_key(v, vc_c[v], vc_e[v], vc_finish[v], 1'b0, 0, vrate[v], now);
     key_refreshed[v] = 1'b1;
     if (corr_vclass ? (vc_c[v] <= 0 && n_cmant(vrate[v]) != 0) : (vc_e[v] <= 0 && n_emant(vrate[v]) != 0))
       flags_set[160 + v] = 1'b1;
