@@ -566,7 +566,11 @@
       u_queues.add(q, 1);
     while (!u_queues.quiet())
       @(negedge clk);
-    cycles(60);
+
+    // The activations of tenant 122 are still in the intake when it goes quiet and are served one every 16 cycles
+    // or so beside the sweep. Until the last one lands, the root keeps picking VP 30 for passes that find no queue
+    // with tokens, and these count in STATUS until their refunds, so the read waits 200 cycles.
+    cycles(200);
     read_reg(STATUS, status);
     if (status[13:8] != 16)
       fail($sformatf("STATUS shows %0d picks in flight of VP 30, expected 16", status[13:8]));
