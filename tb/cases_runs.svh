@@ -799,3 +799,49 @@
         "finish times of queues 217, 218, 220 %0d %0d %0d (%0d %0d %0d), queue 219 restamped to %0d (%0d), first grant queue %0d (217)",
         found[0], found[1], found[2], expected[0], expected[1], expected[2], found[3], expected[3], first_grant));
   endtask
+
+  // CASE 11: A VP RATE JUST ABOVE THE TRAFFIC
+  // VP 3 commits 50 B a cycle (CBS 63, EIR 0, EBS 1), tenant 12 30 + 30 B a cycle (CBS and EBS 63) and its eight
+  // queues 10 B a cycle each with a depth of 89,600 bytes, all inside the depth rule. 64-byte frames need 48 B a
+  // cycle at full rate, so the VP is the slowest bucket on the path and no rate is below the traffic. Feedback comes
+  // 0 to 16 cycles after each transfer.
+  // The core reset leaves every bucket empty, and each pick in flight holds NOMINAL - 64 = 1,454 bytes of the VP
+  // bucket until its correction. Full rate keeps about 22 picks in flight, so the VP must first bank about 32,000
+  // bytes above what it has sent, from its 50 B a cycle. A block that picks whenever its VP bucket covers one more
+  // nominal charge sends about 365 and 676 grants in the first two windows of 1,000 cycles and reaches 750 a window
+  // near cycle 2,100, so the windows are counted from cycle 4,000. Each of eight must then carry 750 grants.
+  task automatic run_port_margin();
+    int counts [8];
+    int worst;
+    int total;
+    bit passed;
+    set_port(3, 50.0, 63, 0.0, 1, 256);
+    set_tenant(12, 30.0, 63, 30.0, 63, 256);
+    for (int q = 96; q < 104; q++)
+      set_queue(q, 10.0, 89600, 256);
+    program_rates();
+    start_clean();
+    u_fetch.latency = 0;
+    u_fetch.latency_spread = 16;
+    keep_queues_full(96, 103, 64, 64);
+    u_port.give(250);
+    cycles(4000);
+    worst = 1000;
+    total = 0;
+    passed = 1'b1;
+    foreach (counts[w]) begin
+      window_start();
+      cycles(1000);
+      counts[w] = 0;
+      for (int q = 96; q < 104; q++)
+        counts[w] += int'(grants_since(q));
+      $display("MEASURE window %0d: %0d grants", w, counts[w]);
+      total += counts[w];
+      if (counts[w] < worst)
+        worst = counts[w];
+      passed &= counts[w] >= 750;
+    end
+    report_case(passed, $sformatf(
+        "windows of 1,000 cycles from cycle 4,000 with the VP at 50 B a cycle: fewest %0d, mean %0.1f grants (750 in each)",
+        worst, real'(total) / 8.0));
+  endtask

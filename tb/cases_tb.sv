@@ -226,6 +226,7 @@ module cases_tb;
       8:       run_group_storm();
       9:       run_nominal_correction();
       10:      run_cyclic_order();
+      11:      run_port_margin();
       default: fail($sformatf("no case numbered %0d", case_number));
     endcase
     finish_run();
