@@ -230,8 +230,12 @@ Among more than two finish times the order need not be total once some lie more 
 Bound paragraph of `Stale and pending nodes`_): ``a`` may precede ``b``, ``b`` precede ``c`` and ``c`` precede ``a``.
 Every compare still picks exactly one eligible member:
 
-* the root's and the queue pass's compare pick the eligible member that wins against every other eligible member
-  in this sense; when no member does, they pick the eligible member with the lowest VP number or slot;
+* the queue pass's compare picks the eligible member that wins against every other eligible member in this sense,
+  and the one with the lowest slot when no member does;
+* the root compares in eight groups of four VPs (``4g`` to ``4g + 3``). A candidate that wins against the other
+  candidates of its group leads the group, and the pick is the leader that wins against the leader of every other
+  group with a candidate, provided each such group has a leader. When there is no such leader the root picks the
+  lowest-numbered candidate;
 * the tenant pass's compare and the search for the reference ``V`` of the queue and tenant level scan in slot
   order: the first eligible member leads, and a later one takes the lead only when it precedes the lead.
 
@@ -336,8 +340,8 @@ the root when its class is not none, its ready bit ``vready[v]`` is 1 (see `Read
 stale nor pending (see `Stale and pending nodes`_).
 
 The root picks, among the eligible VPs of class committed, the one whose ``kfinish`` precedes all others, ties to
-the lowest VP number, and the lowest-numbered of them when none does (see `Finish-time order`_). If no committed VP
-is eligible, it picks among the excess ones in the same way. In the pick
+the lowest VP number, by the two-level compare of `Finish-time order`_ when the keys do not order. If no committed
+VP is eligible, it picks among the excess ones in the same way. In the pick
 cycle it charges the winner's key: the snapshot of its class less ``nom64 = ceil(NOMINAL / 64)``, saturated at
 -4,096, and ``kfinish`` plus ``kinc`` modulo ``2^22``. A key refresh of the same VP in the same cycle replaces this
 charge (the refresh counts the pick, see `VP key refresh`_).

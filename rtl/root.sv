@@ -96,16 +96,12 @@ module root (
   // COMPARE
   // Eight groups of four are compared pair by pair, then the eight group leaders pair by pair. Ties go to the
   // lower VP number at both levels. Finish times that span more than half the range can beat each other in a
-  // cycle, and a leader that beats every other leader may still lose to another group's member. A leader
-  // therefore wins only if it also beats the last member of every other group (the one that every other member
-  // of that group beats), which makes it the candidate that beats all others; without one the lowest-numbered
-  // candidate is picked. That choice is formed beside the compare and merged in the last gate.
+  // cycle, leaving a group or the whole compare without a leader; the lowest-numbered candidate is then picked.
+  // That choice is formed beside the compare and merged in the last gates.
   logic [7:0][3:0]  local_winner;
-  logic [7:0][3:0]  local_last;
   logic [7:0]       group_valid;
-  logic [7:0]       group_whole;       // the group's candidates have a leader and a last member
+  logic [7:0]       group_led;
   logic [7:0][21:0] group_finish;
-  logic [7:0][21:0] last_finish;
   logic [7:0]       group_winner;
   logic             no_winner;
   logic [31:0]      lowest;
@@ -122,49 +118,33 @@ module root (
         end
       end
       group_finish[g] = '0;
-      last_finish[g] = '0;
       for (int i = 0; i < 4; i++) begin
         local_winner[g][i] = candidate[4*g + i];
-        local_last[g][i] = candidate[4*g + i];
-        for (int k = 0; k < 4; k++) begin
-          if (k != i) begin
+        for (int k = 0; k < 4; k++)
+          if (k != i)
             local_winner[g][i] = local_winner[g][i] && (!candidate[4*g + k] || beats[i][k]);
-            local_last[g][i] = local_last[g][i] && (!candidate[4*g + k] || beats[k][i]);
-          end
-        end
         if (local_winner[g][i])
           group_finish[g] = group_finish[g] | kfinish[4*g + i];
-        if (local_last[g][i])
-          last_finish[g] = last_finish[g] | kfinish[4*g + i];
       end
       group_valid[g] = |candidate[4*g +: 4];
-      group_whole[g] = (|local_winner[g]) && (|local_last[g]);
+      group_led[g] = |local_winner[g];
     end
   end
 
   always_comb begin
     logic [7:0][7:0] beats;
-    logic [7:0][7:0] beats_last;        // [g][k]: leader of g beats the last member of k
     beats = '0;
-    beats_last = '0;
     for (int g = 0; g < 8; g++) begin
       for (int k = g + 1; k < 8; k++) begin
         beats[g][k] = !precedes22(group_finish[k], group_finish[g]);
         beats[k][g] = !beats[g][k];
       end
-      for (int k = 0; k < 8; k++) begin
-        if (k > g)
-          beats_last[g][k] = !precedes22(last_finish[k], group_finish[g]);
-        else if (k < g)
-          beats_last[g][k] = precedes22(group_finish[g], last_finish[k]);
-      end
     end
     for (int g = 0; g < 8; g++) begin
-      group_winner[g] = |local_winner[g];
+      group_winner[g] = group_led[g];
       for (int k = 0; k < 8; k++)
         if (k != g)
-          group_winner[g] = group_winner[g]
-                            && (!group_valid[k] || (group_whole[k] && beats[g][k] && beats_last[g][k]));
+          group_winner[g] = group_winner[g] && (!group_valid[k] || (group_led[k] && beats[g][k]));
     end
   end
 
@@ -307,8 +287,6 @@ module root (
     end
   end
 
-  // The return flag masks the decoded VP, so that an unknown VP from the unreset stage 9 group adds no unknown
-  // flags in four-state simulation while no return is signalled.
   // KEY FLAGS
   // A refresh that leaves a key of class none while the VP has a rate flags the VP, from the key as written, one
   // cycle after the refresh. The key subtracts the charges of picks whose VP stage has not run, so a cached VP that
@@ -333,6 +311,8 @@ module root (
 
   assign key_flags = key_refreshed & key_none;
 
+  // The return flag masks the decoded VP, so that an unknown VP from the unreset stage 9 group adds no unknown
+  // flags in four-state simulation while no return is signalled.
   assign mark_flags = (mark & vactive) | ({32{vp_return}} & (32'd1 << return_vp)) | key_flags;
   assign mark_busy = mark_valid || |key_refreshed;
 
