@@ -80,9 +80,13 @@ module ogma_txs_model #(
     return difference >= (64'd1 << (width - 1));
   endfunction
 
-  // The eligible member that wins against every other eligible one, else the lowest eligible index. Of two
-  // members the lower wins unless the higher one's finish time precedes its own, so a pair exactly half the range
-  // apart goes to the higher one.
+  // Of two members the lower wins unless the higher one's finish time precedes its own, so a pair exactly half the
+  // range apart goes to the higher one.
+  function automatic bit wins(int finish [32], int j, int k, int width);
+    return k < j ? precedes(finish[j], finish[k], width) : !precedes(finish[k], finish[j], width);
+  endfunction
+
+  // The eligible member that wins against every other eligible one, else the lowest eligible index
   function automatic int first_ahead(int finish [32], bit eligible [32], int members, int width);
     int lowest;
     lowest = -1;
@@ -93,14 +97,58 @@ module ogma_txs_model #(
       if (lowest < 0)
         lowest = j;
       ahead = 1'b1;
-      for (int k = 0; k < members; k++) begin
-        if (k == j || !eligible[k])
-          continue;
-        if (k < j ? !precedes(finish[j], finish[k], width) : precedes(finish[k], finish[j], width))
+      for (int k = 0; k < members; k++)
+        if (k != j && eligible[k] && !wins(finish, j, k, width))
           ahead = 1'b0;
-      end
       if (ahead)
         return j;
+    end
+    return lowest;
+  endfunction
+
+  // The root's compare in eight groups of four. A candidate that wins in its group leads it, and the leader that
+  // wins against every other group's leader is picked while each group with a candidate has a leader. Otherwise
+  // the lowest-numbered candidate is picked.
+  function automatic int root_ahead(int finish [32], bit eligible [32]);
+    int  lowest;
+    int  leader [8];
+    bit  complete;
+    lowest = -1;
+    complete = 1'b1;
+    for (int g = 0; g < 8; g++) begin
+      bit present;
+      present = 1'b0;
+      leader[g] = -1;
+      for (int j = 4 * g; j < 4 * g + 4; j++) begin
+        bit ahead;
+        if (!eligible[j])
+          continue;
+        present = 1'b1;
+        if (lowest < 0)
+          lowest = j;
+        ahead = 1'b1;
+        for (int k = 4 * g; k < 4 * g + 4; k++)
+          if (k != j && eligible[k] && !wins(finish, j, k, 22))
+            ahead = 1'b0;
+        if (ahead)
+          leader[g] = j;
+      end
+      if (present && leader[g] < 0)
+        complete = 1'b0;
+    end
+    if (!complete)
+      return lowest;
+
+    for (int g = 0; g < 8; g++) begin
+      bit ahead;
+      if (leader[g] < 0)
+        continue;
+      ahead = 1'b1;
+      for (int h = 0; h < 8; h++)
+        if (h != g && leader[h] >= 0 && !wins(finish, leader[g], leader[h], 22))
+          ahead = 1'b0;
+      if (ahead)
+        return leader[g];
     end
     return lowest;
   endfunction
@@ -217,6 +265,7 @@ module ogma_txs_model #(
   int kfinish [NODES_PORT];
   int kinc [NODES_PORT];
   logic [45:0] key_field [NODES_PORT];  // rate word of the last key refresh in a cycle
+  logic [NODES_PORT-1:0] key_check = '0;  // VPs whose key a refresh with a rate wrote at the last edge
   logic [GROUPS-1:0] flags = '0;
   logic [GROUPS-1:0] flags_set = '0;
   longint pick_cycle [4];
@@ -641,6 +690,7 @@ module ogma_txs_model #(
     vstale = '0;
     vpend = '0;
     mark_pick = 1'b0;
+    key_check = '0;
     vtime_valid = 1'b0;
     q_draining.delete();
     t_draining.delete();
@@ -1016,6 +1066,14 @@ module ogma_txs_model #(
     if (!running)
       walk_step(now);
 
+    // KEY LEFT IN CLASS NONE
+    // A refresh of the cycle before is judged on the key registers as it wrote them, a pick of that cycle
+    // counted, so the flag is set one edge after the key. Pending charges can empty the key while the VP holds
+    // tokens and no bucket is short.
+    for (int v = 0; v < NODES_PORT; v++)
+      if (key_check[v] && key_class(v) == 0)
+        flags_set[160 + v] = 1'b1;
+
     // REGISTER PORT, CORE SIDE
     // A counter cleared in the perform cycle counts that cycle's event, so the access runs ahead
     // of this cycle's decisions.
@@ -1063,7 +1121,7 @@ module ogma_txs_model #(
       end
       for (int v = 0; v < NODES_PORT; v++)
         eligible[v] = eligible[v] && key_class(v) == best_class;
-      best = first_ahead(kfinish, eligible, NODES_PORT, 22);
+      best = root_ahead(kfinish, eligible);
       // the candidates of the compare are the eligible VPs of the winner's class
       for (int v = 0; v < NODES_PORT; v++)
         mark_candidate[v] = best >= 0 && key_class(v) == best_class && vready(v) && !vstale[v] && !vpend[v];
@@ -1527,12 +1585,9 @@ module ogma_txs_model #(
     if (granted && granted_kind == OP_ACTIVATE)
       active[granted_queue] = 1'b1;
 
-    // KEY LEFT IN CLASS NONE
-    // Judged on the key as written at the coming edge, after every refresh of the cycle and with a pick of this
-    // cycle counted. Pending charges can empty the key while the VP holds tokens and no bucket is short.
+    // KEYS TO JUDGE NEXT CYCLE
     for (int v = 0; v < NODES_PORT; v++)
-      if (key_refreshed[v] && key_class(v) == 0 && (n_cmant(key_field[v]) != 0 || n_emant(key_field[v]) != 0))
-        flags_set[160 + v] = 1'b1;
+      key_check[v] = key_refreshed[v] && (n_cmant(key_field[v]) != 0 || n_emant(key_field[v]) != 0);
 
     // FLAGS SET AT THE COMING EDGE
     flags |= flags_set;
