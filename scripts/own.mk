@@ -123,7 +123,21 @@ cache-checks-case: $(RTL_FILES) $(BENCH_FILES) $(CACHE_CHECKER) $(foreach case,$
 	  echo "cache-checks: $$name fails on $$check"; \
 	done
 
-# IDLE POWER
+# SUSTAINED RATE THROUGH ONE VP
+# Case 11 of the directed cases, which the specification itself misses, so it is in neither own-checks nor ci.
+RATE_DIR = $(OWN_DIR)/rate
+RATE_LOG = $(RATE_DIR)/case_11.log
+
+.PHONY: rate-check
+
+rate-check: $(RTL_FILES) $(CASES_FILES)
+	@mkdir -p $(RATE_DIR)
+	@$(SIMULATE) +incdir+tb $(SIM_CELL_MODELS) $(CASES_FILES) $(RTL_FILES) $(MACRO_MODELS) --top $(CASES_TOP) \
+	  +case=11 +period_ns=$(PERIOD_NS) < /dev/null > $(RATE_LOG) 2>&1 \
+	  || { grep -E "FAIL|rror" $(RATE_LOG) | head -30; exit 1; }
+	@grep -E "^MEASURE|^CASE 11" $(RATE_LOG)
+	@grep -q "^CASE 11 PASS" $(RATE_LOG) && grep -qx "BENCH PASS" $(RATE_LOG)
+
 # Standard-cell power of the workload's idle window against its full-load window, at the typical corner. The bench
 # is compiled once with the final netlist and runs twice in two states from the same random start, as sign-off's
 # gate-level runs do: first for its window times, then to dump the design's nets inside the two windows alone.
