@@ -10,8 +10,8 @@ set CORE_UTILIZATION 52                     ;# percent, judged on the routed des
 set cell_area_growth 1.25                   ;# scan, clock tree, repair and hold: 1.25 measured on the routed design
 set die_aspect_ratio 1.5                    ;# width over height
 set CORE_MARGIN 1.08                        ;# four rows, twenty sites
-set CORE_ROWS 778                           ;# outline frozen with the setup restructure: die 318.33 x 212.22 um
-set CORE_SITES 5855
+set CORE_ROWS 800                           ;# outline frozen with the refill and sweep fixes: die 327.24 x 218.16 um
+set CORE_SITES 6020
 set PLACE_SITE asap7sc7p5t
 
 # MACROS
