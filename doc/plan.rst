@@ -551,11 +551,12 @@ is active. The flag of the node's group is set at the edge after:
 * a service write stage that leaves a short bucket in any member of the group it wrote;
 * a mark of an active node and a return (see `Stale and pending nodes`_), and a queue-group step that leaves an
   active queue stale because it is cached;
-* a VP key refresh (see `VP key refresh`_) in cycle ``C`` that leaves the key's class none while a bucket of the VP
-  has a rate mantissa that is not 0, judged as for a short bucket. This flag is set one cycle later, at edge
-  ``C + 2``, from the key as the refresh wrote it. With picks pending the key subtracts their charges, so its class
-  can be none while the VP still holds tokens and no bucket is short. A cached VP is refilled only by its VP step,
-  and without this flag it would wait for its round-robin step while the root cannot pick it.
+* a VP key refresh (see `VP key refresh`_) in cycle ``C``, with ``CTRL.ENABLE`` at 1 in ``C``, that leaves the key's
+  class none while a bucket of the VP has a rate mantissa that is not 0, judged as for a short bucket. This flag is
+  set one cycle later, at edge ``C + 2``, from the key as the refresh wrote it. With picks pending the key subtracts
+  their charges, so its class can be none while the VP still holds tokens and no bucket is short. A cached VP is
+  refilled only by its VP step, and without this flag it would wait for its round-robin step while the root cannot
+  pick it.
 
 The flag of a group is cleared when a sweep step on it is granted, unless it is set in the same cycle.
 

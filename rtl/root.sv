@@ -288,8 +288,9 @@ module root (
   end
 
   // KEY FLAGS
-  // A refresh that leaves a key of class none while the VP has a rate flags the VP, from the key as written, one
-  // cycle after the refresh. The key subtracts the charges of picks whose VP stage has not run, so a cached VP that
+  // A refresh that leaves a key of class none while the VP has a rate and the root may pick flags the VP, from the
+  // key as written, one cycle after the refresh. Keys refreshed from rate words not yet written are unknown in
+  // four-state simulation, and the enable keeps them out of the flags while software programs the rates. The key subtracts the charges of picks whose VP stage has not run, so a cached VP that
   // still holds tokens can fall to class none with no bucket short, and only a VP step refills it.
   logic [31:0] key_refreshed;
   logic [31:0] key_none;
@@ -299,9 +300,10 @@ module root (
     if (rst)
       key_refreshed <= '0;
     else
-      key_refreshed <= ({32{key_refresh && |key_rate_on}} & (32'd1 << key_vp))
-                       | ({32{key2_refresh && !(key_refresh && key_vp == key2_vp) && |key2_rate_on}}
-                          & (32'd1 << key2_vp));
+      key_refreshed <= {32{ctrl_enable}}
+                       & (({32{key_refresh && |key_rate_on}} & (32'd1 << key_vp))
+                          | ({32{key2_refresh && !(key_refresh && key_vp == key2_vp) && |key2_rate_on}}
+                             & (32'd1 << key2_vp)));
   end
 
   always_comb begin
