@@ -845,3 +845,91 @@
         "windows of 1,000 cycles from cycle 4,000 with the VP at 50 B a cycle: fewest %0d, mean %0.1f grants (750 in each)",
         worst, real'(total) / 8.0));
   endtask
+
+  // CASE 12: VP KEYS WITHOUT A TOTAL ORDER AT THE ROOT
+  // The root's version of case 10. Queues 0, 128 and 256 are the only queues of VPs 0, 4 and 8, one in each of
+  // three root groups, and the VPs have an inverse weight of 1,023. NOMINAL is 64 and every frame is 16,400 bytes,
+  // so a pick adds kinc = 255 to the key and its correction 65,280 more, 65,535 (one step) in all. The rounds of
+  // piled picks are those of case 10: VP 8 takes 4 steps, VP 0 takes 16, and VP 4 takes 10 and then 32. Marks
+  // only test VPs that are not candidates, and no pick of a round meets another VP a quarter of the range behind
+  // its key, so none is stale, and VPs 0, 4 and 8 end at 1,048,560, 2,752,470 and 262,140. VP 0 precedes VP 4,
+  // VP 4 precedes VP 8 and VP 8 precedes VP 0. With the rates on again all three are committed candidates, each
+  // leads its group, no leader wins against both others, and the root must pick the lowest-numbered candidate,
+  // VP 0, so the first grant is queue 0.
+  // A VP bucket of 258,048 bytes takes 32 such frames down to its limit of -262,144, which the rate of 127.5 B a
+  // cycle refills in about 2,100 cycles, so the last wait is 6,000 cycles.
+  function automatic bit key_precedes(int a, int b);
+    return ((a - b) & 32'h20_0000) != 0;
+  endfunction
+
+  task automatic run_root_fallback();
+    int found [3];
+    int expected [3];
+    int committed;
+    int queues [3];
+    int ports [3];
+    logic [31:0] keys [3];
+    bit ordered;
+    bit passed;
+    int first_grant;
+    queues = '{0, 128, 256};
+    ports = '{0, 4, 8};
+    expected = '{16 * 65535, 42 * 65535, 4 * 65535};
+    foreach (queues[i]) begin
+      set_queue(queues[i], 127.96875, 4096, 256);
+      set_tenant(tenant_of(queues[i]), 127.5, 63, 127.5, 63, 256);
+      set_port(ports[i], 127.5, 63, 127.5, 63, 1023);
+    end
+    program_rates();
+    foreach (queues[i])
+      write_reg(16'h4000 + 16'(8 * queues[i]), {queue_word0[queues[i]][31:12], 12'd0});
+    start_clean(64);
+    u_port.returning = 1'b0;
+    foreach (queues[i]) begin
+      u_queues.set_length(queues[i], 16400, 16400);
+      u_queues.keep_full(queues[i]);
+    end
+    cycles(500);
+    pile_picks(256, 4);
+    pile_picks(0, 16);
+    pile_picks(128, 10);
+    pile_picks(128, 32);
+    foreach (ports[i])
+      read_port_state(ports[i], committed, found[i]);
+
+    // rates on, then the keys as the root sees them
+    foreach (queues[i])
+      write_reg(16'h4000 + 16'(8 * queues[i]), queue_word0[queues[i]]);
+    cycles(6000);
+    foreach (ports[i])
+      read_reg(16'h0280 + 16'(4 * ports[i]), keys[i]);
+    $display("MEASURE VP finish times of VPs 0, 4, 8: %0d %0d %0d, keys %h %h %h", found[0], found[1], found[2],
+             keys[0], keys[1], keys[2]);
+
+    // A member that wins against both others would be picked by every rule.
+    ordered = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      bit wins;
+      wins = 1'b1;
+      for (int k = 0; k < 3; k++)
+        if (k != i)
+          wins &= k < i ? key_precedes(int'(keys[i][21:0]), int'(keys[k][21:0]))
+                        : !key_precedes(int'(keys[k][21:0]), int'(keys[i][21:0]));
+      ordered |= wins;
+    end
+
+    first_grant = -1;
+    u_port.give(1);
+    for (int wait_cycles = 0; wait_cycles < 100 && first_grant < 0; wait_cycles++) begin
+      @(negedge clk);
+      if (gnt_valid === 1'b1)
+        first_grant = int'(gnt_queue);
+    end
+    passed = first_grant == 0 && !ordered;
+    foreach (found[i])
+      passed &= found[i] == expected[i] && keys[i][24:22] == 3'b110 && int'(keys[i][21:0]) == expected[i];
+    report_case(passed, $sformatf(
+        "finish times of VPs 0, 4, 8 %0d %0d %0d (%0d %0d %0d), keys %h %h %h (ready, committed), %s, first grant queue %0d (0)",
+        found[0], found[1], found[2], expected[0], expected[1], expected[2], keys[0], keys[1], keys[2],
+        ordered ? "ordered" : "no key wins against both others", first_grant));
+  endtask

@@ -227,6 +227,7 @@ module cases_tb;
       9:       run_nominal_correction();
       10:      run_cyclic_order();
       11:      run_port_margin();
+      12:      run_root_fallback();
       default: fail($sformatf("no case numbered %0d", case_number));
     endcase
     finish_run();
