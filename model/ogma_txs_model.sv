@@ -265,7 +265,7 @@ module ogma_txs_model #(
   int kfinish [NODES_PORT];
   int kinc [NODES_PORT];
   logic [45:0] key_field [NODES_PORT];  // rate word of the last key refresh in a cycle
-  logic [NODES_PORT-1:0] key_check = '0;  // VPs whose key a refresh with a rate wrote at the last edge
+  logic [NODES_PORT-1:0] key_check = '0;  // VPs refreshed with a rate and ENABLE set before the last edge
   logic [GROUPS-1:0] flags = '0;
   logic [GROUPS-1:0] flags_set = '0;
   longint pick_cycle [4];
@@ -1586,8 +1586,11 @@ module ogma_txs_model #(
       active[granted_queue] = 1'b1;
 
     // KEYS TO JUDGE NEXT CYCLE
+    // A refresh counts only while ENABLE is set, so keys refreshed from rate words not yet written never
+    // raise a flag before software starts the block.
     for (int v = 0; v < NODES_PORT; v++)
-      key_check[v] = key_refreshed[v] && (n_cmant(key_field[v]) != 0 || n_emant(key_field[v]) != 0);
+      key_check[v] = ctrl_enable && key_refreshed[v] &&
+                     (n_cmant(key_field[v]) != 0 || n_emant(key_field[v]) != 0);
 
     // FLAGS SET AT THE COMING EDGE
     flags |= flags_set;
