@@ -131,19 +131,6 @@ module vp_pass (
       return sum[18:0];
   endfunction
 
-  // saturate19(refill19(...) - amount), with the two sums side by side: the clamp commutes with the charge
-  function automatic logic [18:0] refill_charge19(input logic [18:0] tokens, input logic [19:0] increment,
-                                                  input logic [5:0] depth, input logic [15:0] amount);
-    logic signed [20:0] sum;
-    logic signed [20:0] charged;
-    sum = 21'(signed'(tokens)) + $signed({1'b0, increment});
-    charged = 21'(signed'(tokens)) + $signed({1'b0, increment}) - $signed({5'd0, amount});
-    if (sum > $signed({3'd0, depth, 12'd0}))
-      return {1'b0, depth, 12'd0} - 19'(amount);
-    else
-      return saturate19(charged);
-  endfunction
-
   function automatic logic [45:0] word_b(input logic [29:0] stamp_finish);
     return {16'd0, stamp_finish};
   endfunction
@@ -387,18 +374,28 @@ module vp_pass (
   logic        t4_cached;
   logic [77:0] t4_entry;
 
+  // The entry with the refill of a VP step on it is formed here too, so that a compare stage in the step's write
+  // stage charges it without the refill's sum in its path.
+  logic [77:0]      t4_entry_next;
+  logic [1:0][18:0] t4_refilled;
+
+  always_comb begin
+    if (success && t4_vp == t3_vp)
+      t4_entry_next = written;
+    else if (step_update && record_vp == t3_vp)
+      t4_entry_next = step_entry;
+    else
+      t4_entry_next = (corr_valid && corr_vp == t3_vp) ? corrected : data[t3_vp];
+  end
+
   always_ff @(posedge t4_clk) begin
-    if (success && t4_vp == t3_vp) begin
+    if (success && t4_vp == t3_vp)
       t4_cached <= 1'b1;
-      t4_entry <= written;
-    end
-    else begin
+    else
       t4_cached <= valid[t3_vp] && !(draining[t3_vp] && drain[t3_vp] == 3'd1);
-      if (step_update && record_vp == t3_vp)
-        t4_entry <= step_entry;
-      else
-        t4_entry <= (corr_valid && corr_vp == t3_vp) ? corrected : data[t3_vp];
-    end
+    t4_entry <= t4_entry_next;
+    t4_refilled[0] <= refill19(t4_entry_next[18:0], record_refill[0], record_depth[0]);
+    t4_refilled[1] <= refill19(t4_entry_next[37:19], record_refill[1], record_depth[1]);
     t4_vp <= t3_vp;
     t4_snapshot <= snapshot;
     t4_increment <= increment;
@@ -501,11 +498,9 @@ module vp_pass (
       charged[75:60] = step_entry[75:60];
     end
     if (class_committed)
-      charged[18:0] = same_step ? refill_charge19(state[18:0], record_refill[0], record_depth[0], nominal)
-                                : saturate19(21'(signed'(state[18:0])) - 21'(nominal));
+      charged[18:0] = saturate19(21'(signed'(same_step ? t4_refilled[0] : state[18:0])) - 21'(nominal));
     else
-      charged[37:19] = same_step ? refill_charge19(state[37:19], record_refill[1], record_depth[1], nominal)
-                                 : saturate19(21'(signed'(state[37:19])) - 21'(nominal));
+      charged[37:19] = saturate19(21'(signed'(same_step ? t4_refilled[1] : state[37:19])) - 21'(nominal));
     charged[59:38] = state[59:38] + 22'(t4_increment);
     charged[77:76] = t4_snapshot[77:76];
   end
