@@ -9,9 +9,10 @@ it (or the reason for none) and the run or check that covers it. Where the speci
 plan's, the row says so.
 
 Runs are named by their testbench plusargs (``+test=NAME``) and described in ``tb/README.rst``. All twelve runs and
-the six directed cases of ``tb/cases_tb.sv`` pass on the RTL frozen at ``29869c9``, with 99.8% of lines and 98.9%
-of branches covered by the main bench alone, and 30 of 30 and 18 of 20 mutants caught (bench of ``8d7658e``). Every
-run of the main bench compares the grants and register reads with the reference model. Open items are listed in
+directed cases 1 to 10 and 12 of ``tb/cases_tb.sv`` pass on the RTL frozen at ``b981b2e``, with 99.8% of lines and
+99.0% of branches covered by the main bench alone, and 29 of 30 and 18 of 20 mutants caught (CI's run of
+``b981b2e``). Case 11 misses its grant rate. Every run of the main
+bench compares the grants and register reads with the reference model. Open items are listed in
 ``signoff/pending``. The project's own checks on the netlist and the hand-off views are in ``tests/README.rst``.
 
 Plan findings

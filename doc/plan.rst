@@ -1132,8 +1132,8 @@ side are not gated. The macros' clocks are not gated; their enables are low when
 Floorplan and clocking
 ======================
 
-* The die is 318.33 x 212.22 um (3:2, 67,556 um2), a whole number of 0.054 um sites and 0.27 um rows. The core is
-  inset 1.08 um on every side, 316.17 x 210.06 um (66,415 um2, 778 rows of 5,855 sites). These figures come from
+* The die is 327.24 x 218.16 um (3:2, 71,391 um2), a whole number of 0.054 um sites and 0.27 um rows. The core is
+  inset 1.08 um on every side, 325.08 x 216.00 um (70,217 um2, 800 rows of 6,020 sites). These figures come from
   the floorplan of the RTL at its freeze (see `RTL freeze`_) and are frozen in the flow's settings.
 * Queue cluster, west of centre: the eight queue state macros in a north row and a south row of four, as facing
   pairs (MY, 8 um channel, R0); the five queue rate macros in a column along the west edge, MY; the queue pass
@@ -1169,7 +1169,9 @@ buffers, clock tree and repair), plus taps and macros, at 52% utilization:
 * the plan's estimate of ``A_syn = 8,000 um2`` gave ``(9,600 + 5,006) / 0.52 = 28,090 um2``, a 206 x 137 um die;
 * the synthesized design has ``A_syn = 20,022 um2`` of standard cells (143,743 cells, 21,150 flip-flops), so the
   core is sized for it. The trial layouts grew the cells 1.25 times from synthesis to routing, not 1.2, so the
-  factor is 1.25: ``(20,022 x 1.25 + 5,006 + 168) / 0.52 = 58,080 um2``, 295.92 x 196.56 um on the site grid.
+  factor is 1.25: ``(20,022 x 1.25 + 5,006 + 168) / 0.52 = 58,080 um2``, 295.92 x 196.56 um on the site grid;
+* the RTL of the present freeze synthesizes to ``A_syn = 24,835 um2``, which gives ``(24,835 x 1.25 + 5,006 + 198) /
+  0.52 = 69,707 um2`` planned, 800 rows of 6,020 sites at 3:2.
   The outline is frozen from this pass.
 
 =======================================  ============================================================
@@ -1184,8 +1186,8 @@ register port                            4.5 ns of 10 ns on ``reg_clk``
 credit to grant                          12 or 13 cycles, 14 allowed
 grant rate                               750 per 1,000 cycles; full rate for feedback up to 29 cycles
 picks in flight at 16-cycle feedback     about 22 of 32
-cells                                    about 50,000 placed, about 12,000 flip-flops (estimate); 174,925
-                                         synthesized with 23,438 flip-flops (measured, RTL ``29869c9``)
+cells                                    about 50,000 placed, about 12,000 flip-flops (estimate); 183,381
+                                         synthesized with 24,148 flip-flops (measured, RTL ``b981b2e``)
 macros                                   24, 5,006 um2
 =======================================  ============================================================
 
@@ -1206,6 +1208,11 @@ slow as the worst. The RTL was restructured for timing with its behaviour at the
 (``runs/setup_restructure.rst``), and the root's return flag was rewritten for the four-state simulator. That grew
 the routed design to 52.5% of the old core, over the target, so the die was sized again.
 
-The RTL is now frozen at commit ``29869c9``, with the 318.33 x 212.22 um die (67,556 um2) above, which the flow's
-settings hold. The routed design of that RTL (run of ``30d5533``) fills 51.5% of the core. From here on an RTL change
-needs a reason from a sign-off report, a review or a failing test.
+The RTL was frozen at commit ``29869c9``, in a die of 318.33 x 212.22 um (67,556 um2). Four faults of it were
+then seen at the ports with legal input: cached VPs and queues were never refilled, activations could hold the sweep
+off, a correction just after a ``NOMINAL`` write mixed two values, and the queue-level reference could be 0. Their
+mends grew the synthesized netlist from 174,925 to 183,381 cells and the routed design to 54.4% of the old core.
+
+The RTL is now frozen at commit ``b981b2e``, with the 327.24 x 218.16 um die (71,391 um2) above, which the flow's
+settings hold. Its routed design fills 51.5% of the core. From here on an RTL change needs a reason from a sign-off
+report, a review or a failing test.

@@ -28,6 +28,10 @@ third freeze       29869c9  GDS                   +8.1             0         +11
 third freeze, die  30d5533  GDS                   +7.6             0         +13.0            322, free      0    34,177      213,292
 rebuilt again      3c92bdd  GDS                   +7.6             0         +13.0            ..             ..   34,177      ..
 rebuilt, third     677a498  GDS, sign-off timing  +7.6             0         +13.0            ..             ..   34,177      ..
+mended RTL         aa062c3  GDS                   -65.5            -143.7    +3.7             ..             ..   ..          ..
+two-level root     0861e7d  GDS                   +2.2             0         +12.7            ..             ..   ..          ..
+mended, die        4ffe0c2  GDS                   -31.2            -30.3     +6.2             ..             ..   ..          ..
+fourth freeze      b981b2e  GDS, sign-off (part)  +1.4             0         +12.2            ..             0    36,168      230,182
 =================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
 
 Area is the design area with macros, by the flow's report; cells are the placed or routed standard cells without
@@ -48,7 +52,8 @@ on another new machine, with the same figures again, and sign-off's timing check
 Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst``, ``closing_the_routed_design.rst``,
 ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``, ``full_signoff_second_freeze.rst``,
 ``setup_restructure.rst``, ``full_signoff_third_freeze.rst``, ``full_signoff_third_freeze_rerun.rst``,
-``timing_session_cost.rst``, ``signoff_timing_rebuilt.rst``.
+``timing_session_cost.rst``, ``signoff_timing_rebuilt.rst``, ``refill_and_sweep_fixes.rst``. The last four rows
+are the RTL that mends the refill, sweep, ``NOMINAL`` and compare faults (``refill_and_sweep_fixes.rst``).
 
 Sign-off checks on the layout of the second freeze, first round
 ================================================================
