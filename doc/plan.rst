@@ -556,7 +556,13 @@ is active. The flag of the node's group is set at the edge after:
   set one cycle later, at edge ``C + 2``, from the key as the refresh wrote it. With picks pending the key subtracts
   their charges, so its class can be none while the VP still holds tokens and no bucket is short. A cached VP is
   refilled only by its VP step, and without this flag it would wait for its round-robin step while the root cannot
-  pick it.
+  pick it;
+* a VP key refresh by a VP compare stage or a correction in cycle ``C``, under the same conditions, that leaves both
+  ``snapc`` and ``snape`` below ``32 * nom64`` (``nom64`` as the root charges it), also set at edge ``C + 2``. The
+  VP step is then requested while the key still covers 32 picks, 42 cycles at three picks in four, and lands before
+  the root finds the VP in class none, unless many other groups are flagged. Where a failed VP pass and a VP step
+  refresh the key of one VP in one cycle, the step's refresh is the one judged. A VP step's own refresh is not judged
+  by this rule, because a VP whose depth lies below the mark would otherwise be stepped without end.
 
 The flag of a group is cleared when a sweep step on it is granted, unless it is set in the same cycle.
 

@@ -266,6 +266,7 @@ module ogma_txs_model #(
   int kinc [NODES_PORT];
   logic [45:0] key_field [NODES_PORT];  // rate word of the last key refresh in a cycle
   logic [NODES_PORT-1:0] key_check = '0;  // VPs refreshed with a rate and ENABLE set before the last edge
+  logic [NODES_PORT-1:0] key_check_low = '0;  // the same, by a compare stage or a correction
   logic [GROUPS-1:0] flags = '0;
   logic [GROUPS-1:0] flags_set = '0;
   longint pick_cycle [4];
@@ -691,6 +692,7 @@ module ogma_txs_model #(
     vpend = '0;
     mark_pick = 1'b0;
     key_check = '0;
+    key_check_low = '0;
     vtime_valid = 1'b0;
     q_draining.delete();
     t_draining.delete();
@@ -1022,6 +1024,7 @@ module ogma_txs_model #(
     int     granted_queue;
     bit     granted;
     bit     key_refreshed [NODES_PORT];
+    bit     key_traffic [NODES_PORT];   // the last refresh of the cycle came from a compare stage or a correction
     logic [31:0] head;
     int     dropped_credit;
 
@@ -1051,8 +1054,10 @@ module ogma_txs_model #(
     granted_group = 0;
     granted_queue = 0;
     dropped_credit = 0;
-    for (int v = 0; v < NODES_PORT; v++)
+    for (int v = 0; v < NODES_PORT; v++) begin
       key_refreshed[v] = 1'b0;
+      key_traffic[v] = 1'b0;
+    end
     flags_set = '0;
     qstale_set = '0;
     qstale_clear = '0;
@@ -1070,9 +1075,14 @@ module ogma_txs_model #(
     // A refresh of the cycle before is judged on the key registers as it wrote them, a pick of that cycle
     // counted, so the flag is set one edge after the key. Pending charges can empty the key while the VP holds
     // tokens and no bucket is short.
-    for (int v = 0; v < NODES_PORT; v++)
+    // A busy VP below 32 nominal charges in both buckets is flagged as well, so that its step lands before the
+    // key runs out.
+    for (int v = 0; v < NODES_PORT; v++) begin
       if (key_check[v] && key_class(v) == 0)
         flags_set[160 + v] = 1'b1;
+      if (key_check_low[v] && snapc[v] < 32 * nominal_units64() && snape[v] < 32 * nominal_units64())
+        flags_set[160 + v] = 1'b1;
+    end
 
     // REGISTER PORT, CORE SIDE
     // A counter cleared in the perform cycle counts that cycle's event, so the access runs ahead
@@ -1463,7 +1473,7 @@ module ogma_txs_model #(
     // SERVICE WRITE STAGE (W = S + 5)
     for (int o = 0; o < 2; o++)
       if (o_live[o] && o_slot[o] + 5 == now && o_kind[o] != OP_REGISTER)
-        service_write(o, now, key_refreshed);
+        service_write(o, now, key_refreshed, key_traffic);
 
     // TENANT AND VP COMPARE STAGE (R + 4)
     begin
@@ -1478,7 +1488,7 @@ module ogma_txs_model #(
             p_tc[i][s] = p_tc_read[i][s];
             p_te[i][s] = p_te_read[i][s];
           end
-        tenant_compare(i, now, early_fail, key_refreshed);
+        tenant_compare(i, now, early_fail, key_refreshed, key_traffic);
       end
     end
 
@@ -1513,7 +1523,7 @@ module ogma_txs_model #(
       if (tracing())
         $display("TRACE %0d correction queue %0d tenant %0d level %0d credit %0d dtv %0d dtt %0d", now, corr_queue,
                  corr_tenant, corr_qlevel, corr_credit, corr_dtv, corr_dtt);
-      apply_correction(now, key_refreshed);
+      apply_correction(now, key_refreshed, key_traffic);
       pick_back = 1'b1;
       credit_back = corr_credit;
     end
@@ -1591,6 +1601,8 @@ module ogma_txs_model #(
     for (int v = 0; v < NODES_PORT; v++)
       key_check[v] = ctrl_enable && key_refreshed[v] &&
                      (n_cmant(key_field[v]) != 0 || n_emant(key_field[v]) != 0);
+    for (int v = 0; v < NODES_PORT; v++)
+      key_check_low[v] = key_check[v] && key_traffic[v];
 
     // FLAGS SET AT THE COMING EDGE
     flags |= flags_set;
@@ -1728,7 +1740,8 @@ module ogma_txs_model #(
   endfunction
 
   // SERVICE WRITE STAGE
-  function automatic void service_write(int o, longint now, ref bit key_refreshed [NODES_PORT]);
+  function automatic void service_write(int o, longint now, ref bit key_refreshed [NODES_PORT],
+                                        ref bit key_traffic [NODES_PORT]);
     int g;
     longint stamp_cycle;
     g = o_group[o];
@@ -2082,6 +2095,7 @@ module ogma_txs_model #(
           $display("TRACE %0d VP step %0d cached %0d tokens %0d %0d", now, g, vc_valid[g], c, e);
         refresh_key(g, c, e, f, 1'b1, queue_increase(nominal, n_weight(field)), field, now);
         key_refreshed[g] = 1'b1;
+        key_traffic[g] = 1'b0;
         if (port_short(g, c, e))
           flags_set[160 + g] = 1'b1;
       end
@@ -2090,7 +2104,8 @@ module ogma_txs_model #(
   endfunction
 
   // TENANT AND VP COMPARE STAGE
-  function automatic void tenant_compare(int i, longint now, ref bit early_fail, ref bit key_refreshed [NODES_PORT]);
+  function automatic void tenant_compare(int i, longint now, ref bit early_fail, ref bit key_refreshed [NODES_PORT],
+                                         ref bit key_traffic [NODES_PORT]);
     int v;
     int vc;
     int ve;
@@ -2236,6 +2251,8 @@ module ogma_txs_model #(
       else
         tpos[t] = tc[s] > 0 || te[s] > 0;
     end
+    // a failed pass on the VP of a VP step leaves the key to the step
+    key_traffic[v] = !(key_refreshed[v] && !p_ok[i]);
     if (vc_valid[v])
       refresh_key(v, vc_c[v], vc_e[v], vc_finish[v], 1'b1, incv, vfield, now);
     else if (!key_refreshed[v])
@@ -2313,7 +2330,8 @@ module ogma_txs_model #(
   endfunction
 
   // CORRECTION
-  function automatic void apply_correction(longint now, ref bit key_refreshed [NODES_PORT]);
+  function automatic void apply_correction(longint now, ref bit key_refreshed [NODES_PORT],
+                                          ref bit key_traffic [NODES_PORT]);
     int q;
     int t;
     int v;
@@ -2374,6 +2392,7 @@ module ogma_txs_model #(
     vc_refs[v]--;
     refresh_key(v, vc_c[v], vc_e[v], vc_finish[v], 1'b0, 0, vrate[v], now);
     key_refreshed[v] = 1'b1;
+    key_traffic[v] = 1'b1;
     if (corr_vclass ? (vc_c[v] <= 0 && n_cmant(vrate[v]) != 0) : (vc_e[v] <= 0 && n_emant(vrate[v]) != 0))
       flags_set[160 + v] = 1'b1;
     if (vc_refs[v] == 0) begin

@@ -290,28 +290,48 @@ module root (
   // KEY FLAGS
   // A refresh that leaves a key of class none while the VP has a rate and the root may pick flags the VP, from the
   // key as written, one cycle after the refresh. Keys refreshed from rate words not yet written are unknown in
-  // four-state simulation, and the enable keeps them out of the flags while software programs the rates. The key subtracts the charges of picks whose VP stage has not run, so a cached VP that
-  // still holds tokens can fall to class none with no bucket short, and only a VP step refills it.
+  // four-state simulation, and the enable keeps them out of the flags while software programs the rates. The key
+  // subtracts the charges of picks whose VP stage has not run, so a cached VP that still holds tokens can fall to
+  // class none with no bucket short, and only a VP step refills it.
+  // A compare stage or a correction that leaves both buckets below 32 nominal charges flags the VP too, so
+  // that the step refills a busy VP before its key runs out and the root loses a pick slot. A VP step's own refresh
+  // is left out of this rule, because a VP whose depth is below the mark would otherwise be stepped without end.
   logic [31:0] key_refreshed;
+  logic [31:0] key_traffic;
   logic [31:0] key_none;
+  logic [31:0] key_low;
   logic [31:0] key_flags;
+  logic [31:0] refresh_one;
+  logic [31:0] refresh_two;
+
+  assign refresh_one = {32{ctrl_enable && key_refresh && |key_rate_on}} & (32'd1 << key_vp);
+  assign refresh_two = {32{ctrl_enable && key2_refresh && !(key_refresh && key_vp == key2_vp) && |key2_rate_on}}
+                       & (32'd1 << key2_vp);
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       key_refreshed <= '0;
-    else
-      key_refreshed <= {32{ctrl_enable}}
-                       & (({32{key_refresh && |key_rate_on}} & (32'd1 << key_vp))
-                          | ({32{key2_refresh && !(key_refresh && key_vp == key2_vp) && |key2_rate_on}}
-                             & (32'd1 << key2_vp)));
+      key_traffic <= '0;
+    end
+    else begin
+      key_refreshed <= refresh_one | refresh_two;
+      key_traffic <= refresh_one | (refresh_two & {32{!key2_inc_load}});
+    end
   end
+
+  // value below 32 * amount, from the upper bits alone
+  function automatic logic below_mark(input logic [12:0] value, input logic [10:0] amount);
+    return value[12] || (|amount[10:7]) || value[11:5] < amount[6:0];
+  endfunction
 
   always_comb begin
-    for (int v = 0; v < 32; v++)
+    for (int v = 0; v < 32; v++) begin
       key_none[v] = (snapc[v][12] || snapc[v] == '0) && (snape[v][12] || snape[v] == '0);
+      key_low[v] = below_mark(snapc[v], nominal64) && below_mark(snape[v], nominal64);
+    end
   end
 
-  assign key_flags = key_refreshed & key_none;
+  assign key_flags = (key_refreshed & key_none) | (key_traffic & key_low);
 
   // The return flag masks the decoded VP, so that an unknown VP from the unreset stage 9 group adds no unknown
   // flags in four-state simulation while no return is signalled.

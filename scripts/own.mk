@@ -124,7 +124,7 @@ cache-checks-case: $(RTL_FILES) $(BENCH_FILES) $(CACHE_CHECKER) $(foreach case,$
 	done
 
 # SUSTAINED RATE THROUGH ONE VP
-# Case 11 of the directed cases, which the specification itself misses, so it is in neither own-checks nor ci.
+# Case 11 of the directed cases on its own, in the simulator. Sign-off's bench check runs it with the other cases.
 RATE_DIR = $(OWN_DIR)/rate
 RATE_LOG = $(RATE_DIR)/case_11.log
 
