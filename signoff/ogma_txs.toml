@@ -35,7 +35,7 @@ files = ["tb/ogma_tb_pkg.sv", "tb/port_model.sv", "tb/queue_manager.sv", "tb/fet
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+case=1", "+case=2", "+case=3", "+case=4", "+case=5", "+case=6", "+case=7", "+case=8", "+case=9",
-            "+case=10", "+case=12"]
+            "+case=10", "+case=12", "+case=13"]
 
 # MODES
 [[mode]]

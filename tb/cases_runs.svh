@@ -933,3 +933,98 @@
         found[0], found[1], found[2], expected[0], expected[1], expected[2], keys[0], keys[1], keys[2],
         ordered ? "ordered" : "no key wins against both others", first_grant));
   endtask
+
+  // CASE 13: THE ROOT'S FALLBACK PAST THE LEADER OF GROUP 0
+  // Case 12 with VP 3 beside VP 0 in root group 0. Queues 0, 96, 128 and 256 are the only queues of VPs 0, 3, 4 and
+  // 8, and VPs 1 and 2 have none, so VPs 0 and 3 are the only candidates of group 0. The rounds of case 12 are kept,
+  // and VP 3 takes 15 steps in a round of its own after VP 8's, so that VP 3 ends at 983,025, one step before VP 0.
+  // VP 3 then precedes VP 0 and leads group 0, and the leaders VP 3, VP 4 and VP 8 precede each other in a cycle.
+  // No leader wins, so the root must pick the lowest-numbered candidate, VP 0, and not VP 3, which leads group 0.
+  // A third candidate in group 0 would sit between VPs 0 and 3 and hide VP 3 from that choice, so the cycle runs
+  // through three groups. No pick of a round meets another VP a quarter of the range behind its key, so none is
+  // stale.
+  // Queue 0's rate is switched off before the first credit. Its 4,096 bytes take that pick, and the correction of the
+  // 16,400-byte frame leaves it at -12,304 with nothing to refill it, so VP 0 is no longer ready. The second credit
+  // finds VPs 3, 4 and 8 in the same cycle, so the root must pick VP 3 and grant queue 96. VP 0, now at 1,114,095,
+  // does not trail VP 3's 983,025 and is not marked. Both picks follow from the keys alone, whatever sweep steps run
+  // in between.
+  task automatic first_grant_within(int limit, output int queue);
+    queue = -1;
+    u_port.give(1);
+    for (int wait_cycles = 0; wait_cycles < limit && queue < 0; wait_cycles++) begin
+      @(negedge clk);
+      if (gnt_valid === 1'b1)
+        queue = int'(gnt_queue);
+    end
+  endtask
+
+  task automatic run_root_fallback_leader();
+    int found [4];
+    int expected [4];
+    int committed;
+    int queues [4];
+    int ports [4];
+    logic [31:0] keys [4];
+    logic [31:0] out_key;
+    bit leads;
+    bit cycled;
+    bit passed;
+    int grants [2];
+    queues = '{0, 96, 128, 256};
+    ports = '{0, 3, 4, 8};
+    expected = '{16 * 65535, 15 * 65535, 42 * 65535, 4 * 65535};
+    foreach (queues[i]) begin
+      set_queue(queues[i], 127.96875, 4096, 256);
+      set_tenant(tenant_of(queues[i]), 127.5, 63, 127.5, 63, 256);
+      set_port(ports[i], 127.5, 63, 127.5, 63, 1023);
+    end
+    program_rates();
+    foreach (queues[i])
+      write_reg(16'h4000 + 16'(8 * queues[i]), {queue_word0[queues[i]][31:12], 12'd0});
+    start_clean(64);
+    u_port.returning = 1'b0;
+    foreach (queues[i]) begin
+      u_queues.set_length(queues[i], 16400, 16400);
+      u_queues.keep_full(queues[i]);
+    end
+    cycles(500);
+    pile_picks(256, 4);
+    pile_picks(96, 15);
+    pile_picks(0, 16);
+    pile_picks(128, 10);
+    pile_picks(128, 32);
+    foreach (ports[i])
+      read_port_state(ports[i], committed, found[i]);
+
+    // rates on, then the keys as the root sees them
+    foreach (queues[i])
+      write_reg(16'h4000 + 16'(8 * queues[i]), queue_word0[queues[i]]);
+    cycles(6000);
+    foreach (ports[i])
+      read_reg(16'h0280 + 16'(4 * ports[i]), keys[i]);
+    $display("MEASURE VP finish times of VPs 0, 3, 4, 8: %0d %0d %0d %0d, keys %h %h %h %h", found[0], found[1],
+             found[2], found[3], keys[0], keys[1], keys[2], keys[3]);
+
+    // VP 3 leads group 0, and each of the three leaders is preceded by another
+    leads = key_precedes(int'(keys[1][21:0]), int'(keys[0][21:0]));
+    cycled = key_precedes(int'(keys[1][21:0]), int'(keys[2][21:0]))
+             && key_precedes(int'(keys[2][21:0]), int'(keys[3][21:0]))
+             && key_precedes(int'(keys[3][21:0]), int'(keys[1][21:0]));
+
+    write_reg(16'h4000, {queue_word0[0][31:12], 12'd0});
+    first_grant_within(100, grants[0]);
+    cycles(2000);
+    read_reg(16'h0280, out_key);
+    $display("MEASURE VP 0 key %h after its pick", out_key);
+    first_grant_within(100, grants[1]);
+
+    passed = grants[0] == 0 && grants[1] == 96 && leads && cycled;
+    passed &= out_key[24:22] == 3'b010 && int'(out_key[21:0]) == 17 * 65535;
+    foreach (found[i])
+      passed &= found[i] == expected[i] && keys[i][24:22] == 3'b110 && int'(keys[i][21:0]) == expected[i];
+    report_case(passed, $sformatf(
+        "finish times of VPs 0, 3, 4, 8 %0d %0d %0d %0d (%0d %0d %0d %0d), keys %h %h %h %h (ready, committed), VP 3 %sleads group 0, the leaders 3, 4, 8 %sform a cycle, VP 0 key %h after its pick (%h), grants queue %0d then %0d (0 then 96)",
+        found[0], found[1], found[2], found[3], expected[0], expected[1], expected[2], expected[3],
+        keys[0], keys[1], keys[2], keys[3], suffix(!leads, "does not "), suffix(!cycled, "do not "), out_key,
+        {7'd0, 3'b010, 22'(17 * 65535)}, grants[0], grants[1]));
+  endtask
