@@ -363,3 +363,17 @@ constraint-check-case: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SD
 	  echo "constraint-check: an exception that matches no path passed"; exit 1; fi
 	@grep -E '^constraint_check: FAIL exception .* matches 0 path groups: set_false_path' $(CONSTRAINT_DIR)/case.log
 	@echo "constraint-check: an exception that matches no path fails"
+
+# RATE SWITCHED OFF WITH PICKS IN FLIGHT
+# Case 14 of the directed cases, which the RTL misses, so it is in neither own-checks nor ci.
+RATE_OFF_LOG = $(RATE_DIR)/case_14.log
+
+.PHONY: rate-off-check
+
+rate-off-check: $(RTL_FILES) $(CASES_FILES)
+	@mkdir -p $(RATE_DIR)
+	@$(SIMULATE) +incdir+tb $(SIM_CELL_MODELS) $(CASES_FILES) $(RTL_FILES) $(MACRO_MODELS) --top $(CASES_TOP) \
+	  +case=14 +period_ns=$(PERIOD_NS) < /dev/null > $(RATE_OFF_LOG) 2>&1 \
+	  || { grep -E "FAIL|rror" $(RATE_OFF_LOG) | head -30; exit 1; }
+	@grep -E "^MEASURE|^CASE 14" $(RATE_OFF_LOG)
+	@grep -q "^CASE 14 PASS" $(RATE_OFF_LOG) && grep -qx "BENCH PASS" $(RATE_OFF_LOG)

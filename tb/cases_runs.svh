@@ -933,3 +933,68 @@
         found[0], found[1], found[2], expected[0], expected[1], expected[2], keys[0], keys[1], keys[2],
         ordered ? "ordered" : "no key wins against both others", first_grant));
   endtask
+
+  // CASE 14: A QUEUE RATE SWITCHED OFF WITH PICKS IN FLIGHT
+  // Queue 768 is alone in VP 24 and carries 16,400-byte frames at NOMINAL 64, so the corrections of four picks in
+  // flight leave its bucket far below 0. A rate mantissa of 0 turns the bucket off and is never counted as short, so
+  // when the rate word is written with mantissa 0 while the picks wait for feedback, their corrections flag nothing,
+  // and no sweep step writes group 96 before its round-robin step. Queues 769 and 770 are never picked, so only such
+  // a step moves their refill stamps. In a control with the rate left on, the same corrections do flag the group and
+  // the stamps move within a few service slots.
+  // SWEEP_INTERVAL is raised to 42 once the walk has passed group 96 and stands near group 8. Its steps then come
+  // 168 cycles apart, and it is back at group 96 only about 15,000 cycles later, long after both windows.
+  task automatic rate_off_stamps(output int stamps [2]);
+    logic [31:0] high;
+    for (int i = 0; i < 2; i++) begin
+      read_reg(16'h8004 + 16'(8 * (769 + i)), high);
+      stamps[i] = int'(high[31:16]);
+    end
+  endtask
+
+  task automatic rate_off_corrections(bit rate_on, output int first [2], output int last [2]);
+    logic [31:0] status;
+    u_fetch.stalled = 1'b1;
+    u_port.give(4);
+    cycles(48);
+    read_reg(STATUS, status);
+    if (status[13:8] != 4)
+      fail($sformatf("%0d picks in flight on queue 768, expected 4", status[13:8]));
+    if (!rate_on)
+      write_reg(16'h4000 + 16'(8 * 768), {queue_word0[768][31:12], 12'd0});
+    rate_off_stamps(first);
+    u_fetch.stalled = 1'b0;
+    cycles(200);
+    rate_off_stamps(last);
+  endtask
+
+  task automatic run_rate_off();
+    int control_first [2];
+    int control_last [2];
+    int first [2];
+    int last [2];
+    bit control_moved;
+    bit moved;
+    set_queue(768, 127.96875, 4096, 256);
+    set_tenant(96, 127.5, 63, 127.5, 63, 256);
+    set_port(24, 127.5, 63, 127.5, 63, 256);
+    program_rates();
+    start_clean(64);
+    u_port.returning = 1'b0;
+    u_queues.set_length(768, 16400, 16400);
+    u_queues.keep_full(768);
+    cycles(3000);
+    write_reg(SWEEP_INTERVAL, 32'd42);
+
+    rate_off_corrections(1'b1, control_first, control_last);
+    cycles(2000);
+    rate_off_corrections(1'b0, first, last);
+    $display("MEASURE stamps of queues 769 and 770: rate on %0d %0d to %0d %0d, rate off %0d %0d to %0d %0d",
+             control_first[0], control_first[1], control_last[0], control_last[1], first[0], first[1],
+             last[0], last[1]);
+
+    control_moved = control_first[0] != control_last[0] || control_first[1] != control_last[1];
+    moved = first[0] != last[0] || first[1] != last[1];
+    report_case(control_moved && !moved, $sformatf(
+        "stamps of queues 769 and 770 %s with the rate on (moved), %s with the rate off (kept)",
+        control_moved ? "moved" : "kept", moved ? "moved" : "kept"));
+  endtask

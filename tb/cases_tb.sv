@@ -228,6 +228,7 @@ module cases_tb;
       10:      run_cyclic_order();
       11:      run_port_margin();
       12:      run_root_fallback();
+      14:      run_rate_off();
       default: fail($sformatf("no case numbered %0d", case_number));
     endcase
     finish_run();
