@@ -229,6 +229,7 @@ module cases_tb;
       11:      run_port_margin();
       12:      run_root_fallback();
       13:      run_root_fallback_leader();
+      14:      run_rate_off();
       default: fail($sformatf("no case numbered %0d", case_number));
     endcase
     finish_run();
