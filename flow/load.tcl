@@ -69,6 +69,9 @@ proc open_stage {stage} {
   puts -nonewline $sdc_messages
   set_layout_rc
   set_cell_bars
+  if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+  }
 }
 
 # The timer takes extracted wires through SPEF, read for each corner. Port

@@ -35,8 +35,5 @@ SIM_COMPILE_LIBRARY = -v $(1)
 SIM_RANDOM_START = +verilator+rand+reset+2 +verilator+seed+$(1)
 
 # LAYOUT
-# Repair and placement run at high effort: at normal effort the repair stopped 34 to 72 ps short on netlists that
-# differ from a closed one by a few hundred cells.
-LAYOUT_EFFORT = high
-LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1) effort $(LAYOUT_EFFORT)
-LAYOUT_EXE = env PNR_EFFORT=$(LAYOUT_EFFORT) /usr/local/bin/laypnr
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+LAYOUT_EXE = /usr/local/bin/laypnr
