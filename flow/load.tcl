@@ -69,9 +69,6 @@ proc open_stage {stage} {
   puts -nonewline $sdc_messages
   set_layout_rc
   set_cell_bars
-  if {[info exists ::env(LAYOUT_SETTINGS)]} {
-    source $::env(LAYOUT_SETTINGS)
-  }
 }
 
 # The timer takes extracted wires through SPEF, read for each corner. Port
