@@ -1219,6 +1219,8 @@ then seen at the ports with legal input: cached VPs and queues were never refill
 off, a correction just after a ``NOMINAL`` write mixed two values, and the queue-level reference could be 0. Their
 mends grew the synthesized netlist from 174,925 to 183,381 cells and the routed design to 54.4% of the old core.
 
-The RTL is now frozen at commit ``b981b2e``, with the 327.24 x 218.16 um die (71,391 um2) above, which the flow's
-settings hold. Its routed design fills 51.5% of the core. From here on an RTL change needs a reason from a sign-off
-report, a review or a failing test.
+The RTL was then frozen at commit ``b981b2e``, with the 327.24 x 218.16 um die (71,391 um2) above, which the flow's
+settings hold. Its routed design fills 51.5% of the core. Directed case 11 then showed that a busy VP lost a pick
+slot each time its key ran out, and commit ``1463e93`` adds the low-mark flag of `Refill-pending flags`_. That RTL
+has no layout that meets setup yet, so it is not frozen. An RTL change needs a reason from a sign-off report, a
+review or a failing test.
