@@ -9,10 +9,11 @@ it (or the reason for none) and the run or check that covers it. Where the speci
 plan's, the row says so.
 
 Runs are named by their testbench plusargs (``+test=NAME``) and described in ``tb/README.rst``. All twelve runs and
-directed cases 1 to 13 of ``tb/cases_tb.sv`` pass on the RTL of ``1463e93``, with 99.8% of lines and 99.0% of
-branches covered, and 30 of 30 and 18 of 20 mutants caught (CI's dry run of ``f321ffc``, same RTL and bench). Case 14
-fails on this RTL and is listed. Every run of the main bench compares the grants and register reads with the reference model. Open items are listed in
-``signoff/pending``. The project's own checks on the netlist and the hand-off views are in ``tests/README.rst``.
+directed cases 1 to 13 of ``tb/cases_tb.sv`` pass on the RTL of ``1463e93``, with 99.8% of lines and 99.0% of branches
+covered, and 30 of 30 and 18 of 20 mutants caught (CI's dry run of ``b595d78``, same RTL and bench). Case 14 fails on
+this RTL and is listed. Every run of the main bench compares the grants and register reads with the reference model.
+Open items are listed in ``signoff/pending``. The project's own checks on the netlist and the hand-off views are in
+``tests/README.rst``.
 
 Plan findings
 =============

@@ -34,8 +34,8 @@ mended, die        4ffe0c2  GDS                   -31.2            -30.3     +6.
 fourth freeze      b981b2e  GDS, sign-off (part)  +1.4             0         +12.2            ..             0    36,168      230,182
 twelve-bit mark    722581a  GDS                   -39.7            -61.0     +1.1             ..             ..   ..          ..
 low-mark flag      1463e93  GDS                   -34.1            -42.2     +10.0            ..             ..   36,130      229,299
-area price 3       f321ffc  GDS                   -26.7            -14.4     +9.6             ..             ..   36,260      ..
-high effort        8c86e5d  GDS                   -24.1            -10.7     +2.7             ..             ..   36,116      ..
+area price 3       33f943f  GDS                   -26.7            -14.4     +9.6             ..             ..   36,260      ..
+high effort        a48a6da  GDS                   -24.1            -10.7     +2.7             ..             ..   36,116      ..
 =================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
 
 Area is the design area with macros, by the flow's report; cells are the placed or routed standard cells without
@@ -61,9 +61,9 @@ Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst`
 are the RTL that mends the refill, sweep, ``NOMINAL`` and compare faults (``refill_and_sweep_fixes.rst``).
 The rows after ``fourth freeze`` add the VP low-mark flag that mends directed case 11 (``vp_low_mark_flag.rst``).
 ``twelve-bit mark`` compared all key bits, ``low-mark flag`` is the current RTL at the flow's default settings, which
-``a551b27`` builds. ``area price 3`` and ``high effort`` are the same RTL with the layout tool's area priced at 3 per
-1% of period and the ends within reach closed, at normal and at high effort; the second was built from ``7350f89``
-with the settings that ``8c86e5d`` commits. Both took SLVT over 25% (26.2% and 25.9%) and were not kept.
+``6e210ec`` builds. ``area price 3`` and ``high effort`` are the same RTL with the layout tool's area priced at 3 per
+1% of period and the ends within reach closed, at normal and at high effort; the second was built from ``08dc47d``
+with the settings that ``a48a6da`` commits. Both took SLVT over 25% (26.2% and 25.9%) and were not kept.
 
 Sign-off checks on the layout of the second freeze, first round
 ================================================================

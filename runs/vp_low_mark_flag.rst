@@ -51,7 +51,7 @@ main bench, N = 4 and 8                12 of 12 runs pass against the model
 case 14                                fails on the RTL, passes on the model, as on ``b981b2e``
 =====================================  ===========================================================================
 
-CI's dry run on a clean clone of ``f321ffc`` (this RTL, with cases 11 and 13 among sign-off's directed cases) printed
+CI's dry run on a clean clone of ``b595d78`` (this RTL, with cases 11 and 13 among sign-off's directed cases) printed
 "ci: 8 passed, 0 failed". Its sign-off function run passed lock, design, bench (16 of 16), coverage and mutants.
 
 Layouts
@@ -89,7 +89,7 @@ The tree skew is the tree builder's own figure after the clock tree. ``..`` mark
 - High effort alone left the placement exactly as at normal effort. Setting it through an environment variable
   (``84b0add``) changed nothing, because only the tool's stock flow reads that variable.
 
-The flow is back at its default settings (``a551b27``), as for ``b981b2e``. The layout that ``make all`` builds for
+The flow is back at its default settings (``6e210ec``), as for ``b981b2e``. The layout that ``make all`` builds for
 the current RTL is the ``1463e93, default`` row.
 
 What was not done
