@@ -57,7 +57,7 @@ Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst`
 ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``, ``full_signoff_second_freeze.rst``,
 ``setup_restructure.rst``, ``full_signoff_third_freeze.rst``, ``full_signoff_third_freeze_rerun.rst``,
 ``timing_session_cost.rst``, ``signoff_timing_rebuilt.rst``, ``refill_and_sweep_fixes.rst``,
-``vp_low_mark_flag.rst``. The four rows before ``twelve-bit mark``
+``vp_low_mark_flag.rst``, ``audit_retry.rst``. The four rows before ``twelve-bit mark``
 are the RTL that mends the refill, sweep, ``NOMINAL`` and compare faults (``refill_and_sweep_fixes.rst``).
 The rows after ``fourth freeze`` add the VP low-mark flag that mends directed case 11 (``vp_low_mark_flag.rst``).
 ``twelve-bit mark`` compared all key bits, ``low-mark flag`` is the current RTL at the flow's default settings, which
