@@ -219,9 +219,10 @@ Address  Name                     Access  Reset        Contents
 clears a counter in the cycle that an event counts, the counter becomes 1. When a write clears ``DEPTH_STATUS`` in the
 cycle that a violation is recorded, the violation is kept.
 
-``NOMINAL`` should change only while ``CTRL.ENABLE`` is 0 and ``STATUS`` shows no pick in flight; the charges of picks
-in flight are otherwise corrected against the new value. ``CTRL.ENABLE`` at 0 stops new picks, and passes already
-started finish.
+``NOMINAL`` should change only while ``CTRL.ENABLE`` is 0 and ``STATUS`` shows no pick in flight. Otherwise a pass
+under way may charge each level, and the root its key, with the old or the new value, and the correction of a pick in
+flight uses the value in force in the cycle that prepares it. ``CTRL.ENABLE`` at 0 stops new picks, and passes
+already started finish.
 
 Summaries (read only)
 ---------------------

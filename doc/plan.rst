@@ -392,7 +392,9 @@ tenant     ``u32(len) = floor((len + 16) / 32)``  ``min((len * iwt) >> 8, 16383)
 VP         ``len`` (units of 1 byte)              ``min((len * iwv) >> 8, 65535)``
 =========  =====================================  ==========================================
 
-The pick charges ``len = NOMINAL``. Token counts saturate at their lower limit. Finish times wrap modulo ``2^F``.
+The pick charges ``len = NOMINAL``. A pass under way when ``NOMINAL`` is written may charge each level, and the root
+its key, with the old or the new value. Its correction uses the value in force in the cycle that prepares it. Token
+counts saturate at their lower limit. Finish times wrap modulo ``2^F``.
 ``iwq``, ``iwt`` and ``iwv`` are the inverse weights of the rate words; an inverse weight of 256 is a weight of 1.
 
 Refill
