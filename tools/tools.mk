@@ -36,4 +36,6 @@ SIM_RANDOM_START = +verilator+rand+reset+2 +verilator+seed+$(1)
 
 # LAYOUT
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
-LAYOUT_EXE = /usr/local/bin/laypnr
+LAYOUT_SETTINGS = tools/layout.tcl
+LAYOUT_EXE = env LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) /usr/local/bin/laypnr
+LAYOUT_TOOL_FILES = $(LAYOUT_SETTINGS)
