@@ -11,10 +11,37 @@ set_wire_rc -clock -layer M5
 unset_dont_use $clock_buffers
 
 # CLOCK GATES
-# Each gate is the last level of the tree and drives its flops directly. A
-# gate with more flops than a leaf takes is copied, and each copy takes the
-# flops of one patch: columns by x, then runs by y within a column.
+# Each gate is the last level of the tree and drives its flops directly. Its
+# flops are split into patches by halving the longer side of their box until
+# each patch holds at most a leaf's load within a short span, and every patch
+# but the first gets a copy of the gate. A gate's flops can lie far apart, and
+# a patch that spans the die makes the gate's own delay and slew, which the
+# tree builder can only guess at, the largest part of the skew.
+set clock_gate_max_span 30.0                ;# um, half perimeter of a patch
+set clock_gate_min_load 4                   ;# a patch wider than the span is split no further
 set gate_master [$db findMaster $clock_gate_master]
+set span_dbu [expr {int($clock_gate_max_span * [$block getDbUnitsPerMicron])}]
+
+proc split_patch {loads} {
+  global clock_gate_max_load clock_gate_min_load span_dbu
+  set count [llength $loads]
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$count <= $clock_gate_max_load && ($width + $height <= $span_dbu || $count < 2 * $clock_gate_min_load)} {
+    return [list $loads]
+  }
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set groups [expr {int(ceil(double($count) / $clock_gate_max_load))}]
+  if {$groups > 1} {
+    set cut [expr {int(round(double($count) * int(ceil($groups / 2.0)) / $groups))}]
+  } else {
+    set cut [expr {$count / 2}]
+  }
+  return [concat [split_patch [lrange $loads 0 [expr {$cut - 1}]]] [split_patch [lrange $loads $cut end]]]
+}
+
 set gated_nets {}
 set copies 0
 foreach cell [get_cells -filter "ref_name =~ $clock_gate_pattern"] {
@@ -31,22 +58,12 @@ foreach cell [get_cells -filter "ref_name =~ $clock_gate_pattern"] {
       lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
     }
   }
-  set count [llength $loads]
-  if {$count <= $clock_gate_max_load} {
+  if {[llength $loads] == 0} {
     continue
   }
-  set groups [expr {int(ceil(double($count) / $clock_gate_max_load))}]
-  set columns [expr {int(ceil(sqrt($groups)))}]
-  set loads [lsort -integer -index 1 $loads]
-  set patches {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set members [lrange $loads [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
-    set members [lsort -integer -index 2 $members]
-    set runs [expr {int(ceil(double([llength $members]) / $clock_gate_max_load))}]
-    for {set run 0} {$run < $runs} {incr run} {
-      set size [llength $members]
-      lappend patches [lrange $members [expr {$run * $size / $runs}] [expr {($run + 1) * $size / $runs - 1}]]
-    }
+  set patches [split_patch $loads]
+  if {[llength $patches] == 1} {
+    continue
   }
   # The first patch stays on the gate itself, which moves to it
   set gates_of_patches [list $gate]
@@ -104,13 +121,8 @@ puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 
 # CLOCK TREE
 set_cts_config -skip_nets [lmap net $gated_nets {$net getName}]
-# Without a bound the tree builder and the later repairs spend skew on timing,
-# which took the routed tree past the limit. The bound covers the tree's own
-# skew and its reserve for routing, and leaves room for the macro pins.
-set tree_skew_bound 50
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size -balance_levels \
-  -max_skew $tree_skew_bound
+  -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size -balance_levels {*}[clock_tree_limits]
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each macro gets a buffer of its own beside its clock pins. The buffer is

@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 
 LAYOUT_ENV = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) SDC_FILE=$(SDC_FILE) \
 	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_MODE=layout
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(LAYOUT_TOOL_FILES)
 
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)

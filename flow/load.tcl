@@ -69,6 +69,8 @@ proc open_stage {stage} {
   puts -nonewline $sdc_messages
   set_layout_rc
   set_cell_bars
+  # The layout tool's own settings and commands, from the file that the make include names
+  source $::env(LAYOUT_SETTINGS)
 }
 
 # The timer takes extracted wires through SPEF, read for each corner. Port
