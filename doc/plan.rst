@@ -1160,10 +1160,12 @@ Floorplan and clocking
 * Pins: activation on the west edge; credits, grant and feedback in the upper half of the east edge (north edge after
   the ECO); register port on the south edge east of centre; ``clk`` and ``rst_n`` at the south centre; scan on the
   south edge.
-* Clock: ``clk`` enters at the south centre. The tree uses LVT or SLVT buffers with an M5 wire model; each clock gate
-  is the last level with a bounded load; gated, free and macro branches are balanced to equal depth. The 24 macro
-  clock pins are taken off the tree before it is built and hung on the register tree after it. Insertion delay is at
-  most 350 ps and skew at most 80 ps, macro pins included.
+* Clock: ``clk`` enters at the south centre. The tree uses LVT or SLVT buffers with an M5 wire model. Each clock gate
+  is the last level and drives at most 16 flops within 30 um of half perimeter, copies of the gate taking the rest.
+  Gated, free and macro branches are balanced to equal depth. The 24 macro clock pins are taken off the tree before
+  it is built and hung on the register tree after it. On the routed design a free flop whose outgoing paths miss
+  setup, while its input keeps setup slack and its output hold slack, is clocked a level earlier if that stays
+  within 70 ps of the latest sink. Insertion delay is at most 350 ps and skew at most 80 ps, macro pins included.
 * ``reg_clk`` drives only the register side of the port and its scan chain.
 
 Sizes and margins
@@ -1178,9 +1180,9 @@ buffers, clock tree and repair), plus taps and macros, at 52% utilization:
 * the synthesized design has ``A_syn = 20,022 um2`` of standard cells (143,743 cells, 21,150 flip-flops), so the
   core is sized for it. The trial layouts grew the cells 1.25 times from synthesis to routing, not 1.2, so the
   factor is 1.25: ``(20,022 x 1.25 + 5,006 + 168) / 0.52 = 58,080 um2``, 295.92 x 196.56 um on the site grid;
-* the RTL of the present freeze synthesizes to ``A_syn = 24,835 um2``, which gives ``(24,835 x 1.25 + 5,006 + 198) /
-  0.52 = 69,707 um2`` planned, 800 rows of 6,020 sites at 3:2.
-  The outline is frozen from this pass.
+* the die was last sized from ``A_syn = 24,835 um2``, which gives ``(24,835 x 1.25 + 5,006 + 198) / 0.52 = 69,707
+  um2`` planned, 800 rows of 6,020 sites at 3:2. The outline is frozen from this pass. The frozen RTL synthesizes to
+  24,855 um2 of standard cells (29,861 um2 with the macros).
 
 =======================================  ============================================================
 Item                                     Figure
@@ -1194,8 +1196,8 @@ register port                            4.5 ns of 10 ns on ``reg_clk``
 credit to grant                          12 or 13 cycles, 14 allowed
 grant rate                               750 per 1,000 cycles; full rate for feedback up to 29 cycles
 picks in flight at 16-cycle feedback     about 22 of 32
-cells                                    about 50,000 placed, about 12,000 flip-flops (estimate); 183,381
-                                         synthesized with 24,148 flip-flops (measured, RTL ``b981b2e``)
+cells                                    about 50,000 placed, about 12,000 flip-flops (estimate); 185,313
+                                         synthesized with 24,180 flip-flops (measured, RTL ``1463e93``)
 macros                                   24, 5,006 um2
 =======================================  ============================================================
 
@@ -1205,24 +1207,7 @@ revision, which is not started (see the integration notes, Pins and the ECO revi
 RTL freeze
 ==========
 
-The RTL was first frozen at commit ``225797f``, in a die of 298.08 x 198.72 um (59,236 um2). A second review of the
-plan then found three faults that the RTL had to fix (R25, R26 and R30 in ``design_review.rst``). Their fixes grew
-the synthesized netlist from 143,743 to 167,028 cells, which would have filled the old core to about 57%, so the
-floorplan sized the die again from the new netlist.
-
-The RTL was frozen again at commit ``3eb29b8``, in a die of 315.09 x 210.06 um (66,188 um2). Its routed design
-missed setup at the slow corner by 90.7 ps, because synthesis judged the clock out of reach and left every path as
-slow as the worst. The RTL was restructured for timing with its behaviour at the ports unchanged
-(``runs/setup_restructure.rst``), and the root's return flag was rewritten for the four-state simulator. That grew
-the routed design to 52.5% of the old core, over the target, so the die was sized again.
-
-The RTL was frozen at commit ``29869c9``, in a die of 318.33 x 212.22 um (67,556 um2). Four faults of it were
-then seen at the ports with legal input: cached VPs and queues were never refilled, activations could hold the sweep
-off, a correction just after a ``NOMINAL`` write mixed two values, and the queue-level reference could be 0. Their
-mends grew the synthesized netlist from 174,925 to 183,381 cells and the routed design to 54.4% of the old core.
-
-The RTL was then frozen at commit ``b981b2e``, with the 327.24 x 218.16 um die (71,391 um2) above, which the flow's
-settings hold. Its routed design fills 51.5% of the core. Directed case 11 then showed that a busy VP lost a pick
-slot each time its key ran out, and commit ``1463e93`` adds the low-mark flag of `Refill-pending flags`_. That RTL
-has no layout that meets setup yet, so it is not frozen. An RTL change needs a reason from a sign-off report, a
-review or a failing test.
+The RTL is frozen at commit ``1463e93``, because it mends every fault seen at its ports but the rate-off case of
+``signoff/pending`` and its layout meets timing. The freeze sets the die at 327.24 x 218.16 um (71,391 um2),
+which the flow's settings hold, and the routed design fills 52.2% of its core. An RTL change needs a reason from a
+sign-off report, a review or a failing test.

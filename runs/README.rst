@@ -36,6 +36,10 @@ twelve-bit mark    722581a  GDS                   -39.7            -61.0     +1.
 low-mark flag      1463e93  GDS                   -34.1            -42.2     +10.0            ..             ..   36,130      229,299
 area price 3       33f943f  GDS                   -26.7            -14.4     +9.6             ..             ..   36,260      ..
 high effort        a48a6da  GDS                   -24.1            -10.7     +2.7             ..             ..   36,116      ..
+gate patches       trial    GDS                   -25.5            -14.2     +3.3             ..             0    ..          226,659
+patches, price 3   trial    GDS                   -17.4            -2.77     +7.6             187, free      0    36,652      230,757
+and high effort    trial    GDS                   -23.0            -4.46     +4.2             1, free        0    36,064      226,693
+early launch       5229392  GDS, sign-off (part)  +2.95            0         +10.0            187, free      0    36,659      230,824
 =================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
 
 Area is the design area with macros, by the flow's report; cells are the placed or routed standard cells without
@@ -57,13 +61,17 @@ Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst`
 ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``, ``full_signoff_second_freeze.rst``,
 ``setup_restructure.rst``, ``full_signoff_third_freeze.rst``, ``full_signoff_third_freeze_rerun.rst``,
 ``timing_session_cost.rst``, ``signoff_timing_rebuilt.rst``, ``refill_and_sweep_fixes.rst``,
-``vp_low_mark_flag.rst``, ``audit_retry.rst``. The four rows before ``twelve-bit mark``
+``vp_low_mark_flag.rst``, ``audit_retry.rst``, ``clock_gate_patches.rst``. The four rows before ``twelve-bit mark``
 are the RTL that mends the refill, sweep, ``NOMINAL`` and compare faults (``refill_and_sweep_fixes.rst``).
 The rows after ``fourth freeze`` add the VP low-mark flag that mends directed case 11 (``vp_low_mark_flag.rst``).
 ``twelve-bit mark`` compared all key bits, ``low-mark flag`` is the current RTL at the flow's default settings, which
 ``6e210ec`` builds. ``area price 3`` and ``high effort`` are the same RTL with the layout tool's area priced at 3 per
 1% of period and the ends within reach closed, at normal and at high effort; the second was built from ``08dc47d``
-with the settings that ``a48a6da`` commits. Both took SLVT over 25% (26.2% and 25.9%) and were not kept.
+with the settings that ``a48a6da`` commits. Both took SLVT over 25% (26.2% and 25.9%) and were not kept. The last
+four rows close setup on this RTL (``clock_gate_patches.rst``): the clock gate patches bounded in span, then the
+area priced at 3 per 1% of period at normal and at high effort, and the flops launched a level earlier with SLVT held
+at 24.5% by threshold swaps. The ``trial`` rows were built from uncommitted states of the flow whose changes
+``5229392`` commits; the high-effort row ran at six threads.
 
 Sign-off checks on the layout of the second freeze, first round
 ================================================================
