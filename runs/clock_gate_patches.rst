@@ -117,7 +117,11 @@ is 2.13% (14.9 mV) on the worse rail.
 CI's dry run of ``5229392`` on a clean clone (``.ci/run`` with an empty HOME) printed "ci: 8 passed, 0 failed" in
 about 43 minutes. Our own checks on this layout (``make -k -j 2`` of the targets) gave: scan shift through all 8
 chains of 24,180 flops, pass; reset to known outputs, pass; hand-off views, 188 ports agree, pass; idle power 33.1%
-(15.79 of 47.75 mW at TT), fail, as listed. Each bad case failed as it must.
+(15.79 of 47.75 mW at TT), fail, as listed. ``make -k -j 3 constraint-check constraint-check-case
+clock-reference-check`` then gave: constraints of both modes, pass (``check_setup`` clean but for the two reset
+inputs and their synchronizers' first stages, which ``set_max_delay`` bounds, every path exception matching a path,
+and the port registers of ``clk`` within 16.5 ps of the mean latency of 259.8 ps); clock reference, pass in both
+modes. Each bad case failed as it must.
 
 What failed or went unchecked
 =============================
