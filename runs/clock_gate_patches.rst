@@ -74,7 +74,8 @@ the share before the swaps in brackets. The tree skew is the tree builder's own 
 - With the area price, 451 of the 563 ends that still failed started at ``u_vp_pass.record_vp[4]``, which had
   667 ps of setup slack at its input and 65 ps of hold slack at its output.
 - High effort gave a better placement but a worse routed design, and took longer. The tree builder's own useful
-  skew (``-useful_skew 30 -max_skew 65``) found nothing to gain within 20 ps and left the design as it was.
+  skew of 30 ps, with its skew bound raised to 65 ps, found nothing to gain within 20 ps and left the design as it
+  was (``tools/README.rst``).
 - The early launch moved 4 flops at a hold floor of 50 ps and none before the second repair. At 30 ps it moved 18,
   then 6 more without the span and 5 with it. Without the span, ``record_vp[4]`` moved twice, and the clock report
   failed: 93.9 ps of skew against 80. With the span it moved once.
