@@ -543,9 +543,13 @@ Refill-pending flags
 --------------------
 
 There are 192 flags: one per queue group (0 to 127), one per tenant group (128 + ``v``) and one per VP (160 + ``v``).
-A bucket is *short* when its tokens are at most 0 and its rate mantissa is not 0, the mantissa of the rate word that
-the pass or operation read, since a rate write can land between its read and its write. A queue counts only while it
-is active. The flag of the node's group is set at the edge after:
+A bucket is *short* when its tokens are at most 0 and its rate mantissa is not 0. A pass or service operation judges
+by the mantissa of the rate word that it read, since a rate write can land between its read and its write. A
+correction and its retire write-back read no rate word. They judge by the rate word in force in the cycle that
+applies the correction, where a write counts from its write cycle, the cycle after its second service slot. For this
+the block keeps the rate-on bits of every bucket (1,024 queue, 256 tenant and 64 VP bits) in flip-flops that follow
+the rate memories' writes. A queue counts only while it is active. The flag of the node's group is set at the edge
+after:
 
 * a compare-stage charge that leaves the winner's used bucket short;
 * a correction that leaves a bucket short;
@@ -563,7 +567,9 @@ is active. The flag of the node's group is set at the edge after:
   ``snapc`` and ``snape`` below ``32 * nom64`` (``nom64`` as the root charges it), also set at edge ``C + 2``. The
   VP step is then requested while the key still covers 32 picks, 42 cycles at three picks in four, and lands before
   the root finds the VP in class none, unless many other groups are flagged. Where a failed VP pass and a VP step
-  refresh the key of one VP in one cycle, the step's refresh is the one judged. A VP step's own refresh is not judged
+  refresh the key of one VP in one cycle, the step's refresh is the one judged. Where a VP compare stage and a
+  correction of the same VP refresh its key in one cycle, the key is judged by the rate word in force, as for the
+  correction. A VP step's own refresh is not judged
   by this rule, because a VP whose depth lies below the mark would otherwise be stepped without end.
 
 The flag of a group is cleared when a sweep step on it is granted, unless it is set in the same cycle.
@@ -887,17 +893,17 @@ samples ``rst_n`` like any input, so the core enters reset at the third ``clk`` 
 words, credits and grants that transfer at the two edges before are lost with the reset. ``rst_n`` must be low for at
 least four ``clk`` cycles. While the core is in reset:
 
-* every core flip-flop takes its reset value: credits, picks in flight, in-flight FIFO, refund FIFO, caches, active
-  and ready bits, keys, flags, pointers, counters, ``CTRL``, ``NOMINAL``, ``SWEEP_INTERVAL``, error counters and
-  ``DEPTH_STATUS``;
+* every core flip-flop but the rate-on bits takes its reset value: credits, picks in flight, in-flight FIFO, refund
+  FIFO, caches, active and ready bits, keys, flags, pointers, counters, ``CTRL``, ``NOMINAL``, ``SWEEP_INTERVAL``,
+  error counters and ``DEPTH_STATUS``;
 * ``act_ready`` and ``gnt_valid`` are low, and credits and feedback at the pins are dropped;
 * a register request waiting in the crossing is not acknowledged.
 
 After reset, cycles 0 to 127 are the initialization walk. In cycle ``k`` the walk writes zero to address ``k`` of
 every queue state memory and, for ``k < 32``, of every tenant and VP state memory. No pass, service operation or
 intake pop happens before cycle 128, and ``act_ready`` rises in cycle 128 at the earliest. Credits and feedback are
-taken during the walk. The rate memories keep their contents across a core reset and are undefined after power-up,
-so software writes every rate word before it sets ``CTRL.ENABLE``.
+taken during the walk. The rate memories and the rate-on bits beside them keep their contents across a core reset
+and are undefined after power-up, so software writes every rate word before it sets ``CTRL.ENABLE``.
 
 A core reset drops the grants awaiting feedback. Feedback for them that arrives after the reset matches nothing and is
 counted.

@@ -605,6 +605,11 @@ module ogma_txs_model #(
     return (ctokens <= 0 && n_cmant(vrate[port]) != 0) || (etokens <= 0 && n_emant(vrate[port]) != 0);
   endfunction
 
+  // judged by the rate word that an operation read
+  function automatic bit node_short_read(logic [45:0] field, int ctokens, int etokens);
+    return (ctokens <= 0 && n_cmant(field) != 0) || (etokens <= 0 && n_emant(field) != 0);
+  endfunction
+
   // CACHE REFERENCES
   function automatic void queue_take(int queue);
     if (qc_valid[queue]) begin
@@ -1903,7 +1908,7 @@ module ogma_txs_model #(
           end
           t = qc_valid[q] ? qc_tokens[q] : tokens[j];
           qready[q] = active[q] && t > 0;
-          if (queue_short(q, t))
+          if (active[q] && t <= 0 && q_mantissa(o_qrate[o][j]) != 0)
             short_left = 1'b1;
         end
         if (short_left)
@@ -1916,7 +1921,7 @@ module ogma_txs_model #(
         bit recovers;
         int elapsed;
 
-        // hold-back, judged on the buckets as they stand in W
+        // hold-back, judged on the buckets as they stand in W and the rates read in S + 1
         any_short = 1'b0;
         recovers = 1'b0;
         for (int s = 0; s < 4; s++) begin
@@ -1926,12 +1931,12 @@ module ogma_txs_model #(
           t = g * 4 + s;
           c = tc_valid[t] ? tc_c[t] : o_tc[o][s];
           e = tc_valid[t] ? tc_e[t] : o_te[o][s];
-          if (c <= 0 && n_cmant(trate[g][s]) != 0) begin
+          if (c <= 0 && n_cmant(o_trate[o][s]) != 0) begin
             any_short = 1'b1;
             if (clamp(longint'(c) + o_tinc_c[o][s], -(1 << 30), n_cbs(o_trate[o][s]) * 64) > 0)
               recovers = 1'b1;
           end
-          if (e <= 0 && n_emant(trate[g][s]) != 0) begin
+          if (e <= 0 && n_emant(o_trate[o][s]) != 0) begin
             any_short = 1'b1;
             if (clamp(longint'(e) + o_tinc_e[o][s], -(1 << 30), n_ebs(o_trate[o][s]) * 64) > 0)
               recovers = 1'b1;
@@ -2013,7 +2018,7 @@ module ogma_txs_model #(
             tmem_e[g][s] = clamp(longint'(o_te[o][s]) + o_tinc_e[o][s], -(1 << 30), depth_e);
             tmem_finish[g][s] = o_tf[o][s];
             tpos[t] = tmem_c[g][s] > 0 || tmem_e[g][s] > 0;
-            if (tenant_short(t, tmem_c[g][s], tmem_e[g][s]))
+            if (node_short_read(o_trate[o][s], tmem_c[g][s], tmem_e[g][s]))
               short_left = 1'b1;
           end else begin
             tc_c[t] = clamp(longint'(tc_c[t]) + o_tinc_c[o][s], -(1 << 30), depth_c);
@@ -2024,7 +2029,7 @@ module ogma_txs_model #(
               tmem_finish[g][s] = tc_finish[t];
             end
             tpos[t] = tc_c[t] > 0 || tc_e[t] > 0;
-            if (tenant_short(t, tc_c[t], tc_e[t]))
+            if (node_short_read(o_trate[o][s], tc_c[t], tc_e[t]))
               short_left = 1'b1;
           end
         end
@@ -2096,7 +2101,7 @@ module ogma_txs_model #(
         refresh_key(g, c, e, f, 1'b1, queue_increase(nominal, n_weight(field)), field, now);
         key_refreshed[g] = 1'b1;
         key_traffic[g] = 1'b0;
-        if (port_short(g, c, e))
+        if (node_short_read(field, c, e))
           flags_set[160 + g] = 1'b1;
       end
       default: ;

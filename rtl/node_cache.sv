@@ -61,12 +61,13 @@ module node_cache #(
   localparam int ENTRIES = 32;
   localparam int SLOTS = $clog2(MEMBERS);
   localparam int REST = DATA - UPDATE_WIDTH;
+  localparam int REST_BITS = REST > 0 ? REST : 1;
   localparam int REFILL_BITS = REFILL_WIDTH > 0 ? REFILL_WIDTH : 1;
   localparam int STAMP_BITS = KEEP_WIDTH > 0 ? KEEP_WIDTH : 1;
 
   // bits of a word outside the update field
-  function automatic logic [REST-1:0] rest_of(input logic [DATA-1:0] word);
-    logic [REST-1:0] rest;
+  function automatic logic [REST_BITS-1:0] rest_of(input logic [DATA-1:0] word);
+    logic [REST_BITS-1:0] rest;
     rest = '0;
     for (int b = 0; b < DATA; b++) begin
       if (b < UPDATE_LSB)
@@ -84,7 +85,7 @@ module node_cache #(
   logic [ENTRIES-1:0][TAG-1:0]  tag;
   logic [ENTRIES-1:0][DATA-1:0] data;
   logic [ENTRIES-1:0][UPDATE_WIDTH-1:0] data_field;
-  logic [ENTRIES-1:0][REST-1:0] data_rest;
+  logic [ENTRIES-1:0][REST_BITS-1:0] data_rest;
   logic [ENTRIES-1:0]           draining;
   logic [ENTRIES-1:0]           last_cycle;      // draining entry in its last valid cycle
 
@@ -530,20 +531,12 @@ module node_cache #(
   // select drives a gate enable instead of a hold mux on every bit.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic field_clk;
-    logic rest_clk;
 
     clock_gate u_gate_field (
       .clk       (clk),
       .enable    (write_select[e] | corr_select[e] | update_select[e]),
       .scan_en   (scan_en),
       .gated_clk (field_clk)
-    );
-
-    clock_gate u_gate_rest (
-      .clk       (clk),
-      .enable    (write_select[e] | corr_select[e] | refill_select[e]),
-      .scan_en   (scan_en),
-      .gated_clk (rest_clk)
     );
 
     always_ff @(posedge field_clk) begin
@@ -555,13 +548,27 @@ module node_cache #(
         data_field[e] <= update_entry[e];
     end
 
-    always_ff @(posedge rest_clk) begin
-      if (write_select[e])
-        data_rest[e] <= rest_of(retake_data[e]);
-      else if (REFILL_WIDTH == 0 || corr_select[e])
-        data_rest[e] <= rest_of(corr_new_data);
-      else
-        data_rest[e] <= rest_of(refilled_data[e]);
+    if (REST > 0) begin : g_rest
+      logic rest_clk;
+
+      clock_gate u_gate_rest (
+        .clk       (clk),
+        .enable    (write_select[e] | corr_select[e] | refill_select[e]),
+        .scan_en   (scan_en),
+        .gated_clk (rest_clk)
+      );
+
+      always_ff @(posedge rest_clk) begin
+        if (write_select[e])
+          data_rest[e] <= rest_of(retake_data[e]);
+        else if (REFILL_WIDTH == 0 || corr_select[e])
+          data_rest[e] <= rest_of(corr_new_data);
+        else
+          data_rest[e] <= rest_of(refilled_data[e]);
+      end
+    end
+    else begin : g_no_rest
+      assign data_rest[e] = '0;
     end
   end
 

@@ -205,12 +205,37 @@ module queue_pass #(
   assign qrate_addr = s5_group;
   assign qrate_write_data = row_new;
 
+  // RATE BITS IN FORCE
+  // A correction reads no rate word, so each queue's rate-on bit is kept beside the rate memory and follows its
+  // writes. Like the memory it has no reset. A write counts from its own cycle, so the bit is forwarded then.
+  logic [1023:0] rate_on;
+  logic [7:0]    row_rate_on;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      row_rate_on[j] = row_new[40*j +: 12] != 12'd0;
+  end
+
+  for (genvar g = 0; g < 128; g++) begin : g_rate_on
+    logic rate_clk;
+
+    clock_gate u_gate_rate (
+      .clk       (clk),
+      .enable    (qrate_write && s5_group == 7'(g)),
+      .scan_en   (scan_en),
+      .gated_clk (rate_clk)
+    );
+
+    always_ff @(posedge rate_clk)
+      rate_on[8*g +: 8] <= row_rate_on;
+  end
+
   // ENTRY STAMPS OF A SERVICE OPERATION
   // The cached members' stamps are looked up in S + 1 and registered for the elapsed times of S + 2. No compare
   // stage or correction falls in that slot-0 cycle, and the write stage then is another group's, so these are the
   // entries of the start of S + 2. An entry that drains out at the edge holds the word that memory returns.
   logic [7:0]       other_hit;
-  logic [7:0][64:0] other_data;
+  logic [7:0][63:0] other_data;
 
   // STAGE R+6: READ DATA
   logic        s6_valid;
@@ -725,13 +750,13 @@ module queue_pass #(
   // CACHE
   logic [7:0]       member_hit;
   logic [7:0]       member_draining;
-  logic [7:0][64:0] member_data;       // tokens and finish only
+  logic [7:0][63:0] member_data;       // tokens and finish only
   logic             write_valid;
   logic [7:0]       write_slot;
-  logic [64:0]      write_data;
+  logic [63:0]      write_data;
   logic             corr_here;
-  logic [64:0]      corr_data;
-  logic [64:0]      corr_new_data;
+  logic [63:0]      corr_data;
+  logic [63:0]      corr_new_data;
   logic             retire;
   logic [7:0]       other_draining_unused;
   logic [7:0]       update_valid;
@@ -743,7 +768,7 @@ module queue_pass #(
 
   node_cache #(
     .TAG           (10),
-    .DATA          (65),
+    .DATA          (64),
     .MEMBERS       (8),
     .UPDATE_OTHER  (1'b0),
     .UPDATE_SHARED (1'b1),
@@ -919,21 +944,18 @@ module queue_pass #(
   logic [25:0] chosen_tokens;
   logic [21:0] chosen_finish;
   logic [15:0] chosen_stamp;
-  logic        chosen_rate_on;
   logic [2:0]  winner_index;
 
   always_comb begin
     chosen_tokens = '0;
     chosen_finish = '0;
     chosen_stamp = '0;
-    chosen_rate_on = 1'b0;
     winner_index = '0;
     for (int j = 0; j < 8; j++) begin
       if (winner[j]) begin
         chosen_tokens = chosen_tokens | winner_tokens[j];
         chosen_finish = chosen_finish | winner_finish[j];
         chosen_stamp = chosen_stamp | s9_stamp[j];    // a cached winner keeps its entry's stamp
-        chosen_rate_on = chosen_rate_on | s9_rate_on[j];
         winner_index = winner_index | 3'(j);
       end
     end
@@ -954,7 +976,7 @@ module queue_pass #(
 
   assign corrected_tokens = saturate26(28'(signed'(corr_data[25:0])) + 28'(signed'(corr_dtq)));
   assign corrected_finish = corr_data[47:26] + corr_dfq;
-  assign corr_new_data = {corr_data[64:48], corrected_finish, corrected_tokens};
+  assign corr_new_data = {corr_data[63:48], corrected_finish, corrected_tokens};
 
   assign corrected_winner_tokens = saturate26(28'(signed'(winner_tokens[corr_slot])) + 28'(signed'(corr_dtq)));
   assign corrected_winner_finish = winner_finish[corr_slot] + corr_dfq;
@@ -964,9 +986,9 @@ module queue_pass #(
 
   always_comb begin
     if (corr_on_winner)
-      write_data = {chosen_rate_on, chosen_stamp, corrected_winner_finish, corrected_winner_tokens};
+      write_data = {chosen_stamp, corrected_winner_finish, corrected_winner_tokens};
     else
-      write_data = {chosen_rate_on, chosen_stamp, chosen_finish, chosen_tokens};
+      write_data = {chosen_stamp, chosen_finish, chosen_tokens};
   end
 
   // GRANT AND REFUND
@@ -1157,7 +1179,11 @@ module queue_pass #(
     winner_short = winner_short && s9_pass;
   end
 
-  assign corr_short = corr_here && corr_data[64] && active[corr_queue] && !positive26(corr_final_tokens);
+  logic corr_rate_on;
+
+  assign corr_rate_on = (qrate_write && s5_group == corr_queue[9:3]) ? row_rate_on[corr_queue[2:0]]
+                                                                     : rate_on[corr_queue];
+  assign corr_short = corr_here && corr_rate_on && active[corr_queue] && !positive26(corr_final_tokens);
 
   always_comb begin
     service_short = 1'b0;

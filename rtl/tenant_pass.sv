@@ -217,6 +217,29 @@ module tenant_pass (
   assign trate_write = t1_valid && t1_rate_write;
   assign trate_write_data = svc_wdata;
 
+  // RATE BITS IN FORCE
+  // A correction reads no rate word, so each tenant's committed and excess rate-on bits are kept beside the rate
+  // memory and follow its writes. Like the memory they have no reset. A write counts from its own cycle, so the bits
+  // are forwarded then.
+  logic [127:0][1:0] rate_on;
+  logic [1:0]        written_rate_on;
+  logic              rate_clk;
+
+  assign written_rate_on = {svc_wdata[19:12] != 8'd0, svc_wdata[7:0] != 8'd0};
+
+  clock_gate u_gate_rate (
+    .clk       (clk),
+    .enable    (trate_write),
+    .scan_en   (scan_en),
+    .gated_clk (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    for (int t = 0; t < 128; t++)
+      if (t1_vp == 5'(t / 4) && t1_slot == 2'(t % 4))
+        rate_on[t] <= written_rate_on;
+  end
+
   // STAGE R+2: READ DATA
   logic        t2_valid;
   logic        t2_pass;
@@ -478,15 +501,15 @@ module tenant_pass (
 
   // CACHE
   logic [3:0]       member_hit;
-  logic [3:0][47:0] member_data;
+  logic [3:0][45:0] member_data;
   logic [3:0]       other_hit;
   logic [3:0]       other_draining;
-  logic [3:0][47:0] other_data;
+  logic [3:0][45:0] other_data;
   logic             write_valid;
   logic [3:0]       write_slot;
-  logic [47:0]      write_data;
-  logic [47:0]      corr_data;
-  logic [47:0]      corr_new_data;
+  logic [45:0]      write_data;
+  logic [45:0]      corr_data;
+  logic [45:0]      corr_new_data;
   logic             retire;
   logic [3:0]       member_draining_unused;
   logic [3:0]       update_valid;
@@ -494,7 +517,7 @@ module tenant_pass (
 
   node_cache #(
     .TAG           (7),
-    .DATA          (48),
+    .DATA          (46),
     .MEMBERS       (4),
     .UPDATE_OTHER  (1'b1),
     .UPDATE_SHARED (1'b0),
@@ -671,8 +694,8 @@ module tenant_pass (
   assign charge_pass = tenant_found && vp_ok;
 
   // WINNER WRITE
-  logic [3:0][47:0] winner_word;
-  logic [47:0]      chosen_word;
+  logic [3:0][45:0] winner_word;
+  logic [45:0]      chosen_word;
   logic [1:0]       winner_index;
 
   always_comb begin
@@ -680,9 +703,9 @@ module tenant_pass (
     winner_index = '0;
     for (int j = 0; j < 4; j++) begin
       if (class_committed)
-        winner_word[j] = {state_rate_on[j], charged_finish[j], after_excess[j], charged_committed[j]};
+        winner_word[j] = {charged_finish[j], after_excess[j], charged_committed[j]};
       else
-        winner_word[j] = {state_rate_on[j], charged_finish[j], charged_excess[j], after_committed[j]};
+        winner_word[j] = {charged_finish[j], charged_excess[j], after_committed[j]};
       if (winner[j]) begin
         chosen_word = chosen_word | winner_word[j];
         winner_index = winner_index | 2'(j);
@@ -693,11 +716,11 @@ module tenant_pass (
   // correction, and the winner corrected when the correction names it
   logic [1:0]  corr_slot;
   logic        corr_on_winner;
-  logic [47:0] corrected_winner;
+  logic [45:0] corrected_winner;
 
-  function automatic logic [47:0] correct(input logic [47:0] word, input logic committed,
+  function automatic logic [45:0] correct(input logic [45:0] word, input logic committed,
                                           input logic [12:0] tokens, input logic [19:0] finish);
-    logic [47:0] result;
+    logic [45:0] result;
     result = word;
     if (committed)
       result[12:0] = saturate13(16'(signed'(word[12:0])) + 16'(signed'(tokens)));
@@ -882,9 +905,12 @@ module tenant_pass (
   assign view_tready = tready[32*view_select +: 32];
 
   // REFILL FLAGS
-  logic winner_short;
-  logic corr_short;
-  logic step_short;
+  logic       winner_short;
+  logic       corr_short;
+  logic       step_short;
+  logic [1:0] corr_rate_on;
+
+  assign corr_rate_on = (trate_write && {t1_vp, t1_slot} == corr_tenant) ? written_rate_on : rate_on[corr_tenant];
 
   always_comb begin
     winner_short = 1'b0;
@@ -896,11 +922,11 @@ module tenant_pass (
     end
     winner_short = winner_short && charge_pass;
     if (corr_tclass)
-      corr_short = corr_valid && corr_data[46] && !positive13(corr_final[12:0]);
+      corr_short = corr_valid && corr_rate_on[0] && !positive13(corr_final[12:0]);
     else
-      corr_short = corr_valid && corr_data[47] && !positive13(corr_final[25:13]);
-    if (retire && ((corr_data[46] && !positive13(corr_final[12:0]))
-                   || (corr_data[47] && !positive13(corr_final[25:13]))))
+      corr_short = corr_valid && corr_rate_on[1] && !positive13(corr_final[25:13]);
+    if (retire && ((corr_rate_on[0] && !positive13(corr_final[12:0]))
+                   || (corr_rate_on[1] && !positive13(corr_final[25:13]))))
       corr_short = 1'b1;
     step_short = record_write && (|(record_rate_on & ~step_bucket_rises));
   end

@@ -37,7 +37,7 @@ module vp_pass (
   output logic [47:0]           key2_picked,
   output logic [15:0]           key2_inc,
   output logic                  key2_inc_load,
-  output logic [1:0]            key_rate_on,        // rate bits of the state each key port is refreshed from
+  output logic [1:0]            key_rate_on,        // rate bits that each key port's refresh is judged by
   output logic [1:0]            key2_rate_on,
   input  logic [31:0][15:0]     key_inc_now,        // kinc of every key, kept by a correction
 
@@ -107,10 +107,10 @@ module vp_pass (
     return !value[18] && (|value[17:0]);
   endfunction
 
-  // VP state: committed [18:0], excess [37:19], finish [59:38], stamp [75:60], rate on [77:76]
-  function automatic logic [77:0] correct(input logic [77:0] word, input logic committed,
+  // VP state: committed [18:0], excess [37:19], finish [59:38], stamp [75:60]
+  function automatic logic [75:0] correct(input logic [75:0] word, input logic committed,
                                           input logic [18:0] tokens, input logic [21:0] finish);
-    logic [77:0] result;
+    logic [75:0] result;
     result = word;
     if (committed)
       result[18:0] = saturate19(21'(signed'(word[18:0])) + 21'(signed'(tokens)));
@@ -199,6 +199,29 @@ module vp_pass (
   assign vrate_write = t1_valid && t1_rate_write;
   assign vrate_addr = t1_vp;
   assign vrate_write_data = svc_wdata;
+
+  // RATE BITS IN FORCE
+  // A correction reads no rate word, so each VP's committed and excess rate-on bits are kept beside the rate memory
+  // and follow its writes. Like the memory they have no reset. A write counts from its own cycle, so the bits are
+  // forwarded then.
+  logic [31:0][1:0] rate_on;
+  logic [1:0]       written_rate_on;
+  logic             rate_clk;
+
+  assign written_rate_on = {svc_wdata[19:12] != 8'd0, svc_wdata[7:0] != 8'd0};
+
+  clock_gate u_gate_rate (
+    .clk       (clk),
+    .enable    (vrate_write),
+    .scan_en   (scan_en),
+    .gated_clk (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    for (int v = 0; v < 32; v++)
+      if (t1_vp == 5'(v))
+        rate_on[v] <= written_rate_on;
+  end
 
   // stale and pending bits of the VP as they stand in the read cycle
   logic t1_stale;
@@ -336,11 +359,12 @@ module vp_pass (
     );
   end
 
-  logic [77:0] snapshot;
+  logic [75:0] snapshot;
+  logic [1:0]  snapshot_rate_on;    // rate bits of the word read
   logic [15:0] increment;
 
-  assign snapshot = {t3_rate[19:12] != 8'd0, t3_rate[7:0] != 8'd0, t3_stamp, t3_finish_high, t3_word_a[45:38],
-                     refilled[1], refilled[0]};
+  assign snapshot = {t3_stamp, t3_finish_high, t3_word_a[45:38], refilled[1], refilled[0]};
+  assign snapshot_rate_on = {t3_rate[19:12] != 8'd0, t3_rate[7:0] != 8'd0};
 
   always_comb begin
     logic [17:0] scaled;
@@ -351,7 +375,8 @@ module vp_pass (
   // STAGE R+4: COMPARE
   logic        t4_valid;
   logic [4:0]  t4_vp;
-  logic [77:0] t4_snapshot;
+  logic [75:0] t4_snapshot;
+  logic [1:0]  t4_rate_on;
   logic [15:0] t4_increment;
   logic [9:0]  t4_iwv;
   logic        t4_clk;
@@ -372,11 +397,11 @@ module vp_pass (
 
   // The entry of the VP is read a cycle early, with the writes of that cycle forwarded.
   logic        t4_cached;
-  logic [77:0] t4_entry;
+  logic [75:0] t4_entry;
 
   // The entry with the refill of a VP step on it is formed here too, so that a compare stage in the step's write
   // stage charges it without the refill's sum in its path.
-  logic [77:0]      t4_entry_next;
+  logic [75:0]      t4_entry_next;
   logic [1:0][18:0] t4_refilled;
 
   always_comb begin
@@ -398,6 +423,7 @@ module vp_pass (
     t4_refilled[1] <= refill19(t4_entry_next[37:19], record_refill[1], record_depth[1]);
     t4_vp <= t3_vp;
     t4_snapshot <= snapshot;
+    t4_rate_on <= snapshot_rate_on;
     t4_increment <= increment;
     t4_iwv <= t3_rate[45:36];
   end
@@ -407,7 +433,8 @@ module vp_pass (
   logic        record_age;
   logic        record_tenant;
   logic [4:0]  record_vp;
-  logic [77:0] record_snapshot;
+  logic [75:0] record_snapshot;
+  logic [1:0]  record_rate_on;
   logic [15:0] record_increment;
   logic        record_stale;
   logic        record_target;      // stale or pending at S + 1
@@ -442,6 +469,7 @@ module vp_pass (
   always_ff @(posedge record_clk) begin
     record_tenant <= t3_tenant_step;
     record_snapshot <= snapshot;
+    record_rate_on <= snapshot_rate_on;
     record_refill <= refill_increment;
     record_depth <= {t3_rate[35:30], t3_rate[29:24]};
     record_increment <= increment;
@@ -461,7 +489,7 @@ module vp_pass (
   logic [31:0]       valid;
   logic [31:0][5:0]  refs;
   logic [31:0][2:0]  drain;
-  logic [31:0][77:0] data;
+  logic [31:0][75:0] data;
   logic [31:0]       draining;
 
   always_comb begin
@@ -473,12 +501,12 @@ module vp_pass (
   // Eligibility is judged on the state at the start of the cycle. In the write stage of a VP step on a cached VP
   // the winner is charged after the step's update.
   logic        cached;
-  logic [77:0] state;
+  logic [75:0] state;
   logic        same_step;          // the step refills the VP of the stage in this cycle
   logic        class_committed;
   logic        success;
-  logic [77:0] charged;
-  logic [77:0] written;
+  logic [75:0] charged;
+  logic [75:0] written;
 
   assign cached = t4_cached;
   assign state = cached ? t4_entry : t4_snapshot;
@@ -502,16 +530,18 @@ module vp_pass (
     else
       charged[37:19] = saturate19(21'(signed'(same_step ? t4_refilled[1] : state[37:19])) - 21'(nominal));
     charged[59:38] = state[59:38] + 22'(t4_increment);
-    charged[77:76] = t4_snapshot[77:76];
   end
 
   // CORRECTION
   logic        corr_same;
-  logic [77:0] corr_entry;
-  logic [77:0] corrected;
+  logic [75:0] corr_entry;
+  logic [75:0] corrected;
   logic        retire;
 
+  logic [1:0]  corr_rate_on;
+
   assign corr_same = corr_valid && t4_valid && corr_vp == t4_vp;
+  assign corr_rate_on = (vrate_write && t1_vp == corr_vp) ? written_rate_on : rate_on[corr_vp];
   assign corr_entry = data[corr_vp];
   assign corrected = correct(corr_entry, corr_vclass, corr_dtv, corr_dfv);
   assign written = (corr_same && success) ? correct(charged, corr_vclass, corr_dtv, corr_dfv) : charged;
@@ -589,15 +619,15 @@ module vp_pass (
   logic        step_cached;
   logic        step_refills;
   logic        step_update;        // the entry of a cached VP changes
-  logic [77:0] step_entry;
-  logic [61:0] step_state;         // rate on, finish and tokens
+  logic [75:0] step_entry;
+  logic [59:0] step_state;         // finish and tokens
 
   assign step_write = record_write && !record_tenant;
   assign step_cached = valid[record_vp];
   assign step_refills = step_base[75:60] == step_stamp_old;
 
   // The entry of the VP is read a cycle ahead of the write stage, with the writes of that cycle forwarded.
-  logic [77:0] step_base;
+  logic [75:0] step_base;
   logic        step_base_clk;
 
   clock_gate u_gate_step_base (
@@ -622,7 +652,7 @@ module vp_pass (
   logic        restamp_decide;
   logic [21:0] restamp_own;
   logic        restamp_to_v;
-  logic [77:0] restamp_snapshot;
+  logic [75:0] restamp_snapshot;
   logic        step_memory;        // a draining entry is written to memory as well
 
   assign restamp_decide = record_valid && !record_age && !record_tenant;
@@ -663,8 +693,7 @@ module vp_pass (
   assign restamp_done = step_write && record_target;
   assign restamp_vp = record_vp;
 
-  assign step_state = step_cached ? {step_entry[77:76], step_entry[59:0]}
-                                  : {restamp_snapshot[77:76], restamp_snapshot[59:0]};
+  assign step_state = step_cached ? step_entry[59:0] : restamp_snapshot[59:0];
 
   // Step writes fall in slot 0 and corrections never do, so only the enable waits for the late retire.
   always_comb begin
@@ -768,18 +797,13 @@ module vp_pass (
   logic [47:0] key_with;
 
   always_comb begin
-    if (success) begin
+    if (success)
       key_state = written[59:0];
-      key_rate_on = written[77:76];
-    end
-    else if (corr_same) begin
+    else if (corr_same)
       key_state = corrected[59:0];
-      key_rate_on = corrected[77:76];
-    end
-    else begin
+    else
       key_state = state[59:0];
-      key_rate_on = state[77:76];
-    end
+    key_rate_on = corr_same ? corr_rate_on : t4_rate_on;
   end
   logic [4:0][21:0] key_finish_steps;
 
@@ -811,7 +835,7 @@ module vp_pass (
     if (step_write) begin
       key2_target = record_vp;
       key2_state = step_state[59:0];
-      key2_rate_on = step_state[61:60];
+      key2_rate_on = record_rate_on;
       key2_increment = record_increment;
       key2_refresh = !(t4_valid && record_vp == t4_vp && success);
       key2_inc_load = 1'b1;
@@ -819,7 +843,7 @@ module vp_pass (
     else begin
       key2_target = corr_vp;
       key2_state = corrected[59:0];
-      key2_rate_on = corrected[77:76];
+      key2_rate_on = corr_rate_on;
       key2_increment = key_inc_now[corr_vp];
       key2_refresh = corr_valid && !corr_same;
       key2_inc_load = 1'b0;
@@ -843,22 +867,22 @@ module vp_pass (
   logic        winner_short;
   logic        corr_short;
   logic        step_short;
-  logic [77:0] corr_final;
+  logic [75:0] corr_final;
 
   assign corr_final = (corr_same && success) ? written : corrected;
 
   always_comb begin
     if (class_committed)
-      winner_short = success && charged[76] && !positive19(charged[18:0]);
+      winner_short = success && t4_rate_on[0] && !positive19(charged[18:0]);
     else
-      winner_short = success && charged[77] && !positive19(charged[37:19]);
+      winner_short = success && t4_rate_on[1] && !positive19(charged[37:19]);
     if (corr_vclass)
-      corr_short = corr_valid && corr_final[76] && !positive19(corr_final[18:0]);
+      corr_short = corr_valid && corr_rate_on[0] && !positive19(corr_final[18:0]);
     else
-      corr_short = corr_valid && corr_final[77] && !positive19(corr_final[37:19]);
-    if (retire && short(corrected[77:76], corrected[37:0]))
+      corr_short = corr_valid && corr_rate_on[1] && !positive19(corr_final[37:19]);
+    if (retire && short(corr_rate_on, corrected[37:0]))
       corr_short = 1'b1;
-    step_short = step_write && short(step_state[61:60], step_state[37:0]);
+    step_short = step_write && short(record_rate_on, step_state[37:0]);
   end
 
   always_comb begin
