@@ -365,15 +365,19 @@ constraint-check-case: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SD
 	@echo "constraint-check: an exception that matches no path fails"
 
 # RATE SWITCHED OFF WITH PICKS IN FLIGHT
-# Case 14 of the directed cases, which the RTL misses, so it is in neither own-checks nor ci.
-RATE_OFF_LOG = $(RATE_DIR)/case_14.log
+# Cases 14 (queue), 15 (tenant) and 16 (VP) of the directed cases, which the RTL misses, so they are in neither
+# own-checks nor ci. Every case runs, and the check passes only when all three do.
+RATE_OFF_CASES = 14 15 16
 
 .PHONY: rate-off-check
 
 rate-off-check: $(RTL_FILES) $(CASES_FILES)
 	@mkdir -p $(RATE_DIR)
-	@$(SIMULATE) +incdir+tb $(SIM_CELL_MODELS) $(CASES_FILES) $(RTL_FILES) $(MACRO_MODELS) --top $(CASES_TOP) \
-	  +case=14 +period_ns=$(PERIOD_NS) < /dev/null > $(RATE_OFF_LOG) 2>&1 \
-	  || { grep -E "FAIL|rror" $(RATE_OFF_LOG) | head -30; exit 1; }
-	@grep -E "^MEASURE|^CASE 14" $(RATE_OFF_LOG)
-	@grep -q "^CASE 14 PASS" $(RATE_OFF_LOG) && grep -qx "BENCH PASS" $(RATE_OFF_LOG)
+	@status=0; for number in $(RATE_OFF_CASES); do \
+	  log=$(RATE_DIR)/case_$$number.log; \
+	  $(SIMULATE) +incdir+tb $(SIM_CELL_MODELS) $(CASES_FILES) $(RTL_FILES) $(MACRO_MODELS) --top $(CASES_TOP) \
+	    +case=$$number +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1 \
+	    || { grep -E "FAIL|rror" $$log | head -30; status=1; continue; }; \
+	  grep -E "^MEASURE|^CASE $$number " $$log; \
+	  { grep -q "^CASE $$number PASS" $$log && grep -qx "BENCH PASS" $$log; } || status=1; \
+	done; exit $$status

@@ -81,11 +81,17 @@
     if (gnt_valid === 1'b1 && gnt_ready === 1'b1 && int'(gnt_queue) == watched_queue)
       watched_grants.push_back(core_cycle(cycle) - 1);
 
-  // A conditional string of its own, because the simulator pads both arms of ?: to one width.
+  // Conditional strings of their own, because the simulator pads both arms of ?: to one width.
   function automatic string suffix(bit condition, string text);
     if (condition)
       return text;
     return "";
+  endfunction
+
+  function automatic string either(bit condition, string when_set, string when_clear);
+    if (condition)
+      return when_set;
+    return when_clear;
   endfunction
 
   // REGISTER ACCESS TIMES
@@ -1091,5 +1097,165 @@
     moved = first[0] != last[0] || first[1] != last[1];
     report_case(control_moved && !moved, $sformatf(
         "stamps of queues 769 and 770 %s with the rate on (moved), %s with the rate off (kept)",
-        control_moved ? "moved" : "kept", moved ? "moved" : "kept"));
+        either(control_moved, "moved", "kept"), either(moved, "moved", "kept")));
+  endtask
+
+  // CASES 15 AND 16: A TENANT OR VP RATE SWITCHED OFF WITH PICKS IN FLIGHT
+  // The tested node commits 30 B a cycle (CIR mantissa 240, exponent 13) with a CBS of 63 units and has EIR mantissa
+  // 0 and an EBS of 1. Every other node on its queue's path runs at the largest rates. NOMINAL is 0, so a pick
+  // charges nothing and only the corrections of the 16,400-byte frames empty the bucket: four of them take 65,664
+  // bytes from a tenant (513 units of 32 bytes each) and 65,600 from a VP. Traffic with four credits and feedback 0
+  // to 16 cycles after each transfer first holds the node at its rate for 6,000 cycles, so that its bucket stays
+  // near 0 instead of filling to the CBS. Once the credits are stopped and the node has tokens again, four picks are
+  // held in flight in each of two windows, with the rate left on in the first and written with mantissa 0 in the
+  // second. With the rate on the corrections leave the bucket short and the sweep steps the node within a few service
+  // slots. With the rate off the bucket is never short, so no step may follow until the round-robin walk comes by.
+  // SWEEP_INTERVAL is raised to 42 when the traffic stops, which finds the walk near group 180 in both cases. Its
+  // steps then come 168 cycles apart, so it reaches tenant group 148 (VP 20) about 27,000 cycles later, and it steps
+  // VP 28 (group 188) once during the drain and next about 32,000 cycles later. Both windows end within 7,000
+  // cycles of the raise.
+  localparam int RATE_OFF_FRAME = 16400;
+  localparam logic [31:0] RATE_OFF_CLEARED = 32'h0000_0D00;   // CIR mantissa 0, exponent 13
+
+  // VP stamp and tgstamp from VP state word B
+  task automatic read_port_stamps(int v, output int port_stamp, output int group_stamp);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_reg(16'hA408 + 16'(16 * v), low);
+    read_reg(16'hA40C + 16'(16 * v), high);
+    port_stamp = int'(low[29:14]);
+    group_stamp = int'({high[13:0], low[31:30]});
+  endtask
+
+  // a stamp of the given core cycle or later, both modulo 2^16
+  function automatic bit stamped_from(int stamp, longint from_cycle);
+    return ((stamp - int'(from_cycle)) & 32'hFFFF) < 32'h8000;
+  endfunction
+
+  task automatic rate_off_traffic(int q);
+    logic [31:0] status;
+    start_clean(0);
+    u_fetch.latency = 0;
+    u_fetch.latency_spread = 16;
+    u_queues.set_length(q, RATE_OFF_FRAME, RATE_OFF_FRAME);
+    u_queues.keep_full(q);
+    u_port.give(4);
+    cycles(6000);
+
+    u_port.returning = 1'b0;
+    write_reg(SWEEP_INTERVAL, 32'd42);
+    do begin
+      cycles(100);
+      read_reg(STATUS, status);
+    end while (!u_port.idle() || status[13:8] != 0 || status[23:16] != 0);
+  endtask
+
+  // Four picks held, the rate switched off when asked, and the stamps read before the release and 200 cycles after
+  task automatic rate_off_window(int q, int v, logic [15:0] rate_address, bit rate_on, output int port_stamps [2],
+                                 output int group_stamps [2], output longint released);
+    logic [31:0] status;
+    u_fetch.stalled = 1'b1;
+    u_port.give(4);
+    cycles(48);
+    read_reg(STATUS, status);
+    if (status[13:8] != 4)
+      fail($sformatf("%0d picks in flight on queue %0d, expected 4", status[13:8], q));
+    if (!rate_on)
+      write_reg(rate_address, RATE_OFF_CLEARED);
+    read_port_stamps(v, port_stamps[0], group_stamps[0]);
+    released = core_now() + 1;
+    u_fetch.stalled = 1'b0;
+    cycles(200);
+    read_port_stamps(v, port_stamps[1], group_stamps[1]);
+  endtask
+
+  // CASE 15: TENANT
+  // Tenant 80 of VP 20, over queue 640. Only tenant-group steps refill a tenant, and a step whose refill would leave
+  // the short bucket at or below 0 holds it back and writes no tgstamp. The control window therefore starts 3,000
+  // cycles after the last refill, when the refill owed (at least 90,000 bytes) covers the four corrections and the
+  // first flagged step writes tgstamp. That leaves the tenant about 30,000 bytes above its tokens before the picks, below
+  // the 65,664 bytes of the second window, whose corrections take it below 0 again.
+  task automatic run_rate_off_tenant();
+    int port_stamps [2];
+    int group_stamps [2];
+    int control_port [2];
+    int control_group [2];
+    int last_refill;
+    int port_stamp;
+    int owed;                          // cycles since the last refill
+    longint released;
+    logic [31:0] ready;
+    bit control_moved;
+    bit moved;
+    set_queue(640, 127.96875, 262080, 256);
+    set_tenant(80, 30.0, 63, 0.0, 1, 256);
+    set_port(20, 127.5, 63, 127.5, 63, 256);
+    program_rates();
+    rate_off_traffic(640);
+
+    // tenant 80 ready again, then 3,000 cycles of refill owed
+    do begin
+      cycles(100);
+      read_reg(16'h0200 + 16'(4 * (80 / 32)), ready);
+    end while (!ready[80 % 32]);
+    read_port_stamps(20, port_stamp, last_refill);
+    owed = (int'(core_now()) - last_refill) & 32'hFFFF;
+    if (owed < 3000)
+      cycles(3000 - owed);
+
+    rate_off_window(640, 20, 16'h6000 + 16'(8 * 80), 1'b1, control_port, control_group, released);
+    rate_off_window(640, 20, 16'h6000 + 16'(8 * 80), 1'b0, port_stamps, group_stamps, released);
+    $display("MEASURE tgstamp of VP 20, refilled at %0d: rate on %0d to %0d, rate off %0d to %0d, released at %0d",
+             last_refill, control_group[0], control_group[1], group_stamps[0], group_stamps[1], 16'(released));
+
+    control_moved = control_group[0] != control_group[1];
+    moved = group_stamps[0] != group_stamps[1];
+    report_case(control_moved && !moved, $sformatf(
+        "tgstamp of VP 20 %s with the rate of tenant 80 on (moved), %s with it off (kept)",
+        either(control_moved, "moved", "kept"), either(moved, "moved", "kept")));
+  endtask
+
+  // CASE 16: VP
+  // VP 28, over tenant 112 and queue 896. A VP pass refills its snapshot from the VP stamp, so each window starts as
+  // soon as VP_KEY shows the VP committed and ready again, and its first pick finds a few thousand bytes, which the
+  // corrections take below 0. The retire write-back of the VP's cache entry writes the stamp of the window's first
+  // pick, so the stamp after the corrections differs from the one before even when no step runs. The check is on
+  // the cycle that it names instead: a step after the corrections stamps a cycle after the release, the first pick a
+  // cycle before it.
+  task automatic wait_port_committed(int v);
+    logic [31:0] key;
+    do begin
+      cycles(100);
+      read_reg(16'h0280 + 16'(4 * v), key);
+    end while (key[24:22] != 3'b110);
+  endtask
+
+  task automatic run_rate_off_port();
+    int port_stamps [2];
+    int group_stamps [2];
+    int control_port [2];
+    int control_group [2];
+    longint control_released;
+    longint released;
+    bit control_moved;
+    bit moved;
+    set_queue(896, 127.96875, 262080, 256);
+    set_tenant(112, 127.5, 63, 127.5, 63, 256);
+    set_port(28, 30.0, 63, 0.0, 1, 256);
+    program_rates();
+    rate_off_traffic(896);
+
+    wait_port_committed(28);
+    rate_off_window(896, 28, 16'h6400 + 16'(8 * 28), 1'b1, control_port, control_group, control_released);
+    wait_port_committed(28);
+    rate_off_window(896, 28, 16'h6400 + 16'(8 * 28), 1'b0, port_stamps, group_stamps, released);
+    $display("MEASURE stamp of VP 28: rate on %0d to %0d, released at %0d, rate off %0d to %0d, released at %0d",
+             control_port[0], control_port[1], 16'(control_released), port_stamps[0], port_stamps[1],
+             16'(released));
+
+    control_moved = stamped_from(control_port[1], control_released);
+    moved = stamped_from(port_stamps[1], released);
+    report_case(control_moved && !moved, $sformatf(
+        "stamp of VP 28 after the corrections %s the release with the rate on (after), %s it with it off (before)",
+        either(control_moved, "after", "before"), either(moved, "after", "before")));
   endtask

@@ -230,6 +230,8 @@ module cases_tb;
       12:      run_root_fallback();
       13:      run_root_fallback_leader();
       14:      run_rate_off();
+      15:      run_rate_off_tenant();
+      16:      run_rate_off_port();
       default: fail($sformatf("no case numbered %0d", case_number));
     endcase
     finish_run();
