@@ -127,8 +127,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each macro gets a buffer of its own beside its clock pins. The buffer is
 # first fed from the net above the nearest leaf buffer of its clock's free
-# tree, and then moved up the tree, a level at a time, until the macro is
-# clocked a little ahead of the median flop of its clock.
+# tree, a leaf being a buffer that drives flops or clock gates, and then moved
+# up the tree, a level at a time, until the macro is clocked a little ahead of
+# the median flop of its clock. A level whose net has no pin within the feed
+# reach of the buffer is not taken, because the long wire would slow the other
+# loads of that net: a level-4 net 150 um away once took the slew at its other
+# leaves from 65 to 101 ps and clocked 20 clock gates 50 ps late.
+set macro_feed_reach 60                     ;# um
 proc tree_leaves {port} {
   global block
   set leaves {}
@@ -149,7 +154,8 @@ proc tree_leaves {port} {
         set next [$output getNet]
         lappend nets $next
         foreach load [$next getITerms] {
-          if {[$load isInputSignal] && [[$load getInst] findITerm SI] ne "NULL"} {
+          set sink [$load getInst]
+          if {[$load isInputSignal] && ([$sink findITerm SI] ne "NULL" || [$sink findITerm GCLK] ne "NULL")} {
             lappend leaves [list $inst $net]
             break
           }
@@ -162,6 +168,21 @@ proc tree_leaves {port} {
 
 proc pin_arrival {inst pin} {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+# Manhattan distance in um from an instance to the nearest instance on a net
+proc net_reach {inst net} {
+  global block
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return [expr {double($nearest) / [$block getDbUnitsPerMicron]}]
 }
 
 set buffer_master [$db findMaster $macro_clock_buffer]
@@ -231,6 +252,9 @@ dict for {name entry} $macro_buffers {
     lassign [net_driver [$input getNet]] kind driver
     set inputs [expr {$kind eq "pin" ? [signal_inputs [$driver getInst]] : {}}]
     if {[llength $inputs] != 1 || [[$driver getInst] findITerm CLK] ne "NULL"} {
+      break
+    }
+    if {[net_reach $buffer [[lindex $inputs 0] getNet]] > $macro_feed_reach} {
       break
     }
     set feed [$input getNet]

@@ -7,11 +7,11 @@ set data_dont_use {*_ASAP7_75t_SL}          ;# SLVT kept for the clock tree
 
 # FLOORPLAN
 set CORE_UTILIZATION 52                     ;# percent, judged on the routed design
-set cell_area_growth 1.25                   ;# scan, clock tree, repair and hold: 1.25 measured on the routed design
+set cell_area_growth 1.26                   ;# scan, clock tree, repair and hold: 1.256 measured on the routed design
 set die_aspect_ratio 1.5                    ;# width over height
 set CORE_MARGIN 1.08                        ;# four rows, twenty sites
-set CORE_ROWS 800                           ;# outline frozen with the refill and sweep fixes: die 327.24 x 218.16 um
-set CORE_SITES 6020
+set CORE_ROWS 810                           ;# outline frozen with the rate-on bits: die 331.29 x 220.86 um
+set CORE_SITES 6095
 set PLACE_SITE asap7sc7p5t
 
 # MACROS
