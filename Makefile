@@ -98,6 +98,12 @@ test-scripts:
 	  > $(SYNTH_DIR)/tests/cell_mix.log 2>&1; then echo "cell_mix: the bad case passed"; exit 1; fi
 	@grep -q "SLVT is 66.7% of the standard cells, over 25%" $(SYNTH_DIR)/tests/cell_mix.log
 	@echo "cell_mix: the bad case fails"
+	@if python3 scripts/compare_port_lines.py tests/cases/port_lines_reference.log \
+	  tests/cases/port_lines_one_grant_off.log > $(SYNTH_DIR)/tests/port_lines.log 2>&1; then \
+	  echo "compare_port_lines: the bad case passed"; exit 1; fi
+	@grep -q "gnt_queue: differs in 1 of 21 known cycles, first in cycle 11 (18 against 19)" \
+	  $(SYNTH_DIR)/tests/port_lines.log
+	@echo "compare_port_lines: the bad case fails"
 
 # CONTINUOUS INTEGRATION
 # The bench and its mutants on the RTL, the flow through placement with its checks, equivalence of the placed

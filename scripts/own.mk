@@ -365,8 +365,8 @@ constraint-check-case: $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.spef $(SD
 	@echo "constraint-check: an exception that matches no path fails"
 
 # RATE SWITCHED OFF WITH PICKS IN FLIGHT
-# Cases 14 (queue), 15 (tenant) and 16 (VP) of the directed cases, which the RTL misses, so they are in neither
-# own-checks nor ci. Every case runs, and the check passes only when all three do.
+# Cases 14 (queue), 15 (tenant) and 16 (VP) of the directed cases alone, which sign-off's coverage check also runs.
+# Every case runs, and the check passes only when all three do.
 RATE_OFF_CASES = 14 15 16
 
 .PHONY: rate-off-check

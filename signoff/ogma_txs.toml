@@ -26,8 +26,7 @@ name = "fakeram_32x46"
 model = ["macros/fakeram_32x46.sv"]
 
 # DIRECTED CASES
-# One run for each directed case that the RTL passes. Case 14 is missed by the RTL and runs in make rate-off-check
-# instead, since coverage and mutants need every run to pass.
+# One run for each directed case
 [[extra_bench]]
 top = "cases_tb"
 files = ["tb/ogma_tb_pkg.sv", "tb/port_model.sv", "tb/queue_manager.sv", "tb/fetch_engine.sv", "tb/register_master.sv",
@@ -35,7 +34,7 @@ files = ["tb/ogma_tb_pkg.sv", "tb/port_model.sv", "tb/queue_manager.sv", "tb/fet
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+case=1", "+case=2", "+case=3", "+case=4", "+case=5", "+case=6", "+case=7", "+case=8", "+case=9",
-            "+case=10", "+case=11", "+case=12", "+case=13"]
+            "+case=10", "+case=11", "+case=12", "+case=13", "+case=14", "+case=15", "+case=16"]
 
 # MODES
 [[mode]]
