@@ -1036,48 +1036,73 @@
   endtask
 
   // CASE 14: A QUEUE RATE SWITCHED OFF WITH PICKS IN FLIGHT
-  // Queue 768 is alone in VP 24 and carries 16,400-byte frames at NOMINAL 64, so the corrections of four picks in
-  // flight leave its bucket far below 0. A rate mantissa of 0 turns the bucket off and is never counted as short, so
-  // when the rate word is written with mantissa 0 while the picks wait for feedback, their corrections flag nothing,
-  // and no sweep step writes group 96 before its round-robin step. Queues 769 and 770 are never picked, so only such
-  // a step moves their refill stamps. In a control with the rate left on, the same corrections do flag the group and
-  // the stamps move within a few service slots.
-  // SWEEP_INTERVAL is raised to 42 once the walk has passed group 96 and stands near group 8. Its steps then come
-  // 168 cycles apart, and it is back at group 96 only about 15,000 cycles later, long after both windows.
-  task automatic rate_off_stamps(output int stamps [2]);
+  // Queue 768 (group 96) is the only busy queue of VP 24 and carries 16,400-byte frames at NOMINAL 64, so the corrections of four
+  // picks in flight leave its bucket far below 0. A rate mantissa of 0 turns the bucket off and is never counted as
+  // short, so when the rate word is written with mantissa 0 while the picks wait for feedback, their corrections flag
+  // nothing, and no sweep step writes group 96 before its round-robin step. Queues 769 and 770 are never picked, so
+  // only such a step moves their refill stamps. In a control with the rate left on, the same corrections do flag the
+  // group and the stamps move within a few service slots.
+  // Queue 896 (group 112, VP 28) then takes the same two windows, with queues 897 and 898 watched. 768 is never
+  // eligible again by then, because its rate is off and its bucket below 0.
+  // In every window the rate word of an idle queue of another group is written again with the rate it holds, after
+  // the tested word and before the release. A write that reached the rate bits of another group would turn the
+  // tested queue's bit back on, and the stamps would move.
+  // SWEEP_INTERVAL is raised to 42 once the walk has passed group 112 and stands near group 8. Its steps then come
+  // 168 cycles apart, and it is back at group 96 only about 15,000 cycles later, long after the four windows.
+  task automatic rate_off_stamps(int q, output int stamps [2]);
     logic [31:0] high;
     for (int i = 0; i < 2; i++) begin
-      read_reg(16'h8004 + 16'(8 * (769 + i)), high);
+      read_reg(16'h8004 + 16'(8 * (q + 1 + i)), high);
       stamps[i] = int'(high[31:16]);
     end
   endtask
 
-  task automatic rate_off_corrections(bit rate_on, output int first [2], output int last [2]);
+  task automatic rate_off_corrections(int q, int other, bit rate_on, output int first [2], output int last [2]);
     logic [31:0] status;
+    longint unsigned granted;
+    granted = u_queues.grants[q];
     u_fetch.stalled = 1'b1;
     u_port.give(4);
     cycles(48);
     read_reg(STATUS, status);
     if (status[13:8] != 4)
-      fail($sformatf("%0d picks in flight on queue 768, expected 4", status[13:8]));
+      fail($sformatf("%0d picks in flight on queue %0d, expected 4", status[13:8], q));
     if (!rate_on)
-      write_reg(16'h4000 + 16'(8 * 768), {queue_word0[768][31:12], 12'd0});
-    rate_off_stamps(first);
+      write_reg(16'h4000 + 16'(8 * q), {queue_word0[q][31:12], 12'd0});
+    write_reg(16'h4000 + 16'(8 * other), queue_word0[other]);
+    rate_off_stamps(q, first);
     u_fetch.stalled = 1'b0;
     cycles(200);
-    rate_off_stamps(last);
+    rate_off_stamps(q, last);
+    if (u_queues.grants[q] - granted != 4)
+      fail($sformatf("queue %0d granted %0d times in the window, expected 4", q, u_queues.grants[q] - granted));
   endtask
 
-  task automatic run_rate_off();
+  task automatic rate_off_queue(int q, int other, output bit control_moved, output bit moved);
     int control_first [2];
     int control_last [2];
     int first [2];
     int last [2];
-    bit control_moved;
-    bit moved;
+    rate_off_corrections(q, other, 1'b1, control_first, control_last);
+    cycles(2000);
+    rate_off_corrections(q, other, 1'b0, first, last);
+    $display("MEASURE stamps of queues %0d and %0d: rate on %0d %0d to %0d %0d, rate off %0d %0d to %0d %0d", q + 1,
+             q + 2, control_first[0], control_first[1], control_last[0], control_last[1], first[0], first[1],
+             last[0], last[1]);
+    control_moved = control_first[0] != control_last[0] || control_first[1] != control_last[1];
+    moved = first[0] != last[0] || first[1] != last[1];
+  endtask
+
+  task automatic run_rate_off();
+    bit control_moved [2];
+    bit moved [2];
     set_queue(768, 127.96875, 4096, 256);
+    set_queue(771, 127.96875, 4096, 256);
     set_tenant(96, 127.5, 63, 127.5, 63, 256);
     set_port(24, 127.5, 63, 127.5, 63, 256);
+    set_queue(896, 127.96875, 4096, 256);
+    set_tenant(112, 127.5, 63, 127.5, 63, 256);
+    set_port(28, 127.5, 63, 127.5, 63, 256);
     program_rates();
     start_clean(64);
     u_port.returning = 1'b0;
@@ -1085,19 +1110,17 @@
     u_queues.keep_full(768);
     cycles(3000);
     write_reg(SWEEP_INTERVAL, 32'd42);
+    rate_off_queue(768, 896, control_moved[0], moved[0]);
 
-    rate_off_corrections(1'b1, control_first, control_last);
-    cycles(2000);
-    rate_off_corrections(1'b0, first, last);
-    $display("MEASURE stamps of queues 769 and 770: rate on %0d %0d to %0d %0d, rate off %0d %0d to %0d %0d",
-             control_first[0], control_first[1], control_last[0], control_last[1], first[0], first[1],
-             last[0], last[1]);
+    u_queues.set_length(896, 16400, 16400);
+    u_queues.keep_full(896);
+    cycles(500);
+    rate_off_queue(896, 771, control_moved[1], moved[1]);
 
-    control_moved = control_first[0] != control_last[0] || control_first[1] != control_last[1];
-    moved = first[0] != last[0] || first[1] != last[1];
-    report_case(control_moved && !moved, $sformatf(
-        "stamps of queues 769 and 770 %s with the rate on (moved), %s with the rate off (kept)",
-        either(control_moved, "moved", "kept"), either(moved, "moved", "kept")));
+    report_case(control_moved[0] && !moved[0] && control_moved[1] && !moved[1], $sformatf(
+        "stamps of queues 769 and 770 %s with the rate on (moved), %s with the rate off (kept), of queues 897 and 898 %s and %s",
+        either(control_moved[0], "moved", "kept"), either(moved[0], "moved", "kept"),
+        either(control_moved[1], "moved", "kept"), either(moved[1], "moved", "kept")));
   endtask
 
   // CASES 15 AND 16: A TENANT OR VP RATE SWITCHED OFF WITH PICKS IN FLIGHT
@@ -1110,6 +1133,9 @@
   // held in flight in each of two windows, with the rate left on in the first and written with mantissa 0 in the
   // second. With the rate on the corrections leave the bucket short and the sweep steps the node within a few service
   // slots. With the rate off the bucket is never short, so no step may follow until the round-robin walk comes by.
+  // In both windows word 0 of an idle node of the same level (tenant 81, VP 29) is then written again with the
+  // largest rates it already holds. A write that reached the rate bits of another node would turn the tested node's
+  // bit back on.
   // SWEEP_INTERVAL is raised to 42 when the traffic stops, which finds the walk near group 180 in both cases. Its
   // steps then come 168 cycles apart, so it reaches tenant group 148 (VP 20) about 27,000 cycles later, and it steps
   // VP 28 (group 188) once during the drain and next about 32,000 cycles later. Both windows end within 7,000
@@ -1151,7 +1177,8 @@
   endtask
 
   // Four picks held, the rate switched off when asked, and the stamps read before the release and 200 cycles after
-  task automatic rate_off_window(int q, int v, logic [15:0] rate_address, bit rate_on, output int port_stamps [2],
+  task automatic rate_off_window(int q, int v, logic [15:0] rate_address, logic [15:0] other_address,
+                                 logic [31:0] other_word, bit rate_on, output int port_stamps [2],
                                  output int group_stamps [2], output longint released);
     logic [31:0] status;
     u_fetch.stalled = 1'b1;
@@ -1162,6 +1189,7 @@
       fail($sformatf("%0d picks in flight on queue %0d, expected 4", status[13:8], q));
     if (!rate_on)
       write_reg(rate_address, RATE_OFF_CLEARED);
+    write_reg(other_address, other_word);
     read_port_stamps(v, port_stamps[0], group_stamps[0]);
     released = core_now() + 1;
     u_fetch.stalled = 1'b0;
@@ -1189,6 +1217,7 @@
     bit moved;
     set_queue(640, 127.96875, 262080, 256);
     set_tenant(80, 30.0, 63, 0.0, 1, 256);
+    set_tenant(81, 127.5, 63, 127.5, 63, 256);
     set_port(20, 127.5, 63, 127.5, 63, 256);
     program_rates();
     rate_off_traffic(640);
@@ -1203,8 +1232,10 @@
     if (owed < 3000)
       cycles(3000 - owed);
 
-    rate_off_window(640, 20, 16'h6000 + 16'(8 * 80), 1'b1, control_port, control_group, released);
-    rate_off_window(640, 20, 16'h6000 + 16'(8 * 80), 1'b0, port_stamps, group_stamps, released);
+    rate_off_window(640, 20, 16'h6000 + 16'(8 * 80), 16'h6000 + 16'(8 * 81), tenant_word0[81], 1'b1, control_port,
+                    control_group, released);
+    rate_off_window(640, 20, 16'h6000 + 16'(8 * 80), 16'h6000 + 16'(8 * 81), tenant_word0[81], 1'b0, port_stamps,
+                    group_stamps, released);
     $display("MEASURE tgstamp of VP 20, refilled at %0d: rate on %0d to %0d, rate off %0d to %0d, released at %0d",
              last_refill, control_group[0], control_group[1], group_stamps[0], group_stamps[1], 16'(released));
 
@@ -1242,13 +1273,16 @@
     set_queue(896, 127.96875, 262080, 256);
     set_tenant(112, 127.5, 63, 127.5, 63, 256);
     set_port(28, 30.0, 63, 0.0, 1, 256);
+    set_port(29, 127.5, 63, 127.5, 63, 256);
     program_rates();
     rate_off_traffic(896);
 
     wait_port_committed(28);
-    rate_off_window(896, 28, 16'h6400 + 16'(8 * 28), 1'b1, control_port, control_group, control_released);
+    rate_off_window(896, 28, 16'h6400 + 16'(8 * 28), 16'h6400 + 16'(8 * 29), port_word0[29], 1'b1, control_port,
+                    control_group, control_released);
     wait_port_committed(28);
-    rate_off_window(896, 28, 16'h6400 + 16'(8 * 28), 1'b0, port_stamps, group_stamps, released);
+    rate_off_window(896, 28, 16'h6400 + 16'(8 * 28), 16'h6400 + 16'(8 * 29), port_word0[29], 1'b0, port_stamps,
+                    group_stamps, released);
     $display("MEASURE stamp of VP 28: rate on %0d to %0d, released at %0d, rate off %0d to %0d, released at %0d",
              control_port[0], control_port[1], 16'(control_released), port_stamps[0], port_stamps[1],
              16'(released));
