@@ -1198,12 +1198,16 @@
   endtask
 
   // CASE 15: TENANT
-  // Tenant 80 of VP 20, over queue 640. Only tenant-group steps refill a tenant, and a step whose refill would leave
-  // the short bucket at or below 0 holds it back and writes no tgstamp. The control window therefore starts 3,000
-  // cycles after the last refill, when the refill owed (at least 90,000 bytes) covers the four corrections and the
-  // first flagged step writes tgstamp. That leaves the tenant about 30,000 bytes above its tokens before the picks, below
-  // the 65,664 bytes of the second window, whose corrections take it below 0 again.
-  task automatic run_rate_off_tenant();
+  // Tenant 80 of VP 20, over queue 640, and then tenant 105 of VP 26, over queue 840, each in a traffic phase of its
+  // own. Each tenant's rate-on bits have write logic of their own, so a second tenant is checked as well. Only
+  // tenant-group steps refill a tenant, and a step whose refill would leave the short bucket at or below 0 holds it
+  // back and writes no tgstamp. The control window therefore starts 3,000 cycles after the last refill, when the
+  // refill owed (at least 90,000 bytes) covers the four corrections and the first flagged step writes tgstamp. That
+  // leaves the tenant about 30,000 bytes above its tokens before the picks, below the 65,664 bytes of the second
+  // window, whose corrections take it below 0 again.
+  task automatic rate_off_tenant(int t, output bit control_moved, output bit moved);
+    int q;
+    int v;
     int port_stamps [2];
     int group_stamps [2];
     int control_port [2];
@@ -1213,37 +1217,52 @@
     int owed;                          // cycles since the last refill
     longint released;
     logic [31:0] ready;
-    bit control_moved;
-    bit moved;
-    set_queue(640, 127.96875, 262080, 256);
-    set_tenant(80, 30.0, 63, 0.0, 1, 256);
-    set_tenant(81, 127.5, 63, 127.5, 63, 256);
-    set_port(20, 127.5, 63, 127.5, 63, 256);
-    program_rates();
-    rate_off_traffic(640);
+    q = 8 * t;
+    v = t / 4;
+    rate_off_traffic(q);
 
-    // tenant 80 ready again, then 3,000 cycles of refill owed
+    // tenant ready again, then 3,000 cycles of refill owed
     do begin
       cycles(100);
-      read_reg(16'h0200 + 16'(4 * (80 / 32)), ready);
-    end while (!ready[80 % 32]);
-    read_port_stamps(20, port_stamp, last_refill);
+      read_reg(16'h0200 + 16'(4 * (t / 32)), ready);
+    end while (!ready[t % 32]);
+    read_port_stamps(v, port_stamp, last_refill);
     owed = (int'(core_now()) - last_refill) & 32'hFFFF;
     if (owed < 3000)
       cycles(3000 - owed);
 
-    rate_off_window(640, 20, 16'h6000 + 16'(8 * 80), 16'h6000 + 16'(8 * 81), tenant_word0[81], 1'b1, control_port,
-                    control_group, released);
-    rate_off_window(640, 20, 16'h6000 + 16'(8 * 80), 16'h6000 + 16'(8 * 81), tenant_word0[81], 1'b0, port_stamps,
-                    group_stamps, released);
-    $display("MEASURE tgstamp of VP 20, refilled at %0d: rate on %0d to %0d, rate off %0d to %0d, released at %0d",
-             last_refill, control_group[0], control_group[1], group_stamps[0], group_stamps[1], 16'(released));
-
+    rate_off_window(q, v, 16'h6000 + 16'(8 * t), 16'h6000 + 16'(8 * (t + 1)), tenant_word0[t + 1], 1'b1,
+                    control_port, control_group, released);
+    rate_off_window(q, v, 16'h6000 + 16'(8 * t), 16'h6000 + 16'(8 * (t + 1)), tenant_word0[t + 1], 1'b0,
+                    port_stamps, group_stamps, released);
+    $display("MEASURE tgstamp of VP %0d, refilled at %0d: rate on %0d to %0d, rate off %0d to %0d, released at %0d",
+             v, last_refill, control_group[0], control_group[1], group_stamps[0], group_stamps[1], 16'(released));
     control_moved = control_group[0] != control_group[1];
     moved = group_stamps[0] != group_stamps[1];
-    report_case(control_moved && !moved, $sformatf(
-        "tgstamp of VP 20 %s with the rate of tenant 80 on (moved), %s with it off (kept)",
-        either(control_moved, "moved", "kept"), either(moved, "moved", "kept")));
+  endtask
+
+  task automatic run_rate_off_tenant();
+    bit control_moved [2];
+    bit moved [2];
+    set_queue(640, 127.96875, 262080, 256);
+    set_tenant(80, 30.0, 63, 0.0, 1, 256);
+    set_tenant(81, 127.5, 63, 127.5, 63, 256);
+    set_port(20, 127.5, 63, 127.5, 63, 256);
+    set_queue(840, 127.96875, 262080, 256);
+    set_tenant(105, 30.0, 63, 0.0, 1, 256);
+    set_tenant(106, 127.5, 63, 127.5, 63, 256);
+    set_port(26, 127.5, 63, 127.5, 63, 256);
+    program_rates();
+    rate_off_tenant(80, control_moved[0], moved[0]);
+
+    stop_traffic(640, 640);
+    clear_port();
+    rate_off_tenant(105, control_moved[1], moved[1]);
+
+    report_case(control_moved[0] && !moved[0] && control_moved[1] && !moved[1], $sformatf(
+        "tgstamp of VP 20 %s with the rate of tenant 80 on (moved), %s with it off (kept), of VP 26 with tenant 105 %s and %s",
+        either(control_moved[0], "moved", "kept"), either(moved[0], "moved", "kept"),
+        either(control_moved[1], "moved", "kept"), either(moved[1], "moved", "kept")));
   endtask
 
   // CASE 16: VP
