@@ -9,11 +9,10 @@ it (or the reason for none) and the run or check that covers it. Where the speci
 plan's, the row says so.
 
 Runs are named by their testbench plusargs (``+test=NAME``) and described in ``tb/README.rst``. All twelve runs and
-directed cases 1 to 13 of ``tb/cases_tb.sv`` pass on the RTL of ``1463e93``, with 99.8% of lines and 99.0% of branches
-covered, and 30 of 30 and 18 of 20 mutants caught (CI's dry run of ``b595d78``, same RTL and bench). Case 14 fails on
-this RTL and is listed. Every run of the main bench compares the grants and register reads with the reference model.
-Open items are listed in ``signoff/pending``. The project's own checks on the netlist and the hand-off views are in
-``tests/README.rst``.
+directed cases 1 to 16 of ``tb/cases_tb.sv`` pass on the RTL of ``2f658f0``, with 99.8% of lines and 99.0% of
+branches covered, and 30 of 30 and 18 of 20 mutants caught (CI's dry run of ``50b285a``, same RTL and bench).
+Every run of the main bench compares the grants and register reads with the reference model. Open items are listed in
+``signoff/pending``. The project's own checks on the netlist and the hand-off views are in ``tests/README.rst``.
 
 Plan findings
 =============
@@ -331,12 +330,10 @@ Weaknesses found while fixing them:
 * A returning tenant or VP waits for its group step, up to the refill interval ``T`` of 4,096 cycles when many groups
   are flagged.
 * A queue-group step does not restamp a stale queue that is cached; it keeps the bit and flags the group again.
-* A rate write that turns a node on can land between the read and the write of a tenant-group step of its VP. The RTL
-  then judges which buckets are short on the rate words that the step read, and the model on the rate memory as it
-  stands when the step writes, so the two part: a copy of the bench with ``$urandom`` reseeded to 10 granted queue 704
-  where the model granted 705 at core cycle 14,991 of ``inflight``. The specification says only that a short bucket
-  has a rate mantissa that is not 0, not which copy of the word counts, so neither the RTL nor the model was changed.
-  The committed stimulus does not reach the case.
+* A rate write that turns a node on can land between the read and the write of a tenant-group step of its VP. The
+  plan has a service operation judge short buckets by the rate words that it read, and the RTL and the model both do
+  so (the model since ``2f658f0``). ``+test=inflight +seed=10``, where the two had parted at core cycle 14,991,
+  passes on ``2f658f0``. The committed stimulus does not reach the case.
 * The model starts its rate memories at zero and the macros start from whatever power-up gives, so a run that gives a
   node a rate before writing its word 1 matches the RTL only from a zero start. The bench writes word 1 first, and
   sign-off's gate-level starts from all ones found the one phase that did not (``tb/README.rst``).

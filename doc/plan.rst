@@ -1146,8 +1146,8 @@ side are not gated. The macros' clocks are not gated; their enables are low when
 Floorplan and clocking
 ======================
 
-* The die is 327.24 x 218.16 um (3:2, 71,391 um2), a whole number of 0.054 um sites and 0.27 um rows. The core is
-  inset 1.08 um on every side, 325.08 x 216.00 um (70,217 um2, 800 rows of 6,020 sites). These figures come from
+* The die is 331.29 x 220.86 um (3:2, 73,169 um2), a whole number of 0.054 um sites and 0.27 um rows. The core is
+  inset 1.08 um on every side, 329.13 x 218.70 um (71,981 um2, 810 rows of 6,095 sites). These figures come from
   the floorplan of the RTL at its freeze (see `RTL freeze`_) and are frozen in the flow's settings.
 * Queue cluster, west of centre: the eight queue state macros in a north row and a south row of four, as facing
   pairs (MY, 8 um channel, R0); the five queue rate macros in a column along the west edge, MY; the queue pass
@@ -1169,7 +1169,8 @@ Floorplan and clocking
 * Clock: ``clk`` enters at the south centre. The tree uses LVT or SLVT buffers with an M5 wire model. Each clock gate
   is the last level and drives at most 16 flops within 30 um of half perimeter, copies of the gate taking the rest.
   Gated, free and macro branches are balanced to equal depth. The 24 macro clock pins are taken off the tree before
-  it is built and hung on the register tree after it. On the routed design a free flop whose outgoing paths miss
+  it is built and hung on the register tree after it, each from the nearest leaf that drives flops or clock gates,
+  and from a level higher where that brings it nearer the median flop and the net has a pin within 60 um. On the routed design a free flop whose outgoing paths miss
   setup, while its input keeps setup slack and its output hold slack, is clocked a level earlier if that stays
   within 70 ps of the latest sink. Insertion delay is at most 350 ps and skew at most 80 ps, macro pins included.
 * ``reg_clk`` drives only the register side of the port and its scan chain.
@@ -1186,9 +1187,10 @@ buffers, clock tree and repair), plus taps and macros, at 52% utilization:
 * the synthesized design has ``A_syn = 20,022 um2`` of standard cells (143,743 cells, 21,150 flip-flops), so the
   core is sized for it. The trial layouts grew the cells 1.25 times from synthesis to routing, not 1.2, so the
   factor is 1.25: ``(20,022 x 1.25 + 5,006 + 168) / 0.52 = 58,080 um2``, 295.92 x 196.56 um on the site grid;
-* the die was last sized from ``A_syn = 24,835 um2``, which gives ``(24,835 x 1.25 + 5,006 + 198) / 0.52 = 69,707
-  um2`` planned, 800 rows of 6,020 sites at 3:2. The outline is frozen from this pass. The frozen RTL synthesizes to
-  24,855 um2 of standard cells (29,861 um2 with the macros).
+* the die was last sized from the frozen RTL's scan netlist, ``A_syn = 25,546 um2`` at the floorplan. Its layout in
+  the earlier outline grew the cells 1.256 times to routing, so the factor is 1.26: ``(25,546 x 1.26 + 5,006 + 203)
+  / 0.52 = 71,918 um2`` planned, 810 rows of 6,095 sites at 3:2. The outline is frozen from this pass. The frozen
+  RTL synthesizes to 25,229 um2 of standard cells (30,236 um2 with the macros).
 
 =======================================  ============================================================
 Item                                     Figure
@@ -1202,8 +1204,8 @@ register port                            4.5 ns of 10 ns on ``reg_clk``
 credit to grant                          12 or 13 cycles, 14 allowed
 grant rate                               750 per 1,000 cycles; full rate for feedback up to 29 cycles
 picks in flight at 16-cycle feedback     about 22 of 32
-cells                                    about 50,000 placed, about 12,000 flip-flops (estimate); 185,313
-                                         synthesized with 24,180 flip-flops (measured, RTL ``1463e93``)
+cells                                    about 50,000 placed, about 12,000 flip-flops (estimate); 186,249
+                                         synthesized with 25,360 flip-flops (measured, RTL ``2f658f0``)
 macros                                   24, 5,006 um2
 =======================================  ============================================================
 
@@ -1213,7 +1215,6 @@ revision, which is not started (see the integration notes, Pins and the ECO revi
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``1463e93``, because it mends every fault seen at its ports but the rate-off case of
-``signoff/pending`` and its layout meets timing. The freeze sets the die at 327.24 x 218.16 um (71,391 um2),
-which the flow's settings hold, and the routed design fills 52.2% of its core. An RTL change needs a reason from a
-sign-off report, a review or a failing test.
+The RTL is frozen at commit ``2f658f0``, because it mends every fault seen at its ports and its layout meets
+timing. The freeze sets the die at 331.29 x 220.86 um (73,169 um2), which the flow's settings hold, and the routed
+design fills 51.6% of its core. An RTL change needs a reason from a sign-off report, a review or a failing test.

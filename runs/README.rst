@@ -40,6 +40,9 @@ gate patches       trial    GDS                   -25.5            -14.2     +3.
 patches, price 3   trial    GDS                   -17.4            -2.77     +7.6             187, free      0    36,652      230,757
 and high effort    trial    GDS                   -23.0            -4.46     +4.2             1, free        0    36,064      226,693
 early launch       5229392  GDS, sign-off (part)  +2.95            0         +10.0            187, free      0    36,659      230,824
+rate in force      2f658f0  GDS                   -17.5            -0.61     +12.3            ..             ..   ..          242,597
+macro feed reach   trial    GDS                   +2.38            0         +12.2            ..             0    37,259      234,352
+die sized again    ab95adf  GDS, sign-off (part)  +1.70            0         +10.85           ..             0    37,146      230,016
 =================  =======  ====================  ===============  ========  ===============  =============  ===  ==========  =======
 
 Area is the design area with macros, by the flow's report; cells are the placed or routed standard cells without
@@ -61,8 +64,9 @@ Records: ``first_synthesis.rst``, ``first_layout.rst``, ``closing_the_clock.rst`
 ``full_signoff_frozen_rtl.rst``, ``review_fixes_layout.rst``, ``full_signoff_second_freeze.rst``,
 ``setup_restructure.rst``, ``full_signoff_third_freeze.rst``, ``full_signoff_third_freeze_rerun.rst``,
 ``timing_session_cost.rst``, ``signoff_timing_rebuilt.rst``, ``refill_and_sweep_fixes.rst``,
-``vp_low_mark_flag.rst``, ``audit_retry.rst``, ``clock_gate_patches.rst``. The four rows before ``twelve-bit mark``
-are the RTL that mends the refill, sweep, ``NOMINAL`` and compare faults (``refill_and_sweep_fixes.rst``).
+``vp_low_mark_flag.rst``, ``audit_retry.rst``, ``clock_gate_patches.rst``, ``rate_in_force.rst``. The four rows
+before ``twelve-bit mark`` are the RTL that mends the refill, sweep, ``NOMINAL`` and compare faults
+(``refill_and_sweep_fixes.rst``).
 The rows after ``fourth freeze`` add the VP low-mark flag that mends directed case 11 (``vp_low_mark_flag.rst``).
 ``twelve-bit mark`` compared all key bits, ``low-mark flag`` is the current RTL at the flow's default settings, which
 ``6e210ec`` builds. ``area price 3`` and ``high effort`` are the same RTL with the layout tool's area priced at 3 per
@@ -71,7 +75,10 @@ with the settings that ``a48a6da`` commits. Both took SLVT over 25% (26.2% and 2
 four rows close setup on this RTL (``clock_gate_patches.rst``): the clock gate patches bounded in span, then the
 area priced at 3 per 1% of period at normal and at high effort, and the flops launched a level earlier with SLVT held
 at 24.5% by threshold swaps. The ``trial`` rows were built from uncommitted states of the flow whose changes
-``5229392`` commits; the high-effort row ran at six threads.
+``5229392`` commits; the high-effort row ran at six threads. The last three rows are the RTL that judges corrections
+by the rate words in force (``rate_in_force.rst``): ``2f658f0`` with the flow of ``5229392``, the macro clock feed of
+``ab95adf`` in the old outline (53.1% utilization, over the floorplan check's bar), and ``ab95adf`` in the die sized
+again.
 
 Sign-off checks on the layout of the second freeze, first round
 ================================================================
